@@ -185,5 +185,6 @@ Offset   Name              Content
 0x2C     increment         the increment in use, 8.24 fixed point
 =======  ================  ===========================================================
 
-A read of time_ns samples all three time registers, so the seconds read after
-it belong to the same instant.
+A read of time_ns samples the local time. time_sec_lo and time_sec_hi return
+the seconds of that sample, so a read of the three in address order gives one
+instant.

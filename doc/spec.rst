@@ -196,8 +196,10 @@ which resets to 0x08B21640 (8.695652 ns).
 
 A frame whose first-beat ``tuser`` is not zero is dropped whole and counts
 one bad frame on its port. A frame that ends before its segments or records
-are complete is truncated. The segment in progress fails (section 3.3) and
-the segments that did not arrive are missing for this cycle. After a reset
+are complete is truncated. The segment in progress fails. Part of its
+areas may already be written, but its station's refreshed flag is cleared,
+so copy-forward restores both areas. The segments that did not arrive are
+missing for this cycle. After a reset
 of clk_core, each port drops beats up to and including the first ``tlast``,
 because the MAC may hold a frame in its middle.
 
@@ -346,7 +348,8 @@ slot is skipped otherwise. The first beat is valid within 6 cycles of the
 cycle in which t first reaches the start, when no earlier frame is in
 progress. A slot that falls due while a frame is being sent is checked
 against its window when that frame ends. At each cycle start the walk
-returns to entry 0, and a frame in progress completes.
+returns to entry 0, and a frame in progress completes. No frame is sent
+before the first cycle start.
 
 A transmit frame has the layout below. The frame is
 5 + ceil(rx_bits / 32) + ceil(rwr_words / 2) beats long.
