@@ -1,0 +1,51 @@
+# ==========================================================================
+# Makefile : Pingyao-CTC build, bench, flow and sign-off
+# ==========================================================================
+
+SHELL    := /bin/bash
+REVISION ?= base
+THREADS  ?= 8
+BUILD    := build
+SIGNOFF  := signoff run signoff/ctc.toml -D revision=$(REVISION) -j $(THREADS)
+
+export TMPDIR := /tmp
+
+.PHONY: help bench function early ci signoff model clean
+
+help:
+	@echo "make bench      sign-off lock, design and bench checks"
+	@echo "make function   bench, mutants and coverage"
+	@echo "make place      flow through placement (flow/flow.mk)"
+	@echo "make early      signoff --early on the placed database"
+	@echo "make ci         what CI runs"
+	@echo "make signoff    the whole sign-off run"
+	@echo "make model      Murphi model checks"
+
+# --------------------------------------------------------------------------
+# Function
+# --------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# --------------------------------------------------------------------------
+# Flow
+# --------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+early:
+	$(SIGNOFF) --early $(BUILD)/flow/$(REVISION)/3_place.odb --out $(BUILD)/signoff/early
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+signoff:
+	$(SIGNOFF) --out $(BUILD)/signoff/ctc-$(REVISION)
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff
