@@ -9,4 +9,11 @@ module clock_gate (
     output logic gclk
 );
 
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
 endmodule
