@@ -120,15 +120,24 @@ unused status addresses return 0.
 3.1 AXI4 behaviour
 ------------------
 
-The slave takes INCR, WRAP and FIXED bursts of 1 to 256 beats and sizes of 1,
-2 and 4 bytes. A narrow or unaligned write changes only the bytes that
-``s_axi_wstrb`` enables. A burst of type 3 gets SLVERR on every beat. A write
+The slave takes INCR and FIXED bursts of 1 to 256 beats, WRAP bursts of 2, 4,
+8 and 16 beats, and sizes of 1, 2 and 4 bytes. A narrow or unaligned write
+changes only the bytes that ``s_axi_wstrb`` enables, and a narrow read returns
+the whole 32-bit word. A burst of type 3, a WRAP burst of another length and a
+size over 4 bytes get SLVERR on every beat and change nothing. An INCR burst
+that crosses a 4 KB boundary, which AXI4 does not allow, wraps within its
+4 KB page. Error beats of a read return data 0. A write
 burst gets one response, SLVERR or DECERR if any beat did, taken in the order
 SLVERR over DECERR. Reads return in the order of their address beats, and
 writes likewise, with each ``bid`` and ``rid`` equal to the request's ID.
 Between the read and write channels, a write whose response has been given is
 seen by every read accepted after it. Other orders between the channels are
 free.
+
+Read data and write responses leave the core in one ordered stream, so an R
+beat that the host does not take holds back later B responses, and the other
+way round. The host must therefore take R and B without waiting for one
+another.
 
 3.2 Requests that meet
 ----------------------
