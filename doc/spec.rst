@@ -394,23 +394,28 @@ master's time from local time (``ptp_offset_sec``, signed, and
 delay (``ptp_delay_ns``). The corrected offset e is the offset plus the
 delay.
 
-When e is 10^9 ns or more in magnitude, or reaches the step threshold, the
-time unit steps. Local time becomes exactly what it would have been without
-the step, plus e. The step is formed in a short sequence outside the
-one-adder loop. The integrator is cleared, the increment returns to the
-nominal value, and the next cycle boundary is chosen again (section 6.3).
-No cycle start is given for boundaries that the step passes over.
+The time unit first normalizes e to whole seconds and nanoseconds, with the
+nanoseconds in 0 to 999,999,999. When e is 1 s or more in magnitude, or its
+magnitude reaches the step threshold, the time unit steps. A threshold of 0
+therefore steps on every Sync. Local time becomes exactly what it would have
+been without the step, plus e, fraction included. The stepped time is formed
+outside the one-adder loop and is in use 9 + k cycles after the Sync, where k
+(0 to 5) is the number of whole seconds folded in the normalization. The
+integrator is cleared, the increment returns to the nominal value, ``locked``
+is cleared, and the next cycle boundary is chosen again (section 6.3). No cycle
+start is given for boundaries that the step passes over, and no transmit frame
+starts until the next cycle start.
 
-Otherwise the servo acts. The integrator I (signed, 40 bits, saturating)
-takes e, and the increment becomes
+Otherwise the servo acts on e in ns. The integrator I (signed, 40 bits,
+saturating at -2^39 and 2^39 - 1) takes e, and the increment becomes
 
-    increment = nominal + clamp((Kp * e + Ki * I) >>> 8, -2^20, 2^20)
+    increment = nominal + clamp(floor((Kp * e + Ki * I) / 256), -2^20, 2^20)
 
-in units of 2^-24 ns. Kp and Ki are unsigned. The products are formed
-iteratively, so no multicycle path is needed, and the new increment applies
-within 40 cycles of the Sync. The status bit ``locked`` is set by a servo
-Sync and cleared by a step. A Sync that arrives while the previous one is
-still being processed is ignored.
+in units of 2^-24 ns, modulo 2^32. Kp and Ki are unsigned and are sampled with
+the Sync. The products are formed iteratively, one gain bit a cycle, so no
+multicycle path is needed, and the new increment is in use 25 + k cycles
+after the Sync. ``locked`` is set by a servo Sync. A Sync that arrives while
+the previous one is being processed is ignored.
 
 6.3 Cycle boundaries and cycle start
 ------------------------------------
@@ -418,9 +423,11 @@ still being processed is ignored.
 Cycle boundaries fall at the nanosecond values k x period (k = 0, 1, 2 and
 so on) of every second, so each second starts a cycle and a period that
 does not divide 10^9 gives a shorter last cycle. After a cycle timing
-record or a step, the next boundary is the first one that is at least the
-receive-close offset ahead of local time. After each crossing, the next
-boundary is the one that follows.
+record, a step or the end of the memory clear, the next boundary is chosen
+again as the first boundary B for which B less the receive-close offset is
+still ahead of local time when the choice ends, about 40 cycles after it
+starts. The first receive window is therefore whole. After each crossing, the
+next boundary is the one that follows.
 
 The boundary is crossed in the first cycle in which local time reaches it.
 Within 4 cycles of that cycle the copies swap and ``cycle_start`` is high
@@ -432,7 +439,7 @@ for one cycle. A cycle period of 0 gives no boundaries.
 Receive close starts when local time reaches the next boundary less the
 receive-close offset, and lasts until the swap. If a step or a timing record
 moves the boundary while the ports are closed, they stay closed until the
-swap.
+swap. Setting the period to 0 ends receive close.
 
 The offset must cover one longest frame (381 beats), the copy-forward of
 the whole link memory (1,400 cycles) and the pipeline drain (about 19
