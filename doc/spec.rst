@@ -180,8 +180,8 @@ Type    Record              Value
 ======  ==================  ==================================================
 
 A cycle timing record is refused when the receive-close offset is below
-15,652 ns (section 6.4) or the period is not larger than the offset,
-except that a period of 0 is accepted and stops cycle starts. A refused
+15,652 ns (section 6.4), or when the period is neither 0 nor larger than the
+offset. A period of 0 stops cycle starts and ends receive close. A refused
 record, and a record of an unknown type, changes nothing and counts one
 configuration reject. A table write from a configuration record and a
 lookup of the same entry in the same cycle are ordered with the write
