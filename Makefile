@@ -47,5 +47,20 @@ early:
 signoff:
 	$(SIGNOFF) --out $(BUILD)/signoff/ctc-$(REVISION)
 
+# --------------------------------------------------------------------------
+# Model checking, outside CI
+# --------------------------------------------------------------------------
+
+MURPHI_MODELS := edge_pipeline host_path
+
+model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	mkdir -p $(BUILD)/murphi
+	for model in $(MURPHI_MODELS); do \
+	    rumur --threads 2 --output $(BUILD)/murphi/$$model.c model/murphi/$$model.m && \
+	    cc -std=c11 -O2 -mcx16 -o $(BUILD)/murphi/$$model $(BUILD)/murphi/$$model.c -lpthread && \
+	    timeout 300 $(BUILD)/murphi/$$model || exit 1; \
+	done
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -241,8 +241,8 @@ copy after reset.
 
 At the swap every refreshed flag is cleared. The front copy that the host
 reads during cycle n + 1 therefore holds, for each used station, the data
-of its last good segment of cycle n, or, for a station with no good segment
-in cycle n, the data that the front copy held during cycle n. Bits outside
+of its last segment of cycle n when that segment was good, or otherwise the
+data that the front copy held during cycle n. Bits outside
 every area keep their values.
 
 4.3 Refresh pipeline
