@@ -10,7 +10,7 @@ Pingyao-CTC Model Checking
 ========
 
 The ordering rules of the link memory refresh and of the host path are
-checked in two Murphi models before their RTL is written. Each model is
+checked in two Murphi models, written from the specification alongside the RTL. Each model is
 explored exhaustively by rumur at the smallest size at which requests meet.
 The table gives the models and the figures of one run of the commands in
 section 7 (rumur 2025.02.02, two threads).
