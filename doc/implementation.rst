@@ -1,0 +1,288 @@
+.. ==========================================================================
+.. implementation.rst : Pingyao-CTC floorplan, clocking and power plan
+.. ==========================================================================
+
+==============================
+Pingyao-CTC Implementation
+==============================
+
+1 Design
+========
+
+Pingyao-CTC is placed as one flat level in a 3:2 outline. The eight SRAM
+macros stand in two columns against the east edge of the core with an 80 um
+spine between them, and the logic fills a west strip and the bands between
+the macro rows. Data enters from the MAC pins on the west edge, runs east into
+the merge channel between the two receive rows, and reaches the host through
+the west strip to the northwest corner under the host pins.
+
+The figures in this document come from run place-1, ``make flow-ci`` at a
+refresh width of 64 on eight threads.
+
+2 Outline
+=========
+
+The core is sized from the synthesized netlist at a starting utilization of
+46%, counting standard cells without the synthesis buffers and the macros. The
+die is the core plus a margin that holds the power ring, rounded up to the
+site grid (37 sites across, 5 rows up). With core height h, margins m_x and
+m_y and a die aspect of 1.5, the core area A fixes h through
+(1.5 h + 3 m_y - 2 m_x) h = A. The table below gives the resulting sizes.
+
+==========================================  ======================
+Item                                        Value
+==========================================  ======================
+Standard cells, buffers removed             730,675 um2
+Macros (4 x 512x64, 2 x 256x64, 2 x 64x64)  887,749 um2
+Core target at 46%                          3.518 mm2
+Core                                        2,308.32 x 1,527.12 um
+Margin, x and y                             17.76 and 18.90 um
+Die                                         2,343.84 x 1,564.92 um
+Die aspect                                  1.498
+==========================================  ======================
+
+The netlist is larger than the first estimate (0.63 mm2 of cells), so the west
+strip grows from the planned 560 um to 659 um while the macro columns keep
+their size.
+
+3 Macro Rows
+============
+
+The macros are found by master name and instance path and placed in fixed
+slots. Each row is flush with the east edge (the east column ends 0.32 um short
+of it, on the site grid), and the west column starts 80 um further west. The
+bands between the rows were planned for a core of 1,483 um and are scaled by
+(1,527.12 - 565.82) / 720 = 1.335 to the real height, then snapped to the row
+grid. The rows are listed below from south to north.
+
+===================  ===========  ============  ============  ===============
+Region               Orientation  Planned (um)  Placed (um)   Bottom y (um)
+===================  ===========  ============  ============  ===============
+South band                        80            105.84        18.90
+Receive copy B       MX           191.34        191.34        124.74
+Merge channel                     120           160.20        316.08
+Receive copy A       R0           191.34        191.34        476.28
+Engine band                       220           292.50        667.62
+Offset, slot table   R0           64.36         64.36         960.12
+North band                        300           400.58        1,024.48
+Transmit copies      R0           118.78        118.78        1,425.06
+===================  ===========  ============  ============  ===============
+
+Even banks, the offset table and transmit copy 0 are in the west column at
+x = 676.80 um. Odd banks, the slot table and transmit copy 1 are in the east
+column at x = 1,541.28 um. Every pin edge faces a band. The flow stops if a
+slot matches no macro or several, or if a macro lies outside the core, off the
+5 nm grid, over another macro or in the wrong orientation.
+
+4 Registers at the Macro Pins
+=============================
+
+Every SRAM pin lies on its bottom edge (top edge for the mirrored row), with
+DIN[i] at 3.29 + 11.24 i um and DOUT[i] at 10.62 + 11.24 i um for the low
+half. The read register that a DOUT pin drives and the write register that
+drives a DIN pin are found through the pin's net and fixed at the pin's x
+position, before global placement. A scan flop is 18.24 um wide against an
+11.24 um bit pitch, so each kind takes two rows by bit parity, read registers
+next to the pins. The four rows (15.1 um) lie outside a 5 um halo, and the
+merge slices and hold cells are left to the placer in the channel between
+them. In run place-1, 1,020 of the 1,024 registers were fixed this way. The
+other four, behind DIN[63] of the east column, would cross the core edge and
+are left to the placer.
+
+5 Pins
+======
+
+Pins are placed by script in the order of the Pingyao-CTC Interface, section
+2.2, on the layer of each edge's direction. The table below gives each edge's
+span and pitch.
+
+=======  =======  =====  =============================  ==========
+Edge     Layer    Pins   Span (um)                      Pitch (um)
+=======  =======  =====  =============================  ==========
+West     Metal3   302    38.90 to 1,526.02              4.92
+North    Metal2   161    37.76 to 656.80 (west strip)   3.85
+South    Metal2   35     37.76 to 2,246.08              63.1
+=======  =======  =====  =============================  ==========
+
+``clk_core`` is placed 20 um from the southeast corner on Metal2. The north
+pins stay over the west strip, because the transmit copies block Metal2 to
+Metal4 under the rest of the north edge.
+
+6 Keep-outs and Density
+=======================
+
+Rows are cut under every macro and its 5 um halo. A soft placement blockage
+covers the spine above the south band, because the placer otherwise fills it
+and the spine must carry the clock trunk and the vertical routes past the
+macros. Global placement targets a density of 60% everywhere and carries a
+partial blockage at 60% over the merge channel and the north band, where the
+hold timeout and guard band changes must fit without moving other cells. The
+legalizer takes a partial blockage as a full one, so these two are removed
+before detailed placement. The placed densities are given below.
+
+===============  ===========  =====
+Region           Measured     Limit
+===============  ===========  =====
+Core             51.4%        70%
+Merge channel    39.2%        60%
+North band       25.4%        60%
+Spine            1.2%         10%
+===============  ===========  =====
+
+7 Power Grid
+============
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, and a ring on the same two layers inside the die margin. TopMetal1
+carries the block pins where the chip's TopMetal2 grid crosses it, and the
+block draws no TopMetal2 shape. The layers are listed below.
+
+=============  ==========  ==========  ==========  ================================
+Shape          Layer       Width (um)  Pitch (um)  Placement
+=============  ==========  ==========  ==========  ================================
+Rails          Metal1      0.44        3.78        every row
+Core straps    Metal5      2.2         60.48       VDD and VSS 30.24 apart
+Core straps    TopMetal1   2.2         75.6        offset 13.6
+Ring           Metal5,     5.0         spacing 2   4.5 from the core
+               TopMetal1
+Macro grid     Metal5      2.0         20.0        over each SRAM's Metal4 pins
+=============  ==========  ==========  ==========  ================================
+
+The ring takes 4.5 + 5 + 2 + 5 = 16.5 um, inside the 17.76 um margin. The
+Metal5 straps start above the south band, which leaves the band free for the
+horizontal clock trunk, and their pitch is 16 rows with each strap centred
+between two rails. A strap over a rail of the other net blocks that rail's via
+stack to TopMetal1, which left rails unconnected in a first trial with a
+60 um pitch. The SRAMs' VDD! pins reach only 38.8 um into the macro and their
+VDDARRAY! and VSS! pins run its full height, so a 20 um macro strap pitch puts
+a VDD strap over the periphery band in either orientation. The flow stops if
+check_power_grid finds an unconnected shape on VDD or VSS, if any supply pin
+has no net, or if a Metal5 strap lies in the south band. Static IR drop is not
+analysed at this stage.
+
+8 Clocks and Constraints
+========================
+
+clk_core enters at the southeast corner. Its trunk is planned west along the
+south band on Metal5, about 820 um to the spine, then north up the spine on
+Metal4, with taps at the merge channel, the engine band, the north band and
+the west strip. On Metal5 the horizontal leg costs about 0.16 ns against
+0.35 ns on Metal3. Leaf clusters are held to 8 sinks by the Liberty fanout
+limit, within an insertion delay of 2.7 ns and a skew of 0.6 ns at the slow
+corner.
+
+The constraints are written for each mode, with the margins, ports and
+crossings of both in a shared file. The clocks and mode settings are listed
+below.
+
+========================  ==================  ==================
+Item                      func                shift
+========================  ==================  ==================
+clk_core period           8.695 ns            40.0 ns
+clk_host period           10.0 ns             40.0 ns
+Uncertainty, setup, hold  0.26, 0.05 ns       0.26, 0.05 ns
+Derate, cells and nets    0.95 and 1.05       0.95 and 1.05
+scan_en, test_mode        0                   1
+Input driver              sg13g2_buf_2        sg13g2_buf_2
+Output load               20 fF               20 fF
+========================  ==================  ==================
+
+Port delays count from the registers' mean clock arrival. Every port outside
+the resets has the budgets below, with scan ports on clk_host for chains 14
+and 15 and on clk_core otherwise.
+
+=================================  ========  =========  =====  =====
+Ports                              Clock     Mode       In     Out
+=================================  ========  =========  =====  =====
+MAC streams and PTP time           clk_core  func       3.5    3.9
+cycle_start                        clk_core  func              4.3
+Host AXI4                          clk_host  func       5.0    5.5
+Scan                               own       func       3.5    3.9
+Every port                         own       shift      10.0   10.0
+=================================  ========  =========  =====  =====
+
+The crossings are bounded by set_max_delay -ignore_clock_latency of 8.695 ns
+with their hold checks removed, as listed below. The Gray pointers are named by
+their synchronizers and the launching clock, because synthesis merges the top
+Gray bit with the binary count's register.
+
+==========================  =================================  ==========================
+Crossing                    From                               To
+==========================  =================================  ==========================
+Request FIFO pointers       clk_host, clk_core                 first synchronizer stages
+Request FIFO words          u_request_fifo.storage registers   clk_core
+Response FIFO pointers      clk_core, clk_host                 first synchronizer stages
+Response FIFO words         u_response_fifo.storage registers  clk_host
+Core ready                  core_ready register                u_ready_sync first stage
+Resets                      rst_core_n, rst_host_n             every endpoint
+==========================  =================================  ==========================
+
+The SRAM views give a DOUT limit of 6.4e-14 in a pF library, which no load
+meets, so the read data pins are held to 0.064 pF and the flow reads run-time
+copies of the views with that value.
+
+9 Scan
+======
+
+Every flop is replaced by sg13g2_sdfrbp_1 before the power grid is built,
+because scan replacement fails once the grid exists. Timing repair may later
+size a few of them to sg13g2_sdfrbp_2. Clock gates keep SCE on scan_en from
+the RTL. After global placement the flops are stitched into 16 chains by
+location, in a serpentine through 200 um bands, balanced within each clock
+domain. A chain that would end on a synchronizer's first stage ends on
+another register instead. In run place-1 the chains are as follows.
+
+=========  ======  =========  =========
+Clock      Chains  Registers  Length
+=========  ======  =========  =========
+clk_core   14      7,357      525, 526
+clk_host   2       608        304
+=========  ======  =========  =========
+
+10 Flow
+=======
+
+The flow is Yosys and OpenROAD Tcl, one script per stage with a database
+after each, driven by make. Synthesis maps with an ABC script of delay
+mapping, buffering and sizing and keeps every register's name, and the
+floorplan removes the synthesis buffers before sizing the core. The stages and
+their run times in run place-1 are listed below.
+
+=================  ======================  ==========
+Target             Output                  Time (s)
+=================  ======================  ==========
+``synth``          ``1_synth.v``           41
+``floorplan``      ``2_1_floorplan.odb``   9
+``scan``           ``2_2_scan.odb``        1
+``pdn``            ``2_3_pdn.odb``         7
+``place-global``   ``3_1_global.odb``      184
+``place``          ``3_place.odb``         69
+``place-check``    report                  10
+=================  ======================  ==========
+
+The flow stops on an unconstrained endpoint or a missing port delay
+(check_setup), on an SDC query that matches nothing, on an illegal macro and
+on an unconnected supply. ``place-check`` then holds the placed design to the
+outline, utilization, macro slots and orientations, halos, spine and band
+densities, pin edges and order, scan cells and chains, and the routing and
+supply layers. A setting can be replaced on the command line
+(``FLOW_SET="scan_chains=15"``) to see a check fail. CI runs ``flow-ci``,
+which is ``place`` and ``place-check``, in about five and a half minutes.
+
+Placed timing in run place-1, with ideal clocks, is given below.
+
+=============================  ==========
+Figure                         Value
+=============================  ==========
+Setup WNS, func, slow          -0.037 ns
+Setup TNS, func, slow          -0.037 ns
+Hold WNS, func, fast           -0.271 ns
+Hold TNS, func, fast           -145.1 ns
+=============================  ==========
+
+The worst setup path runs from the port context's segment phase to a
+refreshed flag through 19 gates and 6 buffers, and it is the only negative
+endpoint. The worst clk_host path has 0.79 ns of slack, the bounded crossings
+2.39 ns and the reset recovery paths 3.62 ns. The hold misses are at the SRAM
+data inputs, which need 0.41 ns at the fast corner, and are left to hold
+repair after clock tree synthesis.

@@ -1,0 +1,146 @@
+# ==========================================================================
+# common.tcl : views, constraints and checks shared by stages
+# ==========================================================================
+
+source flow/settings.tcl
+
+proc fail {message} {
+    puts "FLOW ERROR: $message"
+    exit 1
+}
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+proc read_libraries {} {
+    global corner_libs
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner libs} $corner_libs {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_physical {} {
+    global tech_lef cell_lef macro_lef
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lef {
+        read_lef $lef
+    }
+}
+
+proc load_stage {odb} {
+    global build_dir
+    read_db $build_dir/$odb
+    read_libraries
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Object queries that match nothing stop the flow while the SDC is read,
+# because an exception on an empty list silently covers the wrong paths.
+proc read_constraints {sdc} {
+    set queries {get_cells get_pins get_ports get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_query_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_query_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_query_$query ::$query
+    }
+    if {$status} {
+        fail "$sdc: $message"
+    }
+}
+
+proc set_wire_models {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Every endpoint constrained, every input and output delayed but the
+# asynchronous resets, which set_max_delay bounds instead, and no loop
+proc check_constraints {} {
+    global async_inputs
+    with_output_to_variable text {
+        check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
+            -multiple_clock -no_clock -loops -generated_clocks
+    }
+    set findings {}
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Warning: There (is|are) [0-9]+ input ports? missing set_input_delay} $line]} {
+            set section inputs
+            continue
+        }
+        if {[regexp {^Warning} $line]} {
+            set section other
+        }
+        if {$section eq "inputs" && [string trim $line] in $async_inputs} {
+            continue
+        }
+        lappend findings $line
+    }
+    if {[llength $findings]} {
+        puts [join $findings "\n"]
+        fail "check_setup reports [llength $findings] lines"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Queries
+# --------------------------------------------------------------------------
+
+proc block {} {
+    return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc database_units {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc register_instances {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
