@@ -1,0 +1,224 @@
+.. ==========================================================================
+.. verification.rst : Pingyao-CTC testbench and test plan
+.. ==========================================================================
+
+=============================
+Pingyao-CTC Verification Plan
+=============================
+
+1 Testbench
+===========
+
+The testbench ``ctc_tb`` instantiates ``ctc`` once and plays every part
+around it. It is the MAC on both receive ports, the transmit sink, the
+source of Sync reports, the AXI4 host and the cycle-start consumer. Each run
+is chosen with ``+test=NAME``, with ``+seed=N`` for the random data and the
+host clock phase, and takes the clk_core period from ``+period_ns``.
+clk_host runs at 10.0 ns.
+
+Inputs are driven on the falling edge of their clock and outputs are sampled
+on the rising edge, so the same bench runs on RTL and on gate-level netlists.
+No output is judged before the first reset has been released, and nothing is
+read from an SRAM before the memory clear of Pingyao-CTC Block
+Specification, section 7.3.
+
+The bench is made of the files below.
+
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``model/ctc_model_pkg.sv``  reference model, frame builder and parser, encodings
+``tb/ctc_bench_pkg.sv``     drivers, monitors and checks in one bench class
+``tb/ctc_tb.sv``            clocks, resets, design instance and the runs
+==========================  ====================================================
+
+1.1 Reference model
+-------------------
+
+The model follows the specification, not the RTL. It holds both receive
+copies bit by bit, the tables, the refreshed flags, the counters and the
+configuration registers. A segment is applied when its last beat is taken,
+a record when its third beat is taken, and copy-forward and the swap when
+``cycle_start`` is seen. The front copy of every cycle is kept with the
+status of the cycle before it, so that a host read is compared with the copy
+in force while it was in flight.
+
+Some bits have no single correct value. A segment cut by the swap, a
+truncated segment whose copy-forward was abandoned and a transmit word
+written by a transfer lost in a host reset are marked unknown and are not
+compared until they are written again. A transmit frame is compared with the
+copy sent in its cycle, with and without the host writes that were in
+flight at the swap, and must match one of them as a whole.
+
+Local time, the servo and the cycle boundaries are modelled as in
+Pingyao-CTC Block Specification, section 6. The bench keeps a master time
+and reports the Sync offset as master less local less the peer delay.
+
+1.2 Checks in every run
+-----------------------
+
+The monitors below run in every run. Each failure prints one line that
+starts with ``BENCH FAIL`` and gives the run, the time and the values. The
+last line of a run is ``BENCH PASS`` only when no check failed.
+
+================  ============================================  ===========
+Check             Rule                                          Section
+================  ============================================  ===========
+Local time        each cycle adds the increment in use, ns      6.1, 6.2
+                  stays below 10^9, a step moves time by
+                  exactly e in one cycle
+Cycle start       within 4 cycles of every boundary crossing,   6.3
+                  never without one
+Receive close     no frame starts after receive close until     4.4, 6.4
+                  the swap
+Open ports        tready low for at most 500 cycles while a     4.4
+                  port is open
+Front copy reads  every word equals the model copy of a cycle   4.2
+                  in force during the read
+Transmit slots    first beat within 6 cycles of slot time, no   5.3, 6.2
+                  frame before its start, a closed window
+                  skips its slot, no frame from a step to the
+                  next cycle start
+Transmit frames   length and every beat against the copy of     5.1, 5.3
+                  the cycle the frame started in
+Host responses    ID, order, rlast, per-beat response, data 0   Interface 3
+                  on error beats
+Status page       each register against the model for the       Interface 4
+                  cycles the read spanned
+Core reset        no transfer accepted during reset or memory   7.2, 7.3
+                  clear, transfers in flight end with SLVERR
+                  and data 0
+Watchdog          every wait has a limit, and every run ends    none
+                  within 2 ms
+================  ============================================  ===========
+
+Each run also checks at its end that its checks ran, for example the number
+of front words, transmit frames or cycle starts compared.
+
+1.3 Tolerances
+--------------
+
+The tolerances below absorb latencies that the specification leaves open.
+
+==================================  ============  ==============================
+Tolerance                           Value         Reason
+==================================  ============  ==============================
+Frame start after receive close     4 cycles      time outputs are registered
+Front read window                   60 ns         swap and cycle start may
+                                                  differ by up to 4 cycles
+Counter windows                     4.5 us        a frame may be counted at its
+                                                  first or its last beat
+Increment window                    48 cycles     servo update within 40 cycles
+Boundary choice                     600 ns        the choice ends about 40
+                                                  cycles after a record or a
+                                                  step
+Slot window edge                    40 ns         walk decision latency
+Frame after the frame before it     16 cycles     not bounded by the
+                                                  specification
+Transfer accepted after core reset  6 host and 3  reset reaches the bridge
+                                    core cycles   through a synchronizer
+==================================  ============  ==============================
+
+2 Runs
+======
+
+The runs below make up the bench. Cycle periods are 40 to 125 us with a
+receive-close offset of 15.7 us, so that each run is a few cycles long. All
+runs together take about 5 s of simulation on the RTL.
+
+================  ==============================================  ==================  ======
+Run               Covers                                          Section             Review
+================  ==============================================  ==================  ======
+``workload``      64 stations and 8 KB split evenly, both port    4.3, 4.6, 5         R8
+                  buffers full at the swap, host reads of the
+                  whole front copy, transmit frames and host
+                  writes. Asserts refresh_cycles at most 1,400
+                  and prints FIGURE refresh_cycles.
+``one_port``      the same 64 stations on port 0. Prints FIGURE   4.6                 R8
+                  one_port_refresh_cycles and checks it lies
+                  within 2,000 to 3,000.
+``edges``         misaligned and adjacent areas sharing edge      4.1, 4.3            R1
+                  words across the ports, a 12,000-bit first
+                  area, an area that wraps past bit 65,535,
+                  random stalls on either port
+``copy_forward``  odd stations missing, then even ones, then      4.4                 R2, R4
+                  every station missing while the host reads the
+                  front copy at full rate, with an overrun count
+                  of 0
+``close``         a frame straddling receive close, a frame held  3.4, 4.4, 6.4       R3, R4
+                  across the boundary (overrun count 1 and data
+                  from two cycles before), refused timing
+                  records, an unknown record, a timing record
+                  and a period of 0 that take effect after
+                  receive close
+``transmit``      slot order, skipped slots, slots reached after  5.1 to 5.3          R5
+                  their start, 6-cycle bound, frame format, data
+                  written once and sent in later cycles, frames
+                  crossing the boundary, reads and read-modify-
+                  writes just after the swap
+``time``          step by 1.8 x 10^9 s, lock, second rollover at  6.1 to 6.4          R6
+                  the largest increment with a carry through 16
+                  bits of seconds after a 16 us last cycle of a
+                  48 us period, a 60 us step in a 125 us cycle
+                  near its boundary, the smallest increment and
+                  a 70 us step back over the last boundary
+``unused``        minimum resets from power-up, a core reset in   3.5, 4.1, 7.2, 7.3  R7
+                  mid-traffic with transfers in flight and an
+                  access in its first host cycle, memories zero
+                  after the clear, ten stations over entries
+                  left to the clear, table read-back
+``resets``        a host reset in mid-traffic, a 32-step sweep    7.2, 7.3            R7
+                  of a host reset and another of a core reset
+                  over a read and a write, each followed by a
+                  read of other data, both resets together and
+                  overlapping
+``frames``        bad, foreign, truncated and miscounted frames,  3.2 to 3.5          none
+                  a zero-length segment, segments beyond the
+                  count, stations refreshed again on the same
+                  and on the other port, configuration frames
+                  between cyclic frames and on both ports at
+                  once, a cut record
+``host``          INCR, WRAP and FIXED bursts, narrow and         Interface 3         none
+                  unaligned transfers, strobes, refused bursts,
+                  DECERR, bursts leaving a region, write data
+                  ahead of its address and trickling in, many
+                  transfers in flight, table reads racing
+                  configuration writes, table and status read-
+                  back
+================  ==============================================  ==================  ======
+
+2.1 Failure modes
+-----------------
+
+Each failure mode below is exposed by the run named beside it.
+
+=======  ============================================  ================
+Section  Failure mode                                  Run
+=======  ============================================  ================
+7.3      Unused table entries overwrite fresh station  ``unused``
+         data because memories are not cleared
+7.2      A reset of one domain hangs the host or       ``resets``
+         shifts its read data
+5.1      A transmit frame across the boundary mixes    ``transmit``
+         two cycles
+6.3      A time step brings the swap forward before    ``time``
+         copy-forward has finished
+5.1      Host reads of the transmit copy return old    ``transmit``
+         data just after a swap
+=======  ============================================  ================
+
+2.2 Interpretations
+-------------------
+
+The bench settles the points below where the specification is silent.
+
+1. A segment cut by the end of its frame counts one segment error.
+2. The first frame on each port after a core reset is dropped even when the
+   MAC was idle, so every run sends a short foreign frame first.
+3. A write burst that mixes error beats with beats in the transmit copy
+   gets its response checked, but the words of its good beats are not
+   compared afterwards.
+4. A step is seen on ``ptp_time_sec`` and ``ptp_time_ns`` in a single
+   cycle, without an intermediate value.
+5. A period of 0 that takes effect during receive close reopens the ports,
+   and frames taken after it are refreshed as usual.
