@@ -48,7 +48,8 @@
       "+test=unused",
       "+test=resets",
       "+test=frames",
-      "+test=host"
+      "+test=host",
+      "+test=limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -162,8 +162,13 @@ the same station                               segment already looked up uses th
 Both ports writing one edge word               Both areas' bits are kept, in any order.
 Copy-forward against a host read               Copy-forward goes first. The host read waits
                                                for a free bank cycle.
-Two segments of one station in a cycle         The later write wins. Between ports the order
-                                               is free.
+Two segments of one station in a cycle         The segment looked up second waits until the
+                                               first has taken its last word, so it writes
+                                               after the whole first segment, and the flag
+                                               follows its result.
+Two configuration records for one entry or     The order is free.
+register that finish in the same cycle on
+both ports
 A host read of the offset or slot table        The read returns the entry before or after
 against a configuration write                  the write. The order is free.
 =============================================  =============================================

@@ -89,7 +89,7 @@ Core reset        no transfer accepted during reset or memory   7.2, 7.3
                   clear, transfers in flight end with SLVERR
                   and data 0
 Watchdog          every wait has a limit, and every run ends    none
-                  within 2 ms
+                  within 4 ms
 ================  ============================================  ===========
 
 Each run also checks at its end that its checks ran, for example the number
@@ -112,7 +112,10 @@ Increment window                    48 cycles     servo update within 40 cycles
 Boundary choice                     600 ns        the choice ends about 40
                                                   cycles after a record or a
                                                   step
-Slot window edge                    40 ns         walk decision latency
+Slot window edge                    40 ns         walk decision latency for a
+                                                  slot reached as a frame ends.
+                                                  None for a slot that falls
+                                                  due with the stream idle
 Frame after the frame before it     16 cycles     not bounded by the
                                                   specification
 Transfer accepted after core reset  6 host and 3  reset reaches the bridge
@@ -123,8 +126,11 @@ Transfer accepted after core reset  6 host and 3  reset reaches the bridge
 ======
 
 The runs below make up the bench. Cycle periods are 40 to 125 us with a
-receive-close offset of 15.7 us, so that each run is a few cycles long. All
-runs together take about 5 s of simulation on the RTL.
+receive-close offset of 15.7 us, so that each run is a few cycles long. The
+``limits`` run raises the increment instead, so that local time covers a
+34 ms cycle in about 130,000 clock cycles while the counters saturate. All
+runs together take about 5 s of simulation on the RTL, as the bench check of
+sign-off reports it (``rtl_simulation_s``).
 
 ================  ==============================================  ==================  ======
 Run               Covers                                          Section             Review
@@ -160,8 +166,10 @@ Run               Covers                                          Section       
                   the largest increment with a carry through 16
                   bits of seconds after a 16 us last cycle of a
                   48 us period, a 60 us step in a 125 us cycle
-                  near its boundary, the smallest increment and
-                  a 70 us step back over the last boundary
+                  near its boundary, the smallest increment, a
+                  70 us step back over the last boundary, and
+                  servo Syncs inside the clamps with gains of
+                  mixed bits
 ``unused``        minimum resets from power-up, a core reset in   3.5, 4.1, 7.2, 7.3  R7
                   mid-traffic with transfers in flight and an
                   access in its first host cycle, memories zero
@@ -170,8 +178,9 @@ Run               Covers                                          Section       
 ``resets``        a host reset in mid-traffic, a 32-step sweep    7.2, 7.3            R7
                   of a host reset and another of a core reset
                   over a read and a write, each followed by a
-                  read of other data, both resets together and
-                  overlapping
+                  read of other data, write bursts whose data
+                  arrives only after the memory clear, both
+                  resets together and overlapping
 ``frames``        bad, foreign, truncated and miscounted frames,  3.2 to 3.5          none
                   a zero-length segment, segments beyond the
                   count, stations refreshed again on the same
@@ -185,6 +194,15 @@ Run               Covers                                          Section       
                   transfers in flight, table reads racing
                   configuration writes, table and status read-
                   back
+``limits``        slot windows of 1 to 9 ns against exact local   3.5, 5.2, 5.3,      none
+                  time at an increment of 9.0 ns, a step to 8 us  6.1 to 6.3,
+                  before a second and one to just before receive  Interface 4
+                  close, a 34 ms cycle at an increment of 255 ns
+                  whose second slot is reached past t = 2^25 ns
+                  behind a frame that the MAC holds, and 65,540
+                  bad frames on each port, 65,790 failed
+                  segments and 65,760 refused records, which
+                  saturate every 16-bit counter
 ================  ==============================================  ==================  ======
 
 2.1 Failure modes
@@ -222,3 +240,44 @@ The bench settles the points below where the specification is silent.
    cycle, without an intermediate value.
 5. A period of 0 that takes effect during receive close reopens the ports,
    and frames taken after it are refreshed as usual.
+6. A slot that falls due after the stream has been idle for 16 cycles, and
+   after every slot before it fell due at least 16 cycles earlier, is judged
+   on the first value of t at or after its start. Its window edge is
+   therefore exact to the nanosecond. A slot reached as a frame ends keeps
+   the tolerance of 1.3.
+7. A cycle timing record, like a step, may stop transmit until the next cycle
+   start, so the runs send timing records before the first cycle start or
+   while no slot is pending.
+8. Two configuration records that complete in the same cycle on the two ports
+   may apply in either order, so no run sends records for one entry or one
+   register on both ports at once.
+
+2.3 Logic without an effect at the ports
+----------------------------------------
+
+The mutation check of sign-off also draws changes that leave every port as
+the specification defines it, so no run can catch them. The table gives each
+of them with the reason.
+
+======================================  ==============================================
+Change                                  Reason
+======================================  ==============================================
+First stage of the FIFO reset           The core side of the FIFOs and ``host_port``
+synchronizer not reset                  leave reset one clk_core cycle early. No
+                                        request can reach them before the bridge
+                                        has left its own reset and seen the core
+                                        ready.
+Write burst count or active write       Under AXI4, a write burst whose data is still
+burst left out of the bridge's          due also holds the burst sequencer or the
+``busy``                                response tracker, so the other terms keep
+                                        the abort. At most, new transfers are taken
+                                        a few host cycles earlier once the core is
+                                        ready.
+``host_port`` limited to one            Fewer requests in flight lower the host read
+response slot                           bandwidth only, for which the specification
+                                        gives no figure.
+Round robin of configuration records    It orders only two records that complete in
+between the ports                       the same cycle, an order left free (2.2).
+Remainder of the boundary choice        The remainder is cleared again before every
+cleared while the target wraps          division, so the boundary does not change.
+======================================  ==============================================

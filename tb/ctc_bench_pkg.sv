@@ -403,6 +403,8 @@ package ctc_bench_pkg;
         int          slot_ptr;
         longint      slot_due [SLOTS];
         longint      slot_due_t [SLOTS];
+        bit          slot_quiet [SLOTS];
+        int          skipped_slot;
         bit          prev_end_set;
         longint      prev_end_t;
         longint      prev_end_edge;
@@ -1103,9 +1105,11 @@ package ctc_bench_pkg;
             slot_ptr     = 0;
             prev_end_set = 1'b0;
             prev_end_t   = -1;
+            skipped_slot = -1;
             for (int index = 0; index < SLOTS; index++) begin
                 slot_due[index]   = -1;
                 slot_due_t[index] = 0;
+                slot_quiet[index] = 1'b0;
             end
         endfunction
 
@@ -1124,8 +1128,33 @@ package ctc_bench_pkg;
                 if (slot_due[index] < 0 && slot_window(model.slots[index]) != 0 && t >= longint'(slot_start(model.slots[index]))) begin
                     slot_due[index]   = core_edges;
                     slot_due_t[index] = t;
+                    slot_quiet[index] = walk_waiting(index);
                 end
             end
+        endfunction
+
+        // The walk waits on this slot with the stream idle when the last frame
+        // and every slot before it lie at least 16 cycles back, and the cycle
+        // start at least 40
+        function bit walk_waiting(int slot);
+            if (tx_in_frame || core_edges < start_edge + 40) begin
+                return 1'b0;
+            end
+            if (prev_end_set && core_edges < prev_end_edge + 16) begin
+                return 1'b0;
+            end
+            for (int index = 0; index < slot; index++) begin
+                if (slot_window(model.slots[index]) != 0 && (slot_due[index] < 0 || core_edges < slot_due[index] + 16)) begin
+                    return 1'b0;
+                end
+            end
+            return 1'b1;
+        endfunction
+
+        // Such a slot is decided on the t at which it fell due, so its window
+        // edge is exact. Other slots get the walk's decision latency.
+        function longint window_margin(int slot);
+            return slot_quiet[slot] ? 0 : 40;
         endfunction
 
         // The walk decides on a slot when it fell due or when the frame before it ended
@@ -1139,22 +1168,27 @@ package ctc_bench_pkg;
         endfunction
 
         function bit slot_closed(int slot);
-            return slot_decision(slot) >= longint'(slot_start(model.slots[slot])) + longint'(slot_window(model.slots[slot])) + 40;
+            return slot_decision(slot) >= longint'(slot_start(model.slots[slot])) + longint'(slot_window(model.slots[slot])) + window_margin(slot);
         endfunction
 
         // A frame has started, so find its slot and skip those whose window closed
         function void slot_assign(longint t);
             int     slot;
             longint start;
+            bit     recent;
             slot = next_slot(slot_ptr);
             while (slot >= 0 && slot_closed(slot)) begin
                 slot = next_slot(slot + 1);
             end
-            if (slot < 0) begin
+            recent = skipped_slot >= 0 && core_edges - slot_due[skipped_slot] <= longint'(SLOT_BOUND);
+            start  = (slot < 0) ? 0 : longint'(slot_start(model.slots[slot]));
+            if (recent && (slot < 0 || t < start)) begin
+                fail($sformatf("transmit frame at t=%0d ns for slot %0d, whose window of %0d ns had closed at t=%0d ns when it fell due", t, skipped_slot, slot_window(model.slots[skipped_slot]), slot_due_t[skipped_slot]));
+                slot_ptr = (slot < 0) ? SLOTS : slot;
+            end else if (slot < 0) begin
                 fail($sformatf("transmit frame at t=%0d ns with no slot left in cycle %0d", t, cycle));
                 slot_ptr = SLOTS;
             end else begin
-                start = longint'(slot_start(model.slots[slot]));
                 if (t < start) begin
                     fail($sformatf("transmit frame at t=%0d ns before slot %0d start %0d ns", t, slot, start));
                 end else if (!prev_end_set || prev_end_t <= start) begin
@@ -1166,6 +1200,7 @@ package ctc_bench_pkg;
                 end
                 slot_ptr = slot + 1;
             end
+            skipped_slot = -1;
         endfunction
 
         // With the stream idle, a due slot inside its window must start soon
@@ -1184,9 +1219,12 @@ package ctc_bench_pkg;
                     deadline = prev_end_edge + 16;
                 end
                 if (slot_closed(slot)) begin
+                    if (slot_quiet[slot]) begin
+                        skipped_slot = slot;
+                    end
                     slot_ptr = slot + 1;
                 end else if (core_edges > deadline) begin
-                    if (slot_decision(slot) < start + window - 40) begin
+                    if (slot_decision(slot) < start + window - window_margin(slot)) begin
                         fail($sformatf("slot %0d (start %0d ns, window %0d ns) not sent by t=%0d ns in cycle %0d", slot, start, window, t, cycle));
                     end
                     slot_ptr = slot + 1;

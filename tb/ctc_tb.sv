@@ -266,9 +266,9 @@ module ctc_tb;
     endtask
 
     // Local time since the last cycle start reaches t
-    task automatic wait_t(longint t);
+    task automatic wait_t(longint t, realtime span = 400000.0);
         realtime limit;
-        limit = $realtime + 400000.0;
+        limit = $realtime + span;
         while (env.cycle_ns() < t) begin
             @(posedge clk_core);
             if ($realtime > limit) begin
@@ -993,6 +993,21 @@ module ctc_tb;
         wait_cycle(env.cycle + 1);
         require(env.last_boundary % NS_PER_SEC == 375000, $sformatf("cycle after the backward step opened at %0d, expected 375000 again", env.last_boundary % NS_PER_SEC));
         read_front(1'b0);
+
+        // Servo Syncs well inside the clamps, with gains of mixed bits and a
+        // negative sum that floor must round down
+        records.delete();
+        add_record(records, REC_SERVO, 0, servo_value('h2C35, 'h0107, 50000));
+        send_config(1, records, "gains");
+        env.set_master(env.local_ns + 333);
+        sync_from_master(480);
+        core_cycles(SERVO_CYCLES + 20);
+        expect_reg(REG_INCREMENT, env.increment, '1, "increment after a servo Sync of 333 ns");
+        env.set_master(env.local_ns - 1234);
+        sync_from_master(480);
+        core_cycles(SERVO_CYCLES + 20);
+        expect_reg(REG_INCREMENT, env.increment, '1, "increment after a servo Sync of -1234 ns");
+        require(env.increment == NOMINAL_RESET - 32'd55478, $sformatf("model increment %08h after the servo Syncs", env.increment));
         finish_checks();
         require(env.steps_seen == 3, $sformatf("%0d steps seen, expected 3", env.steps_seen));
         require(env.tx_frames_checked > frames_before, "no transmit frame after the steps");
@@ -1109,6 +1124,7 @@ module ctc_tb;
         int             starts;
         int             lost;
         int             hits;
+        realtime        limit;
         sparse = new();
         sparse.sparse();
 
@@ -1208,6 +1224,29 @@ module ctc_tb;
         end
         env.note($sformatf("%0d of 32 swept transfers crossed the core reset", env.responses_hit - hits));
         require(env.responses_hit - hits >= 6, $sformatf("only %0d swept transfers crossed a core reset", env.responses_hit - hits));
+
+        // Two write bursts taken before a core reset, the first with part of
+        // its data, get the rest of their data only after the memory clear
+        data_list.delete();
+        strobe_list.delete();
+        for (int beat = 0; beat < 4; beat++) begin
+            data_list.push_back(env.random());
+            strobe_list.push_back(4'hF);
+        end
+        burst[0] = env.write(MAP_TX + 16'h600, 3, 3'd2, BURST_INCR, 4'h5, data_list, strobe_list);
+        burst[1] = env.write(MAP_TX + 16'h640, 3, 3'd2, BURST_INCR, 4'h6, data_list, strobe_list);
+        limit = $realtime + 20000.0;
+        while (env.w_beat < 2 && $realtime < limit) begin
+            @(posedge clk_host);
+        end
+        env.w_gap_percent = 100;
+        require(env.w_beat >= 2 && env.w_beat < 4, $sformatf("write data stopped at beat %0d of 4", env.w_beat));
+        wait_accepted(burst[1]);
+        core_reset_pulse(3);
+        core_cycles(CLEAR_CYCLES + 200);
+        env.w_gap_percent = 0;
+        host_wait(burst[1]);
+        require(burst[0].done && burst[1].done && burst[0].bresp == RESP_SLVERR && burst[1].bresp == RESP_SLVERR, "write bursts whose data outlived a core reset did not end with SLVERR");
 
         flush_ports();
 
@@ -1557,6 +1596,150 @@ module ctc_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Runs: limits
+    // ----------------------------------------------------------------------
+
+    task automatic queue_when_room(int port, rx_frame frame);
+        realtime limit;
+        limit = $realtime + 400000.0;
+        while (env.rx_queue[port].size() >= 4) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                env.fail($sformatf("port %0d took no frame for 400 us", port));
+                break;
+            end
+        end
+        env.rx_queue[port].push_back(frame);
+    endtask
+
+    // Enough bad frames, failed segments and refused records to saturate
+    // every 16-bit counter, each port carrying half of the shared ones
+    task automatic saturate_counters(int port);
+        rx_frame frame;
+        for (int count = 0; count < 65540; count++) begin
+            frame = new("bad", env.random64());
+            frame.beats.push_back(env.random());
+            frame.tuser = 2'(1 + count % 3);
+            queue_when_room(port, frame);
+        end
+        for (int count = 0; count < 129; count++) begin
+            frame = new("failed", env.random64());
+            frame.header(FRAME_CYCLIC, 255);
+            for (int index = 0; index < 255; index++) begin
+                frame.segment(62 + port, 0, 0);
+            end
+            queue_when_room(port, frame);
+        end
+        for (int count = 0; count < 274; count++) begin
+            frame = new("refused", env.random64());
+            frame.header(FRAME_CONFIG, 120);
+            for (int index = 0; index < 120; index++) begin
+                frame.record(8'h7F, index % 64, env.random64());
+            end
+            queue_when_room(port, frame);
+        end
+    endtask
+
+    // Window edges on exact local time at a 9 ns increment, then a cycle
+    // longer than 2^25 ns at a 255 ns increment while every counter saturates
+    task automatic test_limits();
+        config_record_t records [$];
+        int             phase;
+        int             start;
+        int             offset [5];
+        int             window [5];
+        int             sent;
+        int             long_cycle;
+        offset = '{0, 1, 1, 8, 8};
+        window = '{1, 8, 9, 1, 2};
+        bring_up();
+        write_tx_random(0, 8);
+        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
+        transmit_records(records, 4, 0, 3, 0, 100);
+        send_config(0, records, "increment");
+        core_cycles(20);
+
+        // Local time now moves by exactly 9 ns a cycle and the period is a
+        // multiple of 9, so t takes the same residue modulo 9 in every cycle.
+        // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
+        phase = int'(env.local_ns % 9);
+        records.delete();
+        sent = 0;
+        for (int slot = 0; slot < 30; slot++) begin
+            start = 9 * (222 + 78 * slot) + (phase + offset[slot % 5]) % 9;
+            add_record(records, REC_SLOT, slot, slot_entry(start, window[slot % 5]));
+            sent = sent + (((9 - offset[slot % 5]) % 9 < window[slot % 5]) ? 1 : 0);
+        end
+        add_record(records, REC_TIMING, 0, timing_value(40005, 15700));
+        send_config(0, records, "edges");
+        wait_cycle(4);
+        for (int number = 1; number <= 3; number++) begin
+            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == sent, $sformatf("cycle %0d sent %0d frames on 1 ns to 9 ns windows, expected %0d", number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0, sent));
+        end
+
+        // A step to 8 us before a second puts local time plus the offset into
+        // the next second, whose first boundary is then 40,005 ns in
+        env.set_master(NS_PER_SEC - 8000);
+        sync_from_master(480);
+        wait_steps(1);
+        wait_cycle(env.cycle + 1);
+        require(env.last_boundary == NS_PER_SEC + 40005, $sformatf("cycle after the step to the end of a second opened at %0d", env.last_boundary));
+
+        // A step to 300 ns before receive close lets receive close start while
+        // the boundary is being chosen, so either this boundary or the next is taken
+        env.set_master(NS_PER_SEC + 2 * 40005 - 15700 - 300);
+        sync_from_master(480);
+        wait_steps(2);
+        wait_cycle(env.cycle + 1);
+
+        // Slot 0 falls due halfway through a 34 ms cycle and its frame is held
+        // by the MAC past t = 2^25 ns, so slot 1 is reached with t beyond the
+        // 25 bits of any start plus window. The records land after the last
+        // slot of this cycle and before its receive close.
+        wait_t(23000);
+        records.delete();
+        add_record(records, REC_TIMING, 0, timing_value(0, 15700));
+        add_record(records, REC_SLOT, 0, slot_entry(16777215, 16777215));
+        add_record(records, REC_SLOT, 1, slot_entry(100, 16000000));
+        for (int slot = 2; slot < 30; slot++) begin
+            add_record(records, REC_SLOT, slot, 64'h0);
+        end
+        add_record(records, REC_INCREMENT, 0, 64'hFF00_0000);
+        add_record(records, REC_TIMING, 0, timing_value(34000000, 1000000));
+        send_config(0, records, "long");
+
+        // Step to 32.9 ms, so the boundary at 34 ms is still an offset ahead
+        env.set_master(32900000);
+        sync_from_master(480);
+        wait_steps(3);
+
+        // Counters saturate on both ports during the long cycle
+        fork
+            saturate_counters(0);
+            saturate_counters(1);
+            begin
+                wait_cycle(env.cycle + 1);
+                long_cycle = env.cycle;
+                wait_t(16000000, 1000000.0);
+                env.tx_stall_percent = 100;
+                wait_t(64'd1 << 25, 1000000.0);
+                wait_t((64'd1 << 25) + 20000);
+                require(env.tx_in_frame, "slot 0 frame not held past t = 2^25 ns");
+                env.tx_stall_percent = 0;
+                wait_t((64'd1 << 25) + 400000);
+                require(env.tx_frames_by_cycle.exists(long_cycle) && env.tx_frames_by_cycle[long_cycle] == 1, "the 34 ms cycle did not send exactly one frame");
+            end
+        join
+        wait_ports();
+        read_status_page();
+        expect_reg(REG_BAD_FRAMES, 32'hFFFF_FFFF, '1, "bad frame counts at saturation");
+        expect_reg(REG_ERRORS, 32'hFFFF_FFFF, '1, "segment errors and rejects at saturation");
+        finish_checks();
+        require(env.model.bad_frames[0] == 65535 && env.model.bad_frames[1] == 65535, "model bad frame counts not saturated");
+        require(env.model.segment_errors == 65535 && env.model.rejects == 65535, "model error counts not saturated");
+    endtask
+
+    // ----------------------------------------------------------------------
     // Run selection, watchdog and verdict
     // ----------------------------------------------------------------------
 
@@ -1595,16 +1778,17 @@ module ctc_tb;
             "resets": test_resets();
             "frames": test_frames();
             "host": test_host();
+            "limits": test_limits();
             default: env.fail($sformatf("unknown test %s", test_name));
         endcase
         verdict();
         $finish;
     end
 
-    // Every run ends within 2 ms of simulated time
+    // Every run ends within 4 ms of simulated time
     initial begin : watchdog
-        #2000000.0;
-        env.fail("watchdog: run did not finish within 2 ms");
+        #4000000.0;
+        env.fail("watchdog: run did not finish within 4 ms");
         verdict();
         $finish;
     end
