@@ -148,8 +148,14 @@ flag and counts one segment error. Its payload is still consumed, so the
 next segment is found.
 
 Segments beyond ``count`` are ignored. A station may be refreshed more than
-once in a cycle. The segments then write in the order in which they arrive,
-and the order between the two ports is free.
+once in a cycle. Its segments are then applied one after the other in the
+order of their lookups, which on one port is the order of arrival. A segment
+waits at its lookup while the other port's context holds a segment of the
+same station, from that segment's lookup until its last payload word is
+taken. Every word of the later segment is therefore written after the whole
+earlier segment, and the refreshed flag follows the later result, set if the
+segment is good and cleared if it fails. Segments of different stations are
+not delayed.
 
 3.4 Configuration frames and records
 ------------------------------------
@@ -283,7 +289,10 @@ the front copy have priority over host reads.
 
 If copy-forward has not finished at the swap, the overrun count is
 incremented, the rest of the copy-forward is abandoned, and the stations not
-yet copied show data from two cycles before in the next cycle.
+yet copied show data from two cycles before in the next cycle. When receive
+close ends without a swap, because the period was set to 0, copy-forward
+stops where it is, no overrun is counted, and the ports' later frames are
+refreshed into the same back copy.
 
 4.5 Refresh measurement
 -----------------------
@@ -431,7 +440,8 @@ next boundary is the one that follows.
 
 The boundary is crossed in the first cycle in which local time reaches it.
 Within 4 cycles of that cycle the copies swap and ``cycle_start`` is high
-for one cycle. A cycle period of 0 gives no boundaries.
+for one cycle. A cycle period of 0 gives no boundaries. After a cycle timing record, as
+after a step, no transmit frame starts until the next cycle start.
 
 6.4 Receive close
 -----------------

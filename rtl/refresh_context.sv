@@ -26,6 +26,8 @@ module refresh_context #(
     input  logic [15:0]   push_rww_end,
     output logic          room,
     output logic          empty,
+    input  logic [5:0]    check_station,
+    output logic          holds_station,
 
     input  logic          word_valid,
     input  logic          word_last,
@@ -86,6 +88,10 @@ module refresh_context #(
     assign flush = swap & cf_mode;
     assign empty = ~seg_valid[rd_slot];
     assign room  = ~seg_valid[wr_slot];
+
+    // Queued stations for the lookup interlock
+    assign holds_station = (seg_valid[0] & (seg_station[0] == check_station))
+                         | (seg_valid[1] & (seg_station[1] == check_station));
 
     // ----------------------------------------------------------------------
     // Edge pair allocation, head segment first

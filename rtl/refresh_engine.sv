@@ -92,7 +92,12 @@ module refresh_engine #(
     logic [63:0] flags;
     logic [63:0] flags_next;
 
-    assign flush = swap & cf_mode;
+    // A period of 0 ends receive close without a swap, and copy-forward then
+    // stops as it would at a swap, so the ports' frames can be taken again
+    logic        kill;
+
+    assign kill  = swap | (cf_mode & ~close);
+    assign flush = kill & cf_mode;
 
     // ----------------------------------------------------------------------
     // Lookup
@@ -100,6 +105,8 @@ module refresh_engine #(
 
     logic        room0;
     logic        room1;
+    logic        queued0;
+    logic        queued1;
     logic        push0;
     logic        push1;
     logic        push_write;
@@ -119,7 +126,7 @@ module refresh_engine #(
     refresh_lookup u_lookup (
         .clk             (clk),
         .rst_n           (rst_n),
-        .swap            (swap),
+        .swap            (kill),
         .cf_mode         (cf_mode),
         .flags           (flags),
         .desc0_valid     (desc0_valid),
@@ -134,6 +141,8 @@ module refresh_engine #(
         .desc1_rww_words (desc1_rww_words),
         .room0           (room0),
         .room1           (room1),
+        .queued0         (queued0),
+        .queued1         (queued1),
         .ot_req          (ot_req),
         .ot_gnt          (ot_gnt),
         .ot_index        (ot_index),
@@ -192,7 +201,7 @@ module refresh_engine #(
     ) u_context0 (
         .clk              (clk),
         .rst_n            (rst_n),
-        .swap             (swap),
+        .swap             (kill),
         .cf_mode          (cf_mode),
         .push             (push0),
         .push_write       (push_write),
@@ -207,6 +216,8 @@ module refresh_engine #(
         .push_rww_end     (push_rww_end),
         .room             (room0),
         .empty            (empty[0]),
+        .check_station    (desc1_station),
+        .holds_station    (queued1),
         .word_valid       (word0_valid),
         .word_last        (word0_last),
         .word_bad         (word0_bad),
@@ -258,6 +269,8 @@ module refresh_engine #(
         .push_rww_end     (push_rww_end),
         .room             (room1),
         .empty            (empty[1]),
+        .check_station    (desc0_station),
+        .holds_station    (queued0),
         .word_valid       (word1_valid),
         .word_last        (word1_last),
         .word_bad         (word1_bad),
@@ -336,7 +349,7 @@ module refresh_engine #(
     ) u_aligner (
         .clk          (clk),
         .rst_n        (rst_n),
-        .kill         (swap),
+        .kill         (kill),
         .kill_release (flush),
         .in_slot      (grant[0] | grant[1]),
         .in_context   (sel),
@@ -440,7 +453,7 @@ module refresh_engine #(
             front_start   <= '0;
             front_end     <= '0;
         end else begin
-            front_write   <= a2_write & cf_mode & ~swap;
+            front_write   <= a2_write & cf_mode & ~kill;
             front_release <= a2_release & cf_mode & ~flush;
             front_pair    <= a2_pair;
             front_word    <= a2_unit[UA-1:UA-10];
@@ -523,7 +536,7 @@ module refresh_engine #(
     refresh_slice u_even (
         .clk        (clk),
         .rst_n      (rst_n),
-        .kill       (swap),
+        .kill       (kill),
         .in_valid   (merge_write & ~merge_word[0]),
         .in_port    (~cf_mode),
         .in_row     (merge_word[9:1]),
@@ -540,7 +553,7 @@ module refresh_engine #(
     refresh_slice u_odd (
         .clk        (clk),
         .rst_n      (rst_n),
-        .kill       (swap),
+        .kill       (kill),
         .in_valid   (merge_write & merge_word[0]),
         .in_port    (~cf_mode),
         .in_row     (merge_word[9:1]),
@@ -595,7 +608,7 @@ module refresh_engine #(
             .live         (~pair_free[p]),
             .issue        (edge_issue[2*p]),
             .ret          (edge_ret[2*p]),
-            .merge_valid  (merge_write & ~swap),
+            .merge_valid  (merge_write & ~kill),
             .merge_word   (merge_word),
             .update_snoop (snoop_hit),
             .update_data  (update_data),
@@ -616,7 +629,7 @@ module refresh_engine #(
             .live         (~pair_free[p]),
             .issue        (edge_issue[2*p+1]),
             .ret          (edge_ret[2*p+1]),
-            .merge_valid  (merge_write & ~swap),
+            .merge_valid  (merge_write & ~kill),
             .merge_word   (merge_word),
             .update_snoop (snoop_hit),
             .update_data  (update_data),
@@ -736,7 +749,7 @@ module refresh_engine #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cf_mode <= 1'b0;
-        end else if (swap) begin
+        end else if (kill) begin
             cf_mode <= 1'b0;
         end else if (close & port0_idle & port1_idle & drained) begin
             cf_mode <= 1'b1;
@@ -755,7 +768,7 @@ module refresh_engine #(
     // Refreshed flags
     // ----------------------------------------------------------------------
 
-    // Two segments of one station ending together keep the port 1 result
+    // The lookup interlock keeps two segments of one station from ending together
     always_comb begin
         flags_next = flags;
         for (int c = 0; c < 2; c++) begin

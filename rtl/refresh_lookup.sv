@@ -21,6 +21,8 @@ module refresh_lookup (
     input  logic [10:0] desc1_rww_words,
     input  logic        room0,
     input  logic        room1,
+    input  logic        queued0,
+    input  logic        queued1,
 
     output logic        ot_req,
     input  logic        ot_gnt,
@@ -58,6 +60,9 @@ module refresh_lookup (
 
     logic       wait0;
     logic       wait1;
+    logic       hold0;
+    logic       hold1;
+    logic       cancel;
     logic       cf_wait;
     logic [6:0] cf_station;
     logic       cf_end;
@@ -74,8 +79,8 @@ module refresh_lookup (
     // returns, so the check reads the descriptor at the FIFO head
     assign cf_end       = cf_station[6];
     assign cf_refreshed = flags[cf_station[5:0]];
-    assign req0         = desc0_valid & ~wait0 & room0 & ~cf_mode;
-    assign req1         = desc1_valid & ~wait1 & room1 & ~cf_mode;
+    assign req0         = desc0_valid & ~wait0 & room0 & ~cf_mode & ~hold0;
+    assign req1         = desc1_valid & ~wait1 & room1 & ~cf_mode & ~hold1;
     assign req_cf       = cf_mode & ~cf_end & ~cf_wait & ~cf_refreshed & room0;
     assign pick1        = req1 & (~req0 | ~last1);
 
@@ -112,7 +117,7 @@ module refresh_lookup (
             tag_src[0]   <= issue_src;
             tag_stale[0] <= swap;
             for (int i = 1; i < 3; i++) begin
-                tag_valid[i] <= tag_valid[i-1] & ~(swap & (tag_src[i-1] == SRC_CF));
+                tag_valid[i] <= tag_valid[i-1] & ~(swap & (tag_src[i-1] == SRC_CF)) & ~((i == 1) & cancel);
                 tag_src[i]   <= tag_src[i-1];
                 tag_stale[i] <= tag_stale[i-1] | swap;
             end
@@ -233,16 +238,59 @@ module refresh_lookup (
             wait0 <= 1'b0;
             wait1 <= 1'b0;
         end else begin
-            if (found_valid & (found_src == SRC_PORT0)) begin
+            if ((found_valid & (found_src == SRC_PORT0)) | (cancel & (tag_src[0] == SRC_PORT0))) begin
                 wait0 <= 1'b0;
             end else if (issue & ~req_cf & ~pick1) begin
                 wait0 <= 1'b1;
             end
-            if (found_valid & (found_src == SRC_PORT1)) begin
+            if ((found_valid & (found_src == SRC_PORT1)) | (cancel & (tag_src[0] == SRC_PORT1))) begin
                 wait1 <= 1'b0;
             end else if (issue & ~req_cf & pick1) begin
                 wait1 <= 1'b1;
             end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Station interlock
+    // ----------------------------------------------------------------------
+
+    logic issue0;
+    logic issue1;
+    logic found0;
+    logic found1;
+    logic head0;
+    logic head1;
+    logic same_head;
+    logic clash0;
+    logic clash1;
+
+    // A port's own lookup holds the station at its FIFO head until the entry
+    // returns, then in the found stage, then in its context's queue
+    assign issue0    = issue & ~req_cf & ~pick1;
+    assign issue1    = issue & ~req_cf & pick1;
+    assign found0    = found_valid & (found_src == SRC_PORT0);
+    assign found1    = found_valid & (found_src == SRC_PORT1);
+    assign head0     = wait0 & ~found0;
+    assign head1     = wait1 & ~found1;
+    assign same_head = (desc0_station == desc1_station);
+
+    assign clash0 = queued0 | (found1 & (found_station == desc0_station)) | (head1 & same_head);
+    assign clash1 = queued1 | (found0 & (found_station == desc1_station)) | (head0 & same_head);
+
+    // The compare is registered to keep it off the table request path. The
+    // hold stops a request while the clash lasts, and the cancel drops a read
+    // issued in the cycle in which the clash began or the descriptor arrived.
+    // A cancelled read frees its port and is issued again once the hold clears.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold0  <= 1'b0;
+            hold1  <= 1'b0;
+            cancel <= 1'b0;
+        end else begin
+            hold0  <= desc0_valid & clash0;
+            hold1  <= desc1_valid & clash1;
+            cancel <= (issue0 & clash0) | (issue1 & clash1);
         end
     end
 
