@@ -206,22 +206,20 @@ counterexamples that the text as written admits.
 
 1. A station that arrives on both ports in one cycle, with one copy cut
    short, can end with a word of the failed copy while its refreshed flag is
-   set, so copy-forward never repairs it (case C1). The rule of the
-   Pingyao-CTC Block Specification, section 3.3, that leaves the order
-   between the ports free must change. A segment waits at its lookup while
-   the other port context holds a segment of the same station, so that the
-   segments of one station write one after the other and the later segment
-   wins whole. The outcome for two segments of one station in the
-   Pingyao-CTC Interface, section 3.2, follows from this rule.
+   set, so copy-forward never repairs it (case C1). The specification
+   (section 3.3) now holds a segment at its lookup while the other port
+   holds a segment of the same station, so the segments of one station are
+   written one after the other and the later one is applied whole. The
+   Pingyao-CTC Interface, section 3.2, follows this rule.
 2. The Pingyao-CTC Block Specification, section 4.2, says that the front
    copy holds the data of the last good segment. A later failing segment of
    the same station clears the flag (sections 3.3 and 3.5), and
    copy-forward then restores the data of the cycle before (case C2).
-   Section 4.2 should read "the data of its last segment of cycle n, when
-   that segment was good".
-3. The Pingyao-CTC Block Specification, section 4.3, should state rule 3 of
-   section 2.2. Without it the first word of an area can reach the merge
-   before its edge read returns (case C6).
+   Section 4.2 now gives the data of the last segment of the cycle when
+   that segment was good.
+3. Without rule 3 of section 2.2 the first word of an area can reach the
+   merge before its edge read returns (case C6). The specification, section
+   4.3, now states the rule.
 4. The Pingyao-CTC Block Specification, section 7.2, does not say whether a
    write lost in a host reset is applied, and the model lets it be applied
    or not. The rule of the Pingyao-CTC Interface, section 3.1, that a write
@@ -241,9 +239,12 @@ counterexamples that the text as written admits.
 Each case below comes from a counterexample. Cases C1 to C6 use the layout
 of section 2.1, with the start of the port 1 frame swept over 0 to 12
 cycles after the port 0 frame, so that each collision falls in every cycle
-of its window. Cases C1 to C6 join the bench runs ``edges`` and
-``copy_forward``, and cases C7 to C11 join ``resets`` (Pingyao-CTC Design
-Review Record, findings R1, R2, R7 and S2).
+of its window. They belong with the bench runs ``edges`` and
+``copy_forward``, and cases C7 to C11 with ``resets`` (Pingyao-CTC Design
+Review Record, findings R1, R2, R7 and S2). Not every case is yet a directed
+case of the top-level bench. Case C1 was run on the refresh engine alone when
+the interlock was added, and the Pingyao-CTC Verification Plan lists what the
+top-level runs cover.
 
 ===  ============================  ======================================  ==============================================
 No.  Case                          Stimulus                                Expected

@@ -264,6 +264,8 @@ window of the current and the carried word by bytes and then by bits, which
 gives the aligned word, its mask and its word address. The word is then
 merged in the even or the odd merge slice, by address parity, and written.
 
+A context merges no word of an area until the reads of the area's held
+edge words have returned or been overtaken by a write to the same address.
 Words that an area covers are written whole. The first and last words of an
 area are merged with their held edge word, and the merged word is written
 whole. A held edge word takes every later write to its own address, from
