@@ -10,7 +10,7 @@ SIGNOFF  := signoff run signoff/ctc.toml -D revision=$(REVISION) -j $(THREADS)
 
 export TMPDIR := /tmp
 
-.PHONY: help bench function early ci signoff model clean
+.PHONY: help bench function early ci ci-function ci-flow signoff model clean
 
 help:
 	@echo "make bench      sign-off lock, design and bench checks"
@@ -29,7 +29,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # --------------------------------------------------------------------------
 # Flow
@@ -39,6 +39,20 @@ function:
 
 early:
 	$(SIGNOFF) --early $(BUILD)/flow/$(REVISION)/3_place.odb --out $(BUILD)/signoff/early
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# The function checks run on cores 8 to 14 beside the flow on cores 0 to 7
+ci-function:
+	taskset -c 8-14 signoff run signoff/ctc.toml -D revision=$(REVISION) -j 7 \
+	    --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+ci-flow: flow-ci early
+
+ci:
+	bash .ci/steps
 
 # --------------------------------------------------------------------------
 # Sign-off

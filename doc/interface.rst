@@ -25,45 +25,45 @@ Every input is driven by ``sg13g2_buf_2`` and every output is loaded with
 counted from the mean clock arrival at the block's registers. In scan shift
 every port has 10.0 ns in and out against a 40 ns clock.
 
-=====================  =====  =====  ==========  =====  ======  =================================
-Port                   Dir    Width  Clock       Edge   Budget  Function
-=====================  =====  =====  ==========  =====  ======  =================================
-clk_core               in     1                  SE             core clock, 115 MHz
-rst_core_n             in     1      async       S              core reset, active low
-clk_host               in     1                  N              host clock, 100 MHz
-rst_host_n             in     1      async       N              host reset, active low
-scan_en                in     1      static      S              scan shift enable
-test_mode              in     1      static      S              test mode, bypasses reset
-                                                                synchronizers
-scan_in                in     16     both        S      10.0    scan chain inputs (shift only)
-scan_out               out    16     both        S      10.0    scan chain outputs (shift only)
-rx0_tdata, rx1_tdata   in     32     clk_core    W      3.5     receive data
-rx0_tuser, rx1_tuser   in     2      clk_core    W      3.5     frame status, first beat
-rx0_tlast, rx1_tlast   in     1      clk_core    W      3.5     last beat of a frame
-rx0_tvalid, rx1_tvalid in     1      clk_core    W      3.5     beat valid
-rx0_tready, rx1_tready out    1      clk_core    W      3.9     beat taken
-tx_tdata               out    32     clk_core    W      3.9     transmit data
-tx_tlast               out    1      clk_core    W      3.9     last beat of a frame
-tx_tvalid              out    1      clk_core    W      3.9     beat valid
-tx_tready              in     1      clk_core    W      3.5     beat taken by the MAC
-ptp_sync_valid         in     1      clk_core    W      3.5     Sync report, one cycle
-ptp_offset_sec         in     48     clk_core    W      3.5     master less local, seconds, signed
-ptp_offset_ns          in     32     clk_core    W      3.5     master less local, ns, signed
-ptp_delay_ns           in     32     clk_core    W      3.5     peer delay, ns
-ptp_time_sec           out    48     clk_core    W      3.9     local time, seconds
-ptp_time_ns            out    32     clk_core    W      3.9     local time, ns
-cycle_start            out    1      clk_core    N      4.3     cycle start, one cycle high
-s_axi_aw*              in     33     clk_host    N      5.0     write address channel
-s_axi_awready          out    1      clk_host    N      5.5
-s_axi_w*               in     38     clk_host    N      5.0     write data channel
-s_axi_wready           out    1      clk_host    N      5.5
-s_axi_b*               out    7      clk_host    N      5.5     write response channel
-s_axi_bready           in     1      clk_host    N      5.0
-s_axi_ar*              in     33     clk_host    N      5.0     read address channel
-s_axi_arready          out    1      clk_host    N      5.5
-s_axi_r*               out    40     clk_host    N      5.5     read data channel
-s_axi_rready           in     1      clk_host    N      5.0
-=====================  =====  =====  ==========  =====  ======  =================================
+======================  ===  =====  ========  ====  ======  ==================================
+Port                    Dir  Width  Clock     Edge  Budget  Function
+======================  ===  =====  ========  ====  ======  ==================================
+clk_core                in   1                SE            core clock, 115 MHz
+rst_core_n              in   1      async     S             core reset, active low
+clk_host                in   1                N             host clock, 100 MHz
+rst_host_n              in   1      async     N             host reset, active low
+scan_en                 in   1      static    S             scan shift enable
+test_mode               in   1      static    S             test mode, bypasses reset
+                                                            synchronizers
+scan_in                 in   16     both      S     10.0    scan chain inputs (shift only)
+scan_out                out  16     both      S     10.0    scan chain outputs (shift only)
+rx0_tdata, rx1_tdata    in   32     clk_core  W     3.5     receive data
+rx0_tuser, rx1_tuser    in   2      clk_core  W     3.5     frame status, first beat
+rx0_tlast, rx1_tlast    in   1      clk_core  W     3.5     last beat of a frame
+rx0_tvalid, rx1_tvalid  in   1      clk_core  W     3.5     beat valid
+rx0_tready, rx1_tready  out  1      clk_core  W     3.9     beat taken
+tx_tdata                out  32     clk_core  W     3.9     transmit data
+tx_tlast                out  1      clk_core  W     3.9     last beat of a frame
+tx_tvalid               out  1      clk_core  W     3.9     beat valid
+tx_tready               in   1      clk_core  W     3.5     beat taken by the MAC
+ptp_sync_valid          in   1      clk_core  W     3.5     Sync report, one cycle
+ptp_offset_sec          in   48     clk_core  W     3.5     master less local, seconds, signed
+ptp_offset_ns           in   32     clk_core  W     3.5     master less local, ns, signed
+ptp_delay_ns            in   32     clk_core  W     3.5     peer delay, ns
+ptp_time_sec            out  48     clk_core  W     3.9     local time, seconds
+ptp_time_ns             out  32     clk_core  W     3.9     local time, ns
+cycle_start             out  1      clk_core  N     4.3     cycle start, one cycle high
+s_axi_aw*               in   33     clk_host  N     5.0     write address channel
+s_axi_awready           out  1      clk_host  N     5.5
+s_axi_w*                in   38     clk_host  N     5.0     write data channel
+s_axi_wready            out  1      clk_host  N     5.5
+s_axi_b*                out  7      clk_host  N     5.5     write response channel
+s_axi_bready            in   1      clk_host  N     5.0
+s_axi_ar*               in   33     clk_host  N     5.0     read address channel
+s_axi_arready           out  1      clk_host  N     5.5
+s_axi_r*                out  40     clk_host  N     5.5     read data channel
+s_axi_rready            in   1      clk_host  N     5.0
+======================  ===  =====  ========  ====  ======  ==================================
 
 The AXI4 channels carry ``s_axi_awid[3:0]``, ``s_axi_awaddr[15:0]``,
 ``s_axi_awlen[7:0]``, ``s_axi_awsize[2:0]``, ``s_axi_awburst[1:0]`` and
@@ -80,15 +80,15 @@ same fields as the write address channel, and ``s_axi_rid[3:0]``,
 The MAC-side pins lie on the west edge in the MAC's order, listed from south
 to north. Each bus runs from bit 0 upward.
 
-===  ==================================================================
+===  ===========================================================
 No.  Group
-===  ==================================================================
+===  ===========================================================
 1    rx0_tdata, rx0_tuser, rx0_tlast, rx0_tvalid, rx0_tready
 2    rx1_tdata, rx1_tuser, rx1_tlast, rx1_tvalid, rx1_tready
 3    ptp_sync_valid, ptp_offset_ns, ptp_offset_sec, ptp_delay_ns
 4    ptp_time_ns, ptp_time_sec
 5    tx_tdata, tx_tlast, tx_tvalid, tx_tready
-===  ==================================================================
+===  ===========================================================
 
 The north edge holds, from west to east, the AXI4 write address, write data,
 write response, read address and read data channels, then ``clk_host``,
@@ -103,16 +103,16 @@ The host sees a 64 KB map of 32-bit registers. Byte a of a region is byte a % 8
 of its 64-bit memory word a / 8, so the lower address of a word is its low
 half.
 
-==================  ======  ======  ==============================================
-Address             Size    Access  Content
-==================  ======  ======  ==============================================
-0x0000 to 0x1FFF    8 KB    R       front receive copy, words 0 to 1,023
-0x2000 to 0x27FF    2 KB    R/W     back transmit copy, words 0 to 255
-0x3000 to 0x31FF    512 B   R       offset table, entries 0 to 63
-0x3400 to 0x35FF    512 B   R       slot table, entries 0 to 63
-0x3800 to 0x383F    64 B    R       status page (section 4)
-other                               DECERR
-==================  ======  ======  ==============================================
+================  =====  ======  ====================================
+Address           Size   Access  Content
+================  =====  ======  ====================================
+0x0000 to 0x1FFF  8 KB   R       front receive copy, words 0 to 1,023
+0x2000 to 0x27FF  2 KB   R/W     back transmit copy, words 0 to 255
+0x3000 to 0x31FF  512 B  R       offset table, entries 0 to 63
+0x3400 to 0x35FF  512 B  R       slot table, entries 0 to 63
+0x3800 to 0x383F  64 B   R       status page (section 4)
+other                            DECERR
+================  =====  ======  ====================================
 
 A write to a read-only region gets SLVERR and changes nothing. Reads of
 unused status addresses return 0.
@@ -179,25 +179,25 @@ against a configuration write                  the write. The order is free.
 The status page is read only. Counters are 32 bits, wrap, and reset with
 clk_core.
 
-=======  ================  ===========================================================
-Offset   Name              Content
-=======  ================  ===========================================================
-0x00     cycle_count       incremented at every swap
-0x04     overrun_count     cycles in which copy-forward had not finished at the swap
-0x08     refresh_cycles    last completed cycle, from the swap to its last refresh write
-0x0C     status            bit 0 ready (memory clear done), bit 1 locked, bit 2
-                           receive closed, bit 3 cycle period set, bit 4 back copy
-                           (0 is A)
-0x10     refreshed_lo      refreshed flags of stations 0 to 31, last completed cycle
-0x14     refreshed_hi      refreshed flags of stations 32 to 63
-0x18     bad_frames        bits 15:0 port 0, bits 31:16 port 1, saturating
-0x1C     errors            bits 15:0 segment errors, bits 31:16 configuration rejects,
-                           saturating
-0x20     time_ns           local time, ns, sampled when the host reads it
-0x24     time_sec_lo       local time, seconds 31:0, sampled with time_ns
-0x28     time_sec_hi       local time, seconds 47:32, sampled with time_ns
-0x2C     increment         the increment in use, 8.24 fixed point
-=======  ================  ===========================================================
+======  ==============  =============================================================
+Offset  Name            Content
+======  ==============  =============================================================
+0x00    cycle_count     incremented at every swap
+0x04    overrun_count   cycles in which copy-forward had not finished at the swap
+0x08    refresh_cycles  last completed cycle, from the swap to its last refresh write
+0x0C    status          bit 0 ready (memory clear done), bit 1 locked, bit 2
+                        receive closed, bit 3 cycle period set, bit 4 back copy
+                        (0 is A)
+0x10    refreshed_lo    refreshed flags of stations 0 to 31, last completed cycle
+0x14    refreshed_hi    refreshed flags of stations 32 to 63
+0x18    bad_frames      bits 15:0 port 0, bits 31:16 port 1, saturating
+0x1C    errors          bits 15:0 segment errors, bits 31:16 configuration rejects,
+                        saturating
+0x20    time_ns         local time, ns, sampled when the host reads it
+0x24    time_sec_lo     local time, seconds 31:0, sampled with time_ns
+0x28    time_sec_hi     local time, seconds 47:32, sampled with time_ns
+0x2C    increment       the increment in use, 8.24 fixed point
+======  ==============  =============================================================
 
 A read of time_ns samples the local time. time_sec_lo and time_sec_hi return
 the seconds of that sample, so a read of the three in address order gives one
