@@ -9,15 +9,15 @@ Run place-2
 1 Purpose
 =========
 
-``make flow-ci FLOW_CPUS=8-14 THREADS=7`` at commit d11f4eb places the
-trial netlist, which carries the station interlock and the copy-forward stop
+``make ci`` in a clean clone of commit 9773f38 (the RTL of commit d11f4eb),
+with ``make flow-ci`` on eight threads, places the trial netlist, which carries the station interlock and the copy-forward stop
 of the refresh engine, and holds it to the placed-timing target of a func
 WNS no worse than -0.43 ns at the slow corner.
 
 2 Result
 ========
 
-The figures come from build/flow/base/reports, with ideal clocks, scan flops,
+The figures come from the clone's build/flow/base/reports, with ideal clocks, scan flops,
 clock gates, 5% derate and 0.26 ns of setup uncertainty.
 
 ===========================  ==========
@@ -25,14 +25,14 @@ Figure                       Value
 ===========================  ==========
 Setup WNS, func, slow        -0.034 ns
 Setup TNS, func, slow        -0.034 ns
-Worst clk_host slack         +0.91 ns
+Worst clk_host slack         +0.90 ns
 Worst bounded crossing       +1.75 ns
 Worst reset recovery         +3.32 ns
 Hold WNS, func, fast         -0.273 ns
 Hold TNS, func, fast         -139.9 ns
-Utilization                  52%
+Utilization                  51%
 Checks of place-check        30 passed, 0 failed
-Synthesis to place-check     236 s
+Synthesis to place-check     324 s
 ===========================  ==========
 
 The worst path, from the report::
@@ -61,3 +61,11 @@ The placed layout is in place-2.png beside this record: the transmit copies
 against the north edge, the tables below them, receive copy A and receive copy
 B with the merge channel between their pin edges, and the fixed data
 registers in red under the macro pins.
+
+5 Repeat
+========
+
+The same stages run from the working tree of that time, on seven threads,
+gave the same setup and hold figures with a placed area of 1,816,531 um2
+against 1,806,115 um2 here. ``signoff run --early`` on the placed database
+passed lock, sdc, constrained and exceptions.

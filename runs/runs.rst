@@ -17,5 +17,5 @@ Run         Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 synth-1     d11f4eb      synthesis                                                1,731,669   cell count, width 64 and 32
 place-1     pre-67a36bf  placement  -0.037    -0.037    -0.271                    1,808,630   first full placement
 function-2  d11f4eb      bench                                                                99.29% lines, 27 of 30 mutants
-place-2     d11f4eb      placement  -0.034    -0.034    -0.273                    1,816,531   trial netlist placed
+place-2     9773f38      placement  -0.034    -0.034    -0.273                    1,806,115   trial netlist placed
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ==============================

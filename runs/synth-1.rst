@@ -49,8 +49,33 @@ without buffers and 0.6% of area. The excess lies in the time unit (about
 9,900 cells in a hierarchy-kept count, against 4,500 planned), the transmit
 scheduler (5,900 against 4,000) and the refresh engine (12,200 against
 7,000), whose adders, held edge words and gather shifter are larger than the
-plan allowed for. The hierarchy-kept count by unit is given in the
-Pingyao-CTC Implementation document.
+plan allowed for.
+
+The count by unit below comes from ``make synth-units`` at commit 9773f38,
+which keeps the hierarchy. Equal registers are then not merged across units
+and buffers are placed differently, so its total of 49,680 cells without
+buffers lies above the flat count. Macros are counted in their memory units.
+
+==================  ======  =======  ======  ============
+Unit                Cells   Buffers  Logic   Plan
+==================  ======  =======  ======  ============
+u_engine            13,474  983      12,491  7,000
+u_time              10,852  898      9,954   4,500
+u_scheduler         6,414   473      5,941   4,000
+u_link_memory       2,991   210      2,781   1,500
+u_rx0, u_rx1        5,208   484      4,724   4,000
+u_config            2,223   404      1,819   1,500
+u_host_bridge       2,354   176      2,178   5,000 with the
+u_host_port         1,825   230      1,595   host FIFOs and
+u_request_fifo      2,033   157      1,876   status page
+u_response_fifo     1,580   122      1,458
+u_status            1,299   55       1,244
+u_tx_memory         1,837   114      1,723   800 with both
+u_offset_table      1,048   117      931     tables
+u_slot_table        1,047   117      930
+resets and top      51      16       35
+Total               54,236  4,556    49,680  31,000
+==================  ======  =======  ======  ============
 
 4 Decision
 ==========
