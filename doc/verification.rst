@@ -284,8 +284,11 @@ cleared while the target wraps          division, so the boundary does not chang
 
 The engine's kill of a held edge word's update, at a swap or when receive
 close ends without one, also survives the run of commit d11f4eb (mutant 92,
-``u_last`` of edge pair 2, a pair that only copy-forward uses). It has not yet
-been analysed or given a test, so it stays open.
+``u_last`` of edge pair 2). Edge pair 2 serves only copy-forward, and every
+kill in copy-forward also frees the pair, so the killed write can only reach a
+held word that is reloaded, with its state cleared, before it is used again.
+No port shows the change, and no run is added for it. This was found by
+reading the engine's edge register and has no proof of its own.
 
 2.4 Results
 -----------

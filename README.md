@@ -78,4 +78,4 @@ The test command of CI is `make ci`.
 - Hold repair at the SRAM data inputs (about 0.27 ns at the fast corner before repair).
 - The two ECOs (hold timeout, transmit guard band) and their sign-off.
 - The cell count, 42,565 against an estimate of 31,000.
-- Six surviving mutants that change nothing the specification defines at the ports (listed in the Pingyao-CTC Verification Plan).
+- Seven surviving mutants that change nothing the specification defines at the ports, by the reasoning in the Pingyao-CTC Verification Plan, section 2.3.
