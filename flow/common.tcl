@@ -144,3 +144,43 @@ proc register_instances {} {
     }
     return $found
 }
+
+# The flop that drives a macro input, or the first flop that a macro output drives
+proc pin_register {iterm direction} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [[$other getMTerm] getName]
+        if {($direction eq "in" && $pin eq "Q") || ($direction eq "out" && $pin eq "D")} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at the fast one and the design area
+proc write_summary {path} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set summary [open $path w]
+    puts $summary [format "setup WNS slow  %8.3f ns" [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+    puts $summary [format "setup TNS slow  %8.3f ns" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+    puts $summary [format "hold WNS fast   %8.3f ns" [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
+    puts $summary [format "hold TNS fast   %8.3f ns" [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+    with_output_to_variable area {
+        report_design_area
+    }
+    puts $summary [string trim $area]
+    close $summary
+    puts [exec cat $path]
+}

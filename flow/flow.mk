@@ -1,5 +1,5 @@
 # ==========================================================================
-# flow.mk : synthesis to placement, included by the Makefile
+# flow.mk : synthesis to GDS, included by the Makefile
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -22,10 +22,17 @@ FLOW_PIN         := taskset -c $(FLOW_CPUS)
 FLOW_TIME         = /usr/bin/time -f "FLOW TIME $@ %e s"
 OPENROAD          = $(FLOW_TIME) $(FLOW_PIN) openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS             = $(FLOW_TIME) $(FLOW_PIN) yosys
-FLOW_COMMON      := flow/settings.tcl flow/common.tcl $(FLOW_BUILD)/lib/views.done
-FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc)
+KLAYOUT           = $(FLOW_TIME) $(FLOW_PIN) klayout -zz
+FLOW_COMMON      := flow/settings.tcl flow/common.tcl
+FLOW_ROUTE       := $(FLOW_COMMON) flow/route_settings.tcl
+FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+STAMPS           := $(FLOW_BUILD)/stamps
 
 .PHONY: synth synth-units floorplan scan pdn place place-global place-check place-image flow-ci flow-clean
+.PHONY: cts clock-check global-route route final gds route-image flow-always
+
+# A failed stage leaves no output that a later run would take as done
+.DELETE_ON_ERROR:
 
 # --------------------------------------------------------------------------
 # Stages
@@ -37,6 +44,29 @@ scan:         $(FLOW_BUILD)/2_2_scan.odb
 pdn:          $(FLOW_BUILD)/2_3_pdn.odb
 place-global: $(FLOW_BUILD)/3_1_global.odb
 place:        $(FLOW_BUILD)/3_place.odb
+cts:          $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route:        $(FLOW_BUILD)/5_2_route.odb
+final:        $(FLOW_BUILD)/6_final.odb
+gds:          $(FLOW_BUILD)/6_final.gds
+
+# --------------------------------------------------------------------------
+# Stamps
+# --------------------------------------------------------------------------
+
+# The checkout's file dates mean nothing here: a new clone dates every file
+# anew, and the build folder keeps another clock. Each stage's stamp holds a
+# hash of its input files, of the settings given as words and of the stamps
+# it depends on, and is rewritten only when that hash changes. Outputs
+# depend on stamps and on the outputs before them, never on sources.
+#   $(call stamp,files,words)
+define stamp
+	@mkdir -p $(@D)
+	@set -o pipefail; { echo '$(2)'; sha256sum $(1); cat $(filter $(STAMPS)/%,$^) /dev/null; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "FLOW STAMP $(@F) changed"; fi
+endef
+
+flow-always:
 
 # --------------------------------------------------------------------------
 # Run-time macro views
@@ -47,58 +77,144 @@ place:        $(FLOW_BUILD)/3_place.odb
 KIT_LIB          := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 MACRO_MASTERS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_CORNERS    := slow_1p08V_125C fast_1p32V_m55C
+MACRO_VIEWS      := $(foreach master,$(MACRO_MASTERS),$(foreach corner,$(MACRO_CORNERS),$(KIT_LIB)/$(master)_$(corner).lib))
+VIEW_EDIT        := s/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/
 
-$(FLOW_BUILD)/lib/views.done:
+$(STAMPS)/0_views: flow-always
+	$(call stamp,$(MACRO_VIEWS),$(VIEW_EDIT))
+
+$(FLOW_BUILD)/lib/views.done: $(STAMPS)/0_views
 	@mkdir -p $(FLOW_BUILD)/lib
-	for master in $(MACRO_MASTERS); do \
-	    for corner in $(MACRO_CORNERS); do \
-	        sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' \
-	            $(KIT_LIB)/$${master}_$${corner}.lib > $(FLOW_BUILD)/lib/$${master}_$${corner}.lib; \
-	    done; \
+	for view in $(MACRO_VIEWS); do \
+	    sed '$(VIEW_EDIT)' $$view > $(FLOW_BUILD)/lib/$$(basename $$view); \
 	done
 	grep -L 'max_capacitance  : 0.064' $(FLOW_BUILD)/lib/*.lib | (! grep .)
 	touch $@
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_SOURCES) design.json flow/synth.tcl flow/settings.tcl $(FLOW_BUILD)/lib/views.done
-	@mkdir -p $(FLOW_BUILD)
+# --------------------------------------------------------------------------
+# Synthesis to placement
+# --------------------------------------------------------------------------
+
+$(STAMPS)/1_synth: $(STAMPS)/0_views flow-always
+	$(call stamp,$(FLOW_SOURCES) design.json flow/synth.tcl flow/settings.tcl,REFRESH_WIDTH=$(REFRESH_WIDTH) $(FLOW_SET))
+
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth $(FLOW_BUILD)/lib/views.done
 	$(YOSYS) -c flow/synth.tcl -l $(FLOW_BUILD)/1_synth.log > /dev/null
 
 # Cell count by unit from a run that keeps the hierarchy
 synth-units: $(FLOW_BUILD)/1_synth_units.txt
 
-$(FLOW_BUILD)/1_synth_units.txt: $(FLOW_SOURCES) design.json flow/synth.tcl flow/settings.tcl $(FLOW_BUILD)/lib/views.done
-	@mkdir -p $(FLOW_BUILD)
+$(FLOW_BUILD)/1_synth_units.txt: $(STAMPS)/1_synth $(FLOW_BUILD)/lib/views.done
 	FLOW_KEEP_UNITS=1 $(YOSYS) -c flow/synth.tcl -l $(FLOW_BUILD)/1_synth_units.log > /dev/null
 
-$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+$(STAMPS)/2_1_floorplan: $(STAMPS)/1_synth flow-always
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan $(FLOW_BUILD)/1_synth.v
 	$(OPENROAD) -log $(FLOW_BUILD)/2_1_floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(STAMPS)/2_2_scan: $(STAMPS)/2_1_floorplan flow-always
+	$(call stamp,flow/scan.tcl $(FLOW_COMMON))
+
+$(FLOW_BUILD)/2_2_scan.odb: $(STAMPS)/2_2_scan $(FLOW_BUILD)/2_1_floorplan.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/2_2_scan.log flow/scan.tcl
 
-$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/2_3_pdn: $(STAMPS)/2_2_scan flow-always
+	$(call stamp,flow/pdn.tcl $(FLOW_COMMON))
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(STAMPS)/2_3_pdn $(FLOW_BUILD)/2_2_scan.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/2_3_pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_3_pdn.odb flow/place_global.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+$(STAMPS)/3_1_global: $(STAMPS)/2_3_pdn flow-always
+	$(call stamp,flow/place_global.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/3_1_global.odb: $(STAMPS)/3_1_global $(FLOW_BUILD)/2_3_pdn.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/3_1_global.log flow/place_global.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl flow/scan_chains.tcl flow/export_shapes.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS)
+$(STAMPS)/3_place: $(STAMPS)/3_1_global flow-always
+	$(call stamp,flow/place.tcl flow/scan_chains.tcl flow/export_shapes.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/3_place.odb: $(STAMPS)/3_place $(FLOW_BUILD)/3_1_global.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
 
 # --------------------------------------------------------------------------
-# Placed design against the floorplan and scan targets
+# Clock tree to GDS
 # --------------------------------------------------------------------------
 
-# FLOW_SET="name=value ..." replaces settings, for example to show a failing check
-place-check: $(FLOW_BUILD)/3_place.odb flow/check_placed.tcl
-	$(OPENROAD) -log $(FLOW_BUILD)/check_placed.log flow/check_placed.tcl
+$(STAMPS)/4_cts: $(STAMPS)/3_place flow-always
+	$(call stamp,flow/cts.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
-# Picture of the placed layout
+$(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts $(FLOW_BUILD)/3_place.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+$(STAMPS)/5_1_grt: $(STAMPS)/4_cts flow-always
+	$(call stamp,flow/global_route.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt $(FLOW_BUILD)/4_cts.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
+
+$(STAMPS)/5_2_route: $(STAMPS)/5_1_grt flow-always
+	$(call stamp,flow/detail_route.tcl $(FLOW_ROUTE))
+
+$(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route $(FLOW_BUILD)/5_1_grt.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
+
+$(STAMPS)/6_final: $(STAMPS)/5_2_route flow-always
+	$(call stamp,flow/final.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(STAMPS)/6_final $(FLOW_BUILD)/5_2_route.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+$(STAMPS)/6_final_gds: $(STAMPS)/6_final flow-always
+	$(call stamp,flow/stream.py)
+
+$(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
+	$(KLAYOUT) -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ \
+	    > $(FLOW_BUILD)/6_final_gds.log
+	tail -n 3 $(FLOW_BUILD)/6_final_gds.log
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+# CHECK_SET="name=value ..." replaces settings of the check alone, for
+# example to show that it fails, and leaves the stages as built
+place-check: $(FLOW_BUILD)/3_place.odb
+	FLOW_SET="$(CHECK_SET)" $(OPENROAD) -log $(FLOW_BUILD)/check_placed.log flow/check_placed.tcl
+
+# Insertion delay and skew of clk_core on the tree (CLOCK_STAGE=4_cts) or
+# on the routed block with extracted wires (CLOCK_STAGE=6_final)
+CLOCK_STAGE ?= 4_cts
+
+clock-check: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	FLOW_SET="$(CHECK_SET)" CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) \
+	    -log $(FLOW_BUILD)/check_clock_$(CLOCK_STAGE).log flow/check_clock.tcl
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
 place-image: $(FLOW_BUILD)/reports/3_place.png
 
-$(FLOW_BUILD)/reports/3_place.png: $(FLOW_BUILD)/3_place.odb flow/layout_image.py
+$(STAMPS)/3_place_image: $(STAMPS)/3_place flow-always
+	$(call stamp,flow/layout_image.py)
+
+$(FLOW_BUILD)/reports/3_place.png: $(STAMPS)/3_place_image $(FLOW_BUILD)/3_place.odb
 	$(FLOW_PIN) klayout -zz -r flow/layout_image.py -rd shape_file=$(FLOW_BUILD)/reports/3_place_shapes.txt \
 	    -rd image_file=$@ -rd width=1800
+
+route-image: $(FLOW_BUILD)/reports/6_final.png
+
+$(STAMPS)/6_final_image: $(STAMPS)/6_final_gds flow-always
+	$(call stamp,flow/route_image.py)
+
+$(FLOW_BUILD)/reports/6_final.png: $(STAMPS)/6_final_image $(FLOW_BUILD)/6_final.gds
+	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_final.gds \
+	    -rd image_file=$@ -rd width=1800
+
+# --------------------------------------------------------------------------
+# Groups
+# --------------------------------------------------------------------------
 
 # What CI runs of the flow, about five minutes on eight threads
 flow-ci: place place-check

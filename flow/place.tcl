@@ -20,9 +20,16 @@ stitch_scan_chains
 # Repair
 # --------------------------------------------------------------------------
 
+# The functional constraints hold scan_en and test_mode constant, which
+# keeps them from buffer_ports and repair_design. They are freed for both,
+# so that scan_en, with a load at every flop, gets a buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_last_gasp
 
 # --------------------------------------------------------------------------
@@ -64,16 +71,4 @@ report_checks -path_delay min -group_path_count 20 -format end -corner fast > $r
 report_design_area > $reports/3_place_area.txt
 export_shapes $reports/3_place_shapes.txt
 
-set summary [open $reports/3_place_summary.txt w]
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-puts $summary [format "setup WNS slow  %8.3f ns" [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
-puts $summary [format "setup TNS slow  %8.3f ns" [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
-puts $summary [format "hold WNS fast   %8.3f ns" [expr {1e9 * [sta::worst_slack_scene $fast min]}]]
-puts $summary [format "hold TNS fast   %8.3f ns" [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]
-with_output_to_variable area {
-    report_design_area
-}
-puts $summary [string trim $area]
-close $summary
-puts [exec cat $reports/3_place_summary.txt]
+write_summary $reports/3_place_summary.txt

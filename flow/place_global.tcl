@@ -40,25 +40,6 @@ proc facing_rows {inst count} {
     return $levels
 }
 
-# The flop that drives a macro input, or the first flop that a macro output drives
-proc pin_register {iterm direction} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {![string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set pin [[$other getMTerm] getName]
-        if {($direction eq "in" && $pin eq "Q") || ($direction eq "out" && $pin eq "D")} {
-            return $inst
-        }
-    }
-    return ""
-}
-
 # Each SRAM's read register lies under its DOUT pin and its write register
 # under its DIN pin, so the merge slices and shifters line up with the bits.
 # Output registers take the two rows next to the pins, alternating by bit.

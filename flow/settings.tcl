@@ -169,6 +169,14 @@ set signal_layers   Metal2-Metal5
 set clock_layers    Metal2-Metal5
 
 # --------------------------------------------------------------------------
+# Clock tree to GDS
+# --------------------------------------------------------------------------
+
+# In a file of their own, so that changing them leaves the stages up to
+# placement as built
+source flow/route_settings.tcl
+
+# --------------------------------------------------------------------------
 # Overrides
 # --------------------------------------------------------------------------
 

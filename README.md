@@ -9,14 +9,15 @@ host on its own clock access to the front receive copy and the back transmit
 copy. It is one flat level, `ctc`, in IHP SG13G2 at 115 MHz with eight SRAM
 macros.
 
-![Placed layout, run place-2](runs/place-2.png)
+![Routed layout, run route-1](runs/route-1.png)
 
 ## Status
 
 The RTL, testbench, reference model, constraints and the flow through
-placement are complete at full size. The block is **not signed off**: no
-clock tree, routing or GDS of the base has been completed yet, so
-`signoff run` has not been run whole, and the two ECOs have not been started.
+placement are complete at full size, and a first routed database with its GDS
+exists (run route-1). The block is **not signed off**: the routed database
+misses setup by 1.28 ns after extraction, `signoff run` has not been run
+whole, and the two ECOs have not been started.
 The figures below come from commit d11f4eb unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
@@ -31,9 +32,12 @@ The figures below come from commit d11f4eb unless a row says otherwise.
 | Starting utilization | 46% | 46.0% at floorplan | place-2 |
 | Outline | 3:2 | die 2,340.96 x 1,561.14 um, core 2,305.44 x 1,523.34 um | place-2 |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
-| clk_core insertion and skew | 2.7 ns, 0.6 ns | not yet measured on a committed run | |
+| clk_core insertion and skew | 2.7 ns, 0.6 ns | 2.618 ns, 0.441 ns (own script, after the tree) | route-1 |
+| Routed setup, func, slow corner | WNS 0 | -1.277 ns, extracted by OpenRCX | route-1 |
+| Routed hold, func, fast corner | WNS 0 | -0.046 ns | route-1 |
+| Router violations, antennas | 0 | 0, 0 | route-1 |
 | Static IR drop | 3% per rail | not yet analysed | |
-| DRC, LVS, antennas | clean | not yet run | |
+| DRC and LVS by the kit's decks | clean | not yet run | |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -56,6 +60,7 @@ OpenROAD, Verilator, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi model checks, outside CI |
+| `make gds` | clock tree, routing, final database and GDS after placement |
 | `make signoff` | the whole sign-off run (needs the routed database) |
 
 The test command of CI is `make ci`.
@@ -74,8 +79,8 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole `signoff run` of the base.
-- Hold repair at the SRAM data inputs (about 0.27 ns at the fast corner before repair).
+- Setup closure of the routed base (-1.277 ns, long host read-data wires with weak drivers, run record route-1) and the whole `signoff run`.
+- Hold after routing (-0.046 ns) and slew violations of the routed base.
 - The two ECOs (hold timeout, transmit guard band) and their sign-off.
 - The cell count, 42,565 against an estimate of 31,000.
 - Seven surviving mutants that change nothing the specification defines at the ports, by the reasoning in the Pingyao-CTC Verification Plan, section 2.3.
