@@ -55,18 +55,18 @@ bands between the rows were planned for a core of 1,483 um and are scaled by
 (1,527.12 - 565.82) / 720 = 1.335 to the real height, then snapped to the row
 grid. The rows are listed below from south to north.
 
-===================  ===========  ============  ============  ===============
-Region               Orientation  Planned (um)  Placed (um)   Bottom y (um)
-===================  ===========  ============  ============  ===============
-South band                        80            105.84        18.90
-Receive copy B       MX           191.34        191.34        124.74
-Merge channel                     120           160.20        316.08
-Receive copy A       R0           191.34        191.34        476.28
-Engine band                       220           292.50        667.62
-Offset, slot table   R0           64.36         64.36         960.12
-North band                        300           400.58        1,024.48
-Transmit copies      R0           118.78        118.78        1,425.06
-===================  ===========  ============  ============  ===============
+==================  ===========  ============  ===========  =============
+Region              Orientation  Planned (um)  Placed (um)  Bottom y (um)
+==================  ===========  ============  ===========  =============
+South band                       80            105.84       18.90
+Receive copy B      MX           191.34        191.34       124.74
+Merge channel                    120           160.20       316.08
+Receive copy A      R0           191.34        191.34       476.28
+Engine band                      220           292.50       667.62
+Offset, slot table  R0           64.36         64.36        960.12
+North band                       300           400.58       1,024.48
+Transmit copies     R0           118.78        118.78       1,425.06
+==================  ===========  ============  ===========  =============
 
 Even banks, the offset table and transmit copy 0 are in the west column at
 x = 676.80 um. Odd banks, the slot table and transmit copy 1 are in the east
@@ -96,13 +96,13 @@ Pins are placed by script in the order of the Pingyao-CTC Interface, section
 2.2, on the layer of each edge's direction. The table below gives each edge's
 span and pitch.
 
-=======  =======  =====  =============================  ==========
-Edge     Layer    Pins   Span (um)                      Pitch (um)
-=======  =======  =====  =============================  ==========
-West     Metal3   302    38.90 to 1,526.02              4.92
-North    Metal2   161    37.76 to 656.80 (west strip)   3.85
-South    Metal2   35     37.76 to 2,246.08              63.1
-=======  =======  =====  =============================  ==========
+=====  ======  ====  ============================  ==========
+Edge   Layer   Pins  Span (um)                     Pitch (um)
+=====  ======  ====  ============================  ==========
+West   Metal3  302   38.90 to 1,526.02             4.92
+North  Metal2  161   37.76 to 656.80 (west strip)  3.85
+South  Metal2  35    37.76 to 2,246.08             63.1
+=====  ======  ====  ============================  ==========
 
 ``clk_core`` is placed 20 um from the southeast corner on Metal2. The north
 pins stay over the west strip, because the transmit copies block Metal2 to
@@ -120,14 +120,14 @@ hold timeout and guard band changes must fit without moving other cells. The
 legalizer takes a partial blockage as a full one, so these two are removed
 before detailed placement. The placed densities are given below.
 
-===============  ===========  =====
-Region           Measured     Limit
-===============  ===========  =====
-Core             51.4%        70%
-Merge channel    39.2%        60%
-North band       25.4%        60%
-Spine            1.2%         10%
-===============  ===========  =====
+=============  ========  =====
+Region         Measured  Limit
+=============  ========  =====
+Core           51.4%     70%
+Merge channel  39.2%     60%
+North band     25.4%     60%
+Spine          1.2%      10%
+=============  ========  =====
 
 7 Power Grid
 ============
@@ -137,16 +137,16 @@ straps, and a ring on the same two layers inside the die margin. TopMetal1
 carries the block pins where the chip's TopMetal2 grid crosses it, and the
 block draws no TopMetal2 shape. The layers are listed below.
 
-=============  ==========  ==========  ==========  ================================
-Shape          Layer       Width (um)  Pitch (um)  Placement
-=============  ==========  ==========  ==========  ================================
-Rails          Metal1      0.44        3.78        every row
-Core straps    Metal5      2.2         60.48       VDD and VSS 30.24 apart
-Core straps    TopMetal1   2.2         75.6        offset 13.6
-Ring           Metal5,     5.0         spacing 2   4.5 from the core
-               TopMetal1
-Macro grid     Metal5      2.0         20.0        over each SRAM's Metal4 pins
-=============  ==========  ==========  ==========  ================================
+===========  =========  ==========  ==========  ============================
+Shape        Layer      Width (um)  Pitch (um)  Placement
+===========  =========  ==========  ==========  ============================
+Rails        Metal1     0.44        3.78        every row
+Core straps  Metal5     2.2         60.48       VDD and VSS 30.24 apart
+Core straps  TopMetal1  2.2         75.6        offset 13.6
+Ring         Metal5,    5.0         spacing 2   4.5 from the core
+             TopMetal1
+Macro grid   Metal5     2.0         20.0        over each SRAM's Metal4 pins
+===========  =========  ==========  ==========  ============================
 
 The ring takes 4.5 + 5 + 2 + 5 = 16.5 um, inside the 17.76 um margin. The
 Metal5 straps start above the south band, which leaves the band free for the
@@ -160,69 +160,160 @@ check_power_grid finds an unconnected shape on VDD or VSS, if any supply pin
 has no net, or if a Metal5 strap lies in the south band. Static IR drop is not
 analysed at this stage.
 
-8 Clocks and Constraints
-========================
-
-clk_core enters at the southeast corner. Its trunk is planned west along the
-south band on Metal5, about 820 um to the spine, then north up the spine on
-Metal4, with taps at the merge channel, the engine band, the north band and
-the west strip. On Metal5 the horizontal leg costs about 0.16 ns against
-0.35 ns on Metal3. Leaf clusters are held to 8 sinks by the Liberty fanout
-limit, within an insertion delay of 2.7 ns and a skew of 0.6 ns at the slow
-corner.
+8 Constraints
+=============
 
 The constraints are written for each mode, with the margins, ports and
 crossings of both in a shared file. The clocks and mode settings are listed
 below.
 
-========================  ==================  ==================
-Item                      func                shift
-========================  ==================  ==================
-clk_core period           8.695 ns            40.0 ns
-clk_host period           10.0 ns             40.0 ns
-Uncertainty, setup, hold  0.26, 0.05 ns       0.26, 0.05 ns
-Derate, cells and nets    0.95 and 1.05       0.95 and 1.05
-scan_en, test_mode        0                   1
-Input driver              sg13g2_buf_2        sg13g2_buf_2
-Output load               20 fF               20 fF
-========================  ==================  ==================
+========================  =============  =============
+Item                      func           shift
+========================  =============  =============
+clk_core period           8.695 ns       40.0 ns
+clk_host period           10.0 ns        40.0 ns
+Uncertainty, setup, hold  0.26, 0.05 ns  0.26, 0.05 ns
+Derate, cells and nets    0.95 and 1.05  0.95 and 1.05
+scan_en, test_mode        0              1
+Input driver              sg13g2_buf_2   sg13g2_buf_2
+Output load               20 fF          20 fF
+========================  =============  =============
 
 Port delays count from the registers' mean clock arrival. Every port outside
 the resets has the budgets below, with scan ports on clk_host for chains 14
 and 15 and on clk_core otherwise.
 
-=================================  ========  =========  =====  =====
-Ports                              Clock     Mode       In     Out
-=================================  ========  =========  =====  =====
-MAC streams and PTP time           clk_core  func       3.5    3.9
-cycle_start                        clk_core  func              4.3
-Host AXI4                          clk_host  func       5.0    5.5
-Scan                               own       func       3.5    3.9
-Every port                         own       shift      10.0   10.0
-=================================  ========  =========  =====  =====
+========================  ========  =====  ====  ====
+Ports                     Clock     Mode   In    Out
+========================  ========  =====  ====  ====
+MAC streams and PTP time  clk_core  func   3.5   3.9
+cycle_start               clk_core  func         4.3
+Host AXI4                 clk_host  func   5.0   5.5
+Scan                      own       func   3.5   3.9
+Every port                own       shift  10.0  10.0
+========================  ========  =====  ====  ====
 
 The crossings are bounded by set_max_delay -ignore_clock_latency of 8.695 ns
 with their hold checks removed, as listed below. The Gray pointers are named by
 their synchronizers and the launching clock, because synthesis merges the top
 Gray bit with the binary count's register.
 
-==========================  =================================  ==========================
-Crossing                    From                               To
-==========================  =================================  ==========================
-Request FIFO pointers       clk_host, clk_core                 first synchronizer stages
-Request FIFO words          u_request_fifo.storage registers   clk_core
-Response FIFO pointers      clk_core, clk_host                 first synchronizer stages
-Response FIFO words         u_response_fifo.storage registers  clk_host
-Core ready                  core_ready register                u_ready_sync first stage
-Resets                      rst_core_n, rst_host_n             every endpoint
-==========================  =================================  ==========================
+======================  =================================  =========================
+Crossing                From                               To
+======================  =================================  =========================
+Request FIFO pointers   clk_host, clk_core                 first synchronizer stages
+Request FIFO words      u_request_fifo.storage registers   clk_core
+Response FIFO pointers  clk_core, clk_host                 first synchronizer stages
+Response FIFO words     u_response_fifo.storage registers  clk_host
+Core ready              core_ready register                u_ready_sync first stage
+Resets                  rst_core_n, rst_host_n             every endpoint
+======================  =================================  =========================
 
 The SRAM views give a DOUT limit of 6.4e-14 in a pF library, which no load
 meets, so the read data pins are held to 0.064 pF and the flow reads run-time
 copies of the views with that value.
 
-9 Scan
-======
+9 Clock Tree
+============
+
+9.1 Trunk
+---------
+
+clk_core enters at the southeast corner, while most of its registers lie
+west and north of the macro columns. A trunk of sg13g2_buf_16 cells, one every
+400 um, carries the clock west along the middle of the south band, where the
+Metal5 straps leave a gap, to the spine between the columns and north up the
+spine. The table below gives the trunk of run route-1.
+
+=============  ===============  ========================
+Buffer         Planned at (um)  Leg
+=============  ===============  ========================
+clock_trunk_0  2,320.8, 71.8    beside the clock pin
+clock_trunk_1  1,920.8, 71.8    south band, west
+clock_trunk_2  1,520.8, 71.8    south band, at the spine
+clock_trunk_3  1,498.4, 449.4   spine, north
+clock_trunk_4  1,498.4, 787.9   spine, tap
+=============  ===============  ========================
+
+The tap stands at the height of the registers' centroid. The tree builder
+moves the tap buffer to the root of its tree, at about (1,170, 714) in the
+engine band, so the last trunk leg crosses the receive A row on Metal5. Every
+net between trunk and tree buffers (491 in run route-1) takes the rule
+clock_double, at twice the minimum width and spacing (0.40 and 0.42 um on
+Metal2 to Metal5), and global routing keeps these nets on Metal4 and Metal5.
+Leaf nets keep the default rule and may use any signal layer. The taps at the
+merge channel, north band and west strip that the plan shows are not built:
+one tap and the tree below it meet the insertion target.
+
+9.2 Leaves
+----------
+
+The tree builder works below the tap, at clk_host and below each of the 42
+clock gates, with the settings below. Liberty limits every net to a fanout
+of 8, the clock included.
+
+========================  ===========================
+Setting                   Value
+========================  ===========================
+Cluster size              8 sinks
+Cluster diameter          60 um
+Clustering levels         2
+Buffers                   sg13g2_buf_8, sg13g2_buf_16
+Distance between buffers  400 um
+Dummy loads               none
+========================  ===========================
+
+The tree builder would give the eight SRAMs a tree of their own, balanced
+only roughly against the registers. Their clock pins are therefore taken off
+the clock before the tree is built, and each then joins the leaf that drives
+one of its own read or write registers, the one nearest its clock pin that
+still has room below the fanout limit. In run route-1 the leaf driver lies
+35 to 123 um from the clock pin.
+
+9.3 Insertion Delay and Skew
+----------------------------
+
+``make clock-check`` measures clk_core at the slow corner alone, with the
+constraints' 5% late derate, at every register and macro clock pin (7,358
+and 8 in run route-1). Insertion delay is the latest rising arrival, and skew
+is the latest less the earliest. On the tree stage it estimates wires from
+the platform's average clock layer, and on the final database
+(``CLOCK_STAGE=6_final``) it extracts them. The check fails above the
+specification's limits, as listed below for run route-1.
+
+===============  ==========  ========  ======
+Figure           Tree stage  Routed    Limit
+===============  ==========  ========  ======
+Insertion delay  2.618 ns    1.475 ns  2.7 ns
+Skew             0.441 ns    0.121 ns  0.6 ns
+===============  ==========  ========  ======
+
+The estimate at the tree stage is pessimistic, because the trunk and inner
+nets run on wide Metal4 and Metal5, with a quarter of the average layer's
+resistance or less. The routed figure is the one that counts.
+
+9.4 Repair after the Tree
+-------------------------
+
+Port delays count from the registers' mean clock arrival, so the
+constraints are read again once ``::clock_tree_built`` is set. Setup is
+repaired first, then hold with a margin of 0.05 ns. The functional
+constraints hold scan_en and test_mode at 0, which would leave the scan
+shift paths unrepaired, so both are freed during hold repair. Legalizing
+moves the new cells, so hold repair runs twice with a detailed placement
+after each. The SRAM data and address inputs need up to 0.41 ns of hold at
+the fast corner. The hold repair of run route-1 is summarized below.
+
+===============================  =====
+Item                             Count
+===============================  =====
+Hold cells added                 1,281
+Macro inputs driven by logic     728
+Macro inputs behind a hold cell  645
+===============================  =====
+
+10 Scan
+=======
 
 Every flop is replaced by sg13g2_sdfrbp_1 before the power grid is built,
 because scan replacement fails once the grid exists. Timing repair may later
@@ -230,55 +321,110 @@ size a few of them to sg13g2_sdfrbp_2. Clock gates keep SCE on scan_en from
 the RTL. After global placement the flops are stitched into 16 chains by
 location, in a serpentine through 200 um bands, balanced within each clock
 domain. A chain that would end on a synchronizer's first stage ends on
-another register instead. In run place-1 the chains are as follows.
+another register instead. scan_en, which has a load at every flop, is freed
+from its case analysis while ports are buffered and design rules repaired, so
+that it gets a buffer tree within the fanout limit of 8. In run place-1 the
+chains are as follows.
 
-=========  ======  =========  =========
-Clock      Chains  Registers  Length
-=========  ======  =========  =========
-clk_core   14      7,357      525, 526
-clk_host   2       608        304
-=========  ======  =========  =========
+========  ======  =========  ========
+Clock     Chains  Registers  Length
+========  ======  =========  ========
+clk_core  14      7,357      525, 526
+clk_host  2       608        304
+========  ======  =========  ========
 
-10 Flow
+12 Flow
 =======
+
+12.1 Stages
+-----------
 
 The flow is Yosys and OpenROAD Tcl, one script per stage with a database
 after each, driven by make. Synthesis maps with an ABC script of delay
 mapping, buffering and sizing and keeps every register's name, and the
-floorplan removes the synthesis buffers before sizing the core. The stages and
-their run times in run place-1 are listed below.
+floorplan removes the synthesis buffers before sizing the core. Every stage
+runs on eight threads pinned to eight cores. The stages and their run times
+are listed below, up to placement from run place-1 and after it from run
+route-1.
 
-=================  ======================  ==========
-Target             Output                  Time (s)
-=================  ======================  ==========
-``synth``          ``1_synth.v``           41
-``floorplan``      ``2_1_floorplan.odb``   9
-``scan``           ``2_2_scan.odb``        1
-``pdn``            ``2_3_pdn.odb``         7
-``place-global``   ``3_1_global.odb``      184
-``place``          ``3_place.odb``         69
-``place-check``    report                  10
-=================  ======================  ==========
+================  =======================  ========
+Target            Output                   Time (s)
+================  =======================  ========
+``synth``         ``1_synth.v``            41
+``floorplan``     ``2_1_floorplan.odb``    9
+``scan``          ``2_2_scan.odb``         1
+``pdn``           ``2_3_pdn.odb``          7
+``place-global``  ``3_1_global.odb``       184
+``place``         ``3_place.odb``          69
+``place-check``   report                   10
+``cts``           ``4_cts.odb``            56
+``clock-check``   report                   10
+``global-route``  ``5_1_grt.odb``          962
+``route``         ``5_2_route.odb``        1,512
+``final``         ``6_final.odb``, DEF     67
+``gds``           ``6_final.gds``          7
+``route-image``   ``reports/6_final.png``  5
+================  =======================  ========
 
 The flow stops on an unconstrained endpoint or a missing port delay
-(check_setup), on an SDC query that matches nothing, on an illegal macro and
-on an unconnected supply. ``place-check`` then holds the placed design to the
-outline, utilization, macro slots and orientations, halos, spine and band
-densities, pin edges and order, scan cells and chains, and the routing and
-supply layers. A setting can be replaced on the command line
-(``FLOW_SET="scan_chains=15"``) to see a check fail. CI runs ``flow-ci``,
-which is ``place`` and ``place-check``, in about five and a half minutes.
+(check_setup), on an SDC query that matches nothing, on an illegal macro, on
+an unconnected supply, on global routing overflow, on an unrouted net and on
+a cell without layout in the GDS. ``place-check`` then holds the placed
+design to the outline, utilization, macro slots and orientations, halos,
+spine and band densities, pin edges and order, scan cells and chains, and the
+routing and supply layers. A setting can be replaced for a check alone
+(``CHECK_SET="scan_chains=15"``) to see it fail, and ``FLOW_SET`` replaces
+settings for every stage of a trial run. CI runs ``flow-ci``, which is
+``place`` and ``place-check``, in about five and a half minutes.
+
+12.2 Rebuilds
+-------------
+
+Make rebuilds a stage only when the content of its inputs changes, never on
+file dates, because a new checkout dates every file anew and the build
+folder keeps another clock. Each stage has a stamp in ``stamps/`` of its
+build folder, holding a SHA-256 hash of its input files, of the command-line
+settings that it reads and of the stamp of the stage before it. The stamp is
+rewritten only when that hash changes, and the stage's output depends on its
+stamp and on the output before it. A failed stage deletes its output. The
+inputs of each stage are listed below, besides settings.tcl and common.tcl,
+which every OpenROAD stage reads.
+
+=============  ==============================================================
+Stamp          Inputs
+=============  ==============================================================
+0_views        the kit's SRAM Liberty files and the edit applied to them
+1_synth        RTL files, design.json, synth.tcl, settings.tcl,
+               ``REFRESH_WIDTH``, ``FLOW_SET``
+2_1_floorplan  floorplan.tcl, the constraints with the sourced
+               /opt/signoff/sdc.tcl, ``FLOW_SDC``
+2_2_scan       scan.tcl
+2_3_pdn        pdn.tcl
+3_1_global     place_global.tcl, the constraints
+3_place        place.tcl, scan_chains.tcl, export_shapes.tcl, the constraints
+4_cts          cts.tcl, route_settings.tcl, the constraints
+5_1_grt        global_route.tcl, route_settings.tcl, the constraints
+5_2_route      detail_route.tcl, route_settings.tcl
+6_final        final.tcl, route_settings.tcl, the constraints
+6_final_gds    stream.py
+=============  ==============================================================
+
+Settings of the clock tree and later stages stand in route_settings.tcl, so
+that changing them leaves the stages up to placement as built. Touching every
+file of the checkout rebuilds nothing. An edit of cts.tcl rebuilds the tree
+and every later stage, an edit of detail_route.tcl only detailed routing and
+what follows, and a change of the RTL the whole flow.
 
 Placed timing in run place-1, with ideal clocks, is given below.
 
-=============================  ==========
-Figure                         Value
-=============================  ==========
-Setup WNS, func, slow          -0.037 ns
-Setup TNS, func, slow          -0.037 ns
-Hold WNS, func, fast           -0.271 ns
-Hold TNS, func, fast           -145.1 ns
-=============================  ==========
+=====================  =========
+Figure                 Value
+=====================  =========
+Setup WNS, func, slow  -0.037 ns
+Setup TNS, func, slow  -0.037 ns
+Hold WNS, func, fast   -0.271 ns
+Hold TNS, func, fast   -145.1 ns
+=====================  =========
 
 The worst setup path runs from the port context's segment phase to a
 refreshed flag through 19 gates and 6 buffers, and it is the only negative

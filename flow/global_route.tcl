@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
+set_layer_rc -layer Metal5 -resistance [lindex $metal5_rc 0] -capacitance [lindex $metal5_rc 1]
 set_dont_use $repair_dont_use
 
 set reports $build_dir/reports

@@ -56,3 +56,9 @@ set antenna_cell      sg13g2_antennanp
 set antenna_rounds    5
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules         $platform_dir/rcx_patterns.rules
+
+# Metal5 extracts at 0.189 fF/um in run route-1 against the platform's
+# 0.086 fF/um, and the nets that detour over the macro rows run on it, so
+# estimates from global routes take the extracted value. The resistance is
+# the platform's, given again because set_layer_rc sets both.
+set metal5_rc {6.84051e-4 1.89e-4}
