@@ -16,8 +16,10 @@ the macro rows. Data enters from the MAC pins on the west edge, runs east into
 the merge channel between the two receive rows, and reaches the host through
 the west strip to the northwest corner under the host pins.
 
-The figures in this document come from run place-1, ``make flow-ci`` at a
-refresh width of 64 on eight threads.
+The figures up to placement come from run place-1, ``make flow-ci`` at a
+refresh width of 64 on eight threads. The clock tree and routing figures come
+from runs route-1 to route-3, ``make gds`` on a later RTL with 7,358
+clk_core registers, as each section names.
 
 2 Outline
 =========
@@ -297,19 +299,19 @@ resistance or less. The routed figure is the one that counts.
 
 Port delays count from the registers' mean clock arrival, so the
 constraints are read again once ``::clock_tree_built`` is set. Setup is
-repaired first, then hold with a margin of 0.05 ns. The functional
+repaired first, then hold, both with a margin of 0.1 ns. The functional
 constraints hold scan_en and test_mode at 0, which would leave the scan
 shift paths unrepaired, so both are freed during hold repair. Legalizing
 moves the new cells, so hold repair runs twice with a detailed placement
 after each. The SRAM data and address inputs need up to 0.41 ns of hold at
-the fast corner. The hold repair of run route-1 is summarized below.
+the fast corner. The hold repair of run route-3 is summarized below.
 
 ===============================  =====
 Item                             Count
 ===============================  =====
-Hold cells added                 1,281
+Hold cells added                 1,683
 Macro inputs driven by logic     728
-Macro inputs behind a hold cell  645
+Macro inputs behind a hold cell  654
 ===============================  =====
 
 10 Scan
@@ -333,6 +335,92 @@ clk_core  14      7,357      525, 526
 clk_host  2       608        304
 ========  ======  =========  ========
 
+11 Routing and Layout
+=====================
+
+11.1 Global Route
+-----------------
+
+Before global routing, an sg13g2_antennanp diode is placed beside every SRAM
+input and beside every gate that an SRAM output drives (2,768 diodes),
+because the SRAM abstracts carry no antenna areas and check_antennas cannot
+see a net that crosses their edge. The global router holds back capacity on
+each layer as listed below, most on the crowded lower layers.
+
+======  ==========
+Layer   Adjustment
+======  ==========
+Metal2  0.65
+Metal3  0.5
+Metal4  0.15
+Metal5  0.15
+======  ==========
+
+Signals use Metal2 to Metal5 and reach the Metal1 pins by vias. Vertical
+routes cannot cross a macro row, because the SRAMs block Metal1 to Metal4,
+so a net between two bands detours to the spine or the west strip and runs
+there on Metal4 and across the rows on Metal5. Such nets are far longer than
+placement estimates, so slew, capacitance and timing are repaired again on
+the global routes, with each round of new cells legalized and routed
+incrementally. Margins cover the step from estimated to extracted wires:
+20% on slew and capacitance, and 0.1 ns on both setup and hold. Metal5
+extracts at 0.189 fF/um, more than twice the platform's estimate, and the
+estimates take that value. The slow corner takes all wire resistance and
+capacitance 11% higher, as sign-off's maximum RC does. Antennas are then
+repaired on the global routes. The flow stops on any overflow.
+
+11.2 Detailed Route, Fill and GDS
+---------------------------------
+
+Detailed routing is followed by check_antennas, and each round of diodes
+that repair_antennas adds is routed again, up to five rounds. The flow stops
+on an unrouted net. Plain fill cells (sg13g2_fill_8 down to sg13g2_fill_1)
+then fill the rows, because decap cells beside routed Metal1 break M1.b, and
+global_connect ties their supplies. The database ``6_final.odb`` and the DEF
+are written before extraction, which drops the router's patches. Timing is
+then reported on wires extracted with the platform's OpenRCX rules.
+
+The GDS ``6_final.gds`` is streamed by KLayout from the DEF with the kit's
+layer map. The LEF files are given with full paths, because a .lyt counts
+them from the DEF's folder and a missing LEF loses the vias with only a
+warning. Each cell then takes the kit's layout, and the flow stops on a cell
+without one, other than the SRAMs' empty bit cell placeholders. Pins are
+drawn on datatype 2 of their metal and labelled on datatype 25.
+
+11.3 Results
+------------
+
+The routed block of run route-3 is summarized below. The flow's figures
+read its own extraction at nominal RC on both corners. The sign-off figures
+come from ``signoff run`` with the groups slack, clocks, electrical, routing,
+antenna, placement and drc on the same database and its GDS, with maximum RC
+at the slow corner and minimum RC at the fast one. LVS, IR drop and the other
+groups were not run.
+
+===================================  =========  ===========
+Figure                               Flow       Sign-off
+===================================  =========  ===========
+Global route overflow                0
+Setup WNS, func, slow                +0.606 ns  -0.028 ns
+Setup endpoints missed               0          1 of 16,700
+Hold WNS, func and shift, fast       -0.018 ns  -0.013 ns
+Hold endpoints missed                1          1 of 16,684
+Slew over the limit, slow            1 pin      3 pins
+Capacitance over the limit, slow     2 pins     4 pins
+Router markers                       0          0
+Kit DRC markers, GDS                            0
+Antenna violations                   0          0
+Antenna diodes, global and detailed  129, 21
+Wire length                          4.70 m     4.70 m
+Vias                                 455,011
+Cell area without fill                          1.07 mm2
+Utilization, cells and macros        56%
+===================================  =========  ===========
+
+The misses lie on long nets between the bands, mainly on the host read
+path to the response FIFO in the northwest corner, and on one scan shift
+path. No repair runs after detailed routing yet, so they stand open.
+
 12 Flow
 =======
 
@@ -345,7 +433,7 @@ mapping, buffering and sizing and keeps every register's name, and the
 floorplan removes the synthesis buffers before sizing the core. Every stage
 runs on eight threads pinned to eight cores. The stages and their run times
 are listed below, up to placement from run place-1 and after it from run
-route-1.
+route-3.
 
 ================  =======================  ========
 Target            Output                   Time (s)
@@ -357,11 +445,11 @@ Target            Output                   Time (s)
 ``place-global``  ``3_1_global.odb``       184
 ``place``         ``3_place.odb``          69
 ``place-check``   report                   10
-``cts``           ``4_cts.odb``            56
+``cts``           ``4_cts.odb``            64
 ``clock-check``   report                   10
-``global-route``  ``5_1_grt.odb``          962
-``route``         ``5_2_route.odb``        1,512
-``final``         ``6_final.odb``, DEF     67
+``global-route``  ``5_1_grt.odb``          610
+``route``         ``5_2_route.odb``        1,542
+``final``         ``6_final.odb``, DEF     77
 ``gds``           ``6_final.gds``          7
 ``route-image``   ``reports/6_final.png``  5
 ================  =======================  ========
@@ -415,6 +503,9 @@ file of the checkout rebuilds nothing. An edit of cts.tcl rebuilds the tree
 and every later stage, an edit of detail_route.tcl only detailed routing and
 what follows, and a change of the RTL the whole flow.
 
+12.3 Timing by Stage
+--------------------
+
 Placed timing in run place-1, with ideal clocks, is given below.
 
 =====================  =========
@@ -432,3 +523,14 @@ endpoint. The worst clk_host path has 0.79 ns of slack, the bounded crossings
 2.39 ns and the reset recovery paths 3.62 ns. The hold misses are at the SRAM
 data inputs, which need 0.41 ns at the fast corner, and are left to hold
 repair after clock tree synthesis.
+
+Timing in run route-3 after each later stage is given below. The tree and
+global-route stages estimate wires, and the final stage extracts them.
+
+===========  =========  =========  ==========
+Stage        Setup WNS  Hold WNS   Area (um2)
+===========  =========  =========  ==========
+``4_cts``    +0.046 ns  +0.063 ns  1,925,281
+``5_1_grt``  +0.035 ns  +0.100 ns  1,957,252
+``6_final``  +0.606 ns  -0.018 ns  1,957,367
+===========  =========  =========  ==========

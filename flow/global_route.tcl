@@ -9,7 +9,11 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
-set_layer_rc -layer Metal5 -resistance [lindex $metal5_rc 0] -capacitance [lindex $metal5_rc 1]
+foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    set_layer_rc -layer $layer -corner slow -resistance [expr {$slow_rc_scale * $resistance}] \
+        -capacitance [expr {$slow_rc_scale * $capacitance}]
+}
 set_dont_use $repair_dont_use
 
 set reports $build_dir/reports
@@ -75,7 +79,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_
 # estimated, so slew and timing are repaired again on the global routes,
 # and each round of new cells is legalized and routed incrementally
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -43,8 +43,12 @@ set repair_dont_use {
     sg13g2_dllr_1
     sg13g2_dllrq_1
 }
-set setup_margin 0.0
-set hold_margin  0.05
+# Margins cover the step from estimated to extracted wires, which in run
+# route-2 cost up to 0.09 ns of hold and 14% of slew
+set setup_margin 0.1
+set hold_margin  0.1
+set slew_margin  20
+set cap_margin   20
 
 # --------------------------------------------------------------------------
 # Routing
@@ -57,8 +61,15 @@ set antenna_rounds    5
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules         $platform_dir/rcx_patterns.rules
 
-# Metal5 extracts at 0.189 fF/um in run route-1 against the platform's
-# 0.086 fF/um, and the nets that detour over the macro rows run on it, so
-# estimates from global routes take the extracted value. The resistance is
-# the platform's, given again because set_layer_rc sets both.
-set metal5_rc {6.84051e-4 1.89e-4}
+# Wire resistance (kohm/um) and capacitance (pF/um) for estimates from
+# global routes. They are the platform's, but Metal5 extracts at 0.189 fF/um
+# in run route-1 against its 0.086, and the nets that detour over the macro
+# rows run on it. The slow corner takes them 11% higher, as sign-off's
+# maximum RC does.
+set route_layer_rc {
+    Metal2 2.53519e-3 1.69121e-4
+    Metal3 1.54329e-3 1.82832e-4
+    Metal4 6.31424e-4 1.66454e-4
+    Metal5 6.84051e-4 1.89e-4
+}
+set slow_rc_scale 1.11

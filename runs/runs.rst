@@ -12,12 +12,13 @@ tree. Area is the placed standard-cell and macro area reported by OpenROAD, and
 DRC is the detailed router's violation count.
 A record of each run stands beside this table under the run's name.
 
-==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ================================
-Run         Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Note
-==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ================================
-synth-1     d11f4eb      synthesis                                                1,731,669   cell count, width 64 and 32
-place-1     pre-67a36bf  placement  -0.037    -0.037    -0.271                    1,808,630   first full placement
-function-2  d11f4eb      bench                                                                99.29% lines, 27 of 30 mutants
-place-2     9773f38      placement  -0.034    -0.034    -0.273                    1,806,115   trial netlist placed
-route-1     d11f4eb      final      -1.277    -63.28    -0.046     0         0    1,939,747   first routed database, extracted
-==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ================================
+============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================
+Run           Commit        Stage       WNS (ns)    TNS (ns)  Hold (ns)    Overflow    DRC   Area (um2)    Note
+============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================
+synth-1       d11f4eb       synthesis                                                        1,731,669     cell count, width 64 and 32
+place-1       pre-67a36bf   placement   -0.037      -0.037    -0.271                         1,808,630     first full placement
+function-2    d11f4eb       bench                                                                          99.29% lines, 27 of 30 mutants
+place-2       9773f38       placement   -0.034      -0.034    -0.273                         1,806,115     trial netlist placed
+route-1       d11f4eb       final       -1.277      -63.28    -0.046       0           0     1,939,747     first routed database, extracted
+route-3  114  36d5+  final  -0.028  -0  .028  -0.0  13  0  0  ~56%  signo  ff timing;  3 sl  ew, 4 cap pi  ns; drc passes
+============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================

@@ -79,7 +79,7 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- Setup closure of the routed base (-1.277 ns, long host read-data wires with weak drivers, run record route-1) and the whole `signoff run`.
+- Setup closure of the routed base. Run route-3 (flow of the commit after 11436d5, build folder not committed, record still to be written) read -0.028 ns setup and -0.013 ns hold by `signoff`, with 3 slew and 4 capacitance pins over, 0 router markers, 0 antennas and the kit's DRC passing; it needs a repair round on the routed database. The whole `signoff run` is still to be made.
 - Hold after routing (-0.046 ns) and slew violations of the routed base.
 - The two ECOs (hold timeout, transmit guard band) and their sign-off.
 - The cell count, 42,565 against an estimate of 31,000.
