@@ -19,8 +19,11 @@ set_propagated_clock [all_clocks]
 # Routed wires are extracted, placed ones estimated
 set_wire_models
 if {[string match {6_*} $stage]} {
-    define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $rcx_rules
+    write_extracted reports/${stage}_clock
+    read_extracted reports/${stage}_clock slow
+    file delete $build_dir/reports/${stage}_clock.spef
+} elseif {[string match {5_*} $stage]} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

@@ -77,6 +77,20 @@ proc set_wire_models {} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Wire RC for estimates from global routes and for repair on routed
+# wires: the layers' nominal values, and each corner's capacitance scaled
+# as sign-off scales its extracted wires
+proc set_route_layer_rc {} {
+    global route_layer_rc extracted_cap_scale
+    foreach {layer resistance capacitance} $route_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        dict for {corner scale} $extracted_cap_scale {
+            set_layer_rc -layer $layer -corner $corner -resistance $resistance \
+                -capacitance [expr {$scale * $capacitance}]
+        }
+    }
+}
+
 # Every endpoint constrained, every input and output delayed but the
 # asynchronous resets, which set_max_delay bounds instead, and no loop
 proc check_constraints {} {
@@ -162,6 +176,52 @@ proc pin_register {iterm direction} {
         }
     }
     return ""
+}
+
+# --------------------------------------------------------------------------
+# Extracted wires
+# --------------------------------------------------------------------------
+
+# Routed wires are extracted at nominal RC into $build_dir/NAME.spef.
+# Extraction drops the router's patches from the database, so a stage
+# saves its database and DEF before it extracts, and a later stage reads
+# the SPEF that the earlier one wrote.
+proc write_extracted {name} {
+    global build_dir rcx_rules
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$name.spef
+}
+
+# Each corner named reads a copy of NAME.spef whose capacitance unit
+# carries that corner's RC scale (extracted_cap_scale), so that the slow
+# corner times maximum and the fast corner minimum capacitance, as
+# sign-off does. The timer sees extracted wires only once they are read.
+proc read_extracted {name {corners {slow fast}}} {
+    global build_dir extracted_cap_scale
+    foreach corner $corners {
+        set scale [dict get $extracted_cap_scale $corner]
+        set in  [open $build_dir/$name.spef]
+        set out [open $build_dir/$name.$corner.spef w]
+        set header 1
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {$header && [regexp {^\*C_UNIT 1 PF$} $line]} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            } elseif {[string match {\*NAME_MAP*} $line]} {
+                set header 0
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$scaled} {
+            fail "$name.spef has no capacitance unit of 1 PF to scale"
+        }
+        read_spef -corner $corner $build_dir/$name.$corner.spef
+        file delete $build_dir/$name.$corner.spef
+    }
 }
 
 # --------------------------------------------------------------------------

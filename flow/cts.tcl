@@ -124,14 +124,15 @@ foreach distance $stops {
         set x $spine_x
         set y [expr {$band_y + $distance - $across}]
     }
-    set buffer [odb::dbInst_create [block] $trunk_master "clock_trunk_$index"]
+    # Buffers and nets take different names, since a netlist cannot hold both
+    set buffer [odb::dbInst_create [block] $trunk_master "clock_trunk_buf_$index"]
     $buffer setLocation [database_units [expr {$x - $half_width}]] [database_units $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create [block] "clock_trunk_$index"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
-    puts [format "FLOW TRUNK clock_trunk_%d at %8.2f %8.2f" $index $x $y]
+    puts [format "FLOW TRUNK clock_trunk_buf_%d at %8.2f %8.2f" $index $x $y]
     incr index
 }
 

@@ -37,10 +37,8 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
 
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_extracted 6_final
+read_extracted 6_final
 
 report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/6_final_setup_end.txt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \

@@ -9,11 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
-foreach {layer resistance capacitance} $route_layer_rc {
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-    set_layer_rc -layer $layer -corner slow -resistance [expr {$slow_rc_scale * $resistance}] \
-        -capacitance [expr {$slow_rc_scale * $capacitance}]
-}
+set_route_layer_rc
 set_dont_use $repair_dont_use
 
 set reports $build_dir/reports

@@ -64,12 +64,15 @@ set rcx_rules         $platform_dir/rcx_patterns.rules
 # Wire resistance (kohm/um) and capacitance (pF/um) for estimates from
 # global routes. They are the platform's, but Metal5 extracts at 0.189 fF/um
 # in run route-1 against its 0.086, and the nets that detour over the macro
-# rows run on it. The slow corner takes them 11% higher, as sign-off's
-# maximum RC does.
+# rows run on it.
 set route_layer_rc {
     Metal2 2.53519e-3 1.69121e-4
     Metal3 1.54329e-3 1.82832e-4
     Metal4 6.31424e-4 1.66454e-4
     Metal5 6.84051e-4 1.89e-4
 }
-set slow_rc_scale 1.11
+
+# Capacitance of extracted wires at each corner against nominal: sign-off
+# times maximum RC at the slow corner and minimum at the fast one, and its
+# parasitics state these units
+set extracted_cap_scale {slow 1.12 fast 0.88}
