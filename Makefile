@@ -36,6 +36,7 @@ function:
 # --------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include checks/checks.mk
 
 early:
 	$(SIGNOFF) --early $(BUILD)/flow/$(REVISION)/3_place.odb --out $(BUILD)/signoff/early
@@ -58,8 +59,22 @@ ci:
 # Sign-off
 # --------------------------------------------------------------------------
 
+# The layout to GDS with its repair round, the sign-off run, then the
+# project's own checks of the final layout and netlist. Every step runs,
+# and the target fails if any of them failed. SIGNOFF_ARGS=--record renews
+# the recorded figures in runs/signoff.csv.
+OWN_CHECKS   := clock-check utilization-check gds-check scan-check xcheck
+SIGNOFF_ARGS ?=
+
 signoff:
-	$(SIGNOFF) --out $(BUILD)/signoff/ctc-$(REVISION)
+	$(MAKE) eco netlist
+	status=0; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check CLOCK_STAGE=6_1_eco CHECK_STAGE=6_1_eco NETLIST=$(BUILD)/flow/$(REVISION)/6_1_eco.v || \
+	        { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Model checking, outside CI

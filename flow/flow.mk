@@ -29,7 +29,8 @@ FLOW_CONSTRAINTS := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 STAMPS           := $(FLOW_BUILD)/stamps
 
 .PHONY: synth synth-units floorplan scan pdn place place-global place-check place-image flow-ci flow-clean
-.PHONY: cts clock-check global-route route final gds route-image flow-always
+.PHONY: cts clock-check global-route route final gds eco route-image power-sources flow-always
+.PHONY: utilization-check gds-check netlist
 
 # A failed stage leaves no output that a later run would take as done
 .DELETE_ON_ERROR:
@@ -49,6 +50,8 @@ global-route: $(FLOW_BUILD)/5_1_grt.odb
 route:        $(FLOW_BUILD)/5_2_route.odb
 final:        $(FLOW_BUILD)/6_final.odb
 gds:          $(FLOW_BUILD)/6_final.gds
+eco:          $(FLOW_BUILD)/6_1_eco.gds
+netlist:      $(FLOW_BUILD)/6_1_eco.v
 
 # --------------------------------------------------------------------------
 # Stamps
@@ -162,7 +165,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route $(FLOW_BUILD)/5_1_grt.odb
 $(STAMPS)/6_final: $(STAMPS)/5_2_route flow-always
 	$(call stamp,flow/final.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(STAMPS)/6_final $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef &: $(STAMPS)/6_final $(FLOW_BUILD)/5_2_route.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
 $(STAMPS)/6_final_gds: $(STAMPS)/6_final flow-always
@@ -172,6 +175,28 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 	$(KLAYOUT) -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ \
 	    > $(FLOW_BUILD)/6_final_gds.log
 	tail -n 3 $(FLOW_BUILD)/6_final_gds.log
+
+# Repair on the routed database, then its GDS
+$(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
+	$(call stamp,flow/eco.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl
+
+$(STAMPS)/6_1_eco_gds: $(STAMPS)/6_1_eco flow-always
+	$(call stamp,flow/stream.py)
+
+$(FLOW_BUILD)/6_1_eco.gds: $(STAMPS)/6_1_eco_gds $(FLOW_BUILD)/6_1_eco.def
+	$(KLAYOUT) -r flow/stream.py -rd def_file=$(FLOW_BUILD)/6_1_eco.def -rd gds_file=$@ \
+	    > $(FLOW_BUILD)/6_1_eco_gds.log
+	tail -n 3 $(FLOW_BUILD)/6_1_eco_gds.log
+
+# Gate netlist of the repaired block, for the scan and four-state checks
+$(STAMPS)/6_1_eco_netlist: $(STAMPS)/6_1_eco flow-always
+	$(call stamp,flow/write_netlist.tcl)
+
+$(FLOW_BUILD)/6_1_eco.v: $(STAMPS)/6_1_eco_netlist $(FLOW_BUILD)/6_1_eco.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco_netlist.log flow/write_netlist.tcl
 
 # --------------------------------------------------------------------------
 # Checks
@@ -190,6 +215,23 @@ clock-check: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	FLOW_SET="$(CHECK_SET)" CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) \
 	    -log $(FLOW_BUILD)/check_clock_$(CLOCK_STAGE).log flow/check_clock.tcl
 
+# Static IR-drop feed points for signoff, written into a committed file
+# from the power grid stage: rerun after a floorplan change
+power-sources: $(FLOW_BUILD)/2_3_pdn.odb
+	POWER_SOURCES=signoff/ctc.power.toml $(OPENROAD) -log $(FLOW_BUILD)/power_sources.log flow/power_sources.tcl
+
+# Utilization at the floorplan and on the final database, and no shape on
+# TopMetal2 in the GDS
+CHECK_STAGE ?= 6_1_eco
+
+utilization-check: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	FLOW_SET="$(CHECK_SET)" CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) \
+	    -log $(FLOW_BUILD)/check_utilization_$(CHECK_STAGE).log flow/check_utilization.tcl
+
+gds-check: $(FLOW_BUILD)/$(CHECK_STAGE).gds
+	$(FLOW_PIN) klayout -zz -r flow/check_gds.py -rd gds_file=$(FLOW_BUILD)/$(CHECK_STAGE).gds \
+	    | tee $(FLOW_BUILD)/check_gds_$(CHECK_STAGE).log
+
 # --------------------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------------------
@@ -203,13 +245,13 @@ $(FLOW_BUILD)/reports/3_place.png: $(STAMPS)/3_place_image $(FLOW_BUILD)/3_place
 	$(FLOW_PIN) klayout -zz -r flow/layout_image.py -rd shape_file=$(FLOW_BUILD)/reports/3_place_shapes.txt \
 	    -rd image_file=$@ -rd width=1800
 
-route-image: $(FLOW_BUILD)/reports/6_final.png
+route-image: $(FLOW_BUILD)/reports/6_1_eco.png
 
-$(STAMPS)/6_final_image: $(STAMPS)/6_final_gds flow-always
+$(STAMPS)/6_1_eco_image: $(STAMPS)/6_1_eco_gds flow-always
 	$(call stamp,flow/route_image.py)
 
-$(FLOW_BUILD)/reports/6_final.png: $(STAMPS)/6_final_image $(FLOW_BUILD)/6_final.gds
-	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_final.gds \
+$(FLOW_BUILD)/reports/6_1_eco.png: $(STAMPS)/6_1_eco_image $(FLOW_BUILD)/6_1_eco.gds
+	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_1_eco.gds \
 	    -rd image_file=$@ -rd width=1800
 
 # --------------------------------------------------------------------------

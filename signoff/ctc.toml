@@ -2,7 +2,10 @@
 # ctc.toml : sign-off configuration of Pingyao-CTC
 # ==========================================================================
 
-include = "signoff/ctc.limits.toml"
+include  = ["signoff/ctc.limits.toml", "signoff/ctc.power.toml"]
+
+# 55,000 cells and eight SRAMs: every tool gets three times its time-out
+patience = 3
 name    = "ctc-$revision"
 design  = "design.json"
 
@@ -15,8 +18,8 @@ revision = "base"
 
 [files]
 synth = "build/flow/$revision/1_synth.v"
-odb   = "build/flow/$revision/6_final.odb"
-gds   = "build/flow/$revision/6_final.gds"
+odb   = "build/flow/$revision/6_1_eco.odb"
+gds   = "build/flow/$revision/6_1_eco.gds"
 
 # --------------------------------------------------------------------------
 # Macros
@@ -42,3 +45,54 @@ sdc  = ["constraints/ctc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ctc_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan inserted after synthesis
+# --------------------------------------------------------------------------
+
+# The RTL declares the scan ports and ties scan_out low; the layout flow
+# swaps flip-flops for scan flip-flops and stitches 16 chains by location
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are inserted by the layout flow after placement"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings (specification, section on clocks and resets)
+# --------------------------------------------------------------------------
+
+# Each asynchronous reset is released through a two-stage synchroniser in
+# every domain that it clears. The FIFOs' reset is the AND of both resets,
+# so that either one empties both sides. In shift mode test_mode bypasses
+# the synchronisers; that mode shifts scan chains only.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_host_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released by a two-stage synchroniser in each domain"
+
+# Gray-coded FIFO pointers and the core's ready level, each bit through a
+# two-stage synchroniser (sync_bit)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready_reg", "u_request_fifo.rd_gray[*]_reg", "u_request_fifo.wr_gray[*]_reg",
+          "u_response_fifo.rd_gray[*]_reg", "u_response_fifo.wr_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, one bit changing per word; ready is a level that rises once after reset"
+
+# FIFO words are read only where the synchronised write pointer shows them
+# written, and stay held until the synchronised read pointer frees them
+[[crossing]]
+scheme = "qualified"
+from   = ["u_request_fifo.storage[*]_reg", "u_response_fifo.storage[*]_reg"]
+reason = "FIFO words, selected by the read pointer once the synchronised write pointer covers them"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+# The nanoseconds field counts below 10^9, so its two top bits stay 0
+[[allow]]
+what   = "constant_output"
+names  = ["ptp_time_ns[30]", "ptp_time_ns[31]"]
+reason = "the nanoseconds field of the time output counts from 0 to 999,999,999, below 2^30, on a 32-bit port"
