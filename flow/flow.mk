@@ -51,7 +51,7 @@ route:        $(FLOW_BUILD)/5_2_route.odb
 final:        $(FLOW_BUILD)/6_final.odb
 gds:          $(FLOW_BUILD)/6_final.gds
 eco:          $(FLOW_BUILD)/6_1_eco.gds
-netlist:      $(FLOW_BUILD)/6_1_eco.v
+netlist:      $(FLOW_BUILD)/6_final.v
 
 # --------------------------------------------------------------------------
 # Stamps
@@ -191,12 +191,12 @@ $(FLOW_BUILD)/6_1_eco.gds: $(STAMPS)/6_1_eco_gds $(FLOW_BUILD)/6_1_eco.def
 	    > $(FLOW_BUILD)/6_1_eco_gds.log
 	tail -n 3 $(FLOW_BUILD)/6_1_eco_gds.log
 
-# Gate netlist of the repaired block, for the scan and four-state checks
-$(STAMPS)/6_1_eco_netlist: $(STAMPS)/6_1_eco flow-always
+# Gate netlist of the final block, for the scan and four-state checks
+$(STAMPS)/6_final_netlist: $(STAMPS)/6_final flow-always
 	$(call stamp,flow/write_netlist.tcl)
 
-$(FLOW_BUILD)/6_1_eco.v: $(STAMPS)/6_1_eco_netlist $(FLOW_BUILD)/6_1_eco.odb
-	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco_netlist.log flow/write_netlist.tcl
+$(FLOW_BUILD)/6_final.v: $(STAMPS)/6_final_netlist $(FLOW_BUILD)/6_final.odb
+	$(OPENROAD) -log $(FLOW_BUILD)/6_final_netlist.log flow/write_netlist.tcl
 
 # --------------------------------------------------------------------------
 # Checks
@@ -222,7 +222,7 @@ power-sources: $(FLOW_BUILD)/2_3_pdn.odb
 
 # Utilization at the floorplan and on the final database, and no shape on
 # TopMetal2 in the GDS
-CHECK_STAGE ?= 6_1_eco
+CHECK_STAGE ?= 6_final
 
 utilization-check: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	FLOW_SET="$(CHECK_SET)" CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) \
@@ -245,13 +245,13 @@ $(FLOW_BUILD)/reports/3_place.png: $(STAMPS)/3_place_image $(FLOW_BUILD)/3_place
 	$(FLOW_PIN) klayout -zz -r flow/layout_image.py -rd shape_file=$(FLOW_BUILD)/reports/3_place_shapes.txt \
 	    -rd image_file=$@ -rd width=1800
 
-route-image: $(FLOW_BUILD)/reports/6_1_eco.png
+route-image: $(FLOW_BUILD)/reports/6_final.png
 
-$(STAMPS)/6_1_eco_image: $(STAMPS)/6_1_eco_gds flow-always
+$(STAMPS)/6_final_image: $(STAMPS)/6_final_gds flow-always
 	$(call stamp,flow/route_image.py)
 
-$(FLOW_BUILD)/reports/6_1_eco.png: $(STAMPS)/6_1_eco_image $(FLOW_BUILD)/6_1_eco.gds
-	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_1_eco.gds \
+$(FLOW_BUILD)/reports/6_final.png: $(STAMPS)/6_final_image $(FLOW_BUILD)/6_final.gds
+	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_final.gds \
 	    -rd image_file=$@ -rd width=1800
 
 # --------------------------------------------------------------------------

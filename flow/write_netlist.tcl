@@ -1,8 +1,8 @@
 # ==========================================================================
-# write_netlist.tcl : gate netlist of the repaired block for simulation
+# write_netlist.tcl : gate netlist of the final block for simulation
 # ==========================================================================
 
 source flow/common.tcl
 
-read_db $build_dir/6_1_eco.odb
-write_verilog -remove_cells [get_lib_cells -quiet {sg13g2_fill_*}] $build_dir/6_1_eco.v
+read_db $build_dir/6_final.odb
+write_verilog -remove_cells [get_lib_cells -quiet {sg13g2_fill_*}] $build_dir/6_final.v

@@ -18,8 +18,8 @@ revision = "base"
 
 [files]
 synth = "build/flow/$revision/1_synth.v"
-odb   = "build/flow/$revision/6_1_eco.odb"
-gds   = "build/flow/$revision/6_1_eco.gds"
+odb   = "build/flow/$revision/6_final.odb"
+gds   = "build/flow/$revision/6_final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
