@@ -29,18 +29,21 @@ The core is sized from the synthesized netlist at a starting utilization of
 die is the core plus a margin that holds the power ring, rounded up to the
 site grid (37 sites across, 5 rows up). With core height h, margins m_x and
 m_y and a die aspect of 1.5, the core area A fixes h through
-(1.5 h + 3 m_y - 2 m_x) h = A. The table below gives the resulting sizes.
+(1.5 h + 3 m_y - 2 m_x) h = A. The table below gives the resulting sizes
+for the frozen RTL (run route-4), which the limits take up at RTL freeze.
 
 ==========================================  ======================
 Item                                        Value
 ==========================================  ======================
-Standard cells, buffers removed             730,675 um2
+Standard cells, buffers removed             727,128 um2
 Macros (4 x 512x64, 2 x 256x64, 2 x 64x64)  887,749 um2
-Core target at 46%                          3.518 mm2
-Core                                        2,308.32 x 1,527.12 um
+Core                                        2,305.44 x 1,523.34 um
+Core area                                   3.512 mm2
+Starting utilization, cells and macros      46.0%
 Margin, x and y                             17.76 and 18.90 um
-Die                                         2,343.84 x 1,564.92 um
-Die aspect                                  1.498
+Die                                         2,340.96 x 1,561.14 um
+Die area                                    3.655 mm2
+Die aspect                                  1.4995
 ==========================================  ======================
 
 The netlist is larger than the first estimate (0.63 mm2 of cells), so the west
@@ -159,8 +162,14 @@ stack to TopMetal1, which left rails unconnected in a first trial with a
 VDDARRAY! and VSS! pins run its full height, so a 20 um macro strap pitch puts
 a VDD strap over the periphery band in either orientation. The flow stops if
 check_power_grid finds an unconnected shape on VDD or VSS, if any supply pin
-has no net, or if a Metal5 strap lies in the south band. Static IR drop is not
-analysed at this stage.
+has no net, or if a Metal5 strap lies in the south band.
+
+The chip's TopMetal2 grid feeds the block from above. It is taken as the
+kit platform's own top grid: horizontal lines 2.2 um wide, one net every
+75.6 um from 13.6 um above the block's origin, VDD and VSS 37.8 um apart.
+Sign-off's static IR-drop analysis is fed at every crossing of such a line
+with a TopMetal1 strap of the same net, 672 points on VDD and 660 on VSS,
+which ``make power-sources`` writes into signoff/ctc.power.toml.
 
 8 Constraints
 =============
@@ -277,22 +286,24 @@ still has room below the fanout limit. In run route-1 the leaf driver lies
 
 ``make clock-check`` measures clk_core at the slow corner alone, with the
 constraints' 5% late derate, at every register and macro clock pin (7,358
-and 8 in run route-1). Insertion delay is the latest rising arrival, and skew
-is the latest less the earliest. On the tree stage it estimates wires from
-the platform's average clock layer, and on the final database
-(``CLOCK_STAGE=6_final``) it extracts them. The check fails above the
-specification's limits, as listed below for run route-1.
+and 8). Insertion delay is the latest rising arrival, and skew is the latest
+less the earliest. On the tree stage it estimates wires from the platform's
+average clock layer, and on a routed database (``CLOCK_STAGE=6_1_eco``) it
+extracts them and reads them at the slow corner's capacitance (section
+11.2). The check fails above the specification's limits. The figures of
+run route-3 are listed below.
 
 ===============  ==========  ========  ======
 Figure           Tree stage  Routed    Limit
 ===============  ==========  ========  ======
-Insertion delay  2.618 ns    1.475 ns  2.7 ns
-Skew             0.441 ns    0.121 ns  0.6 ns
+Insertion delay  2.618 ns    2.461 ns  2.7 ns
+Skew             0.441 ns    0.569 ns  0.6 ns
 ===============  ==========  ========  ======
 
-The estimate at the tree stage is pessimistic, because the trunk and inner
-nets run on wide Metal4 and Metal5, with a quarter of the average layer's
-resistance or less. The routed figure is the one that counts.
+The skew grows by about 0.13 ns from the estimate to the extraction. The
+latest sinks sit below a few tree nets of the last H-tree level that span
+500 to 570 um with four or five loads, whose wires take up to 0.23 ns. The
+route-3 record explains why the check first read 0.121 ns on that database.
 
 9.4 Repair after the Tree
 -------------------------
@@ -365,9 +376,11 @@ the global routes, with each round of new cells legalized and routed
 incrementally. Margins cover the step from estimated to extracted wires:
 20% on slew and capacitance, and 0.1 ns on both setup and hold. Metal5
 extracts at 0.189 fF/um, more than twice the platform's estimate, and the
-estimates take that value. The slow corner takes all wire resistance and
-capacitance 11% higher, as sign-off's maximum RC does. Antennas are then
-repaired on the global routes. The flow stops on any overflow.
+estimates take that value. Sign-off times the slow corner with 12% more and
+the fast corner with 12% less wire capacitance than nominal, at nominal
+resistance, and the estimates of each corner are scaled the same way.
+Antennas are then repaired on the global routes. The flow stops on any
+overflow.
 
 11.2 Detailed Route, Fill and GDS
 ---------------------------------
@@ -377,8 +390,11 @@ that repair_antennas adds is routed again, up to five rounds. The flow stops
 on an unrouted net. Plain fill cells (sg13g2_fill_8 down to sg13g2_fill_1)
 then fill the rows, because decap cells beside routed Metal1 break M1.b, and
 global_connect ties their supplies. The database ``6_final.odb`` and the DEF
-are written before extraction, which drops the router's patches. Timing is
-then reported on wires extracted with the platform's OpenRCX rules.
+are written before extraction, which drops the router's patches. The wires
+are then extracted once with the platform's OpenRCX rules at nominal RC into
+``6_final.spef``, and each corner reads a copy whose capacitance unit carries
+its scale (1.12 slow, 0.88 fast), which gives the same parasitics as
+sign-off's own extraction.
 
 The GDS ``6_final.gds`` is streamed by KLayout from the DEF with the kit's
 layer map. The LEF files are given with full paths, because a .lyt counts
@@ -387,39 +403,70 @@ warning. Each cell then takes the kit's layout, and the flow stops on a cell
 without one, other than the SRAMs' empty bit cell placeholders. Pins are
 drawn on datatype 2 of their metal and labelled on datatype 25.
 
-11.3 Results
+11.3 Repair on the Routed Database
+-----------------------------------
+
+The stage ``6_1_eco`` reads the final database and its nominal SPEF at both
+corners' scales, so that it times the wires as sign-off will. It removes the
+fill and repairs in three steps:
+
+1. Every driver of a net over its slew or capacitance limit at the slow
+   corner takes the strongest cell of its kind up to a drive of 8.
+   repair_design is not used, because it counts the antenna diodes at the
+   SRAM pins as loads and buffers those nets for fanout with cells sized on
+   wire-load models, which on a trial of run route-3 then drove 0.35 pF each
+   once routed.
+2. Setup is repaired by sizing and pin swaps alone, with a margin of 0.03
+   ns, since new buffers would be placed on wire-load estimates.
+3. Hold is repaired with a margin of 0.03 ns, with scan_en and test_mode
+   freed as after the tree.
+
+Cells that the repair leaves alone are locked while the new and resized ones
+are legalized into the gaps of the removed fill. The wires of every net whose
+pins changed are then destroyed, every net is routed globally, and the
+detailed router runs with the non-default rule taken off the double-width
+clock nets, followed by antenna repair rounds, fill, global_connect and the
+power-grid check. The stage writes ``6_1_eco.odb``, its DEF, SPEF and GDS,
+and fails if any net's extraction does not reach every pin. In run route-4
+the router still left two double-width clock nets open, so the stage is not
+part of ``make signoff`` yet and ``6_final.odb`` stays the final database.
+
+11.4 Results
 ------------
 
-The routed block of run route-3 is summarized below. The flow's figures
-read its own extraction at nominal RC on both corners. The sign-off figures
-come from ``signoff run`` with the groups slack, clocks, electrical, routing,
-antenna, placement and drc on the same database and its GDS, with maximum RC
-at the slow corner and minimum RC at the fast one. LVS, IR drop and the other
-groups were not run.
+The routed block of run route-4, the frozen RTL's final database, is
+summarized below. The flow reads its extraction at each corner's
+capacitance, which gives sign-off's figures. The sign-off figures come from
+the whole ``signoff run`` of run signoff-2 on the same database and GDS.
 
 ===================================  =========  ===========
 Figure                               Flow       Sign-off
 ===================================  =========  ===========
 Global route overflow                0
-Setup WNS, func, slow                +0.606 ns  -0.028 ns
-Setup endpoints missed               0          1 of 16,700
-Hold WNS, func and shift, fast       -0.018 ns  -0.013 ns
-Hold endpoints missed                1          1 of 16,684
-Slew over the limit, slow            1 pin      3 pins
-Capacitance over the limit, slow     2 pins     4 pins
+Setup WNS, func, slow                -0.762 ns  -0.762 ns
+Setup endpoints missed               7          7 of 16,700
+Hold WNS, func and shift, fast       +0.049 ns  +0.049 ns
+Slew over the limit, slow            6 pins     6 pins
+Capacitance over the limit, slow     3 pins     3 pins
 Router markers                       0          0
 Kit DRC markers, GDS                            0
+LVS                                             clean
 Antenna violations                   0          0
-Antenna diodes, global and detailed  129, 21
 Wire length                          4.70 m     4.70 m
-Vias                                 455,011
+Vias                                 455,810    455,810
 Cell area without fill                          1.07 mm2
-Utilization, cells and macros        56%
+Utilization, cells and macros        55.8%      55.8%
+Static IR drop, VDD and VSS                     0.11%, 0.09%
+Power, workload, typical                        69.67 mW
 ===================================  =========  ===========
 
-The misses lie on long nets between the bands, mainly on the host read
-path to the response FIFO in the northwest corner, and on one scan shift
-path. No repair runs after detailed routing yet, so they stand open.
+The misses lie on three nets of the host read path from the link memory's
+bank select to the response FIFO and host_port's response entries. Each runs
+from the engine band across a macro row, which no wire below Metal5 can
+cross, so it detours through the spine on a minimum-size buffer. The repair
+stage of section 11.3 upsizes the three buffers and clears every miss before
+routing, but its routing leaves two clock nets open, so it stands outside
+``make signoff`` until that is solved.
 
 12 Flow
 =======
@@ -433,7 +480,8 @@ mapping, buffering and sizing and keeps every register's name, and the
 floorplan removes the synthesis buffers before sizing the core. Every stage
 runs on eight threads pinned to eight cores. The stages and their run times
 are listed below, up to placement from run place-1 and after it from run
-route-3.
+route-4. The repair stage ``eco`` still stops on two open clock nets (run
+route-4), so the final database is ``6_final.odb``.
 
 ================  =======================  ========
 Target            Output                   Time (s)
@@ -449,9 +497,11 @@ Target            Output                   Time (s)
 ``clock-check``   report                   10
 ``global-route``  ``5_1_grt.odb``          610
 ``route``         ``5_2_route.odb``        1,542
-``final``         ``6_final.odb``, DEF     77
-``gds``           ``6_final.gds``          7
+``final``         ``6_final.odb``, DEF     133
+``gds``           ``6_final.gds``          9
 ``route-image``   ``reports/6_final.png``  5
+``eco``           ``6_1_eco.odb``, GDS     680
+``netlist``       ``6_final.v``            2
 ================  =======================  ========
 
 The flow stops on an unconstrained endpoint or a missing port delay
@@ -464,6 +514,17 @@ routing and supply layers. A setting can be replaced for a check alone
 (``CHECK_SET="scan_chains=15"``) to see it fail, and ``FLOW_SET`` replaces
 settings for every stage of a trial run. CI runs ``flow-ci``, which is
 ``place`` and ``place-check``, in about five and a half minutes.
+
+``make signoff`` builds through ``gds`` and ``netlist``, runs ``signoff
+run`` and then the project's own checks of the final layout:
+``clock-check`` (section 9.3), ``utilization-check``, which reports the
+utilization at the floorplan and fails above 70% on the final database,
+``gds-check``, which fails on any shape of GDS layer 134 (TopMetal2, every
+datatype), and the netlist checks ``scan-check`` and ``xcheck`` of the
+Pingyao-CTC Verification Plan, section 3. Because the block draws nothing on
+TopMetal2, the kit's TM2.bR spacing between wide TopMetal2 lines has nothing
+to apply to. ``make power-sources`` writes the IR-drop feed points of the
+sign-off configuration from the power grid stage (section 7).
 
 12.2 Rebuilds
 -------------
@@ -495,6 +556,8 @@ Stamp          Inputs
 5_2_route      detail_route.tcl, route_settings.tcl
 6_final        final.tcl, route_settings.tcl, the constraints
 6_final_gds    stream.py
+6_1_eco        eco.tcl, route_settings.tcl, the constraints
+6_1_eco_gds    stream.py
 =============  ==============================================================
 
 Settings of the clock tree and later stages stand in route_settings.tcl, so
@@ -524,13 +587,14 @@ endpoint. The worst clk_host path has 0.79 ns of slack, the bounded crossings
 data inputs, which need 0.41 ns at the fast corner, and are left to hold
 repair after clock tree synthesis.
 
-Timing in run route-3 after each later stage is given below. The tree and
-global-route stages estimate wires, and the final stage extracts them.
+Timing in run route-4 after each later stage is given below. The tree and
+global-route stages estimate wires, and the final stage extracts them and
+reads them at each corner's capacitance.
 
 ===========  =========  =========  ==========
 Stage        Setup WNS  Hold WNS   Area (um2)
 ===========  =========  =========  ==========
 ``4_cts``    +0.046 ns  +0.063 ns  1,925,281
-``5_1_grt``  +0.035 ns  +0.100 ns  1,957,252
-``6_final``  +0.606 ns  -0.018 ns  1,957,367
+``5_1_grt``  -1.203 ns  +0.100 ns  1,957,862
+``6_final``  -0.762 ns  +0.049 ns  1,958,015
 ===========  =========  =========  ==========

@@ -308,3 +308,56 @@ Branches covered           99.05%
 Mutants caught, all        27 of 30 (1 proved equivalent)
 Mutants caught, control    16 of 20 (2 proved equivalent)
 =========================  ===============================
+
+3 Netlist Checks
+================
+
+Two simulations of the final gate netlist cover what the sign-off command
+does not judge. Both run in Icarus with the PDK's cell and SRAM models, in
+which every flip-flop model takes a clock-to-output delay of 0.1 ns, because
+the clock tree carries no delay in simulation and a flop on a deep leaf could
+otherwise sample the new value of a flop on a shallow one. Both fail on a
+missing tool, model or netlist, on a crash and after 900 s.
+
+3.1 Scan Shift
+--------------
+
+``make scan-check`` traces every chain from scan_in[i] through buffers, hold
+cells and each scan flop's SCD to Q up to scan_out[i], and fails if a chain
+stops, branches, loops, ends on another port, mixes clocks or holds no flop,
+or if any flop of the netlist lies on no chain. With test_mode and scan_en at
+1, both clocks at 25 MHz and clk_host 13 ns behind clk_core, every chain then
+shifts three times the longest chain's length of its own pseudo-random
+pattern, and every bit at scan_out[i] is compared: zeros from reset for the
+chain's length, then the pattern. ``BREAK_CHAIN=N`` forces the SCD of the
+middle flop of chain N to 0 to show the check failing.
+
+3.2 Four-state Reset
+--------------------
+
+``make xcheck`` starts the netlist with every flop and SRAM unknown, holds
+both resets for three cycles of each clock with test_mode, scan_en and
+scan_in at 0, and then samples every output each cycle from 8 cycles after
+the release, for 800 clk_core and 700 clk_host cycles. Every output, data
+included, must be 0 or 1 throughout, and rx0_tready must rise within the
+window, which shows the memory clear finishing. ``SKIP_RESET=1`` leaves the
+resets released to show the check failing.
+
+3.3 Results
+-----------
+
+On the final netlist of run route-4 the checks gave the results below. The
+failing inputs were shown on the netlist of run signoff-1, which has the
+same chains.
+
+=====================  ==============================================  ========
+Check                  Result                                          Time (s)
+=====================  ==============================================  ========
+scan-check             16 chains of 525, 526 and 304 flops, 1,578      60
+                       bits each, 7,966 flops on chains, pass
+scan-check, break 14   646 bits wrong from shift 304, fail
+xcheck                 21 outputs known for 800 clk_core and 700       12
+                       clk_host cycles, rx0_tready high at cycle 516,
+                       pass
+xcheck, no reset       21 of 21 outputs unknown, fail
+=====================  ==============================================  ========

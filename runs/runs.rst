@@ -8,17 +8,23 @@ Pingyao-CTC Run Table
 
 Each row is a run that decided something. Timing is func mode, setup at the
 slow corner and hold at the fast corner, with ideal clocks before the clock
-tree. Area is the placed standard-cell and macro area reported by OpenROAD, and
-DRC is the detailed router's violation count.
-A record of each run stands beside this table under the run's name.
+tree. Rows of the stage sign-off give the figures of ``signoff run`` on the
+routed database. Area is the placed standard-cell and macro area reported by
+OpenROAD, and DRC is the detailed router's violation count.
+A record of each run stands beside this table under the run's name, and
+freeze.rst records the RTL freeze.
 
-============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================
-Run           Commit        Stage       WNS (ns)    TNS (ns)  Hold (ns)    Overflow    DRC   Area (um2)    Note
-============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================
-synth-1       d11f4eb       synthesis                                                        1,731,669     cell count, width 64 and 32
-place-1       pre-67a36bf   placement   -0.037      -0.037    -0.271                         1,808,630     first full placement
-function-2    d11f4eb       bench                                                                          99.29% lines, 27 of 30 mutants
-place-2       9773f38       placement   -0.034      -0.034    -0.273                         1,806,115     trial netlist placed
-route-1       d11f4eb       final       -1.277      -63.28    -0.046       0           0     1,939,747     first routed database, extracted
-route-3  114  36d5+  final  -0.028  -0  .028  -0.0  13  0  0  ~56%  signo  ff timing;  3 sl  ew, 4 cap pi  ns; drc passes
-============  ============  ==========  ==========  ========  ===========  ==========  ====  ============  ================================
+==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
+Run         Commit       Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Note
+==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
+synth-1     d11f4eb      synthesis                                                1,731,669   cell count, width 64 and 32
+place-1     pre-67a36bf  placement  -0.037    -0.037    -0.271                    1,808,630   first full placement
+function-2  d11f4eb      bench                                                                99.29% lines, 27 of 30 mutants
+place-2     9773f38      placement  -0.034    -0.034    -0.273                    1,806,115   trial netlist placed
+route-1     d11f4eb      final      -1.277    -63.28    -0.046     0         0    1,939,747   first routed database, extracted
+route-2     11436d5      sign-off   -0.787    -11.7     -0.029     0         0                Metal5 RC in estimates
+route-3     da36b17      sign-off   -0.028    -0.028    -0.013     0         0    1,957,367   slow RC and margins; kit DRC clean
+signoff-1   3e24c92      sign-off   -0.028    -0.028    +0.005     0         0    1,957,367   first whole run, on route-3
+route-4     b4bfd8f      final      -0.762    -3.811    +0.049     0         0    1,958,015   frozen RTL; repair stage leaves 2 nets open
+signoff-2   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0    1,958,015   27 groups pass; setup, slew, cap open
+==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
