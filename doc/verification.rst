@@ -309,6 +309,18 @@ Mutants caught, all        27 of 30 (1 proved equivalent)
 Mutants caught, control    16 of 20 (2 proved equivalent)
 =========================  ===============================
 
+2.5 Known Weakness
+------------------
+
+In one sign-off run (signoff-3) the coverage build's run ``workload``
+stopped at once with a null handle in the host monitor's hang check
+(ctc_bench_pkg, ``hang_check`` called from ``host_channels``). The monitor
+can queue a transaction handle that is null if ``aw_valid`` or ``ar_valid``
+is set while the matching current transaction is not, and the check then
+reads it. The same run passed in signoff-2 and on a rerun of the coverage
+group with the same sources, so the order of events that leads there is not
+yet found. It stays a listed miss of the bench until it is.
+
 3 Netlist Checks
 ================
 

@@ -96,6 +96,7 @@ The test command of CI is `make ci`.
 
 - Setup (-0.762 ns at 7 endpoints), slew and capacitance on the host read path from the link memory to the response FIFO, whose nets cross a macro row by a detour on minimum-size buffers (runs route-4, signoff-2). Upsizing three buffers clears all of it before routing.
 - The repair stage on the routed database (`make eco`) leaves two double-width clock nets open after routing, in five trials (run route-4).
+- The bench's host monitor stopped once on a null transaction handle in the coverage build (run signoff-3) and passed on a rerun; the cause is not found (Pingyao-CTC Verification Plan, section 2.5).
 - The two ECOs (hold timeout, transmit guard band) and their sign-off.
 - The cell count, 42,565 against an estimate of 31,000.
 - Seven surviving mutants that change nothing the specification defines at the ports, by the reasoning in the Pingyao-CTC Verification Plan, section 2.3.
