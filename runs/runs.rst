@@ -27,4 +27,5 @@ route-3     da36b17      sign-off   -0.028    -0.028    -0.013     0         0  
 signoff-1   3e24c92      sign-off   -0.028    -0.028    +0.005     0         0    1,957,367   first whole run, on route-3
 route-4     b4bfd8f      final      -0.762    -3.811    +0.049     0         0    1,958,015   frozen RTL; repair stage leaves 2 nets open
 signoff-2   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0    1,958,015   27 groups pass; setup, slew, cap open
+signoff-3   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0    1,958,015   misses open; coverage stopped once
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

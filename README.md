@@ -19,7 +19,9 @@ builds the frozen RTL to a routed database and GDS and runs the whole
 fast corners, followed by the project's own checks. The block is **not
 signed off**: in run signoff-2 only setup, slew and capacitance fail, on
 three detoured host read nets, and these misses stand on the pending list
-(signoff/pending). Every other group passes, among them equivalence,
+(signoff/pending). Run signoff-3 repeated it with that list and found them
+open, but its coverage build stopped once in the bench (see the open items),
+so it ended SIGNOFF FAIL. Every other group passes, among them equivalence,
 crossings, gate simulation, LVS, DRC, antennas, power and IR drop, and every
 own check passes. The repair stage on the routed database that clears those
 misses still leaves two clock nets open after routing, so it is not part of
@@ -96,7 +98,7 @@ The test command of CI is `make ci`.
 
 - Setup (-0.762 ns at 7 endpoints), slew and capacitance on the host read path from the link memory to the response FIFO, whose nets cross a macro row by a detour on minimum-size buffers (runs route-4, signoff-2). Upsizing three buffers clears all of it before routing.
 - The repair stage on the routed database (`make eco`) leaves two double-width clock nets open after routing, in five trials (run route-4).
-- The bench's host monitor stopped once on a null transaction handle in the coverage build (run signoff-3) and passed on a rerun; the cause is not found (Pingyao-CTC Verification Plan, section 2.5).
+- The bench's host monitor stopped once on a null transaction handle in the coverage build (run signoff-3) and passed on a rerun; the cause is not found (Pingyao-CTC Verification Plan, section 2.5). A pending row would fail every run in which coverage passes, so it is listed here.
 - The two ECOs (hold timeout, transmit guard band) and their sign-off.
 - The cell count, 42,565 against an estimate of 31,000.
 - Seven surviving mutants that change nothing the specification defines at the ports, by the reasoning in the Pingyao-CTC Verification Plan, section 2.3.
