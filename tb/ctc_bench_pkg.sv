@@ -968,7 +968,9 @@ package ctc_bench_pkg;
             end
             frame = rx_cur[port];
             if (!rx_valid[port]) begin
-                if (frame == null || (frame.hold_beat == rx_beat[port] && !frame.released) || (frame.stall_rate > 0 && chance(frame.stall_rate))) begin
+                if (frame == null) begin
+                    pins.rx_tvalid[port] = 1'b0;
+                end else if ((frame.hold_beat == rx_beat[port] && !frame.released) || (frame.stall_rate > 0 && chance(frame.stall_rate))) begin
                     pins.rx_tvalid[port] = 1'b0;
                 end else begin
                     rx_valid[port]       = 1'b1;
@@ -1014,7 +1016,10 @@ package ctc_bench_pkg;
                 end
             end
             if (!rx_drop[port]) begin
-                while (rx_item[port] < frame.items.size() && frame.items[rx_item[port]].last_beat == beat) begin
+                while (rx_item[port] < frame.items.size()) begin
+                    if (frame.items[rx_item[port]].last_beat != beat) begin
+                        break;
+                    end
                     rx_apply(port, frame.items[rx_item[port]]);
                     rx_item[port]++;
                 end
@@ -1529,7 +1534,10 @@ package ctc_bench_pkg;
             end
 
             // Deferred checks and hangs
-            while (read_checks.size() > 0 && $realtime - read_checks[0].done_at > 5000.0) begin
+            while (read_checks.size() > 0) begin
+                if ($realtime - read_checks[0].done_at <= 5000.0) begin
+                    break;
+                end
                 txn = read_checks.pop_front();
                 check_read(txn);
             end
@@ -1538,7 +1546,12 @@ package ctc_bench_pkg;
         endfunction
 
         function void hang_check(ref host_txn txns [$], input string channel);
-            if (txns.size() > 0 && !txns[0].quiet && $realtime - txns[0].accepted_at > 250000.0) begin
+            // The simulator may evaluate both sides of && when neither has a
+            // side effect, so the element is read only once the queue holds one
+            if (txns.size() == 0) begin
+                return;
+            end
+            if (!txns[0].quiet && $realtime - txns[0].accepted_at > 250000.0) begin
                 fail($sformatf("host %s at %04h accepted %0.1f ns ago has no response", channel, txns[0].address, $realtime - txns[0].accepted_at));
                 txns[0].quiet = 1'b1;
             end
