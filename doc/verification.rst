@@ -309,17 +309,20 @@ Mutants caught, all        27 of 30 (1 proved equivalent)
 Mutants caught, control    16 of 20 (2 proved equivalent)
 =========================  ===============================
 
-2.5 Known Weakness
-------------------
+2.5 Guards on Class Handles
+---------------------------
 
-In one sign-off run (signoff-3) the coverage build's run ``workload``
-stopped at once with a null handle in the host monitor's hang check
-(ctc_bench_pkg, ``hang_check`` called from ``host_channels``). The monitor
-can queue a transaction handle that is null if ``aw_valid`` or ``ar_valid``
-is set while the matching current transaction is not, and the check then
-reads it. The same run passed in signoff-2 and on a rerun of the coverage
-group with the same sources, so the order of events that leads there is not
-yet found. It stays a listed miss of the bench until it is.
+In run signoff-3 the coverage build's tests ``workload`` and ``host``
+stopped at once with a null handle in the host monitor's hang check. Its
+condition read the first queued transaction behind a size test in the same
+``&&``, and the simulator's generated code for that build evaluated both
+operands (a bitwise AND of the two), so an empty queue was dereferenced.
+Other builds of the same sources kept the short circuit, which is why runs
+signoff-2 and a rerun passed. The bench therefore tests such a guard in an
+``if`` of its own wherever the second operand reads a class handle: the hang
+check, the deferred read checks, the receive item loop and the receive
+driver. The failing binary of run signoff-3 still stops on both tests, and a
+coverage build with the guards passes them.
 
 3 Netlist Checks
 ================

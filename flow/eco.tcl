@@ -5,11 +5,12 @@
 # The last slew, capacitance, setup and hold misses show only once the
 # routed wires are extracted. This stage reads the final database, times
 # it with the extracted wires, repairs in place, and routes again only the
-# nets whose pins changed. Cells that the repair does not touch stay where
-# they are; new and resized cells are legalized into the gaps that the
-# removed fill leaves.
+# nets whose pins changed, with every other wire held as routed. Cells that
+# the repair does not touch stay where they are, and new and resized cells
+# are legalized into the gaps that the removed fill leaves.
 
 source flow/common.tcl
+source flow/repair.tcl
 
 load_stage 6_final.odb
 set_dont_use $repair_dont_use
@@ -76,65 +77,8 @@ remove_fillers
 set before [net_pins]
 
 # Drivers of nets over the slew or capacitance limit take a stronger cell
-# of their kind. repair_design is not used here: it counts the antenna
-# diodes at the macro pins as loads, buffers those nets for fanout with
-# buffers sized on wire-load models, and in run route-3 those buffers then
-# drove 0.35 pF each on their routed wires.
-proc over_limit_drivers {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators -corner slow
-    }
-    set drivers {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set inst [[sta::sta_to_db_inst [$driver instance]] getName]
-            if {$inst ni $drivers} {
-                lappend drivers $inst
-            }
-        }
-    }
-    return $drivers
-}
-
-proc stronger_master {master} {
-    global repair_dont_use
-    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
-        return ""
-    }
-    set best ""
-    set best_drive $drive
-    foreach lib [[ord::get_db] getLibs] {
-        foreach other [$lib getMasters] {
-            if {![regexp {^(.*)_([0-9]+)$} [$other getName] -> other_family other_drive] ||
-                $other_family ne $family || [$other getName] in $repair_dont_use ||
-                $other_drive <= $best_drive || $other_drive > $::eco_max_drive} {
-                continue
-            }
-            set best $other
-            set best_drive $other_drive
-        }
-    }
-    return $best
-}
-
-set upsized 0
-foreach name [over_limit_drivers] {
-    set inst [[block] findInst $name]
-    set master [stronger_master [$inst getMaster]]
-    if {$master eq ""} {
-        puts "FLOW ECO no stronger cell for $name ([[$inst getMaster] getName])"
-        continue
-    }
-    puts "FLOW ECO $name [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
-    incr upsized
-}
-puts "FLOW ECO $upsized drivers upsized for slew and capacitance"
+# of their kind
+upsize_over_limit_drivers $eco_max_drive
 
 # Sizes and pin swaps only, since new buffers would be placed on wire-load
 # estimates
@@ -173,60 +117,225 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Wires of every changed net go, and the router lays them again
-set after [net_pins]
-set rerouted 0
-foreach net [[block] getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+# --------------------------------------------------------------------------
+# Routing of the changed nets
+# --------------------------------------------------------------------------
+
+# The router lays again any routed wire near one of its markers, and a net
+# that it lays again without a guide can stay open (run route-4, trials 2
+# to 5). While it runs, every other routed net is therefore made special,
+# with its shapes copied as special wires, which the router keeps as they
+# are. Its own wire is detached meanwhile and attached again afterwards,
+# so it comes back unchanged.
+
+# Widths of the non-default rule by layer rule
+set rule_widths [dict create]
+foreach rule [[block] getNonDefaultRules] {
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            dict set rule_widths [$layer_rule getId] [$layer_rule getWidth]
         }
-        incr rerouted
     }
 }
-puts "FLOW ECO $rerouted nets to route again"
 
-# Every net gets a global route, so that the router can lay again any net
-# that it rips up beside the changed ones. With guides for the changed
-# nets alone it left two clock nets open in a trial of run route-4.
+# Rectangles and vias of a routed wire, read from its encoding because the
+# wire decoder gives Tcl no patch offsets. The router writes paths, points,
+# extensions, non-default widths, technology vias and patches only, and any
+# other opcode stops the stage.
+proc wire_shapes {wire} {
+    global rule_widths
+    set tech [[ord::get_db] getTech]
+    set shapes {}
+    set length [$wire length]
+    set index 0
+    while {$index < $length} {
+        set opcode [$wire getOpcode $index]
+        set operand [$wire getData $index]
+        set kind [expr {$opcode & 0x1f}]
+        set flagged [expr {($opcode & 0x80) != 0}]
+        incr index
+        switch $kind {
+            0 {
+                # path
+                set layer [odb::dbTechLayer_getTechLayer $tech $operand]
+                set half [expr {[$layer getWidth] / 2}]
+                set previous {}
+                set first 1
+            }
+            3 {
+                # block rule
+                if {!$flagged || ![dict exists $rule_widths $operand]} {
+                    error "unknown wire rule in [[$wire getNet] getName]"
+                }
+                set half [expr {[dict get $rule_widths $operand] / 2}]
+            }
+            4 - 5 {
+                # point, whose first one in a path is an x and a y
+                if {$kind == 4} {
+                    set x $operand
+                } else {
+                    set y $operand
+                }
+                set extension $half
+                if {$flagged} {
+                    set extension [$wire getData $index]
+                    incr index
+                }
+                if {$first && $kind == 4} {
+                    if {$flagged} {
+                        error "extension on a first x in [[$wire getNet] getName]"
+                    }
+                    set first 0
+                    continue
+                }
+                set first 0
+                if {[llength $previous]} {
+                    lassign $previous x0 y0 extension0
+                    if {$y0 == $y} {
+                        if {$x0 <= $x} {
+                            set box [list [expr {$x0 - $extension0}] [expr {$y - $half}] \
+                                [expr {$x + $extension}] [expr {$y + $half}]]
+                        } else {
+                            set box [list [expr {$x - $extension}] [expr {$y - $half}] \
+                                [expr {$x0 + $extension0}] [expr {$y + $half}]]
+                        }
+                    } elseif {$y0 <= $y} {
+                        set box [list [expr {$x - $half}] [expr {$y0 - $extension0}] \
+                            [expr {$x + $half}] [expr {$y + $extension}]]
+                    } else {
+                        set box [list [expr {$x - $half}] [expr {$y - $extension}] \
+                            [expr {$x + $half}] [expr {$y0 + $extension0}]]
+                    }
+                    lappend shapes [list $layer {*}$box]
+                }
+                set previous [list $x $y $extension]
+            }
+            8 {
+                # technology via, leaving by its top layer when flagged
+                set via [odb::dbTechVia_getTechVia $tech $operand]
+                lappend shapes [list $via $x $y]
+                if {$flagged} {
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$via getBottomLayer]
+                }
+                set half [expr {[$layer getWidth] / 2}]
+                set previous [list $x $y $half]
+            }
+            14 {
+                # patch, as offsets from the last point
+                set offsets [list $operand]
+                foreach step {0 1 2} {
+                    lappend offsets [$wire getData $index]
+                    incr index
+                }
+                lassign $offsets left bottom right top
+                lappend shapes [list $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+                    [expr {$x + $right}] [expr {$y + $top}]]
+            }
+            9 - 10 - 12 - 16 - 17 {
+                # pin, property and mask colour
+            }
+            default {
+                error "wire opcode $kind in [[$wire getNet] getName]"
+            }
+        }
+    }
+    return $shapes
+}
+
+# Every routed net outside ROUTED becomes special with its shapes as
+# special wires, and its wire is detached. Returns the nets and wires.
+proc hold_wires {routed} {
+    set kept {}
+    foreach net [[block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [dict exists $routed [$net getName]]} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [wire_shapes $wire] {
+            odb::dbSBox_create $swire {*}$shape NONE
+        }
+        $wire detach
+        $net setSpecial
+        lappend kept $net $wire
+    }
+    return $kept
+}
+
+proc release_wires {kept} {
+    foreach {net wire} $kept {
+        $net destroySWires
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# Wires of the nets whose pins differ from BEFORE go, and the router lays
+# them with every other wire held. Returns the names of the nets routed.
+proc route_changed_nets {before} {
+    global reports route_args
+    set after [net_pins]
+    set routed [dict create]
+    foreach net [[block] getNets] {
+        set name [$net getName]
+        if {![dict exists $after $name]} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set routed $name 1
+        }
+    }
+    puts "FLOW ECO [dict size $routed] nets to route: [join [dict keys $routed]]"
+
+    set kept [hold_wires $routed]
+    puts "FLOW ECO [expr {[llength $kept] / 2}] routed nets held"
+    set t0 [clock seconds]
+    global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_eco_congestion.rpt
+    puts "DEBUG global route [expr {[clock seconds] - $t0}] s"
+
+    # The router reads the guides of special nets too, and stops on them
+    # (DRT-0218), so held nets lose theirs
+    set guided 0
+    foreach {net wire} $kept {
+        if {[llength [$net getGuides]]} {
+            incr guided
+        }
+        $net clearGuides
+    }
+    puts "DEBUG $guided held nets had guides"
+    detailed_route {*}$route_args
+    release_wires $kept
+    return [dict keys $routed]
+}
+
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_eco_congestion.rpt
-
-# The router leaves double-width clock nets open when it lays part of
-# them again without their guides (146 nets in the first trial of run
-# route-4), so their rule is taken off while it runs. Their wires stay as
-# routed, and the rule is put back afterwards.
-set ruled {}
-foreach net [[block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-
 set route_args [list -output_drc $reports/6_1_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
+set rerouted [route_changed_nets $before]
+
+# Diodes change the pins of their nets, so each round routes those nets
 set rounds 0
 while {[check_antennas] && $rounds < $antenna_rounds} {
+    set before [net_pins]
     repair_antennas $antenna_cell
-    detailed_route {*}$route_args
+    lappend rerouted {*}[route_changed_nets $before]
     incr rounds
-}
-
-foreach {net rule} $ruled {
-    $net setNonDefaultRule $rule
 }
 check_antennas -report_file $reports/6_1_eco_antennas.txt
 if {![design_is_routed]} {
     fail "nets are left unrouted after the ECO"
 }
+
+set routed_list [open $reports/6_1_eco_routed_nets.txt w]
+puts $routed_list [join [lsort -unique $rerouted] "\n"]
+close $routed_list
 
 # --------------------------------------------------------------------------
 # Fill, supplies and views

@@ -151,7 +151,7 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
 
 $(STAMPS)/5_1_grt: $(STAMPS)/4_cts flow-always
-	$(call stamp,flow/global_route.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/global_route.tcl flow/repair.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt $(FLOW_BUILD)/4_cts.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
@@ -178,7 +178,7 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 
 # Repair on the routed database, then its GDS
 $(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
-	$(call stamp,flow/eco.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/eco.tcl flow/repair.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl

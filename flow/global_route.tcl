@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
+source flow/repair.tcl
 
 load_stage 4_cts.odb
 set ::clock_tree_built 1
@@ -98,6 +99,46 @@ check_placement -verbose
 
 repair_antennas $antenna_cell -iterations $antenna_rounds
 check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Closing rounds on the final global routes
+# --------------------------------------------------------------------------
+
+# The incremental reroute after hold repair, and the antenna jumpers and
+# diodes, move wires after repair has run. In run route-4 a host read net
+# detoured to 0.40 pF behind an sg13g2_buf_1 that way: setup went from
+# +0.063 ns after repair to -1.203 ns at the end of this stage, and the
+# same three drivers failed slew and capacitance in sign-off. Each round
+# times the routes as they now stand, resizes for setup without new
+# buffers, repairs hold, upsizes the drivers still over a limit, then
+# legalizes, reroutes the changed nets and repairs antennas again. The
+# upsizing comes last because repair_timing refuses to run on global-route
+# parasitics once a cell has been replaced outside it (EST-0104).
+set closing_rounds    3
+set closing_max_drive 8
+for {set round 1} {1} {incr round} {
+    estimate_parasitics -global_routing
+    set drivers [llength [over_limit_drivers]]
+    set wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    set whs [expr {1e9 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+    puts [format "FLOW CLOSING round %d: setup WNS %.3f ns, hold WNS %.3f ns, %d drivers over a limit" \
+        $round $wns $whs $drivers]
+    if {($drivers == 0 && $wns >= 0 && $whs >= 0) || $round > $closing_rounds} {
+        break
+    }
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    upsize_over_limit_drivers $closing_max_drive
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas $antenna_cell -iterations $antenna_rounds
+    check_placement -verbose
+}
 check_antennas -report_file $reports/5_1_grt_antennas.txt
 
 save_stage 5_1_grt
