@@ -59,20 +59,20 @@ ci:
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The layout to GDS, the sign-off run, then the project's own checks of
-# the final layout and netlist. Every step runs, and the target fails if
-# any of them failed. SIGNOFF_ARGS=--record renews the recorded figures in
-# runs/signoff.csv. The repair stage on the routed database (make eco) is
-# not part of it yet, because it still leaves two clock nets open.
+# The layout to GDS through the repair stage on the routed database, the
+# sign-off run, then the project's own checks of that stage's layout and
+# netlist. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 OWN_CHECKS   := clock-check utilization-check gds-check scan-check xcheck
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) gds netlist
+	$(MAKE) $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds netlist
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
+	$(SIGNOFF) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check CLOCK_STAGE=6_final CHECK_STAGE=6_final NETLIST=$(BUILD)/flow/$(REVISION)/6_final.v || \
+	    $(MAKE) $$check CLOCK_STAGE=$(SIGNOFF_STAGE) CHECK_STAGE=$(SIGNOFF_STAGE) \
+	        NETLIST=$(BUILD)/flow/$(REVISION)/$(SIGNOFF_STAGE).v || \
 	        { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

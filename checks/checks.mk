@@ -4,7 +4,7 @@
 
 SHELL         := /bin/bash
 BUILD         ?= build
-NETLIST       ?= $(FLOW_BUILD)/6_final.v
+NETLIST       ?= $(FLOW_BUILD)/$(SIGNOFF_STAGE).v
 CHECKS_BUILD  := $(BUILD)/checks
 CHECK_TIME    := /usr/bin/time -f "CHECK TIME %e s"
 CHECK_TIMEOUT ?= 900

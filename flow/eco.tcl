@@ -166,7 +166,7 @@ proc wire_shapes {wire} {
             3 {
                 # block rule
                 if {!$flagged || ![dict exists $rule_widths $operand]} {
-                    error "unknown wire rule in [[$wire getNet] getName]"
+                    fail "unknown wire rule in [[$wire getNet] getName]"
                 }
                 set half [expr {[dict get $rule_widths $operand] / 2}]
             }
@@ -184,7 +184,7 @@ proc wire_shapes {wire} {
                 }
                 if {$first && $kind == 4} {
                     if {$flagged} {
-                        error "extension on a first x in [[$wire getNet] getName]"
+                        fail "extension on a first x in [[$wire getNet] getName]"
                     }
                     set first 0
                     continue
@@ -238,7 +238,7 @@ proc wire_shapes {wire} {
                 # pin, property and mask colour
             }
             default {
-                error "wire opcode $kind in [[$wire getNet] getName]"
+                fail "wire opcode $kind in [[$wire getNet] getName]"
             }
         }
     }
@@ -247,6 +247,13 @@ proc wire_shapes {wire} {
 
 # Every routed net outside ROUTED becomes special with its shapes as
 # special wires, and its wire is detached. Returns the nets and wires.
+#
+# The router reads a special rectangle as a path along its centre line and
+# extends both ends by half its width, which on the route-4 database put
+# three markers against wire ends that were really 0.28 um away. Each
+# rectangle is therefore given shortened by half its width at both ends,
+# with its direction and width. A square is left whole, so the router sees
+# it a little longer and only keeps new wires further off.
 proc hold_wires {routed} {
     set kept {}
     foreach net [[block] getNets] {
@@ -256,7 +263,24 @@ proc hold_wires {routed} {
         }
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape [wire_shapes $wire] {
-            odb::dbSBox_create $swire {*}$shape NONE
+            if {[llength $shape] == 3} {
+                odb::dbSBox_create $swire {*}$shape NONE
+                continue
+            }
+            lassign $shape layer x1 y1 x2 y2
+            set width_x [expr {$x2 - $x1}]
+            set width_y [expr {$y2 - $y1}]
+            if {$width_x > $width_y} {
+                set half [expr {$width_y / 2}]
+                odb::dbSBox_create $swire $layer [expr {$x1 + $half}] $y1 [expr {$x2 - $half}] $y2 \
+                    NONE $::odb::dbSBox_HORIZONTAL $width_y
+            } elseif {$width_y > $width_x} {
+                set half [expr {$width_x / 2}]
+                odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $half}] $x2 [expr {$y2 - $half}] \
+                    NONE $::odb::dbSBox_VERTICAL $width_x
+            } else {
+                odb::dbSBox_create $swire {*}$shape NONE
+            }
         }
         $wire detach
         $net setSpecial
@@ -295,20 +319,18 @@ proc route_changed_nets {before} {
 
     set kept [hold_wires $routed]
     puts "FLOW ECO [expr {[llength $kept] / 2}] routed nets held"
-    set t0 [clock seconds]
     global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_eco_congestion.rpt
-    puts "DEBUG global route [expr {[clock seconds] - $t0}] s"
 
-    # The router reads the guides of special nets too, and stops on them
-    # (DRT-0218), so held nets lose theirs
-    set guided 0
+    # The router reads the guides of special nets too and stops on them
+    # (DRT-0218), so the held nets lose theirs. It also crashed writing
+    # pin access points back over those read from the database, and
+    # computes them afresh once they are gone.
     foreach {net wire} $kept {
-        if {[llength [$net getGuides]]} {
-            incr guided
-        }
         $net clearGuides
     }
-    puts "DEBUG $guided held nets had guides"
+    foreach point [[block] getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+    }
     detailed_route {*}$route_args
     release_wires $kept
     return [dict keys $routed]
@@ -320,15 +342,20 @@ foreach {layer adjustment} $route_adjustments {
 set route_args [list -output_drc $reports/6_1_eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
 set rerouted [route_changed_nets $before]
 
-# Diodes change the pins of their nets, so each round routes those nets
+# Diodes change the pins of their nets, so each round routes those nets.
+# The router keeps the view of the block that it read in the first round,
+# so a later round has not been proven. The route-4 database needed none,
+# and the open-net check below catches a diode that is left unconnected.
 set rounds 0
 while {[check_antennas] && $rounds < $antenna_rounds} {
-    set before [net_pins]
+    set round_pins [net_pins]
     repair_antennas $antenna_cell
-    lappend rerouted {*}[route_changed_nets $before]
+    lappend rerouted {*}[route_changed_nets $round_pins]
     incr rounds
 }
-check_antennas -report_file $reports/6_1_eco_antennas.txt
+if {[check_antennas -report_file $reports/6_1_eco_antennas.txt]} {
+    fail "antenna violations are left after $rounds rounds of repair"
+}
 if {![design_is_routed]} {
     fail "nets are left unrouted after the ECO"
 }
@@ -353,6 +380,56 @@ foreach net {VDD VSS} {
 save_stage 6_1_eco
 write_def $build_dir/6_1_eco.def
 
+# The router's own check over the whole saved block, in a session of its
+# own. It finds nine same-net spacing markers on four double-width clock
+# nets of the route-4 final database, which passed DRC in run signoff-2.
+# A marker whose sources are all held nets therefore predates the ECO, and
+# one that names a routed or new net, a cell or a supply is new.
+set layout_report $reports/6_1_eco_layout_drc.rpt
+file delete $layout_report
+set ::env(CHECK_STAGE) 6_1_eco
+set ::env(CHECK_REPORT) $layout_report
+if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        -log $build_dir/6_1_eco_check.log flow/check_layout.tcl > /dev/null 2>@1} message]} {
+    fail "layout check: $message"
+}
+if {![file exists $layout_report]} {
+    fail "the layout check wrote no report"
+}
+
+set layout_markers 0
+set new_markers {}
+set marker {}
+set report [open $layout_report]
+while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match {violation type:*} $line]} {
+        set marker [list $line]
+    } elseif {[llength $marker] == 1 && [regexp {^srcs:(.*)$} $line -> sources]} {
+        lappend marker $line
+        set sources [split [string trim $sources]]
+        set held_only [llength $sources]
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name] || ![dict exists $before $name] || $name in $rerouted} {
+                set held_only 0
+            }
+        }
+    } elseif {[llength $marker] == 2 && [string match {bbox =*} $line]} {
+        lappend marker $line
+        incr layout_markers
+        if {!$held_only} {
+            lappend new_markers [join $marker ", "]
+        }
+        set marker {}
+    } elseif {$line ne ""} {
+        fail "unparsed line in the layout check: $line"
+    }
+}
+close $report
+if {[llength $marker]} {
+    fail "the layout check ends inside a marker"
+}
+
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
@@ -367,6 +444,7 @@ with_output_to_variable annotation {
 if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
     fail "no parasitic annotation report"
 }
+puts "FLOW ECO $partial partially unannotated drivers"
 if {$partial} {
     fail "$partial nets are open after the ECO"
 }
@@ -386,3 +464,10 @@ while {[gets $drc line] >= 0} {
 }
 close $drc
 puts "FLOW ECO $markers router markers"
+puts "FLOW ECO layout check: $layout_markers markers, [llength $new_markers] of them new"
+foreach marker $new_markers {
+    puts "FLOW ECO new marker: $marker"
+}
+if {$markers || [llength $new_markers]} {
+    fail "the ECO leaves router markers"
+}

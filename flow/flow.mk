@@ -13,6 +13,7 @@ REFRESH_WIDTH    ?= 64
 FLOW_CPUS        ?= 0-$(shell expr $(THREADS) - 1)
 FLOW_BUILD       ?= $(BUILD)/flow/$(REVISION)
 FLOW_SDC         ?= constraints/ctc_func.sdc
+SIGNOFF_STAGE    ?= 6_1_eco
 FLOW_SOURCES     ?= $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
 export FLOW_BUILD FLOW_SDC FLOW_SOURCES REFRESH_WIDTH
@@ -51,7 +52,7 @@ route:        $(FLOW_BUILD)/5_2_route.odb
 final:        $(FLOW_BUILD)/6_final.odb
 gds:          $(FLOW_BUILD)/6_final.gds
 eco:          $(FLOW_BUILD)/6_1_eco.gds
-netlist:      $(FLOW_BUILD)/6_final.v
+netlist:      $(FLOW_BUILD)/$(SIGNOFF_STAGE).v
 
 # --------------------------------------------------------------------------
 # Stamps
@@ -178,9 +179,9 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 
 # Repair on the routed database, then its GDS
 $(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
-	$(call stamp,flow/eco.tcl flow/repair.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/eco.tcl flow/repair.tcl flow/check_layout.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
-$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.spef &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl
 
 $(STAMPS)/6_1_eco_gds: $(STAMPS)/6_1_eco flow-always
@@ -191,12 +192,12 @@ $(FLOW_BUILD)/6_1_eco.gds: $(STAMPS)/6_1_eco_gds $(FLOW_BUILD)/6_1_eco.def
 	    > $(FLOW_BUILD)/6_1_eco_gds.log
 	tail -n 3 $(FLOW_BUILD)/6_1_eco_gds.log
 
-# Gate netlist of the final block, for the scan and four-state checks
-$(STAMPS)/6_final_netlist: $(STAMPS)/6_final flow-always
+# Gate netlist of a routed stage, for the scan and four-state checks
+$(STAMPS)/%_netlist: $(STAMPS)/% flow-always
 	$(call stamp,flow/write_netlist.tcl)
 
-$(FLOW_BUILD)/6_final.v: $(STAMPS)/6_final_netlist $(FLOW_BUILD)/6_final.odb
-	$(OPENROAD) -log $(FLOW_BUILD)/6_final_netlist.log flow/write_netlist.tcl
+$(FLOW_BUILD)/%.v: $(STAMPS)/%_netlist $(FLOW_BUILD)/%.odb
+	NETLIST_STAGE=$* $(OPENROAD) -log $(FLOW_BUILD)/$*_netlist.log flow/write_netlist.tcl
 
 # --------------------------------------------------------------------------
 # Checks
@@ -220,9 +221,9 @@ clock-check: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 power-sources: $(FLOW_BUILD)/2_3_pdn.odb
 	POWER_SOURCES=signoff/ctc.power.toml $(OPENROAD) -log $(FLOW_BUILD)/power_sources.log flow/power_sources.tcl
 
-# Utilization at the floorplan and on the final database, and no shape on
-# TopMetal2 in the GDS
-CHECK_STAGE ?= 6_final
+# Utilization at the floorplan and on the signed-off database, and no
+# shape on TopMetal2 in its GDS
+CHECK_STAGE ?= $(SIGNOFF_STAGE)
 
 utilization-check: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	FLOW_SET="$(CHECK_SET)" CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) \
@@ -245,13 +246,13 @@ $(FLOW_BUILD)/reports/3_place.png: $(STAMPS)/3_place_image $(FLOW_BUILD)/3_place
 	$(FLOW_PIN) klayout -zz -r flow/layout_image.py -rd shape_file=$(FLOW_BUILD)/reports/3_place_shapes.txt \
 	    -rd image_file=$@ -rd width=1800
 
-route-image: $(FLOW_BUILD)/reports/6_final.png
+route-image: $(FLOW_BUILD)/reports/$(SIGNOFF_STAGE).png
 
-$(STAMPS)/6_final_image: $(STAMPS)/6_final_gds flow-always
+$(STAMPS)/%_image: $(STAMPS)/%_gds flow-always
 	$(call stamp,flow/route_image.py)
 
-$(FLOW_BUILD)/reports/6_final.png: $(STAMPS)/6_final_image $(FLOW_BUILD)/6_final.gds
-	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/6_final.gds \
+$(FLOW_BUILD)/reports/%.png: $(STAMPS)/%_image $(FLOW_BUILD)/%.gds
+	$(FLOW_PIN) klayout -zz -r flow/route_image.py -rd gds_file=$(FLOW_BUILD)/$*.gds \
 	    -rd image_file=$@ -rd width=1800
 
 # --------------------------------------------------------------------------

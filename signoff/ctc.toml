@@ -9,8 +9,10 @@ patience = 3
 name    = "ctc-$revision"
 design  = "design.json"
 
+# The repair stage on the routed database gives the signed-off views
 [vars]
 revision = "base"
+stage    = "6_1_eco"
 
 # --------------------------------------------------------------------------
 # Built views
@@ -18,8 +20,8 @@ revision = "base"
 
 [files]
 synth = "build/flow/$revision/1_synth.v"
-odb   = "build/flow/$revision/6_final.odb"
-gds   = "build/flow/$revision/6_final.gds"
+odb   = "build/flow/$revision/$stage.odb"
+gds   = "build/flow/$revision/$stage.gds"
 
 # --------------------------------------------------------------------------
 # Macros
