@@ -382,6 +382,19 @@ resistance, and the estimates of each corner are scaled the same way.
 Antennas are then repaired on the global routes. The flow stops on any
 overflow.
 
+The reroute after hold repair and the antenna jumpers can still lengthen a
+detour after repair has run. In run route-4 a host read net grew to 0.40 pF
+behind an sg13g2_buf_1 that way, and setup fell from +0.063 ns after repair
+to -1.203 ns at the end of the stage. The stage therefore ends with up to
+three closing rounds on its final routes. Each round resizes for setup
+without new buffers, repairs hold, gives every driver still over a slew or
+capacitance limit the strongest cell of its kind up to a drive of 8, and
+reroutes the changed nets incrementally before repairing antennas again.
+The upsizing uses replace_cell and comes last, because repair_timing stops
+with EST-0104 on global-route parasitics once a cell has been swapped in
+the database directly. In run route-5 one round gave +0.077 ns of setup and
++0.100 ns of hold with no driver over a limit.
+
 11.2 Detailed Route, Fill and GDS
 ---------------------------------
 
@@ -410,26 +423,47 @@ The stage ``6_1_eco`` reads the final database and its nominal SPEF at both
 corners' scales, so that it times the wires as sign-off will. It removes the
 fill and repairs in three steps:
 
-1. Every driver of a net over its slew or capacitance limit at the slow
-   corner takes the strongest cell of its kind up to a drive of 8.
-   repair_design is not used, because it counts the antenna diodes at the
-   SRAM pins as loads and buffers those nets for fanout with cells sized on
-   wire-load models, which on a trial of run route-3 then drove 0.35 pF each
-   once routed.
+1. Every driver at 97% of its slew or capacitance limit at the slow corner
+   or above takes the strongest cell of its kind up to a drive of 8, and a
+   second pass takes drivers that the larger input pins pushed near a
+   limit. The margin covers the small step from the flow's extraction to
+   sign-off's (run signoff-4 read 300.3 fF on a driver that the stage had
+   read just under 300 fF). A strong driver also brings more diffusion to a
+   long net that is routed again, which kept the antenna rule where an
+   sg13g2_buf_2 broke it in a trial of run route-5. repair_design is not
+   used, because it counts the antenna diodes at the SRAM pins as loads and
+   buffers those nets for fanout with cells sized on wire-load models.
 2. Setup is repaired by sizing and pin swaps alone, with a margin of 0.03
    ns, since new buffers would be placed on wire-load estimates.
 3. Hold is repaired with a margin of 0.03 ns, with scan_en and test_mode
    freed as after the tree.
 
 Cells that the repair leaves alone are locked while the new and resized ones
-are legalized into the gaps of the removed fill. The wires of every net whose
-pins changed are then destroyed, every net is routed globally, and the
-detailed router runs with the non-default rule taken off the double-width
-clock nets, followed by antenna repair rounds, fill, global_connect and the
-power-grid check. The stage writes ``6_1_eco.odb``, its DEF, SPEF and GDS,
-and fails if any net's extraction does not reach every pin. In run route-4
-the router still left two double-width clock nets open, so the stage is not
-part of ``make signoff`` yet and ``6_final.odb`` stays the final database.
+are legalized into the gaps of the removed fill. The nets whose pins changed
+are then routed with every other wire held. Each other routed net is made
+special for the time of routing, with its shapes copied as special wires,
+and its own wire is attached again afterwards, so that it comes back
+unchanged. Held rectangles are shortened by half their width at both ends,
+because the router extends a special path by that much. The guides and
+stored pin access points of held nets are cleared, since the router stops on
+the first (DRT-0218) and crashed on the second. Nets with a wire or a via on
+Metal1 or Metal2 within 1 um of a new, resized or moved cell are routed
+again as well, because a held wire over a new pin position cannot be moved
+and left a Metal2 short in a trial of run route-5. Without holding, the router laid
+parts of double-width clock nets again and left two open in run route-4.
+
+The router keeps the view of the block that it first read, so antenna
+repair runs in a second session (eco_finish.tcl) on the saved database.
+One round of diodes is routed in the same way, and the stage fails if
+antenna violations remain. Fill, global_connect and the power-grid check
+follow, and the stage writes ``6_1_eco.odb``, its DEF, SPEF and GDS. It
+fails on any router marker, on any net whose extraction does not reach
+every pin, on any driver still over a slew or capacitance limit, and on a
+marker of the router's own check of the saved block, in a third session,
+that names a rerouted net, a cell or a supply. That check also finds
+same-net spacing markers on double-width clock nets that the stage never
+touched, 12 on the final database of run route-5, which the kit's DRC deck
+does not report.
 
 11.4 Results
 ------------
@@ -479,9 +513,9 @@ after each, driven by make. Synthesis maps with an ABC script of delay
 mapping, buffering and sizing and keeps every register's name, and the
 floorplan removes the synthesis buffers before sizing the core. Every stage
 runs on eight threads pinned to eight cores. The stages and their run times
-are listed below, up to placement from run place-1 and after it from run
-route-4. The repair stage ``eco`` still stops on two open clock nets (run
-route-4), so the final database is ``6_final.odb``.
+are listed below, up to placement from run place-1, the tree from run
+route-4 and after it from run route-5. The repair stage ``eco`` gives the
+signed-off database ``6_1_eco.odb``.
 
 ================  =======================  ========
 Target            Output                   Time (s)
@@ -495,13 +529,13 @@ Target            Output                   Time (s)
 ``place-check``   report                   10
 ``cts``           ``4_cts.odb``            64
 ``clock-check``   report                   10
-``global-route``  ``5_1_grt.odb``          610
-``route``         ``5_2_route.odb``        1,542
-``final``         ``6_final.odb``, DEF     133
-``gds``           ``6_final.gds``          9
-``route-image``   ``reports/6_final.png``  5
-``eco``           ``6_1_eco.odb``, GDS     680
-``netlist``       ``6_final.v``            2
+``global-route``  ``5_1_grt.odb``          479
+``route``         ``5_2_route.odb``        1,617
+``final``         ``6_final.odb``, DEF     72
+``gds``           ``6_final.gds``          6
+``eco``           ``6_1_eco.odb``, GDS     ECO_TIME
+``netlist``       ``6_1_eco.v``            1
+``route-image``   ``reports/6_1_eco.png``  5
 ================  =======================  ========
 
 The flow stops on an unconstrained endpoint or a missing port delay
@@ -515,8 +549,9 @@ routing and supply layers. A setting can be replaced for a check alone
 settings for every stage of a trial run. CI runs ``flow-ci``, which is
 ``place`` and ``place-check``, in about five and a half minutes.
 
-``make signoff`` builds through ``gds`` and ``netlist``, runs ``signoff
-run`` and then the project's own checks of the final layout:
+``make signoff`` builds through ``eco`` and ``netlist``, runs ``signoff
+run`` on the repair stage's views (``SIGNOFF_STAGE``, 6_1_eco by default)
+and then the project's own checks of the same layout:
 ``clock-check`` (section 9.3), ``utilization-check``, which reports the
 utilization at the floorplan and fails above 70% on the final database,
 ``gds-check``, which fails on any shape of GDS layer 134 (TopMetal2, every
@@ -552,12 +587,15 @@ Stamp          Inputs
 3_1_global     place_global.tcl, the constraints
 3_place        place.tcl, scan_chains.tcl, export_shapes.tcl, the constraints
 4_cts          cts.tcl, route_settings.tcl, the constraints
-5_1_grt        global_route.tcl, route_settings.tcl, the constraints
+5_1_grt        global_route.tcl, repair.tcl, route_settings.tcl,
+               the constraints
 5_2_route      detail_route.tcl, route_settings.tcl
 6_final        final.tcl, route_settings.tcl, the constraints
 6_final_gds    stream.py
-6_1_eco        eco.tcl, route_settings.tcl, the constraints
+6_1_eco        eco.tcl, eco_finish.tcl, eco_route.tcl, repair.tcl,
+               check_layout.tcl, route_settings.tcl, the constraints
 6_1_eco_gds    stream.py
+STAGE_netlist  write_netlist.tcl
 =============  ==============================================================
 
 Settings of the clock tree and later stages stand in route_settings.tcl, so

@@ -179,10 +179,12 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 
 # Repair on the routed database, then its GDS
 $(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
-	$(call stamp,flow/eco.tcl flow/repair.tcl flow/check_layout.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/eco.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/repair.tcl flow/check_layout.tcl \
+	    $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.spef &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco_finish.log flow/eco_finish.tcl
 
 $(STAMPS)/6_1_eco_gds: $(STAMPS)/6_1_eco flow-always
 	$(call stamp,flow/stream.py)

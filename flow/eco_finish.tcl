@@ -1,0 +1,157 @@
+# ==========================================================================
+# eco_finish.tcl : antennas, fill and checks after the repair stage
+# ==========================================================================
+
+source flow/common.tcl
+source flow/eco_route.tcl
+
+load_stage 6_1_eco_route.odb
+set reports $build_dir/reports
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+# Diodes change the pins of their nets, so one round routes those nets and
+# the Metal1 wires over the new diodes. Releasing Metal2 as well rerouted
+# 25 long nets round eight diodes in a trial of run route-5, and two of
+# them then broke the antenna rule. A second round would need yet another
+# session, and the stage fails instead.
+set routed_list $reports/6_1_eco_routed_nets.txt
+set rerouted [split [string trim [exec cat $routed_list]] "\n"]
+if {[check_antennas]} {
+    set round_pins [net_pins]
+    set round_places [cell_places]
+    repair_antennas $antenna_cell
+    set release_boxes [changed_cell_boxes $round_places]
+    set release_top_level 1
+    puts "FLOW ECO antenna round: [llength $release_boxes] cells new or moved"
+    set_routing_layers -signal $signal_layers -clock $trunk_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    read_rule_widths
+    lappend rerouted {*}[route_changed_nets $round_pins $reports/6_1_eco_antenna_drc.rpt]
+    set markers [router_markers $reports/6_1_eco_antenna_drc.rpt]
+    puts "FLOW ECO $markers router markers after the antenna round"
+    if {$markers} {
+        fail "the antenna round leaves router markers"
+    }
+    set file [open $routed_list w]
+    puts $file [join [lsort -unique $rerouted] "\n"]
+    close $file
+}
+if {[check_antennas -report_file $reports/6_1_eco_antennas.txt]} {
+    fail "antenna violations are left after the antenna round"
+}
+if {![design_is_routed]} {
+    fail "nets are left unrouted after the ECO"
+}
+
+# --------------------------------------------------------------------------
+# Fill, supplies and views
+# --------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail "$net grid after the ECO: $message"
+    }
+}
+
+save_stage 6_1_eco
+write_def $build_dir/6_1_eco.def
+
+# The router's own check over the whole saved block, in a session of its
+# own. It finds nine same-net spacing markers on four double-width clock
+# nets of the route-4 final database, which passed DRC in run signoff-2.
+# A marker whose sources are all held nets therefore predates the ECO, and
+# one that names a routed or new net, a cell or a supply is new.
+set layout_report $reports/6_1_eco_layout_drc.rpt
+file delete $layout_report
+set ::env(CHECK_STAGE) 6_1_eco
+set ::env(CHECK_REPORT) $layout_report
+if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+        -log $build_dir/6_1_eco_check.log flow/check_layout.tcl > /dev/null 2>@1} message]} {
+    fail "layout check: $message"
+}
+if {![file exists $layout_report]} {
+    fail "the layout check wrote no report"
+}
+
+set layout_markers 0
+set new_markers {}
+set marker {}
+set report [open $layout_report]
+while {[gets $report line] >= 0} {
+    set line [string trim $line]
+    if {[string match {violation type:*} $line]} {
+        set marker [list $line]
+    } elseif {[llength $marker] == 1 && [regexp {^srcs:(.*)$} $line -> sources]} {
+        lappend marker $line
+        set sources [split [string trim $sources]]
+        set held_only [llength $sources]
+        foreach source $sources {
+            if {![regexp {^net:(.+)$} $source -> name] || $name in $rerouted} {
+                set held_only 0
+            }
+        }
+    } elseif {[llength $marker] == 2 && [string match {bbox =*} $line]} {
+        lappend marker $line
+        incr layout_markers
+        if {!$held_only} {
+            lappend new_markers [join $marker ", "]
+        }
+        set marker {}
+    } elseif {$line ne ""} {
+        fail "unparsed line in the layout check: $line"
+    }
+}
+close $report
+if {[llength $marker]} {
+    fail "the layout check ends inside a marker"
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_models
+set_route_layer_rc
+write_extracted 6_1_eco
+read_extracted 6_1_eco
+
+# A net whose extraction does not reach every pin is open
+with_output_to_variable annotation {
+    report_parasitic_annotation
+}
+if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no parasitic annotation report"
+}
+puts "FLOW ECO $partial partially unannotated drivers"
+if {$partial} {
+    fail "$partial nets are open after the ECO"
+}
+report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/6_1_eco_setup_end.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
+    -corner slow > $reports/6_1_eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end -corner fast > $reports/6_1_eco_hold_end.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
+write_summary $reports/6_1_eco_summary.txt
+set left [near_limit_drivers 1.0]
+if {[llength $left]} {
+    fail "drivers over a slew or capacitance limit after the ECO: $left"
+}
+
+puts "FLOW ECO layout check: $layout_markers markers, [llength $new_markers] of them new"
+foreach marker $new_markers {
+    puts "FLOW ECO new marker: $marker"
+}
+if {[llength $new_markers]} {
+    fail "the ECO leaves new markers in the layout check"
+}
