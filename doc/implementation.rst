@@ -291,14 +291,14 @@ less the earliest. On the tree stage it estimates wires from the platform's
 average clock layer, and on a routed database (``CLOCK_STAGE=6_1_eco``) it
 extracts them and reads them at the slow corner's capacitance (section
 11.2). The check fails above the specification's limits. The figures of
-run route-3 are listed below.
+run route-3 and of the signed-off database of run route-5 are listed below.
 
-===============  ==========  ========  ======
-Figure           Tree stage  Routed    Limit
-===============  ==========  ========  ======
-Insertion delay  2.618 ns    2.461 ns  2.7 ns
-Skew             0.441 ns    0.569 ns  0.6 ns
-===============  ==========  ========  ======
+===============  ==========  ========  ==============  ======
+Figure           Tree stage  Routed    Route-5 repair  Limit
+===============  ==========  ========  ==============  ======
+Insertion delay  2.618 ns    2.461 ns  2.448 ns        2.7 ns
+Skew             0.441 ns    0.569 ns  0.563 ns        0.6 ns
+===============  ==========  ========  ==============  ======
 
 The skew grows by about 0.13 ns from the estimate to the extraction. The
 latest sinks sit below a few tree nets of the last H-tree level that span
@@ -468,39 +468,35 @@ does not report.
 11.4 Results
 ------------
 
-The routed block of run route-4, the frozen RTL's final database, is
-summarized below. The flow reads its extraction at each corner's
-capacitance, which gives sign-off's figures. The sign-off figures come from
-the whole ``signoff run`` of run signoff-2 on the same database and GDS.
+The signed-off block is the repair stage's database of run route-5, judged
+whole in run signoff-5. It is summarized below. The flow reads its
+extraction at each corner's capacitance, which gives sign-off's figures to
+within a few picoseconds.
 
-===================================  =========  ===========
+===================================  =========  ==============
 Figure                               Flow       Sign-off
-===================================  =========  ===========
+===================================  =========  ==============
 Global route overflow                0
-Setup WNS, func, slow                -0.762 ns  -0.762 ns
-Setup endpoints missed               7          7 of 16,700
-Hold WNS, func and shift, fast       +0.049 ns  +0.049 ns
-Slew over the limit, slow            6 pins     6 pins
-Capacitance over the limit, slow     3 pins     3 pins
-Router markers                       0          0
+Setup WNS, func, slow                +0.070 ns  +0.070 ns
+Hold WNS, func and shift, fast       +0.045 ns  +0.045 ns
+Slew and capacitance over the limit  none       none
+Router markers                       0
 Kit DRC markers, GDS                            0
 LVS                                             clean
 Antenna violations                   0          0
-Wire length                          4.70 m     4.70 m
-Vias                                 455,810    455,810
-Cell area without fill                          1.07 mm2
-Utilization, cells and macros        55.8%      55.8%
+Wire length                                     4.70 m
+Vias, detailed route                 455,948
+Cell area without fill                          1.070 mm2
+Utilization, cells and macros        55.8%
 Static IR drop, VDD and VSS                     0.11%, 0.09%
 Power, workload, typical                        69.67 mW
-===================================  =========  ===========
+===================================  =========  ==============
 
-The misses lie on three nets of the host read path from the link memory's
-bank select to the response FIFO and host_port's response entries. Each runs
-from the engine band across a macro row, which no wire below Metal5 can
-cross, so it detours through the spine on a minimum-size buffer. The repair
-stage of section 11.3 upsizes the three buffers and clears every miss before
-routing, but its routing leaves two clock nets open, so it stands outside
-``make signoff`` until that is solved.
+The worst setup path ends at the response FIFO from host_port's source
+select, and the worst hold path at the time servo's gain register. The host
+read path that failed in run route-4 (-0.762 ns) crosses a macro row by a
+detour through the spine; the closing rounds of section 11.1 now give its
+buffers the drive for that detour before detailed routing.
 
 12 Flow
 =======
@@ -533,7 +529,7 @@ Target            Output                   Time (s)
 ``route``         ``5_2_route.odb``        1,617
 ``final``         ``6_final.odb``, DEF     72
 ``gds``           ``6_final.gds``          6
-``eco``           ``6_1_eco.odb``, GDS     ECO_TIME
+``eco``           ``6_1_eco.odb``, GDS     357
 ``netlist``       ``6_1_eco.v``            1
 ``route-image``   ``reports/6_1_eco.png``  5
 ================  =======================  ========
@@ -625,14 +621,16 @@ endpoint. The worst clk_host path has 0.79 ns of slack, the bounded crossings
 data inputs, which need 0.41 ns at the fast corner, and are left to hold
 repair after clock tree synthesis.
 
-Timing in run route-4 after each later stage is given below. The tree and
-global-route stages estimate wires, and the final stage extracts them and
-reads them at each corner's capacitance.
+Timing after each later stage is given below, for the tree from run
+route-4 and after it from run route-5. The tree and global-route stages
+estimate wires, and the final and repair stages extract them and read them
+at each corner's capacitance.
 
-===========  =========  =========  ==========
-Stage        Setup WNS  Hold WNS   Area (um2)
-===========  =========  =========  ==========
-``4_cts``    +0.046 ns  +0.063 ns  1,925,281
-``5_1_grt``  -1.203 ns  +0.100 ns  1,957,862
-``6_final``  -0.762 ns  +0.049 ns  1,958,015
-===========  =========  =========  ==========
+============  =========  =========  ==========
+Stage         Setup WNS  Hold WNS   Area (um2)
+============  =========  =========  ==========
+``4_cts``     +0.046 ns  +0.063 ns  1,925,281
+``5_1_grt``   +0.077 ns  +0.100 ns  1,958,007
+``6_final``   +0.071 ns  +0.045 ns  1,958,116
+``6_1_eco``   +0.070 ns  +0.045 ns  1,958,192
+============  =========  =========  ==========

@@ -361,9 +361,10 @@ resets released to show the check failing.
 3.3 Results
 -----------
 
-On the final netlist of run route-4 the checks gave the results below. The
-failing inputs were shown on the netlist of run signoff-1, which has the
-same chains.
+On the final netlist of run route-4 the checks gave the results below, and
+on the repair stage's netlist of run route-5 both passed again in run
+signoff-5 with the same figures. The failing inputs were shown on the
+netlist of run signoff-1, which has the same chains.
 
 =====================  ==============================================  ========
 Check                  Result                                          Time (s)

@@ -28,4 +28,7 @@ signoff-1   3e24c92      sign-off   -0.028    -0.028    +0.005     0         0  
 route-4     b4bfd8f      final      -0.762    -3.811    +0.049     0         0    1,958,015   frozen RTL; repair stage leaves 2 nets open
 signoff-2   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0    1,958,015   27 groups pass; setup, slew, cap open
 signoff-3   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0    1,958,015   misses open; coverage stopped once
+signoff-4   27b6f69      sign-off   +0.071    0.000     +0.045     0         0    1,958,133   28 groups pass; one driver at 300.3 fF
+route-5     6861e2f      repair     +0.070    0.000     +0.045     0         0    1,958,192   closing rounds; repair with held wires
+signoff-5   6861e2f      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   SIGNOFF PASS; own checks pass
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
