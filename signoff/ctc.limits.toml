@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size, 31,000 cells at a refresh width of 64, held here at twice that
+# Size: estimated at 31,000 cells at a refresh width of 64 and held at
+# twice that; the first synthesis counted 42,565 without buffers
 cells = 62000
 
 [limits]
@@ -75,3 +76,9 @@ load_ff   = 20
 [[goal]]
 figure = "bench_refresh_cycles"
 max    = 1400
+
+# Outline at RTL freeze: 3:2, 46% starting utilization of cells and macros
+# (die 2,340.96 x 1,561.14 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 3655000
