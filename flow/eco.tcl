@@ -14,7 +14,11 @@ source flow/common.tcl
 source flow/repair.tcl
 source flow/eco_route.tcl
 
-load_stage 6_final.odb
+# The base repairs its final database; an ECO revision repairs its patch
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_1_eco"}]
+
+load_stage $eco_start.odb
 set_dont_use $repair_dont_use
 
 set reports $build_dir/reports
@@ -35,10 +39,10 @@ set_propagated_clock [all_clocks]
 set_wire_models
 set_route_layer_rc
 
-# The final stage extracted its routed wires after saving the database
-read_extracted 6_final
-write_summary $reports/6_1_eco_before_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_before_electrical.txt
+# The stage before extracted its routed wires after saving the database
+read_extracted $eco_start
+write_summary $reports/${eco_stage}_before_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_before_electrical.txt
 
 # --------------------------------------------------------------------------
 # Repair
@@ -130,18 +134,18 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 read_rule_widths
-set rerouted [route_changed_nets $before $reports/6_1_eco_drc.rpt]
-set markers [router_markers $reports/6_1_eco_drc.rpt]
+set rerouted [route_changed_nets $before $reports/${eco_stage}_drc.rpt]
+set markers [router_markers $reports/${eco_stage}_drc.rpt]
 puts "FLOW ECO $markers router markers"
 if {$markers} {
     fail "the ECO leaves router markers"
 }
 
-set routed_list [open $reports/6_1_eco_routed_nets.txt w]
+set routed_list [open $reports/${eco_stage}_routed_nets.txt w]
 puts $routed_list [join [lsort -unique $rerouted] "\n"]
 close $routed_list
 
-# The router keeps the view of the block that it read, so antenna repair
-# and its routing round go on in a session of their own (eco_finish.tcl)
-save_stage 6_1_eco_route
+# The router keeps the view of the block that it read, so each antenna
+# round goes on in a session of its own (eco_antenna.tcl)
+save_stage ${eco_stage}_route
 

@@ -5,44 +5,20 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 
-load_stage 6_1_eco_route.odb
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_1_eco"}]
+
+load_stage ${eco_stage}_route.odb
 set reports $build_dir/reports
 
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
 
-# Diodes change the pins of their nets, so one round routes those nets and
-# the Metal1 wires over the new diodes. Releasing Metal2 as well rerouted
-# 25 long nets round eight diodes in a trial of run route-5, and two of
-# them then broke the antenna rule. A second round would need yet another
-# session, and the stage fails instead.
-set routed_list $reports/6_1_eco_routed_nets.txt
+# The rounds of eco_antenna.tcl have run before this session
+set routed_list $reports/${eco_stage}_routed_nets.txt
 set rerouted [split [string trim [exec cat $routed_list]] "\n"]
-if {[check_antennas]} {
-    set round_pins [net_pins]
-    set round_places [cell_places]
-    repair_antennas $antenna_cell
-    set release_boxes [changed_cell_boxes $round_places]
-    set release_top_level 1
-    puts "FLOW ECO antenna round: [llength $release_boxes] cells new or moved"
-    set_routing_layers -signal $signal_layers -clock $trunk_layers
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    read_rule_widths
-    lappend rerouted {*}[route_changed_nets $round_pins $reports/6_1_eco_antenna_drc.rpt]
-    set markers [router_markers $reports/6_1_eco_antenna_drc.rpt]
-    puts "FLOW ECO $markers router markers after the antenna round"
-    if {$markers} {
-        fail "the antenna round leaves router markers"
-    }
-    set file [open $routed_list w]
-    puts $file [join [lsort -unique $rerouted] "\n"]
-    close $file
-}
-if {[check_antennas -report_file $reports/6_1_eco_antennas.txt]} {
-    fail "antenna violations are left after the antenna round"
+if {[check_antennas -report_file $reports/${eco_stage}_antennas.txt]} {
+    fail "antenna violations are left after the antenna rounds"
 }
 if {![design_is_routed]} {
     fail "nets are left unrouted after the ECO"
@@ -61,20 +37,20 @@ foreach net {VDD VSS} {
     }
 }
 
-save_stage 6_1_eco
-write_def $build_dir/6_1_eco.def
+save_stage $eco_stage
+write_def $build_dir/$eco_stage.def
 
 # The router's own check over the whole saved block, in a session of its
 # own. It finds nine same-net spacing markers on four double-width clock
 # nets of the route-4 final database, which passed DRC in run signoff-2.
 # A marker whose sources are all held nets therefore predates the ECO, and
 # one that names a routed or new net, a cell or a supply is new.
-set layout_report $reports/6_1_eco_layout_drc.rpt
+set layout_report $reports/${eco_stage}_layout_drc.rpt
 file delete $layout_report
-set ::env(CHECK_STAGE) 6_1_eco
+set ::env(CHECK_STAGE) $eco_stage
 set ::env(CHECK_REPORT) $layout_report
 if {[catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-        -log $build_dir/6_1_eco_check.log flow/check_layout.tcl > /dev/null 2>@1} message]} {
+        -log $build_dir/${eco_stage}_check.log flow/check_layout.tcl > /dev/null 2>@1} message]} {
     fail "layout check: $message"
 }
 if {![file exists $layout_report]} {
@@ -123,8 +99,8 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_wire_models
 set_route_layer_rc
-write_extracted 6_1_eco
-read_extracted 6_1_eco
+write_extracted $eco_stage
+read_extracted $eco_stage
 
 # A net whose extraction does not reach every pin is open
 with_output_to_variable annotation {
@@ -137,12 +113,12 @@ puts "FLOW ECO $partial partially unannotated drivers"
 if {$partial} {
     fail "$partial nets are open after the ECO"
 }
-report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/6_1_eco_setup_end.txt
+report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/${eco_stage}_setup_end.txt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
-    -corner slow > $reports/6_1_eco_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -format end -corner fast > $reports/6_1_eco_hold_end.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
-write_summary $reports/6_1_eco_summary.txt
+    -corner slow > $reports/${eco_stage}_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end -corner fast > $reports/${eco_stage}_hold_end.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_electrical.txt
+write_summary $reports/${eco_stage}_summary.txt
 set left [near_limit_drivers 1.0]
 if {[llength $left]} {
     fail "drivers over a slew or capacitance limit after the ECO: $left"

@@ -318,6 +318,12 @@ proc route_changed_nets {before drc_report} {
         }
     }
     puts "FLOW ECO [dict size $routed] nets to route: [join [dict keys $routed]]"
+    if {![dict size $routed]} {
+        set report [open $drc_report w]
+        puts $report "# no net changed, so the router did not run"
+        close $report
+        return {}
+    }
 
     set kept [hold_wires routed]
     puts "FLOW ECO [expr {[llength $kept] / 2}] routed nets held"
@@ -327,7 +333,7 @@ proc route_changed_nets {before drc_report} {
     foreach name [dict keys $routed] {
         [[block] findNet $name] clearGuides
     }
-    global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_eco_congestion.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $reports/${::eco_stage}_congestion.rpt
 
     # Rerouted long nets can break the antenna rule again, and a diode then
     # costs another routing round that reroutes the nets round it. Jumpers

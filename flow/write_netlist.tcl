@@ -6,4 +6,5 @@ source flow/common.tcl
 
 set stage $::env(NETLIST_STAGE)
 read_db $build_dir/$stage.odb
-write_verilog -remove_cells [get_lib_cells -quiet {sg13g2_fill_*}] $build_dir/$stage.v
+# No Liberty is read here, so the fill cells are named, not queried
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/$stage.v
