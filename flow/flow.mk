@@ -13,7 +13,13 @@ REFRESH_WIDTH    ?= 64
 FLOW_CPUS        ?= 0-$(shell expr $(THREADS) - 1)
 FLOW_BUILD       ?= $(BUILD)/flow/$(REVISION)
 FLOW_SDC         ?= constraints/ctc_func.sdc
+ECO_REVISIONS    := eco1 eco2
+ifeq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 SIGNOFF_STAGE    ?= 6_1_eco
+else
+SIGNOFF_STAGE    ?= 7_2_eco
+FLOW_SOURCES      = $(sort $(wildcard $(FLOW_BUILD)/src/rtl/*.sv))
+endif
 FLOW_SOURCES     ?= $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
 
 export FLOW_BUILD FLOW_SDC FLOW_SOURCES REFRESH_WIDTH
@@ -31,7 +37,7 @@ STAMPS           := $(FLOW_BUILD)/stamps
 
 .PHONY: synth synth-units floorplan scan pdn place place-global place-check place-image flow-ci flow-clean
 .PHONY: cts clock-check global-route route final gds eco route-image power-sources flow-always
-.PHONY: utilization-check gds-check netlist
+.PHONY: utilization-check gds-check netlist antenna-rounds-test
 
 # A failed stage leaves no output that a later run would take as done
 .DELETE_ON_ERROR:
@@ -177,14 +183,33 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 	    > $(FLOW_BUILD)/6_final_gds.log
 	tail -n 3 $(FLOW_BUILD)/6_final_gds.log
 
+# Antenna rounds after an ECO's routing, each in a session of its own,
+# until one finds no violation
+ECO_ANTENNA_ROUNDS ?= 4
+ECO_FINISH_FILES   := flow/eco_antenna.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/check_layout.tcl
+
+define eco_finish
+	for round in $$(seq 1 $(ECO_ANTENNA_ROUNDS)); do \
+	    ECO_STAGE=$(1) ECO_ROUND=$$round $(OPENROAD) -log $(FLOW_BUILD)/$(1)_antenna_$$round.log \
+	        flow/eco_antenna.tcl || exit 1; \
+	    test -f $(FLOW_BUILD)/$(1)_antennas.done && break; \
+	done; \
+	test -f $(FLOW_BUILD)/$(1)_antennas.done || \
+	    { echo "FLOW ERROR: antenna violations after $(ECO_ANTENNA_ROUNDS) rounds"; exit 1; }
+	ECO_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log flow/eco_finish.tcl
+endef
+
+# Several antenna rounds, forced on a copy of the base's repair stage
+antenna-rounds-test: $(FLOW_BUILD)/6_1_eco.odb
+	flow/test_antenna_rounds.sh $(FLOW_BUILD) $(BUILD)/flow/antenna-test $(OPENROAD)
+
 # Repair on the routed database, then its GDS
 $(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
-	$(call stamp,flow/eco.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/repair.tcl flow/check_layout.tcl \
-	    $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.spef &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl
-	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco_finish.log flow/eco_finish.tcl
+	$(call eco_finish,6_1_eco)
 
 $(STAMPS)/6_1_eco_gds: $(STAMPS)/6_1_eco flow-always
 	$(call stamp,flow/stream.py)
@@ -266,3 +291,5 @@ flow-ci: place place-check
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+-include flow/revisions.mk

@@ -2,14 +2,15 @@
 # ctc.toml : sign-off configuration of Pingyao-CTC
 # ==========================================================================
 
-include  = ["signoff/ctc.limits.toml", "signoff/ctc.power.toml"]
+include  = ["signoff/ctc.limits.toml", "signoff/ctc.power.toml", "signoff/ctc-$revision.toml"]
 
 # 55,000 cells and eight SRAMs: every tool gets three times its time-out
 patience = 3
 name    = "ctc-$revision"
-design  = "design.json"
 
-# The repair stage on the routed database gives the signed-off views
+# The base is signed off on its repair stage, an ECO revision on the repair
+# stage after its patch (-D stage=7_2_eco); each revision's own file gives
+# its design description and, for an ECO, what stays frozen
 [vars]
 revision = "base"
 stage    = "6_1_eco"

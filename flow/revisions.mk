@@ -1,0 +1,108 @@
+# ==========================================================================
+# revisions.mk : functional ECO revisions on the routed database
+# ==========================================================================
+
+# Each revision applies its patches in order to a copy of the frozen
+# sources, and patches the signed-off database of the revision before it
+ECO_PATCHES_eco1 := eco/hold_timeout.patch
+ECO_PATCHES_eco2 := eco/hold_timeout.patch eco/guard_band.patch
+ECO_BEFORE_eco1  := base
+ECO_BEFORE_eco2  := eco1
+
+ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
+
+ECO_PATCHES    := $(ECO_PATCHES_$(REVISION))
+ECO_BEFORE     := $(ECO_BEFORE_$(REVISION))
+BEFORE_BUILD   := $(BUILD)/flow/$(ECO_BEFORE)
+BEFORE_STAGE   := $(if $(filter base,$(ECO_BEFORE)),6_1_eco,7_2_eco)
+ECO_START_DB   := $(BEFORE_BUILD)/$(BEFORE_STAGE).odb
+FROZEN_SOURCES := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
+BENCH_SOURCES  := $(sort $(wildcard model/*.sv tb/*.sv))
+PATCH_DIR      := $(FLOW_BUILD)/patch
+KIT_CELL_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: sources patch eco-start
+
+sources: $(FLOW_BUILD)/design.json
+patch:   $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds
+
+# --------------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------------
+
+$(STAMPS)/7_0_src: flow-always
+	$(call stamp,$(ECO_PATCHES) $(FROZEN_SOURCES) $(BENCH_SOURCES) design.json flow/revision_design.py)
+
+# The sign-off configuration reads the revision's design.json, whose files
+# point into the patched copy
+$(FLOW_BUILD)/design.json: $(STAMPS)/7_0_src
+	rm -rf $(FLOW_BUILD)/src
+	mkdir -p $(FLOW_BUILD)/src
+	cp -r rtl tb model design.json $(FLOW_BUILD)/src/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --forward --no-backup-if-mismatch -d $(FLOW_BUILD)/src < $$patch || exit 1; \
+	done
+	python3 flow/revision_design.py $(FLOW_BUILD)/src/design.json $(FLOW_BUILD)/src $@
+
+$(STAMPS)/1_synth: $(FLOW_BUILD)/design.json
+
+# --------------------------------------------------------------------------
+# Unit-by-unit netlists of the revision before and of this one
+# --------------------------------------------------------------------------
+
+BEFORE_SOURCES = $(if $(filter base,$(ECO_BEFORE)),$(FROZEN_SOURCES),$(sort $(wildcard $(BEFORE_BUILD)/src/rtl/*.sv)))
+
+define unit_netlist
+	mkdir -p $(PATCH_DIR)/$(1)/lib
+	cp $(FLOW_BUILD)/lib/*.lib $(PATCH_DIR)/$(1)/lib/
+	FLOW_BUILD=$(PATCH_DIR)/$(1) FLOW_SOURCES="$(2)" ECO_NETLIST=$(PATCH_DIR)/$(1).v \
+	    $(YOSYS) -c flow/eco_synth.tcl -l $(PATCH_DIR)/$(1).log > /dev/null
+	{ for lib in $(KIT_CELL_LIB) $(wildcard $(FLOW_BUILD)/lib/*_slow_*.lib); do echo "read_liberty -lib $$lib"; done; \
+	  echo "read_verilog $(PATCH_DIR)/$(1).v"; echo "hierarchy -top ctc"; echo "write_json $(PATCH_DIR)/$(1).json"; } \
+	    > $(PATCH_DIR)/$(1).ys
+	$(FLOW_PIN) yosys -q -l $(PATCH_DIR)/$(1)_json.log $(PATCH_DIR)/$(1).ys
+endef
+
+$(PATCH_DIR)/frozen.json: $(STAMPS)/7_0_src $(FLOW_BUILD)/lib/views.done eco-start
+	$(call unit_netlist,frozen,$(BEFORE_SOURCES))
+
+$(PATCH_DIR)/patched.json: $(STAMPS)/7_0_src $(FLOW_BUILD)/lib/views.done $(FLOW_BUILD)/design.json
+	$(call unit_netlist,patched,$(FLOW_SOURCES))
+
+# --------------------------------------------------------------------------
+# Patch and repair on the routed database
+# --------------------------------------------------------------------------
+
+# The revision before is built, or found up to date, by its own make
+# The revision before is built, or found up to date, by its own make, with
+# none of this revision's exported settings
+eco-start:
+	env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE) REVISION=$(ECO_BEFORE) $(ECO_START_DB) \
+	    $(BEFORE_BUILD)/$(BEFORE_STAGE).spef
+
+$(STAMPS)/7_1_patch: $(STAMPS)/7_0_src eco-start flow-always
+	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_synth.tcl flow/synth.tcl \
+	    $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
+
+$(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.spef &: $(STAMPS)/7_1_patch \
+        $(PATCH_DIR)/frozen.json $(PATCH_DIR)/patched.json
+	ECO_STAGE=7_1_patch ECO_START_DB=$(ECO_START_DB) ECO_PREFIX=$(REVISION) $(OPENROAD) \
+	    -log $(FLOW_BUILD)/7_1_patch.log flow/patch.tcl
+	$(call eco_finish,7_1_patch)
+
+$(STAMPS)/7_2_eco: $(STAMPS)/7_1_patch flow-always
+	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+
+$(FLOW_BUILD)/7_2_eco.odb $(FLOW_BUILD)/7_2_eco.def $(FLOW_BUILD)/7_2_eco.spef &: $(STAMPS)/7_2_eco $(FLOW_BUILD)/7_1_patch.odb
+	ECO_START=7_1_patch ECO_STAGE=7_2_eco $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco.tcl
+	$(call eco_finish,7_2_eco)
+
+$(STAMPS)/7_2_eco_gds: $(STAMPS)/7_2_eco flow-always
+	$(call stamp,flow/stream.py)
+
+$(FLOW_BUILD)/7_2_eco.gds: $(STAMPS)/7_2_eco_gds $(FLOW_BUILD)/7_2_eco.def
+	$(KLAYOUT) -r flow/stream.py -rd def_file=$(FLOW_BUILD)/7_2_eco.def -rd gds_file=$@ \
+	    > $(FLOW_BUILD)/7_2_eco_gds.log
+	tail -n 3 $(FLOW_BUILD)/7_2_eco_gds.log
+
+endif

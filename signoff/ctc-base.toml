@@ -1,0 +1,5 @@
+# ==========================================================================
+# ctc-base.toml : revision base, the frozen RTL
+# ==========================================================================
+
+design = "design.json"
