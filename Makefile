@@ -6,11 +6,12 @@ SHELL    := /bin/bash
 REVISION ?= base
 THREADS  ?= 8
 BUILD    := build
-SIGNOFF  := signoff run signoff/ctc.toml -D revision=$(REVISION) -j $(THREADS)
+SIGNOFF_RUN := signoff run signoff/ctc.toml -j $(THREADS)
+SIGNOFF     := $(SIGNOFF_RUN) -D revision=$(REVISION)
 
 export TMPDIR := /tmp
 
-.PHONY: help bench function early ci ci-function ci-flow signoff model clean
+.PHONY: help bench function early ci ci-function ci-flow signoff signoff-revision release model formal clean
 
 help:
 	@echo "make bench      sign-off lock, design and bench checks"
@@ -37,6 +38,7 @@ function:
 
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/views.mk
 
 early:
 	$(SIGNOFF) --early $(BUILD)/flow/$(REVISION)/3_place.odb --out $(BUILD)/signoff/early
@@ -59,23 +61,40 @@ ci:
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The layout to GDS through the repair stage on the routed database, the
-# sign-off run, then the project's own checks of that stage's layout and
-# netlist. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
+# Every revision in order, each one's layout to GDS (the base through its
+# repair stage, an ECO revision through its patch and repair on the
+# revision before), the sign-off run, then the project's own checks of that
+# stage's layout and netlist. Every step runs, and the target fails if any
+# of them failed. SIGNOFF_ARGS=--record renews the recorded figures in
+# runs/signoff.csv.
+REVISIONS    := base eco1 eco2
 OWN_CHECKS   := clock-check utilization-check gds-check scan-check xcheck
 SIGNOFF_ARGS ?=
 
 signoff:
+	status=0; \
+	for revision in $(REVISIONS); do \
+	    env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE) signoff-revision REVISION=$$revision || status=1; \
+	done; \
+	exit $$status
+
+signoff-revision:
 	$(MAKE) $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds netlist
 	status=0; \
 	$(SIGNOFF) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check CLOCK_STAGE=$(SIGNOFF_STAGE) CHECK_STAGE=$(SIGNOFF_STAGE) \
 	        NETLIST=$(BUILD)/flow/$(REVISION)/$(SIGNOFF_STAGE).v || \
-	        { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	        { echo "OWN CHECK FAILED: $(REVISION) $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The release bars on the two revisions that are handed off
+release:
+	for revision in base eco2; do \
+	    $(SIGNOFF_RUN) -D revision=$$revision -D stage=$$(test $$revision = base && echo 6_1_eco || echo 7_2_eco) \
+	        --release --out $(BUILD)/signoff/release-$$revision || exit 1; \
+	done
 
 # --------------------------------------------------------------------------
 # Model checking, outside CI
@@ -90,6 +109,22 @@ model:
 	    rumur --threads 2 --output $(BUILD)/murphi/$$model.c model/murphi/$$model.m && \
 	    cc -std=c11 -O2 -mcx16 -o $(BUILD)/murphi/$$model $(BUILD)/murphi/$$model.c -lpthread && \
 	    timeout 300 $(BUILD)/murphi/$$model || exit 1; \
+	done
+
+# --------------------------------------------------------------------------
+# Proofs on surviving mutants, outside CI
+# --------------------------------------------------------------------------
+
+# Each proof runs its mutant (expected to pass) and a bad input (expected to
+# fail), and sby returns non-zero when either ends otherwise or undecided
+FORMAL_BUILD  ?= $(BUILD)/formal
+FORMAL_PROOFS := time_cycle config_loader
+
+formal:
+	formal/mutate.sh $(abspath $(FORMAL_BUILD))/mutants
+	cd formal && for proof in $(FORMAL_PROOFS); do \
+	    FORMAL_GEN=$(abspath $(FORMAL_BUILD))/mutants timeout 900 \
+	        sby -f --prefix $(abspath $(FORMAL_BUILD))/$$proof $$proof.sby || exit 1; \
 	done
 
 clean:

@@ -284,14 +284,19 @@ still has room below the fanout limit. In run route-1 the leaf driver lies
 9.3 Insertion Delay and Skew
 ----------------------------
 
-``make clock-check`` measures clk_core at the slow corner alone, with the
-constraints' 5% late derate, at every register and macro clock pin (7,358
-and 8). Insertion delay is the latest rising arrival, and skew is the latest
-less the earliest. On the tree stage it estimates wires from the platform's
-average clock layer, and on a routed database (``CLOCK_STAGE=6_1_eco``) it
-extracts them and reads them at the slow corner's capacitance (section
-11.2). The check fails above the specification's limits. The figures of
-run route-3 and of the signed-off database of run route-5 are listed below.
+``make clock-check`` measures clk_core at the slow, typical and fast
+corners in both modes, with the constraints' 5% late derate, at every
+register and macro clock pin (7,358 and 8). Each corner and mode is timed
+in an OpenROAD session of its own, because the latencies of several loaded
+corners mix. Insertion delay is the latest rising arrival, and skew is the
+latest less the earliest. On the tree stage the check estimates wires from
+the platform's average clock layer. On a routed database
+(``CLOCK_STAGE=6_1_eco``) it extracts them once and reads them at each
+corner's capacitance (section 11.2), at nominal for the typical corner,
+whose cell and SRAM views are the kit's typical ones. The check fails where
+any corner or mode exceeds the specification's limits. The slow-corner
+figures of run route-3 and of the signed-off database of run route-5 are
+listed below.
 
 ===============  ==========  ========  ==============  ======
 Figure           Tree stage  Routed    Route-5 repair  Limit
@@ -300,10 +305,27 @@ Insertion delay  2.618 ns    2.461 ns  2.448 ns        2.7 ns
 Skew             0.441 ns    0.569 ns  0.563 ns        0.6 ns
 ===============  ==========  ========  ==============  ======
 
+The signed-off database, the repair stage of run route-5 at commit 6861e2f,
+gives the figures below at each corner. The func and shift modes give the
+same figures, because the case analysis on scan_en and test_mode changes
+no arc of the clock tree. At every
+corner the earliest sink is ``u_link_memory.u_a_odd.row[8]_reg`` and the
+latest ``u_time.u_sync.kp_bits[8]_reg``.
+
+=======  ===============  ========  ========
+Corner   Insertion delay  Skew      Result
+=======  ===============  ========  ========
+slow     2.448 ns         0.563 ns  pass
+typical  1.635 ns         0.431 ns  pass
+fast     1.178 ns         0.346 ns  pass
+=======  ===============  ========  ========
+
 The skew grows by about 0.13 ns from the estimate to the extraction. The
 latest sinks sit below a few tree nets of the last H-tree level that span
 500 to 570 um with four or five loads, whose wires take up to 0.23 ns. The
 route-3 record explains why the check first read 0.121 ns on that database.
+With ``CHECK_SET="skew_max=0.4"`` the check fails at the slow and typical
+corners in both modes and passes at the fast corner.
 
 9.4 Repair after the Tree
 -------------------------
@@ -497,6 +519,85 @@ select, and the worst hold path at the time servo's gain register. The host
 read path that failed in run route-4 (-0.762 ns) crosses a macro row by a
 detour through the spine; the closing rounds of section 11.1 now give its
 buffers the drive for that detour before detailed routing.
+
+11.5 ECO Starting Point
+-----------------------
+
+The two ECOs change registers and SRAM inputs in three sites. ECO 1 (hold
+timeout) changes the merge write data and byte mask of the four receive
+banks and the write path of the offset table, and ECO 2 (guard band)
+changes the scheduler's slot start and window compare registers.
+flow/report_eco_sites.tcl reports each site on the signed-off database,
+the repair stage of run route-5 at commit 6861e2f. Setup is timed at the
+slow corner in func, and hold at the fast corner at the registers' D pins
+in func and at their D and SCD pins in shift, each in a session of its
+own. The worst slack of each group of endpoints is given below in ns.
+
+===  ==================================  ====  ======  =========  ==========
+ECO  Endpoints                           Pins  Setup   Hold func  Hold shift
+===  ==================================  ====  ======  =========  ==========
+1    Receive banks, A_DIN                256   +6.522  +0.050     +0.050
+1    Receive banks, A_BM                 256   tied    tied       tied
+1    Bank din registers                  256   +0.847  +0.222     +0.089
+1    Slice wr_data registers             128   +3.572  +0.085     +0.075
+1    Slice d_data and d_mask             128   +0.606  +0.110     +0.080
+1    Offset table, A_DIN                 64    +7.031  +0.105     +0.105
+1    Offset table, A_BM                  64    tied    tied       tied
+1    Offset table, A_WEN A_MEN A_ADDR    8     +6.271  +0.099     +0.099
+1    Offset table din registers          64    +1.648  +0.233     +0.094
+1    Offset table enable and row         8     +1.964  +0.254     +0.152
+2    Scheduler slot_start                72    +1.431  +0.231     +0.138
+2    Scheduler slot_end                  75    +1.243  +0.213     +0.127
+2    Scheduler due and remaining         27    +0.819  +0.196     +0.142
+===  ==================================  ====  ======  =========  ==========
+
+Every A_BM pin of the five SRAMs is held high by an sg13g2_tiehi cell. The
+receive banks are written with a full mask, and the base never makes an
+engine write to the offset table (the refresh engine ties ``ot_we`` low), so
+synthesis folds the mask registers of sram_1p away. ECO 1 therefore finds
+no mask register or driver to reuse and must replace tie cells with new
+drivers. In the base RTL the offset table's mask takes one value for the
+59 bits outside 59:55, which are always high. The tightest margins are the 0.050 ns
+of hold at the receive banks' A_DIN pins, which hold cells already cover,
+and the 0.606 ns of setup into the slices' merge registers.
+
+The room round each site is counted in the rows within 50 um of its
+registers, with fill taken as free, in sites of 0.48 x 3.78 um. It is given
+below with the box of the registers.
+
+=========  =========  ===================  =======  ===========  ===========
+Site       Registers  Box (um)             Density  Free (um2)   Free sites
+=========  =========  ===================  =======  ===========  ===========
+Receive    512        463-2322, 110-514    53.1%    154,670      85,246
+Offset     72         668-1464, 805-941    68.4%    27,122       14,948
+Scheduler  174        1378-2065, 820-930   55.4%    51,954       28,634
+=========  =========  ===================  =======  ===========  ===========
+
+No clock gate stands above any of these registers, so a new flop joins a
+clk_core leaf directly. The leaves and their room below the fanout limit of
+8 are listed below, with other loads such as antenna diodes counted
+against the room.
+
+=========  ======  =============  ===========  ====
+Site       Leaves  Sinks a leaf   Other loads  Room
+=========  ======  =============  ===========  ====
+Receive    130     1 to 8         6            146
+Offset     23      6 to 8         1            2
+Scheduler  35      3 to 8         1            24
+=========  ======  =============  ===========  ====
+
+New flops near the offset table therefore need a leaf buffer of their own.
+The registers lie on the clk_core scan chains below. These chains hold 525
+or 526 flops each and are balanced to within one flop, so new flops are
+best spread over the chains of 525.
+
+=========  ================================================
+Site       Chain (registers of the site)
+=========  ================================================
+Receive    1 (83), 2 (177), 4 (133), 5 (119), all of 525
+Offset     8 (19), 9 (53), both of 526
+Scheduler  9 (30), 10 (144), both of 526
+=========  ================================================
 
 12 Flow
 =======

@@ -1,0 +1,319 @@
+.. ==========================================================================
+.. integration.rst : Pingyao-CTC block integration notes
+.. ==========================================================================
+
+==============================
+Pingyao-CTC Integration Notes
+==============================
+
+1 Design
+========
+
+Pingyao-CTC is delivered as one hard block, ``ctc``, of 2,340.96 x
+1,561.14 um in IHP SG13G2. It holds its standard cells and eight SRAM
+macros in one flat level and draws on Metal1 to TopMetal1, so the chip can
+route its TopMetal2 grid over the whole block. The MAC streams and PTP time
+connect on the west edge, the host AXI4 port, its clock and reset and
+``cycle_start`` at the west end of the north edge, and the core reset, test
+and scan on the south edge. ``clk_core`` enters at the southeast corner.
+
+The figures below come from the repair stage of run route-5 at commit
+6861e2f, which run signoff-5 judged with SIGNOFF PASS. Pin positions are
+read from that database and are pin centres in block coordinates, with the
+origin at the southwest corner of the die.
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+Every signal pin is a 0.20 x 0.80 um shape at the die edge, on Metal3 on
+the west edge and on Metal2 on the north and south edges. The east edge
+carries no pin. The edges are summarized below.
+
+=====  ======  ====  ==========================  ===========
+Edge   Layer   Pins  Span (um)                   Pitch (um)
+=====  ======  ====  ==========================  ===========
+West   Metal3  302   y = 41.16 to 1,519.98       about 4.92
+North  Metal2  161   x = 39.84 to 651.84         3.84
+South  Metal2  36    x = 69.12 to 2,320.80       about 63
+=====  ======  ====  ==========================  ===========
+
+Buses run from bit 0 upward, from south to north on the west edge and from
+west to east on the north and south edges.
+
+2.2 West Edge
+-------------
+
+The west edge carries the MAC streams and PTP time in the order of the
+Pingyao-CTC Interface, section 2.2, as listed below from south to north.
+
+==================  ===  =====  ======================
+Port                Dir  Width  Span, y (um)
+==================  ===  =====  ======================
+rx0_tdata           in   32     41.16 to 193.62
+rx0_tuser           in   2      198.66 to 203.28
+rx0_tlast           in   1      208.32
+rx0_tvalid          in   1      213.36
+rx0_tready          out  1      217.98
+rx1_tdata           in   32     223.02 to 375.48
+rx1_tuser           in   2      380.10 to 385.14
+rx1_tlast           in   1      390.18
+rx1_tvalid          in   1      394.80
+rx1_tready          out  1      399.84
+ptp_sync_valid      in   1      404.88
+ptp_offset_ns       in   32     409.92 to 561.96
+ptp_offset_sec      in   48     567.00 to 797.58
+ptp_delay_ns        in   32     802.62 to 955.08
+ptp_time_ns         out  32     959.70 to 1,112.16
+ptp_time_sec        out  48     1,117.20 to 1,347.78
+tx_tdata            out  32     1,352.82 to 1,504.86
+tx_tlast            out  1      1,509.90
+tx_tvalid           out  1      1,514.94
+tx_tready           in   1      1,519.98
+==================  ===  =====  ======================
+
+2.3 North Edge
+--------------
+
+The north pins stay over the west strip, because the transmit SRAMs block
+Metal2 to Metal4 under the rest of the edge. They are listed below from
+west to east.
+
+==================  ===  =====  ======================
+Port                Dir  Width  Span, x (um)
+==================  ===  =====  ======================
+s_axi_awid          in   4      39.84 to 51.36
+s_axi_awaddr        in   16     55.20 to 112.32
+s_axi_awlen         in   8      116.16 to 143.04
+s_axi_awsize        in   3      146.88 to 154.56
+s_axi_awburst       in   2      158.40 to 162.24
+s_axi_awvalid       in   1      166.08
+s_axi_awready       out  1      169.92
+s_axi_wdata         in   32     173.76 to 292.32
+s_axi_wstrb         in   4      296.16 to 307.68
+s_axi_wlast         in   1      311.52
+s_axi_wvalid        in   1      315.36
+s_axi_wready        out  1      319.20
+s_axi_bid           out  4      323.04 to 334.56
+s_axi_bresp         out  2      338.40 to 342.24
+s_axi_bvalid        out  1      346.08
+s_axi_bready        in   1      349.44
+s_axi_arid          in   4      353.28 to 364.80
+s_axi_araddr        in   16     368.64 to 426.24
+s_axi_arlen         in   8      430.08 to 456.96
+s_axi_arsize        in   3      460.80 to 468.48
+s_axi_arburst       in   2      472.32 to 476.16
+s_axi_arvalid       in   1      480.00
+s_axi_arready       out  1      483.84
+s_axi_rid           out  4      487.68 to 498.72
+s_axi_rdata         out  32     502.56 to 621.60
+s_axi_rresp         out  2      625.44 to 629.28
+s_axi_rlast         out  1      632.64
+s_axi_rvalid        out  1      636.48
+s_axi_rready        in   1      640.32
+clk_host            in   1      644.16
+rst_host_n          in   1      648.00
+cycle_start         out  1      651.84
+==================  ===  =====  ======================
+
+2.4 South Edge
+--------------
+
+The south edge holds reset, test and scan control and the core clock, as
+listed below from west to east.
+
+==================  ===  =====  ======================
+Port                Dir  Width  Span, x (um)
+==================  ===  =====  ======================
+rst_core_n          in   1      69.12
+test_mode           in   1      132.48
+scan_en             in   1      195.36
+scan_in             in   16     258.24 to 1,203.36
+scan_out            out  16     1,266.72 to 2,211.84
+clk_core            in   1      2,320.80
+==================  ===  =====  ======================
+
+3 Clocks
+========
+
+The block has two asynchronous clocks, listed below. Both run at 25 MHz in
+scan shift.
+
+========  ========  ===========  =================================
+Clock     Period    Pin          Entry
+========  ========  ===========  =================================
+clk_core  8.695 ns  south edge   20.16 um from the southeast corner
+clk_host  10.0 ns   north edge   x = 644.16 um
+========  ========  ===========  =================================
+
+clk_core runs from its pin on a trunk of sg13g2_buf_16 cells west along the
+south band and north up the spine between the macro columns to the tree,
+which reaches 7,358 registers and the eight SRAM clock pins. The chip
+should drive the pin from the southeast, with no long route along the
+block's south edge. clk_host reaches the 608 host registers in the west
+strip. The insertion delay and skew of clk_core, measured with the
+constraints' 5% late derate at every corner in both modes, are given
+below. The modes give the same figures.
+
+==============  =========  ========  ========  ======
+Figure          slow       typical   fast      Limit
+==============  =========  ========  ========  ======
+Insertion       2.448 ns   1.635 ns  1.178 ns  2.7 ns
+Skew            0.563 ns   0.431 ns  0.346 ns  0.6 ns
+==============  =========  ========  ========  ======
+
+The timing models give each clock pin's clock tree path, which the chip's
+clock tree balances against. The figures of the rising edge are given
+below.
+
+========  =======  =============  =============  =============
+Clock     Path     slow (ns)      typical (ns)   fast (ns)
+========  =======  =============  =============  =============
+clk_core  min      1.692          1.084          0.756
+clk_core  max      2.228          1.495          1.085
+clk_host  min      0.562          0.368          0.261
+clk_host  max      0.611          0.408          0.292
+========  =======  =============  =============  =============
+
+4 Resets and Test
+=================
+
+Both resets are active low, asserted asynchronously and released through
+a two-stage synchronizer in their own domain. Each must be held for at
+least 3 cycles of its own clock (Pingyao-CTC Block Specification, section
+7.2), and both may be asserted together in any order. The resulting
+minimum lengths are listed below.
+
+==========  ==========  ========  ===============  ================
+Reset       Edge        Clock     Minimum, func    Minimum, shift
+==========  ==========  ========  ===============  ================
+rst_core_n  south       clk_core  26.1 ns          120 ns
+rst_host_n  north       clk_host  30.0 ns          120 ns
+==========  ==========  ========  ===============  ================
+
+After ``rst_core_n`` is released the block writes every SRAM to zero in 512
+clk_core cycles, and it takes no MAC beat and no host transaction until
+then. The constraints bound the delay from each reset pin to every
+endpoint by 8.695 ns and leave it no hold relation to either clock.
+
+``test_mode`` and ``scan_en`` are static. Both are low in the functional
+mode and high while shifting, when ``test_mode`` bypasses the reset
+synchronizers and the tester drives the resets directly. Scan chains 0 to
+13 shift on clk_core and chains 14 and 15 on clk_host.
+
+5 Port Budgets
+==============
+
+Every input is constrained as driven by ``sg13g2_buf_2`` and every output
+as loaded with 20 fF. Port delays count from the mean clock arrival at the
+block's registers, taken at the register nearest that mean at each corner,
+so the chip's budgets must be counted from the same point. The budgets
+below are the external delays of the block's constraints, with minimum
+delays of 0.
+
+========================  ========  =====  ==========  ==========
+Ports                     Clock     Mode   In (ns)     Out (ns)
+========================  ========  =====  ==========  ==========
+MAC streams and PTP time  clk_core  func   3.5         3.9
+cycle_start               clk_core  func               4.3
+Host AXI4                 clk_host  func   5.0         5.5
+Scan, chains 0 to 13      clk_core  func   3.5         3.9
+Scan, chains 14 and 15    clk_host  func   3.5         3.9
+Every port                own       shift  10.0        10.0
+========================  ========  =====  ==========  ==========
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with derates of
+0.95 and 1.05 on cells and nets. The resets are not budgeted (section 4).
+
+6 Power
+=======
+
+The block's supply pins are vertical TopMetal1 straps, listed below. They
+run from y = 2.4 to 1,558.74 um, and the ring's verticals on the same layer
+belong to the pins as well. The block draws no shape on TopMetal2.
+
+======  ===========  ==========  ==========  =============================
+Net     Shape        Width (um)  Pitch (um)  Left edges, x (um)
+======  ===========  ==========  ==========  =============================
+VDD     30 straps    2.2         75.6        68.06 to 2,260.46
+VSS     31 straps    2.2         75.6        30.26 to 2,298.26
+VDD     ring         5.0                     1.26 and 2,334.70
+VSS     ring         5.0                     8.26 and 2,327.70
+======  ===========  ==========  ==========  =============================
+
+The chip's TopMetal2 grid feeds the straps from above. Sign-off assumed
+horizontal TopMetal2 lines 2.2 um wide, one net every 75.6 um from 13.6 um
+above the block's origin and VDD and VSS 37.8 um apart, joined to every
+strap of the same net that they cross (672 points on VDD and 660 on VSS).
+With that feed the static IR drop was 0.11% on VDD and 0.09% on VSS, and
+the workload drew 69.67 mW at the typical corner. A coarser chip grid
+must be judged again.
+
+7 Layers
+========
+
+The layers of the block are listed below.
+
+=========  ==============================================  ================
+Layer      Use in the block                                Chip over block
+=========  ==============================================  ================
+Metal1     cell rails and pins                             blocked
+Metal2     signals, north and south pins                   blocked
+Metal3     signals, west pins                              blocked
+Metal4     signals, clock trunk, SRAM supply pins          blocked
+Metal5     signals, clock trunk, horizontal supply straps  blocked
+TopMetal1  vertical supply straps and ring, supply pins    blocked
+TopMetal2  none                                            free
+=========  ==============================================  ================
+
+The abstract blocks each used layer over the whole block, its pins
+included. The signal pins are therefore reached from outside the edge, and
+the supply pins by TopVia2 from TopMetal2.
+
+8 Views
+=======
+
+``make views`` writes the views of a revision from the database of its
+signed-off stage into ``build/views/REVISION/``, and ``make views-check``
+checks them against the database and each other. The views and what they
+carry are listed below.
+
+===================  =========================================================
+File                 Content
+===================  =========================================================
+``ctc.gds``          layout of the signed-off stage
+``ctc.lef``          abstract: size, signal and supply pins, obstructions
+``ctc.v``            gate netlist without supply pins and without fill
+``ctc_pg.v``         gate netlist with VDD and VSS on every cell
+``ctc_slow.lib``     timing model at slow_1p08V_125C, functional mode
+``ctc_typ.lib``      timing model at typ_1p20V_25C, functional mode
+``ctc_fast.lib``     timing model at fast_1p32V_m40C, functional mode
+``ctc_CORNER.spef``  extracted wires, one file for each of the three corners
+``ctc_func.sdc``     functional constraints as signed off
+``ctc_shift.sdc``    scan shift constraints as signed off
+===================  =========================================================
+
+Each timing model is written in an OpenROAD session of its own with only
+its corner loaded, because with several corners loaded the fast model takes
+the slow corner's clock-to-output. The models carry setup and hold at the
+inputs, clock-to-output at the outputs against the load, pin capacitance and
+the clock tree paths of section 3. They are written with the clock pins
+undriven, because a driving cell on a clock pin is counted into every arc
+of the model. The fast model uses the SRAMs' -55 C views, the only fast
+views of the kit.
+
+The SPEF files share one extraction at nominal RC. Each file's capacitance
+unit carries its corner's scale, 1.12 pF at slow, 1.0 pF at typical and
+0.88 pF at fast, as the block was signed off. The SDC files keep the
+driving cells and the register-referenced port delays of the block's
+constraints, written at the slow corner. Scan shift is covered by the SDC
+and the block's own sign-off only, since the models describe the
+functional mode.
+
+9 Revisions
+===========
+
+This edition covers revision ctc-base. The ECO revisions ctc-eco1 and
+ctc-eco2 are described here once they are signed off.
