@@ -239,12 +239,8 @@ counterexamples that the text as written admits.
 Each case below comes from a counterexample. Cases C1 to C6 use the layout
 of section 2.1, with the start of the port 1 frame swept over 0 to 12
 cycles after the port 0 frame, so that each collision falls in every cycle
-of its window. They belong with the bench runs ``edges`` and
-``copy_forward``, and cases C7 to C11 with ``resets`` (Pingyao-CTC Design
-Review Record, findings R1, R2, R7 and S2). Not every case is yet a directed
-case of the top-level bench. Case C1 was run on the refresh engine alone when
-the interlock was added, and the Pingyao-CTC Verification Plan lists what the
-top-level runs cover.
+of its window. Cases C1 to C6 follow findings R1 and R2 and cases C7 to C11
+follow findings R7 and S2 of the Pingyao-CTC Design Review Record.
 
 ===  ============================  ======================================  ==============================================
 No.  Case                          Stimulus                                Expected
@@ -282,6 +278,125 @@ C11  core reset before the data    a write accepted before ``rst_core_n``  the b
      of a write                    sends its data beats after it, and a    and answers SLVERR, and the new write is
                                    new write follows the release           written with its own data
 ===  ============================  ======================================  ==============================================
+
+5.1 Cases in the bench
+----------------------
+
+Every case is a directed case of the top-level bench. The bench check of
+sign-off therefore runs it on the RTL, and the gate simulation of sign-off,
+which repeats every run of the bench on the synthesized and the final
+netlist, runs it on both netlists. The runs ``edges``, ``copy_forward`` and
+``resets`` test the same rules with other layouts and timing, but none of
+them sends the stimulus of a case on the layout of section 2.1, so no case
+relies on them. Cases C1 to C6 run at the end of the ``edges`` run in task
+``refresh_cases``, and cases C7 to C11 at the end of the ``resets`` run in
+task ``reset_cases``. Each case prints a line that starts with its number,
+with its number of trials and of failures.
+
+For cases C1 to C6 the station table is loaded with the layout of section
+2.1 and a cycle period of 20 us. Each trial takes one cycle. Its frames are
+sent early in the cycle, and front words 0 to 7 and the refreshed flags are
+read early in the next cycle. Words 0 to 3 are compared with a value built
+from the payload of the frames and from the words read in the two cycles
+before, because bits 0 to 31 keep the value of their own copy. These bits
+hold data of the wrapped area of the ``edges`` layout, which differs between
+the copies, so a whole-word write or a copy from the wrong copy shows. The
+reads also pass the model check of the Pingyao-CTC Verification Plan,
+section 1.2. Each case frame has its own scrambled seed, and every trial
+checks that the two ports carry different payload.
+
+The table gives the stimulus of each case at the top level.
+
+===  ==================================================================  ========================  ======
+No.  Stimulus in the bench                                               Task                      Trials
+===  ==================================================================  ========================  ======
+C1   station 1 on both ports, the port 1 frame cut after its first       ``refresh_cases``         70
+     payload beat or after its first payload word, with the port 1
+     frame started 12 cycles before to 12 cycles after the port 0
+     frame (50 trials). Then the frame cut after its first word, port
+     1 started 0 to 4 cycles after port 0 and the last beat of port 0
+     held 16, 20, 24 or 28 cycles (20 trials)
+C2   port 0 carries station 0 and then station 0 with an RWw count of    ``refresh_cases``         13
+     1, and port 1 carries station 1, started 0 to 12 cycles later
+C3   station 0 on port 0 and station 1 on port 1, the port 1 frame       ``refresh_cases``         13
+     started 0 to 12 cycles later
+C4   station 1 on port 1 with port 0 idle                                ``refresh_cases``         2
+C5   station 0 alone, then station 1 alone                               ``refresh_cases``         2
+C6   both frames whole and waiting at the same start, first station 0    ``refresh_cases``         2
+     on port 0 and station 1 on port 1, then the reverse
+C7   rst_core_n for three clk_core cycles at each clk_core falling edge  ``core_reset_sweep``      18
+     from the address handshake of a two-word read (four beats) to
+     past its last response, and a read of the increment register from
+     the first host cycle after the release
+C8   a read of the transmit copy issued at a swap and held 6, 10, 20,    ``reset_cases``           5
+     60 or 150 host cycles while the copy to the back copy runs, then
+     rst_host_n for three host cycles and a read of another word in
+     the first host cycle after the release
+C9   rst_core_n for three clk_core cycles, then an address in the        ``reset_cases``           5
+     first to the fifth host cycle after the release
+C10  a two-word read failed by rst_core_n in the cycle after its         ``reset_cases``           3
+     address handshake while rready is low, a new read from the first
+     host cycle after the release, and rready high again 20, 440 or
+     700 host cycles after the release
+C11  a two-word write taken without data, rst_core_n, the data sent      ``reset_cases``           3
+     during the reset, during the memory clear or after it, and a new
+     write to the same words issued in the first host cycle after the
+     release
+===  ==================================================================  ========================  ======
+
+The checks follow the Expected column of the table above. C1 accepts
+either outcome for station 1, so the model leaves station 1 and its flag
+unchecked in those cycles. C2 to C6 require one exact value of words 0 to 3
+and of the flags of stations 0 and 1. C7 requires every beat that leaves
+after the reset has reached the bridge to carry SLVERR and data 0, the
+transfer to complete, and the following read to return the reset value of
+the increment register (0x08B21640). A request of the failed read that
+reached a memory after the release would return memory data, which is zero
+after the clear, so it cannot pass for that value. C8 requires that the
+held read has no response at the reset, that no response for it follows,
+and that the read after the release returns the other word's data. C9
+requires that no address is accepted until 512 clk_core cycles after the
+release. C10 requires four SLVERR beats with data 0 before the data of the
+new read. C11 requires SLVERR for the first write, OKAY for the new one
+and the new data in both words.
+
+On the RTL, 26 of the 70 trials of C1 end with the whole port 0 segment
+and its flag set, all with port 1 first, and 44 end with the data of the
+cycle before and the flag clear. In this RTL the context of port 1 takes its
+first word about 12 cycles after its descriptor, so the start sweep alone
+never lets port 1 fail its copy before port 0 ends, and a missing interlock
+would not show. Holding the last beat of port 0 opens that window. A frame
+cut after one beat writes nothing, because the port flushes the partial
+word as bad.
+
+5.2 Bench checks seen to fail
+-----------------------------
+
+Each check of the cases was seen to fail on a copy of the bench with one
+fault put in, built and run like the bench check of sign-off, and passes
+without it. The table gives the fault, the run and the checks that failed.
+
+=========================================================  ========  ==========================================
+Fault                                                      Run       Failed check
+=========================================================  ========  ==========================================
+lookup interlock of ``refresh_lookup`` tied off in a copy  edges     C1, 19 of the 20 held trials (words 0 to
+of the RTL                                                           3 hold the cut copy's word with the flag
+                                                                     set)
+expected words 0 to 3 with bit 3 inverted                  edges     C1 to C6, every trial
+expected flag of station 0 inverted                        edges     C2 to C6, every trial
+same seed for both ports' frames                           edges     payload guard, every trial of C1
+port 1 frame released one cycle late                       edges     start offset of C1 to C3
+last beat of port 0 released one cycle early               edges     stall length of C1
+expected increment register value with bit 0 inverted      resets    C7, C9, C10 and the four random core
+                                                                     resets
+expected word after a host reset with bit 5 inverted       resets    both host reset sweeps and C8
+read held 400 host cycles instead of 150                   resets    C8, read answered before the host reset
+memory clear bound raised by 20 cycles                     resets    C9, address accepted too early
+OKAY expected on the failed read                           resets    C10, every beat
+failed write's data expected after the new write           resets    C11, every beat
+sweeps ended four cycles before the response               resets    span of every sweep
+SLVERR expected on the read after a host reset             resets    random resets 1 and 4
+=========================================================  ========  ==========================================
 
 6 Checks Seen to Fail
 =====================

@@ -146,7 +146,8 @@ Run               Covers                                          Section       
 ``edges``         misaligned and adjacent areas sharing edge      4.1, 4.3            R1
                   words across the ports, a 12,000-bit first
                   area, an area that wraps past bit 65,535,
-                  random stalls on either port
+                  random stalls on either port, then cases C1
+                  to C6 of the model-checking record
 ``copy_forward``  odd stations missing, then even ones, then      4.4                 R2, R4
                   every station missing while the host reads the
                   front copy at full rate, with an overrun count
@@ -180,7 +181,10 @@ Run               Covers                                          Section       
                   over a read and a write, each followed by a
                   read of other data, write bursts whose data
                   arrives only after the memory clear, both
-                  resets together and overlapping
+                  resets together and overlapping, then cases
+                  C7 to C11 of the model-checking record, each
+                  reset at every cycle of a two-word transfer
+                  and exact minimum resets at random points
 ``frames``        bad, foreign, truncated and miscounted frames,  3.2 to 3.5          none
                   a zero-length segment, segments beyond the
                   count, stations refreshed again on the same
@@ -323,6 +327,73 @@ signoff-2 and a rerun passed. The bench therefore tests such a guard in an
 check, the deferred read checks, the receive item loop and the receive
 driver. The failing binary of run signoff-3 still stops on both tests, and a
 coverage build with the guards passes them.
+
+2.6 Resets
+----------
+
+Each reset must be held for at least 3 cycles of its own clock
+(Pingyao-CTC Block Specification, section 7.2), which is 26.1 ns for
+rst_core_n and 30.0 ns for rst_host_n. The task ``core_reset_pulse`` or
+``host_reset_pulse`` holds its reset for the given number of periods and
+then until the next falling edge of its clock, so a length of 3 gives 3 to
+4 periods with at least 3 rising edges. The task ``minimum_reset`` holds
+each reset for exactly 3 periods of its own clock from a point between
+edges. The model-checking cases (Pingyao-CTC Model Checking, section 5.1)
+are run in ``reset_cases`` at the end of ``test_resets``.
+
+The table gives, for each reset and each property, the run and task that
+test it. Entries marked added are new in this revision of the bench.
+
+=======================  =========================================  =========================================
+Property                 rst_core_n                                 rst_host_n
+=======================  =========================================  =========================================
+Alone in mid-traffic     ``unused``, ``test_unused``: frames on     ``resets``, ``test_resets``: reads of the
+                         both ports, a transmit frame, a 256-beat   front copy, the transmit copy and the
+                         read and a 16-beat write in flight.        status page and a write in flight, with
+                         ``resets``, ``reset_cases``: random        cycles running. ``resets``,
+                         point 0, with two host transfers open      ``reset_cases``: random points 1 and 4,
+                         (added)                                    with two host transfers open and, at
+                                                                    point 4, both ports inside a frame
+                                                                    (added)
+Access in the first      ``unused``, ``test_unused``: status read.  ``resets``, ``test_resets``: a 4-beat
+cycle after it ends      ``resets``, ``test_resets``: read after    read after the reset in mid-traffic and
+                         each of 32 swept resets. ``resets``,       after each of 32 swept resets.
+                         ``reset_cases``: C9 in each of the first   ``resets``, ``reset_cases``: read after
+                         five host cycles, and a read or write      every reset of the sweeps, of C8 and of
+                         after every reset of the sweep, C10 and    the random points (added)
+                         C11 (added)
+Minimum length, alone    ``unused`` and ``resets``, length 3 of     ``resets``, ``test_resets``: length 3 of
+                         ``core_reset_pulse``. ``resets``,          ``host_reset_pulse``. ``resets``,
+                         ``reset_cases``: exactly 3 periods in      ``reset_cases``: exactly 3 periods in
+                         every sweep and case (added)               every sweep and case (added)
+Minimum length, both     ``unused`` and ``resets``: both 3 from     the same entries
+together                 power-up. ``resets``, ``test_resets``:
+                         ``both_reset_pulse`` of 3, and
+                         overlapping resets. ``resets``,
+                         ``reset_cases``: exactly 3 periods each,
+                         random points 2 and 5 (added)
+From a random start      ``resets``, ``reset_cases``: random        ``resets``, ``reset_cases``: random
+state                    points 0, 2, 3 and 5, at a seeded time     points 1, 2, 4 and 5 (added)
+                         into frames and host transfers (added).
+                         Power-up of every run from random flop
+                         and memory contents only in the gate
+                         simulation of sign-off
+Every cycle of a         ``resets``, ``test_resets``: 32 transfers  ``resets``, ``test_resets``: 32 transfers
+transfer between the     hit 0 to 15 host cycles after their        hit 0 to 15 host cycles after their
+clocks                   handshake. ``resets``,                     handshake. ``resets``,
+                         ``core_reset_sweep``: every clk_core       ``host_reset_sweep``: every clk_host
+                         falling edge from the handshake to past    falling edge from the handshake to past
+                         the response, 18 for a two-word read (C7)  the response, 16 for a two-word read and
+                         and 19 for a two-word write (added)        18 for a two-word write (added)
+=======================  =========================================  =========================================
+
+A sweep measures an undisturbed transfer first and fails unless its first
+reset finds the transfer open and its last finds it answered, so it always
+spans the whole transfer. The RTL runs start from zeros, because the
+simulator clears every variable, so power-up from an unknown state is left
+to the gate simulation, which runs every run of the bench from three
+random starts and from all ones, and to the four-state check of section
+3.2. A random point of the RTL runs is a state reached by seeded traffic.
 
 3 Netlist Checks
 ================

@@ -319,6 +319,9 @@ package ctc_bench_pkg;
         int          rollovers_at_max;
         int          responses_hit;
 
+        // Refreshed flags, by front copy, that a directed case judges itself
+        bit [63:0]   flag_free [int];
+
         // Resets
         bit          core_reset;
         bit          core_seen_reset;
@@ -560,6 +563,7 @@ package ctc_bench_pkg;
             tx_prev_last  = 1'b0;
             tx_beats.delete();
             tx_cycle      = 0;
+            flag_free.delete();
             restart_slots();
         endfunction
 
@@ -1636,17 +1640,19 @@ package ctc_bench_pkg;
         // A status word that follows the cycle it was read in
         function bit cycle_fits(bit [15:0] address, bit [31:0] data, int at);
             link_image image;
+            bit [63:0] free;
             if (!model.has_front(at)) begin
                 return 1'b0;
             end
             image = model.fronts[at];
+            free  = flag_free.exists(at) ? flag_free[at] : 64'h0;
             case (address & 16'hFFFC)
                 REG_CYCLE_COUNT: return data == 32'(at);
                 REG_OVERRUN_COUNT: return data == 32'(image.overruns);
                 REG_REFRESH_CYCLES: return refresh_plausible(data, image.wrote);
                 REG_STATUS: return data[0] == 1'b1 && data[4] == image.back[0] && data[31:5] == 0;
-                REG_REFRESHED_LO: return data == image.refreshed[31:0];
-                REG_REFRESHED_HI: return data == image.refreshed[63:32];
+                REG_REFRESHED_LO: return ((data ^ image.refreshed[31:0]) & ~free[31:0]) == 0;
+                REG_REFRESHED_HI: return ((data ^ image.refreshed[63:32]) & ~free[63:32]) == 0;
                 default: return 1'b1;
             endcase
         endfunction

@@ -656,8 +656,270 @@ module ctc_tb;
                 read_front(1'b0);
             end
         end
+        refresh_cases();
         finish_checks();
         require(env.words_checked >= 4 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Model-checking cases C1 to C6
+    // ----------------------------------------------------------------------
+
+    // Area A of station 0 and area B of station 1 share word 2, areas B and
+    // C of station 1 share word 3, and bits 0 to 31 lie outside every area
+    bit [63:0]  case_entry [2];
+    bit [255:0] case_images [$];
+    bit [31:0]  case_flags;
+
+    // Frames seeded one after the other repeat each other's words one beat
+    // apart, so a case frame takes a scrambled seed to keep the ports' data
+    // apart. The seed goes through a variable because Verilator 5.046 passes
+    // zero when the scrambling call is written inside the constructor call.
+    function automatic bit [63:0] case_seed(int salt);
+        bit [63:0] seed;
+        seed = env.random64();
+        return mix64(seed ^ {32'hC3A5_C85C, salt});
+    endfunction
+
+    function automatic rx_frame case_frame(string label, int station);
+        rx_frame   frame;
+        bit [63:0] seed;
+        seed  = case_seed(station);
+        frame = new(label, seed);
+        frame.header(FRAME_CYCLIC, 1);
+        frame.segment(station, entry_ry_bits(case_entry[station]), entry_rww_words(case_entry[station]));
+        return frame;
+    endfunction
+
+    // Words 0 to 3 after a cycle in which the given one-segment frames, or
+    // none, refreshed stations 0 and 1. Bits 0 to 31 come from the same copy
+    // two cycles earlier, and every other bit from the cycle before.
+    function automatic bit [255:0] case_expected(rx_frame station0, rx_frame station1);
+        bit [255:0] image;
+        bit [63:0]  entry;
+        bit [31:0]  word;
+        rx_frame    source;
+        int         rww_beat;
+        image       = case_images[case_images.size() - 2];
+        image[31:0] = case_images[case_images.size() - 3][31:0];
+        for (int station = 0; station < 2; station++) begin
+            source = (station == 0) ? station0 : station1;
+            if (source == null) begin
+                continue;
+            end
+            entry = case_entry[station];
+            for (int index = 0; index < entry_ry_bits(entry); index++) begin
+                word = source.beats[5 + index / 32];
+                image[entry_ry_offset(entry) + index] = word[index % 32];
+            end
+            rww_beat = 5 + ceil_div(entry_ry_bits(entry), 32);
+            for (int index = 0; index < 16 * entry_rww_words(entry); index++) begin
+                word = source.beats[rww_beat + index / 32];
+                image[entry_rww_offset(entry) + index] = word[index % 32];
+            end
+        end
+        return image;
+    endfunction
+
+    // Front words 0 to 7 go through the model check, and words 0 to 3 are kept
+    task automatic read_case_image();
+        host_txn    txn;
+        bit [255:0] image;
+        bit [1:0]   response;
+        image = '0;
+        txn   = env.read(MAP_LINK, 15, 3'd2, BURST_INCR, 4'hB);
+        host_wait(txn);
+        for (int beat = 0; beat < 8; beat++) begin
+            if (beat < txn.rdata.size()) begin
+                image[32 * beat +: 32] = txn.rdata[beat];
+            end
+            require(beat < txn.rresp.size() && txn.rresp[beat] == RESP_OKAY, $sformatf("front word %0d not read", beat / 2));
+        end
+        case_images.push_back(image);
+        read32(REG_REFRESHED_LO, case_flags, response);
+        require(response == RESP_OKAY, "refreshed flags not read");
+    endtask
+
+    task automatic case_next_cycle();
+        wait_cycle(env.cycle + 1);
+        wait_t(300);
+        read_case_image();
+    endtask
+
+    // The port 1 frame starts offset cycles after the port 0 frame, or
+    // before it for a negative offset. A stall holds the last beat of the
+    // port 0 frame for that many cycles, and needs an offset of 0 or more.
+    task automatic case_trial(rx_frame port0, rx_frame port1, int offset, int stall = 0);
+        rx_frame later;
+        later = (offset < 0) ? port0 : port1;
+        if (later != null && offset != 0) begin
+            later.hold_beat = 0;
+        end
+        if (stall > 0) begin
+            port0.hold_beat = port0.beats.size() - 1;
+        end
+        if (port0 != null && port1 != null) begin
+            require(port0.beats[5] != port1.beats[5] && port0.beats[6] != port1.beats[6], $sformatf("%s and %s carry the same payload", port0.label, port1.label));
+        end
+        @(posedge clk_core);
+        if (port0 != null) begin
+            env.rx_queue[0].push_back(port0);
+        end
+        if (port1 != null) begin
+            env.rx_queue[1].push_back(port1);
+        end
+        fork
+            begin
+                core_cycles((offset < 0) ? -offset : offset);
+                if (later != null) begin
+                    later.released = 1'b1;
+                end
+            end
+            begin
+                if (stall > 0) begin
+                    core_cycles(port0.beats.size() - 1 + stall);
+                    port0.released = 1'b1;
+                end
+            end
+        join
+        wait_ports();
+        if (port0 != null && port1 != null) begin
+            require(port1.first_edge - port0.first_edge == offset, $sformatf("%s started %0d cycles after %s", port1.label, port1.first_edge - port0.first_edge, port0.label));
+        end
+        if (stall > 0) begin
+            require(port0.last_edge - port0.first_edge == port0.beats.size() - 1 + stall, $sformatf("%s took %0d cycles", port0.label, port0.last_edge - port0.first_edge + 1));
+        end
+    endtask
+
+    task automatic case_check(string label, bit [255:0] expected, bit [1:0] flags);
+        bit [255:0] image;
+        image = case_images[case_images.size() - 1];
+        if (image != expected || case_flags != 32'(flags)) begin
+            env.fail($sformatf("%s: words 0 to 3 read %064h with flags %08h, expected %064h with flags %08h", label, image, case_flags, expected, 32'(flags)));
+        end
+    endtask
+
+    // One cycle for each trial, read back early in the next cycle
+    task automatic refresh_cases();
+        config_record_t records [$];
+        rx_frame        port0;
+        rx_frame        port1;
+        int             applied;
+        int             restored;
+        int             failures;
+        int             cut;
+        int             offset;
+        int             stall;
+        bit [63:0]      seed;
+        case_entry[0] = station_entry(32, 128, 160, 0);
+        case_entry[1] = station_entry(160, 64, 224, 2);
+        wait_ports();
+        core_cycles(100);
+        for (int station = 0; station < STATIONS; station++) begin
+            add_record(records, REC_OFFSET, station, (station < 2) ? case_entry[station] : 64'h0);
+        end
+        add_record(records, REC_TIMING, 0, timing_value(20000, 15700));
+        send_config(0, records, "cases");
+
+        // Copy-forward makes the areas equal in both copies, and each copy
+        // keeps its own bits 0 to 31 from the wrapped area of the run before
+        case_images.delete();
+        case_next_cycle();
+        case_next_cycle();
+
+        // C1: station 1 on both ports, the port 1 copy cut after its first
+        // payload beat or word, and either frame first. Then the last beat of
+        // port 0 is held 16 to 28 cycles, so that port 1 fails its copy
+        // before port 0 ends its own. The order of the lookups picks the
+        // result, so the model leaves station 1 and its flag to this check.
+        failures = env.failures;
+        applied  = 0;
+        restored = 0;
+        for (int trial = 0; trial < 70; trial++) begin
+            cut    = (trial < 25) ? 1 : 2;
+            offset = (trial < 50) ? (trial % 25) - 12 : (trial - 50) % 5;
+            stall  = (trial < 50) ? 0 : 16 + 4 * ((trial - 50) / 5);
+            port0  = case_frame($sformatf("C1.o%0d.s%0d.cut%0d.p0", offset, stall, cut), 1);
+            port1  = case_frame($sformatf("C1.o%0d.s%0d.cut%0d.p1", offset, stall, cut), 1);
+            port1.cut(5 + cut);
+            case_trial(port0, port1, offset, stall);
+            env.model.mark_station(env.model.back, 1);
+            env.model.refreshed[1]       = 1'b1;
+            env.flag_free[env.cycle + 1] = 64'h2;
+            case_next_cycle();
+            if (case_images[case_images.size() - 1] == case_expected(null, port0) && case_flags == 32'h2) begin
+                applied++;
+            end else if (case_images[case_images.size() - 1] == case_expected(null, null) && case_flags == 32'h0) begin
+                restored++;
+            end else begin
+                env.fail($sformatf("C1 offset %0d stall %0d cut %0d: words 0 to 3 read %064h with flags %08h, neither the port 0 segment %064h with flag 1 nor the cycle before %064h with no flag", offset, stall, cut, case_images[case_images.size() - 1], case_flags, case_expected(null, port0), case_expected(null, null)));
+            end
+        end
+        env.note($sformatf("C1 station on both ports, one copy cut: %0d of 70 cycles gave the port 0 segment with its flag, %0d the cycle before without it, %0d failures", applied, restored, env.failures - failures));
+
+        // C2: station 0 twice on port 0, the second time with a wrong RWw count
+        failures = env.failures;
+        for (int offset = 0; offset <= 12; offset++) begin
+            seed  = case_seed(2);
+            port0 = new($sformatf("C2.o%0d.p0", offset), seed);
+            port0.header(FRAME_CYCLIC, 2);
+            port0.segment(0, 128, 0);
+            port0.segment(0, 128, 1);
+            port1 = case_frame($sformatf("C2.o%0d.p1", offset), 1);
+            case_trial(port0, port1, offset);
+            case_next_cycle();
+            case_check($sformatf("C2 offset %0d", offset), case_expected(null, port1), 2'b10);
+        end
+        env.note($sformatf("C2 good then failing segment of station 0: 13 cycles, %0d failures", env.failures - failures));
+
+        // C3: station 0 on port 0 and station 1 on port 1, so word 2 is
+        // written by port 1 around port 0's edge read of it
+        failures = env.failures;
+        for (int offset = 0; offset <= 12; offset++) begin
+            port0 = case_frame($sformatf("C3.o%0d.p0", offset), 0);
+            port1 = case_frame($sformatf("C3.o%0d.p1", offset), 1);
+            case_trial(port0, port1, offset);
+            case_next_cycle();
+            case_check($sformatf("C3 offset %0d", offset), case_expected(port0, port1), 2'b11);
+        end
+        env.note($sformatf("C3 shared edge word written by the other port: 13 cycles, %0d failures", env.failures - failures));
+
+        // C4: station 1 alone, so areas B and C merge word 3 in consecutive cycles
+        failures = env.failures;
+        for (int trial = 0; trial < 2; trial++) begin
+            port1 = case_frame($sformatf("C4.t%0d.p1", trial), 1);
+            case_trial(null, port1, 0);
+            case_next_cycle();
+            case_check($sformatf("C4 trial %0d", trial), case_expected(null, port1), 2'b10);
+        end
+        env.note($sformatf("C4 writes of word 3 in consecutive cycles: 2 cycles, %0d failures", env.failures - failures));
+
+        // C5: station 0 refreshed beside a missing station 1, then the reverse
+        failures = env.failures;
+        port0 = case_frame("C5.s0.p0", 0);
+        case_trial(port0, null, 0);
+        case_next_cycle();
+        case_check("C5 station 1 missing", case_expected(port0, null), 2'b01);
+        port1 = case_frame("C5.s1.p1", 1);
+        case_trial(null, port1, 0);
+        case_next_cycle();
+        case_check("C5 station 0 missing", case_expected(null, port1), 2'b10);
+        env.note($sformatf("C5 copy-forward beside a refreshed station: 2 cycles, %0d failures", env.failures - failures));
+
+        // C6: both frames waiting whole at once, so the edge reads of both
+        // contexts queue for the even bank, with the stations on either port
+        failures = env.failures;
+        port0 = case_frame("C6.s0.p0", 0);
+        port1 = case_frame("C6.s1.p1", 1);
+        case_trial(port0, port1, 0);
+        case_next_cycle();
+        case_check("C6 station 0 on port 0", case_expected(port0, port1), 2'b11);
+        port0 = case_frame("C6.s1.p0", 1);
+        port1 = case_frame("C6.s0.p1", 0);
+        case_trial(port0, port1, 0);
+        case_next_cycle();
+        case_check("C6 station 1 on port 0", case_expected(port1, port0), 2'b11);
+        env.note($sformatf("C6 first word before its edge read: 2 cycles, %0d failures", env.failures - failures));
     endtask
 
     // Every other station missing, then every station missing under full-rate host reads
@@ -1281,8 +1543,340 @@ module ctc_tb;
         send_cycle(sparse, '1, "a0");
         traffic(sparse, 2);
         read_front(1'b0);
+        reset_cases(sparse);
         finish_checks();
         require(env.words_checked >= 2 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Model-checking cases C7 to C11 and reset sweeps
+    // ----------------------------------------------------------------------
+
+    // Held exactly three periods of its own clock from the call. Called
+    // between the clock's edges, each reset therefore sees three rising edges.
+    task automatic minimum_reset(bit core, bit host);
+        if (core) begin
+            rst_core_n = 1'b0;
+            env.core_reset_assert();
+        end
+        if (host) begin
+            rst_host_n = 1'b0;
+            env.host_reset_assert();
+        end
+        fork
+            begin
+                if (core) begin
+                    #(3.0 * core_period);
+                    rst_core_n = 1'b1;
+                    env.core_reset_release();
+                end
+            end
+            begin
+                if (host) begin
+                    #(3.0 * host_period);
+                    rst_host_n = 1'b1;
+                    env.host_reset_release();
+                end
+            end
+        join
+    endtask
+
+    function automatic host_txn two_words(bit write, bit [15:0] address, bit [3:0] id);
+        bit [31:0] data_list [$];
+        bit [3:0]  strobe_list [$];
+        if (!write) begin
+            return env.read(address, 3, 3'd2, BURST_INCR, id);
+        end
+        for (int beat = 0; beat < 4; beat++) begin
+            data_list.push_back(env.random());
+            strobe_list.push_back(4'hF);
+        end
+        return env.write(address, 3, 3'd2, BURST_INCR, id, data_list, strobe_list);
+    endfunction
+
+    // A response left over from a transfer lost in a core reset would carry
+    // memory data, which is zero after the clear. The read after a core reset
+    // therefore goes to the increment register, which resets to a non-zero value.
+    task automatic expect_nominal(host_txn txn, string label);
+        require(txn.done && !txn.lost && txn.rresp.size() == 1 && txn.rresp[0] == RESP_OKAY && txn.rdata[0] == NOMINAL_RESET, $sformatf("%s: increment register read %08h, expected %08h", label, (txn.rdata.size() > 0) ? txn.rdata[0] : 32'h0, NOMINAL_RESET));
+    endtask
+
+    task automatic expect_word(host_txn txn, bit [31:0] expected, string label);
+        require(txn.done && !txn.lost && txn.rresp.size() == 1 && txn.rresp[0] == RESP_OKAY && txn.rdata[0] == expected, $sformatf("%s: read %08h, expected %08h", label, (txn.rdata.size() > 0) ? txn.rdata[0] : 32'h0, expected));
+    endtask
+
+    // Clock periods from the address handshake to the last response of an undisturbed transfer
+    task automatic transfer_span(bit write, bit [15:0] address, real period, output int cycles);
+        host_txn txn;
+        host_drain();
+        txn = two_words(write, address, 4'h0);
+        host_wait(txn);
+        cycles = int'((txn.done_at - txn.accepted_at) / period) + 1;
+    endtask
+
+    // rst_core_n at each clk_core falling edge of one two-word transfer, from
+    // its address handshake to past its last response
+    task automatic core_reset_sweep(bit write, bit [15:0] address, string label);
+        host_txn txn;
+        host_txn next;
+        int      span;
+        int      open;
+        bit      first_open;
+        bit      last_done;
+        int      failures;
+        failures = env.failures;
+        transfer_span(write, address, core_period, span);
+        open = 0;
+        for (int offset = 0; offset <= span + 2; offset++) begin
+            txn = two_words(write, address, 4'(offset));
+            wait_accepted(txn);
+            repeat (offset + 1) @(negedge clk_core);
+            if (offset == 0) begin
+                first_open = !txn.done;
+            end
+            last_done = txn.done;
+            open      = open + (txn.done ? 0 : 1);
+            minimum_reset(1'b1, 1'b0);
+            @(posedge clk_host);
+            next = env.read(REG_INCREMENT, 0, 3'd2, BURST_INCR, 4'hF);
+            host_wait(txn);
+            host_wait(next);
+            require(txn.done && !txn.lost, $sformatf("%s: transfer hit at core cycle %0d did not complete", label, offset));
+            expect_nominal(next, $sformatf("%s at core cycle %0d", label, offset));
+            if (write) begin
+                next = two_words(1'b0, address, 4'hE);
+                host_wait(next);
+            end
+        end
+        env.note($sformatf("%s: rst_core_n at %0d core cycles of a %0d-cycle transfer, %0d before its response, %0d failures", label, span + 3, span, open, env.failures - failures));
+        require(first_open && last_done, $sformatf("%s: the sweep did not run from the handshake to past the response", label));
+    endtask
+
+    // rst_host_n at each clk_host falling edge of one two-word transfer, and
+    // a read of other data in the first host cycle after the release
+    task automatic host_reset_sweep(bit write, bit [15:0] address, bit [15:0] other, bit [31:0] other_data, string label);
+        host_txn txn;
+        host_txn next;
+        int      span;
+        int      open;
+        bit      first_open;
+        bit      last_done;
+        int      failures;
+        failures = env.failures;
+        transfer_span(write, address, host_period, span);
+        open = 0;
+        for (int offset = 0; offset <= span + 2; offset++) begin
+            txn = two_words(write, address, 4'(offset));
+            wait_accepted(txn);
+            repeat (offset + 1) @(negedge clk_host);
+            if (offset == 0) begin
+                first_open = !txn.done;
+            end
+            last_done = txn.done;
+            open      = open + (txn.done ? 0 : 1);
+            minimum_reset(1'b0, 1'b1);
+            @(posedge clk_host);
+            next = env.read(other, 0, 3'd2, BURST_INCR, 4'hF);
+            host_wait(next);
+            expect_word(next, other_data, $sformatf("%s at host cycle %0d", label, offset));
+            host_drain();
+        end
+        env.note($sformatf("%s: rst_host_n at %0d host cycles of a %0d-cycle transfer, %0d before its response, %0d failures", label, span + 3, span, open, env.failures - failures));
+        require(first_open && last_done, $sformatf("%s: the sweep did not run from the handshake to past the response", label));
+    endtask
+
+    // Cases C7 to C11, each reset at every cycle of a transfer, and exact
+    // minimum pulses at random points of traffic
+    task automatic reset_cases(station_layout layout);
+        config_record_t records [$];
+        host_txn        txn;
+        host_txn        next;
+        host_txn        first;
+        bit [31:0]      other_data;
+        bit [15:0]      other;
+        int             hold [5];
+        int             rready_off [3];
+        int             failures;
+        bit             core;
+        bit             host;
+        bit             configured;
+        string          kind;
+        realtime        delay;
+        hold       = '{6, 10, 20, 60, 150};
+        rready_off = '{20, 440, 700};
+        other      = MAP_TX + 16'h7F0;
+        other_data = 32'h6D2B_91C4;
+
+        // Cycle starts stop, so no swap moves the latency of a swept transfer
+        add_record(records, REC_TIMING, 0, timing_value(0, 15700));
+        send_config(0, records, "stop");
+        write_tx_random(100, 8);
+        write32(other, other_data, 4'hF);
+        host_reset_sweep(1'b0, MAP_TX + 16'h320, other, other_data, "host reset over a read");
+        host_reset_sweep(1'b1, MAP_TX + 16'h340, other, other_data, "host reset over a write");
+
+        // C8: a transmit copy read waits in host_port while the copy to the
+        // back copy runs after a swap, and rst_host_n finds it there
+        failures = env.failures;
+        records.delete();
+        add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+        send_config(0, records, "held");
+        for (int trial = 0; trial < 5; trial++) begin
+            wait_cycle(env.cycle + 1);
+            txn = env.read(MAP_TX + 16'h320, 0, 3'd2, BURST_INCR, 4'h8);
+            wait_accepted(txn);
+            host_cycles(hold[trial]);
+            @(negedge clk_host);
+            require(!txn.done, $sformatf("C8 trial %0d: read of the transmit copy answered within %0d host cycles of a swap", trial, hold[trial]));
+            minimum_reset(1'b0, 1'b1);
+            @(posedge clk_host);
+            next = env.read(other, 0, 3'd2, BURST_INCR, 4'h9);
+            host_wait(next);
+            expect_word(next, other_data, $sformatf("C8 trial %0d", trial));
+            host_drain();
+        end
+        env.note($sformatf("C8 host reset with a read in host_port: 5 trials held %0d to %0d host cycles, %0d failures", hold[0], hold[4], env.failures - failures));
+
+        // C9: an address offered from the first to the fifth host cycle after
+        // the release of a minimum core reset
+        failures = env.failures;
+        for (int offset = 0; offset < 5; offset++) begin
+            @(negedge clk_core);
+            minimum_reset(1'b1, 1'b0);
+            @(posedge clk_host);
+            host_cycles(offset);
+            txn = env.read(REG_INCREMENT, 0, 3'd2, BURST_INCR, 4'(offset));
+            host_wait(txn);
+            delay = txn.accepted_at - env.core_release_at;
+            require(delay >= CLEAR_CYCLES * core_period, $sformatf("C9 offset %0d: address accepted %0.1f ns after the core reset release", offset, delay));
+            expect_nominal(txn, $sformatf("C9 offset %0d", offset));
+            env.note($sformatf("C9 offset %0d: address accepted %0.1f ns after the core reset release", offset, delay));
+        end
+        env.note($sformatf("C9 access while the core clears: 5 trials, %0d failures", env.failures - failures));
+
+        // C7 and the write alike, cycle by cycle
+        core_reset_sweep(1'b0, MAP_LINK + 16'h40, "C7 core reset over a two-word read");
+        core_reset_sweep(1'b1, MAP_TX + 16'h340, "core reset over a write");
+
+        // C10: the SLVERR beats of a read failed by rst_core_n wait behind
+        // rready while a new read is offered after the release
+        failures = env.failures;
+        for (int trial = 0; trial < 3; trial++) begin
+            env.rready_percent = 100;
+            txn = two_words(1'b0, MAP_LINK + 16'h40, 4'h1);
+            wait_accepted(txn);
+            @(negedge clk_core);
+            minimum_reset(1'b1, 1'b0);
+            @(posedge clk_host);
+            next = env.read(REG_INCREMENT, 0, 3'd2, BURST_INCR, 4'h2);
+            host_cycles(rready_off[trial]);
+            env.rready_percent = 0;
+            host_wait(txn);
+            host_wait(next);
+            require(txn.rresp.size() == 4, $sformatf("C10 trial %0d: failed read returned %0d beats", trial, txn.rresp.size()));
+            for (int beat = 0; beat < txn.rresp.size(); beat++) begin
+                require(txn.rresp[beat] == RESP_SLVERR && txn.rdata[beat] == 0, $sformatf("C10 trial %0d: failed read beat %0d has response %0d and data %08h", trial, beat, txn.rresp[beat], txn.rdata[beat]));
+            end
+            require(next.rtime.size() == 1 && txn.done_at < next.rtime[0], $sformatf("C10 trial %0d: new read answered before the failed one", trial));
+            expect_nominal(next, $sformatf("C10 trial %0d", trial));
+        end
+        env.note($sformatf("C10 failed read before a new read: rready back after %0d, %0d and %0d host cycles, %0d failures", rready_off[0], rready_off[1], rready_off[2], env.failures - failures));
+
+        // C11: a write taken before rst_core_n sends its data during the
+        // reset, during the clear or after it, and a new write to the same
+        // words is issued in the first host cycle after the release
+        failures = env.failures;
+        for (int trial = 0; trial < 3; trial++) begin
+            env.w_gap_percent = 100;
+            txn = two_words(1'b1, MAP_TX + 16'h360, 4'h3);
+            wait_accepted(txn);
+            @(negedge clk_core);
+            fork
+                minimum_reset(1'b1, 1'b0);
+                begin
+                    if (trial == 0) begin
+                        host_cycles(1);
+                        env.w_gap_percent = 0;
+                    end
+                end
+            join
+            @(posedge clk_host);
+            next = two_words(1'b1, MAP_TX + 16'h360, 4'h4);
+            if (trial == 1) begin
+                host_cycles(100);
+            end else if (trial == 2) begin
+                core_cycles(CLEAR_CYCLES + 100);
+            end
+            env.w_gap_percent = 0;
+            host_wait(txn);
+            host_wait(next);
+            require(txn.done && txn.bresp == RESP_SLVERR, $sformatf("C11 trial %0d: write hit by the core reset got response %0d", trial, txn.bresp));
+            require(next.done && next.bresp == RESP_OKAY, $sformatf("C11 trial %0d: new write got response %0d", trial, next.bresp));
+            first = two_words(1'b0, MAP_TX + 16'h360, 4'h5);
+            host_wait(first);
+            for (int beat = 0; beat < 4; beat++) begin
+                require(beat < first.rdata.size() && first.rdata[beat] == next.wdata[beat], $sformatf("C11 trial %0d: beat %0d reads %08h, written %08h", trial, beat, (beat < first.rdata.size()) ? first.rdata[beat] : 32'h0, next.wdata[beat]));
+            end
+        end
+        env.note($sformatf("C11 core reset before the data of a write: 3 trials, %0d failures", env.failures - failures));
+
+        // Exact minimum pulses, each reset alone and both together, at a
+        // seeded random point of frames and host transfers
+        failures   = env.failures;
+        configured = 1'b0;
+        flush_ports();
+        for (int trial = 0; trial < 6; trial++) begin
+            if (!configured) begin
+                records.delete();
+                layout_records(records, layout);
+                add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+                send_config(0, records, $sformatf("random%0d", trial));
+                wait_cycle(env.cycle + 1);
+                configured = 1'b1;
+            end
+            send_cycle(layout, {env.random(), env.random()}, $sformatf("r%0d", trial));
+            txn  = two_words(1'b0, 16'(MAP_LINK + 8 * env.random_range(0, 1000)), 4'h6);
+            next = two_words(1'b1, 16'(MAP_TX + 8 * env.random_range(0, 250)), 4'h7);
+            core_cycles(env.random_range(2, 300));
+            #(real'(env.random_range(1, 8000)) / 1000.0);
+            core = (trial % 3 != 1);
+            host = (trial % 3 != 0);
+            kind = "core and host resets";
+            if (!host) begin
+                kind = "core reset";
+            end else if (!core) begin
+                kind = "host reset";
+            end
+            env.note($sformatf("random point %0d: minimum %s at t=%0d ns of cycle %0d, %0d ports inside a frame, %0d host transfers open", trial, kind, env.cycle_ns(), env.cycle, int'(env.rx_cur[0] != null) + int'(env.rx_cur[1] != null), env.read_out.size() + env.write_out.size() + env.read_queue.size() + env.write_queue.size()));
+            minimum_reset(core, host);
+            if (core) begin
+                clear_port_queues();
+            end
+            @(posedge clk_host);
+            first = env.read(core ? REG_INCREMENT : other, 0, 3'd2, BURST_INCR, 4'h8);
+            host_wait(first);
+            if (core) begin
+                expect_nominal(first, $sformatf("random reset %0d", trial));
+            end else begin
+                require(first.done && !first.lost && first.rresp.size() == 1 && first.rresp[0] == RESP_OKAY, $sformatf("random reset %0d: first read after the host reset failed", trial));
+            end
+            host_drain();
+            if (core) begin
+                wait_ready();
+                flush_ports();
+                configured = 1'b0;
+            end
+        end
+        if (!configured) begin
+            records.delete();
+            layout_records(records, layout);
+            add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+            send_config(0, records, "after");
+            send_cycle(layout, '1, "after");
+        end
+        traffic(layout, 1);
+        read_front(1'b1);
+        env.note($sformatf("random minimum resets: 6 trials, %0d failures", env.failures - failures));
     endtask
 
     // ----------------------------------------------------------------------
