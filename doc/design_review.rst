@@ -21,7 +21,8 @@ the bench run or flow run that covers it. Bench runs are named by their
 2 Findings
 ==========
 
-The table lists the findings of the first review.
+The table lists the findings of the first review and, from R11 on, those of
+the review of both ECOs against the frozen RTL.
 
 ===  ========  ===============================================  =======================================  ==================
 No.  Severity  Failing case                                     Fix                                      Covered by
@@ -64,6 +65,37 @@ R10  medium    SRAM data pins were placed by a wrong formula,   Merge-slice posi
                and the macro clock pin could sit 0.6 ns from    the macro pins by query, and each        hold repair count
                its data registers.                              macro clock pin shares a leaf cluster
                                                                 with its data registers.
+R11  high      Stations 5 and 6 share word 100, station 5       A clear flag per edge pair gates the     ``hold``
+               holding bits 0 to 9. Station 6 is refreshed and  new data, so the select of the new data
+               station 5 reaches its limit in the same cycle.   is the mask and not the clear. The base
+               No select of the frozen merge writes zeros on    select is kept (specification 9.5).
+               station 5's bits alone, and turning a select
+               off zeroes station 6's new bits.
+R12  high      The engine's table write is tied off, so         One shared register drives the mask      ``hold``
+               synthesis folds the table's bit mask to          pins, the walk writes bits 59:55 alone,  synthesized cell
+               constants and drops the unloaded limit           and the limit register is loaded again   count
+               register. A mask register per bit would take 59  (9.3, 9.5).
+               registers and their hold cells at the macro
+               pins.
+R13  medium    With the count updated only when the walk reads  The walk updates every used station      ``hold``
+               a lost station, a station lost twice, refreshed  from its final refreshed flag. Unused
+               for 98 cycles and lost once is cleared at a      entries are not written, and stations
+               limit of 3. With the count reset at a good       not reached at an overrun keep their
+               lookup, a station cut in every cycle alternates  count (9.1, 9.3).
+               0 and 1 and is never cleared.
+R14  medium    Limit 10 at a count of 7 is lowered to 5, and    Limit 0 turns the timeout off, the       ``hold``
+               an equal compare never clears. Limit 0, the      count saturates at 15, and the area
+               reset value, would clear every station after     clears at or above a nonzero limit. The
+               one lost cycle. The fault can read 1 beside old  fault clears with the first good frame
+               data until the swap.                             and leads the front copy by up to the
+                                                                receive-close offset (9.1, 9.2).
+R15  medium    The remaining window is taken about three        The length is the frame's time on the    ``guard_band``
+               clocks before the first beat, so a 140-byte      wire and the instant is its first beat,  ``guard_rollover``
+               frame (1,120 ns) admitted with 1,121 ns left     27 ns after the sampled time. The
+               ends 25 ns past its window. Stream bytes alone   compare is at or above, and windows end
+               leave out padding, FCS and preamble, so a        within the shortest cycle of a second
+               24-byte frame (576 ns on the wire) is admitted   (specification 10.1 to 10.3). The
+               with 200 ns left.                                6-cycle latency stays.
 ===  ========  ===============================================  =======================================  ==================
 
 3 Second Review

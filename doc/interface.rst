@@ -117,6 +117,12 @@ other                            DECERR
 A write to a read-only region gets SLVERR and changes nothing. Reads of
 unused status addresses return 0.
 
+Revision ``ctc-eco2`` adds no port, address or status bit. A slot entry keeps
+its format, but from the time that the slot is reached its window must hold a
+lead of 27 ns and the frame's time on the wire, or the slot is skipped. Every
+window must also end within the shortest cycle of a second (Pingyao-CTC Block
+Specification, section 10).
+
 3.1 AXI4 behaviour
 ------------------
 
@@ -171,7 +177,33 @@ register that finish in the same cycle on
 both ports
 A host read of the offset or slot table        The read returns the entry before or after
 against a configuration write                  the write. The order is free.
+A host read of an offset entry against the     The read returns the entry before or after
+hold timeout update of that entry (revision    the update. Count and fault lie in one
+``ctc-eco1``)                                  32-bit word and are read together.
+An entry record against the hold timeout       A record that reaches the table between
+update of the same entry (revision             the update's read and its write makes the
+``ctc-eco1``)                                  walk read the entry again, so the update
+                                               never overwrites the record's count.
 =============================================  =============================================
+
+3.3 Offset Table Window
+-----------------------
+
+Entry i of the offset table is read as two words, bits 31:0 at 0x3000 + 8i
+and bits 63:32 at 0x3004 + 8i, in the layout of the specification, section
+4.1. In revision ``ctc-eco1`` the high word carries the hold timeout fields
+below, and both are 0 in the base.
+
+=====  ==========  ==========  =======================================
+Bits   Field       Entry bits  Content
+=====  ==========  ==========  =======================================
+26:23  lost_count  58:55       lost cycles in a row, saturating at 15
+27     fault       59          area written as zeros at the limit
+=====  ==========  ==========  =======================================
+
+The limit comes from the hold timeout record, type 0x16, whose value carries
+it in bits 3:0. It resets to 0, which turns the timeout off. Count, fault and
+limit follow the rules of the specification, section 9.
 
 4 Status Page
 =============

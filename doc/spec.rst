@@ -182,7 +182,7 @@ Type    Record              Value
 0x15    transmit segment    bits 5:0 station, bits 19:8 rx_bits, bits 30:20
                             rwr_words, bits 45:32 rx_offset, bits 59:46
                             rwr_offset
-0x16    hold timeout        bits 3:0 lost-cycle limit (reserved, see 8)
+0x16    hold timeout        bits 3:0 lost-cycle limit (section 9.1)
 ======  ==================  ==================================================
 
 A cycle timing record is refused when the receive-close offset is below
@@ -224,8 +224,9 @@ Bits       Field           Meaning
 27:16      ry_bits         RY area length in bits
 43:28      rww_offset      bit address of the RWw area
 54:44      rww_words       RWw area length in 16-bit words
-58:55      lost_count      reserved for the hold timeout, 0 in the base
-59         fault           reserved for the hold timeout, 0 in the base
+58:55      lost_count      lost cycles (section 9.1), 0 in the base
+59         fault           area cleared by the timeout (section 9.2), 0 in
+                           the base
 63:60      reserved        0
 =========  ==============  ================================================
 
@@ -522,9 +523,226 @@ The base carries what both planned ECOs need.
    which are 0 in the base and are read back through the offset-table window.
    The hold timeout record reserves a 4-bit limit.
 2. The offset table's bit mask is driven from logic, so an engine write can
-   change only the reserved bits.
-3. The merge write data is an AND-OR mux with one-hot selects, so no select
-   writes zeros, and clearing an area needs no new data-path cells.
+   change only the reserved bits. Synthesis folds the mask to constants while
+   no write uses it, so revision eco1 drives it again (section 9.5).
+3. The merge write data is an AND-OR mux with one-hot selects. The select of
+   the new data equals the merge mask, so no select writes zeros on one
+   station's bits alone, and revision eco1 adds a gate on each bit of the new
+   data (section 9.5).
 4. Every slot entry holds a window length, and the scheduler skips a frame
    whose window has closed, so the guard band adds only a compare of the
    remaining window with the frame length times 8 ns.
+
+9 Revision eco1: hold timeout
+=============================
+
+Revision ``ctc-eco1`` counts, for every station, the cycles that end without
+a good segment. At a configured limit the station's areas in the back copy
+are written as zeros instead of being copied forward, and a fault flag is
+set. Count and fault are kept in the station's own entry (section 4.1) and
+the host reads them through the offset table window. Ports, memories, the
+host map and the status page are unchanged.
+
+9.1 Count and limit
+-------------------
+
+The hold timeout record (type 0x16, section 3.4) sets the limit L from bits
+3:0 of its value, and L resets to 0. The copy-forward walk of section 4.4
+visits every station in station order and updates its entry from the
+station's refreshed flag, as listed below, where c is the count that the walk
+reads and c' = min(c + 1, 15).
+
+==========================  ==============  =============  ==================
+Station at the walk         Count written   Fault written  Areas in back copy
+==========================  ==============  =============  ==================
+Refreshed flag set          0               0              as refreshed
+Used, flag clear, L = 0     no write        no write       copied forward
+Used, flag clear, c' < L    c'              unchanged      copied forward
+Used, flag clear, c' >= L   c'              1              written as zeros
+Unused, flag clear          no write        no write       untouched
+==========================  ==============  =============  ==================
+
+The flag is final when the walk starts, because both port contexts have
+drained. A station whose last segment of the cycle failed or was cut counts a
+lost cycle even after a good segment in the same cycle, so a station whose
+frame is cut in every cycle reaches the limit. The count saturates at 15, and
+at L = 15 a station is cleared at its fifteenth lost cycle and at every lost
+cycle after it.
+
+Every update compares with the limit in force at that update, at or above
+it. A limit lowered below a count therefore clears the station at its next
+lost cycle (limit 10 lowered to 5 at a count of 7 clears at the count of 8),
+and a raised limit stops further clears. L = 0 is the base behaviour, in
+which no lost cycle is counted and no area is cleared. A refreshed station is
+still written with count 0 and fault 0, which changes nothing after a reset,
+because every entry then holds 0 in those bits.
+
+An entry record (type 0x01) writes the whole entry, bits 58:55 and 59
+included, so it restarts the count and clears the fault with its own bits,
+which should be 0.
+
+9.2 Fault
+---------
+
+The fault is set by the update that first writes the areas as zeros. It
+stays set while the station has no good segment, also when the limit is
+raised or set to 0, and the areas then keep their zeros, because copy-forward
+copies them from the front copy. The walk of the first cycle in which the
+station is refreshed clears the fault together with the count, and so does an
+entry record.
+
+The walk runs between receive close and the swap, so count and fault change
+up to the receive-close offset (at least 15,652 ns) before the front copy
+changes at the swap. A fault of 1 can be read beside the station's old data
+for that time, and a fault of 0 beside the zeros when the station returns.
+From the cycle start to receive close the fault and the front copy describe
+the same cycle. A host that needs both reads them in that window and checks
+``cycle_count`` before and after.
+
+9.3 Order against other requests
+--------------------------------
+
+The walk reads the entry of every station whose flag is clear and, for a
+used one, writes bits 59:55 back in the cycle in which the entry returns. A
+refreshed station is written without a read. Every walk write goes through the table's bit
+mask, so the walk never changes the other fields. The cases below settle
+where the walk meets other requests.
+
+==========================================  ==========================================
+Case                                        Outcome
+==========================================  ==========================================
+An entry record reaches the table between   The update is dropped and the walk reads
+the walk's read of the entry and its        the entry again, so the update always
+update, or in the update's cycle            follows the record. The ports are closed
+                                            during the walk, so only a record staged
+                                            before copy-forward started can meet it.
+A host read of an entry against its update  The read returns the entry before or after
+                                            the update. Count and fault lie in one
+                                            32-bit word and are read together.
+A hold timeout record against the walk      Each update uses the limit in force in its
+                                            own cycle.
+The swap ends an unfinished walk            Stations already visited keep their
+                                            update, and the others keep their count
+                                            and fault.
+A port is still inside a frame at the swap  Copy-forward does not start, and no count
+                                            changes in that cycle.
+Receive close ends without a swap           The walk stops where it is, as at the
+(period 0)                                  swap.
+==========================================  ==========================================
+
+9.4 Throughput
+--------------
+
+The walk writes at most one entry for each station, 64 in a cycle. A
+refreshed station takes one table cycle, as its skip did in the base, and the
+update of a lost station takes the table in the cycle in which its entry
+returns, while the walk waits for that return in any case. Copy-forward
+therefore takes as long as in the base, and an update refused by a record
+adds one read of 4 cycles. Updates follow the refresh, so the refresh bound
+of 1,400 cycles (section 4.6) and the receive-close offset of section 6.4 are
+unchanged. Host reads of the offset table wait for the walk's writes as they
+wait for its reads.
+
+9.5 Implementation
+------------------
+
+Provisions 2 and 3 of section 8 do not hold in the synthesized base, so the
+revision brings its own gates. They are listed below. Every new register is
+a plain clk_core register with the block's asynchronous reset, and no port,
+SRAM or clock gate is added.
+
+==================  =====================================  ==================
+Unit                Change                                 New registers
+==================  =====================================  ==================
+``refresh_engine``  The select of the new data is the      ``pair_clear``
+                    merge mask and not the clear flag of   (one per edge
+                    the word's edge pair. The base select  pair),
+                    stays the inverse of the mask, so a    ``front_clear``
+                    held edge word keeps the bits of a
+                    neighbour on the word that it shares
+                    with a cleared area.
+``refresh_lookup``  Count update, walk writes and the      ``cfg_seen``
+                    record check of section 9.3.
+``offset_table``    One register drives the mask of bits   ``bit_mask``
+                    63:60 and 54:0. The data registers of  (one, shared)
+                    those bits take record writes only.
+``config_loader``   The limit register is read by the      ``timeout_limit``
+                    engine.                                (4 bits)
+==================  =====================================  ==================
+
+10 Revision eco2: transmit guard band
+=====================================
+
+Revision ``ctc-eco2`` is revision ``ctc-eco1`` with a guard band in the slot
+compare of section 5.3. A due slot starts its frame only if the window left at
+the frame's first beat covers the frame's time on the wire. Otherwise the slot
+is skipped and the frame waits for the next slot. Ports, host map, status
+registers and the latency of section 5.3 are unchanged.
+
+10.1 Wire time
+--------------
+
+The frame is counted as it occupies the wire at 8 ns per byte. The MAC pads a
+frame shorter than 60 bytes to 60 bytes and adds the FCS (4 bytes) and the
+preamble with its start delimiter (8 bytes). The interframe gap is not
+counted. A frame of n beats (section 5.3) therefore takes
+
+    L = 8 x (max(4 x n, 60) + 12) ns
+
+on the wire. The table gives L for some frame lengths.
+
+=====  ============  ==========  =========
+Beats  Stream bytes  Wire bytes  L
+=====  ============  ==========  =========
+5      20            72          576 ns
+6      24            72          576 ns
+15     60            72          576 ns
+16     64            76          608 ns
+40     160           172         1,376 ns
+381    1,524         1,536       12,288 ns
+=====  ============  ==========  =========
+
+The length comes from the transmit segment record in force when the frame is
+loaded, after the previous frame ends or at the cycle start. A segment record
+that changes the length while frames are sent can have the first slot after a
+frame judged on the previous length, so it should be written when no slot is
+pending.
+
+10.2 Compare
+------------
+
+Let t be the local time in ns since the last cycle start, as in section 5.3.
+The scheduler decides on a due slot on the t of the clock three clocks before
+the clock in which ``tx_tvalid`` rises with the frame's first beat. It takes
+the first beat to lie 27 ns after t, which is three clocks at an increment of
+9 ns, and the frame starts if
+
+    start + window - (t + 27) >= L
+
+The compare is at or above, so a frame that fills its window exactly is sent.
+A slot whose frame does not fit is skipped at once, and the next slot is
+checked against the same frame. The first beat is still valid within 6 cycles
+of the cycle in which t first reaches the start.
+
+At the nominal increment of 8.695652 ns three clocks take 26 or 27 ns, so the
+compare refuses a frame at most 1 ns early, and the servo's largest
+correction keeps three clocks within 27 ns. With an increment of 9 ns the
+compare is exact. An increment above 9 ns, a clk_core slower than about
+111 MHz, lets a frame end up to 3 x (increment - 9) ns past its window.
+
+10.3 Rollover and cycle boundary
+--------------------------------
+
+t is taken from the last cycle start and keeps counting across the
+nanosecond rollover until the cycle start is taken, by adding 10^9 while the
+nanoseconds have wrapped. The remaining window is therefore continuous across
+a rollover. No window carries over a cycle start, because the walk returns to
+entry 0 and drops the slots that it holds, while a frame in progress
+completes.
+
+Each second starts a cycle, so a period P that does not divide 10^9 leaves a
+last cycle of 10^9 mod P ns. Every window must end within the shortest cycle
+of a second, that is start + window must not exceed P or, if it is not 0,
+10^9 mod P. A frame admitted to such a window leaves the wire by the end of
+its window, before the next cycle start. A window that ends later is compared
+with its configured end, and its frame can run into the next cycle.

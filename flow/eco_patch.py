@@ -23,6 +23,7 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 ACTIVE = 16
 MAX_FANOUT = 8
+SCAN_PINS = ("SCD", "SCE")
 
 
 def fail(message):
@@ -335,6 +336,7 @@ class Patch:
         self.realized = {}
         self.new_flops = {}
         self.leaf_added = defaultdict(int)
+        self.moved = {}
         self.log = []
         self.count = 0
         self.base_value, self.base_support = simulate(base, keys)
@@ -769,7 +771,11 @@ class Patch:
             references = {"A0": own, "A1": self.realize(data, anchor), "S": self.realize(enable_bit, anchor)}
             net = self.add_cell("sg13g2_mux2_1", references, "X", anchor)
             if not new_register:
-                self.disconnects.append(target)
+                if target in self.moved:
+                    self.connects = [item for item in self.connects if item[0] != target]
+                    del self.moved[target]
+                else:
+                    self.disconnects.append(target)
             self.connects.append((target, net))
         if new_register:
             self.connects.append((("new", name, "RESET_B"), self.realize(new.pin(name, "RESET_B"), anchor)))
@@ -788,10 +794,18 @@ class Patch:
         if target[0] == "base_pin":
             _, cell, pin, index = target
             old_bit = self.base.cells[cell]["connections"][pin][index]
-            if isinstance(bit, int) and isinstance(old_bit, int) and self.new_value[bit] == self.base_value[old_bit]:
+            moved = self.moved.get(target)
+            if moved is not None:
+                # The pin already reads a substituted net
+                if isinstance(bit, int) and self.new_value[bit] == moved:
+                    return
+                self.connects = [item for item in self.connects if item[0] != target]
+                del self.moved[target]
+            elif isinstance(bit, int) and isinstance(old_bit, int) and self.new_value[bit] == self.base_value[old_bit]:
                 return
+            else:
+                self.disconnects.append(target)
             reference = self.resubstitute(target, bit, old_bit, anchor)
-            self.disconnects.append(target)
         else:
             reference = self.realize(bit, anchor)
         self.connects.append((target, reference))
@@ -839,7 +853,7 @@ class Patch:
                     continue
                 kind = base.kind(cell)
                 if kind not in self.functions or kind.startswith("sg13g2_antennanp"):
-                    if kind != "sg13g2_antennanp":
+                    if kind != "sg13g2_antennanp" and pin not in SCAN_PINS:
                         ends.append((cell, pin, index))
                     continue
                 for out_pin, bits in base.cells[cell]["connections"].items():
@@ -911,7 +925,7 @@ class Patch:
                     frontier = following
             found = []
             for bit in reach:
-                if bit in getattr(self, "substituted", set()) or \
+                if bit in getattr(self, "substituted", set()) or source_key(base, bit) is not None or \
                         any(load[0] == "port" for load in base.loads.get(bit, [])):
                     continue
                 nets, ends = self.fanout(bit)
@@ -990,11 +1004,12 @@ class Patch:
         self.log.append(f"net {name} takes a new function ({form} of a new signal), "
                         f"{len(fixed)} endpoints right")
         for cell, pin, index in list(base.loads.get(bit, [])):
-            if cell == "port" or base.kind(cell) == "sg13g2_antennanp":
+            if cell == "port" or base.kind(cell) == "sg13g2_antennanp" or pin in SCAN_PINS:
                 continue
             target = ("base_pin", cell, pin, index)
             self.disconnects.append(target)
             self.connects.append((target, reference))
+            self.moved[target] = value
 
         # Nets after the routed net now carry the new values
         values = self.evaluate_with(bit, value, nets)
@@ -1180,6 +1195,7 @@ class Chains:
         self.places = places
         self.chain_of = {}
         self.added = defaultdict(int)
+        self.fronted = set()
         following = {}
         heads = {}
         for name in base.flops:
@@ -1215,7 +1231,7 @@ class Chains:
         """Chain register that a new register goes in front of."""
         best = None
         for other, chain in self.chain_of.items():
-            if self.roots[other] != root or other not in self.base.flops:
+            if self.roots[other] != root or other not in self.base.flops or other in self.fronted:
                 continue
             place = self.places[other]
             distance = abs(place["x"] - anchor[0]) + abs(place["y"] - anchor[1]) + self.added[chain] * 200000
@@ -1225,6 +1241,7 @@ class Chains:
             fail(f"no scan chain on clock {root} for {name}")
         _, other, chain = best
         self.added[chain] += 1
+        self.fronted.add(other)
         self.chain_of[name] = chain
         self.roots[name] = root
         return chain, other

@@ -63,10 +63,12 @@ define unit_netlist
 	$(FLOW_PIN) yosys -q -l $(PATCH_DIR)/$(1)_json.log $(PATCH_DIR)/$(1).ys
 endef
 
-$(PATCH_DIR)/frozen.json: $(STAMPS)/7_0_src $(FLOW_BUILD)/lib/views.done eco-start
+# The physical patch follows the RTL alone, through the synthesis stamp, so
+# that a change of the bench does not route the revision again
+$(PATCH_DIR)/frozen.json: $(STAMPS)/1_synth $(FLOW_BUILD)/lib/views.done
 	$(call unit_netlist,frozen,$(BEFORE_SOURCES))
 
-$(PATCH_DIR)/patched.json: $(STAMPS)/7_0_src $(FLOW_BUILD)/lib/views.done $(FLOW_BUILD)/design.json
+$(PATCH_DIR)/patched.json: $(STAMPS)/1_synth $(FLOW_BUILD)/lib/views.done
 	$(call unit_netlist,patched,$(FLOW_SOURCES))
 
 # --------------------------------------------------------------------------
@@ -80,7 +82,7 @@ eco-start:
 	env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE) REVISION=$(ECO_BEFORE) $(ECO_START_DB) \
 	    $(BEFORE_BUILD)/$(BEFORE_STAGE).spef
 
-$(STAMPS)/7_1_patch: $(STAMPS)/7_0_src eco-start flow-always
+$(STAMPS)/7_1_patch: $(STAMPS)/1_synth eco-start flow-always
 	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_synth.tcl flow/synth.tcl \
 	    $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
 

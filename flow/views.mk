@@ -13,9 +13,17 @@ VIEW_FILES    = $(VIEWS_DIR)/ctc.gds $(VIEWS_DIR)/ctc.lef $(VIEWS_DIR)/ctc.v \
 VIEW_RUN      = VIEWS_STAGE=$(SIGNOFF_STAGE) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_CHECK    = $(VIEW_RUN) VIEWS_STEP=check $(OPENROAD) -log $(VIEWS_DIR)/check.log flow/write_views.tcl
 
-.PHONY: views views-check
+.PHONY: views revision-views views-check
 
-views: $(VIEW_FILES)
+# Both revisions that are handed off, each from its own signed-off stage
+HANDOFF_REVISIONS := base eco2
+
+views:
+	for revision in $(HANDOFF_REVISIONS); do \
+	    env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE) revision-views REVISION=$$revision || exit 1; \
+	done
+
+revision-views: $(VIEW_FILES)
 	$(VIEW_CHECK)
 
 # The views as built, against the database and each other

@@ -1,0 +1,464 @@
+ECO 2 transmit guard band (revision ctc-eco2, on top of ctc-eco1): a
+scheduled frame starts only if the window left at its first beat covers
+its time on the wire at 8 ns per byte, else the slot is skipped.
+Apply with patch -p1 in the repository root, after hold_timeout.patch.
+
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-25 23:19:45.445665683 +0000
++++ b/design.json	2026-12-25 23:19:45.451901592 +0000
+@@ -43,7 +43,7 @@
+       "+test=edges",
+       "+test=copy_forward",
+       "+test=close",
+-      "+test=transmit",
++      "+test=transmit +guard",
+       "+test=time",
+       "+test=unused",
+       "+test=resets",
+diff -ruN a/model/ctc_model_pkg.sv b/model/ctc_model_pkg.sv
+--- a/model/ctc_model_pkg.sv	2026-12-25 23:19:45.445567193 +0000
++++ b/model/ctc_model_pkg.sv	2026-12-25 23:19:45.451806854 +0000
+@@ -20,6 +20,7 @@
+     localparam int CLEAR_CYCLES  = 512;
+     localparam int SWAP_BOUND    = 4;
+     localparam int SLOT_BOUND    = 6;
++    localparam int LEAD_NS       = 27;
+     localparam int SERVO_CYCLES  = 40;
+     localparam int REFRESH_BOUND = 1400;
+     localparam int MIN_CLOSE_NS  = 15652;
+@@ -28,6 +29,7 @@
+     localparam longint NS_PER_SEC = 64'd1_000_000_000;
+ 
+     localparam bit [31:0] NOMINAL_RESET = 32'h08B2_1640;
++    localparam bit [31:0] LEAD_INCR     = 32'h0900_0000;
+     localparam longint    SERVO_LIMIT   = 64'd1 << 20;
+ 
+     localparam bit [7:0] FRAME_CYCLIC = 8'h01;
+@@ -961,6 +963,21 @@
+             return 5 + ceil_div(tx_rx_bits, 32) + ceil_div(tx_rwr_words, 2);
+         endfunction
+ 
++        // 8 ns a byte for the frame padded to 60 bytes, its FCS and preamble
++        function int tx_wire_ns();
++            int bytes;
++            bytes = 4 * tx_frame_beats();
++            if (bytes < 60) begin
++                bytes = 60;
++            end
++            return 8 * (bytes + 12);
++        endfunction
++
++        // A frame decided on t has its first beat at t + LEAD_NS at the latest
++        function bit slot_admits(int slot, longint t);
++            return longint'(slot_start(slots[slot])) + longint'(slot_window(slots[slot])) - (t + LEAD_NS) >= longint'(tx_wire_ns());
++        endfunction
++
+         // Beat of the transmit frame gathered from one image, unknown bits in the upper half
+         function bit [63:0] tx_beat_of(tx_image image, int beat);
+             bit [31:0] word;
+diff -ruN a/rtl/tx_scheduler.sv b/rtl/tx_scheduler.sv
+--- a/rtl/tx_scheduler.sv	2026-12-25 23:19:45.445387092 +0000
++++ b/rtl/tx_scheduler.sv	2026-12-25 23:19:45.451381950 +0000
+@@ -48,6 +48,7 @@
+     logic start_frame;
+     logic skip_slot;
+     logic beat_ready;
++    logic frame_fits;
+ 
+     // ----------------------------------------------------------------------
+     // Slot walk
+@@ -158,7 +159,6 @@
+     logic [25:0] remaining_next;
+     logic        late;
+     logic [25:0] remaining;
+-    logic        window_open;
+     logic        slot_due;
+ 
+     assign remaining_next = {1'b0, next_end[0]} - {1'b0, cycle_time_ns[24:0]};
+@@ -174,8 +174,7 @@
+         end
+     end
+ 
+-    assign window_open = !remaining[25] && (remaining[24:0] != 25'd0);
+-    assign slot_due    = slot_valid[0] && due && !frame_busy && !flush && ready;
++    assign slot_due = slot_valid[0] && due && !frame_busy && !flush && ready;
+ 
+     // ----------------------------------------------------------------------
+     // Frame start and the transmit copy
+@@ -195,8 +194,8 @@
+     logic [13:0] frame_rx_offset;
+     logic [13:0] frame_rwr_offset;
+ 
+-    assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
+-    assign skip_slot   = slot_due && !window_open;
++    assign start_frame = slot_due && frame_fits && (gather_state == GATHER_READ) && primed && beat_ready;
++    assign skip_slot   = slot_due && !frame_fits;
+ 
+     // The gather reads the first words while it waits for the slot, so that
+     // the five header beats cover the read latency and frame_active is high
+@@ -295,6 +294,33 @@
+     assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
+     assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+ 
++    // ----------------------------------------------------------------------
++    // Guard band
++    // ----------------------------------------------------------------------
++
++    // Wire time in 32 ns beats, with the frame padded to 15 beats and 3
++    // beats more for FCS and preamble. It is registered to keep the sum off
++    // the start path.
++    logic [10:0] payload_beats;
++    logic [10:0] wire_beats;
++
++    assign payload_beats = rx_beats + rwr_beats;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            wire_beats <= 11'd0;
++        end else if (payload_beats < 11'd10) begin
++            wire_beats <= 11'd18;
++        end else begin
++            wire_beats <= payload_beats + 11'd8;
++        end
++    end
++
++    // The bound adds 27 ns for the three clocks from the sample of remaining
++    // to the first beat, exact at a 9 ns increment. It is under one beat, so
++    // it fills the low bits.
++    assign frame_fits = !remaining[25] && (remaining[24:0] >= {9'd0, wire_beats, 5'd27});
++
+     logic        beat_valid;
+     logic [31:0] beat_data;
+     logic        beat_last;
+diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
+--- a/tb/ctc_bench_pkg.sv	2026-12-25 23:19:45.445507554 +0000
++++ b/tb/ctc_bench_pkg.sv	2026-12-25 23:19:45.451695548 +0000
+@@ -312,6 +312,7 @@
+         int          registers_checked;
+         int          tx_frames_checked;
+         int          tx_crossing_frames;
++        int          tx_exact_fills;
+         int          tx_frames_by_cycle [int];
+         int          starts_checked;
+         int          steps_seen;
+@@ -441,6 +442,7 @@
+             registers_checked = 0;
+             tx_frames_checked = 0;
+             tx_crossing_frames = 0;
++            tx_exact_fills = 0;
+             starts_checked   = 0;
+             steps_seen       = 0;
+             rollovers        = 0;
+@@ -1173,13 +1175,15 @@
+         endfunction
+ 
+         function bit slot_closed(int slot);
+-            return slot_decision(slot) >= longint'(slot_start(model.slots[slot])) + longint'(slot_window(model.slots[slot])) + window_margin(slot);
++            return !model.slot_admits(slot, slot_decision(slot) - window_margin(slot));
+         endfunction
+ 
+         // A frame has started, so find its slot and skip those whose window closed
+         function void slot_assign(longint t);
+             int     slot;
+             longint start;
++            longint finish;
++            longint window_end;
+             bit     recent;
+             slot = next_slot(slot_ptr);
+             while (slot >= 0 && slot_closed(slot)) begin
+@@ -1203,6 +1207,16 @@
+                 end else if (core_edges - prev_end_edge > 16) begin
+                     fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
+                 end
++
++                // The lead of 27 ns covers three clocks only up to a 9 ns increment
++                finish     = t + longint'(model.tx_wire_ns());
++                window_end = start + longint'(slot_window(model.slots[slot]));
++                if (finish > window_end && increment <= LEAD_INCR) begin
++                    fail($sformatf("transmit frame at t=%0d ns for slot %0d leaves the wire at %0d ns, past its window end at %0d ns", t, slot, finish, window_end));
++                end
++                if (finish == window_end) begin
++                    tx_exact_fills++;
++                end
+                 slot_ptr = slot + 1;
+             end
+             skipped_slot = -1;
+@@ -1229,7 +1243,7 @@
+                     end
+                     slot_ptr = slot + 1;
+                 end else if (core_edges > deadline) begin
+-                    if (slot_decision(slot) < start + window - window_margin(slot)) begin
++                    if (model.slot_admits(slot, slot_decision(slot) + window_margin(slot))) begin
+                         fail($sformatf("slot %0d (start %0d ns, window %0d ns) not sent by t=%0d ns in cycle %0d", slot, start, window, t, cycle));
+                     end
+                     slot_ptr = slot + 1;
+diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
+--- a/tb/ctc_tb.sv	2026-12-25 23:19:45.445452970 +0000
++++ b/tb/ctc_tb.sv	2026-12-25 23:19:45.451745992 +0000
+@@ -841,16 +841,16 @@
+         bit [1:0]       response;
+         bring_up();
+         transmit_records(records, 9, 250, 199, 16300, 8000);
+-        add_record(records, REC_SLOT, 0, slot_entry(200, 2000));
++        add_record(records, REC_SLOT, 0, slot_entry(200, 8000));
+         add_record(records, REC_SLOT, 1, slot_entry(300, 400));
+-        add_record(records, REC_SLOT, 2, slot_entry(2000, 3000));
+-        add_record(records, REC_SLOT, 5, slot_entry(2100, 4000));
++        add_record(records, REC_SLOT, 2, slot_entry(2000, 9000));
++        add_record(records, REC_SLOT, 5, slot_entry(2100, 10000));
+         add_record(records, REC_SLOT, 6, slot_entry(2200, 100));
+-        add_record(records, REC_SLOT, 20, slot_entry(12000, 2000));
+-        add_record(records, REC_SLOT, 30, slot_entry(16000, 2000));
++        add_record(records, REC_SLOT, 20, slot_entry(12000, 4500));
++        add_record(records, REC_SLOT, 30, slot_entry(16000, 4500));
+         add_record(records, REC_SLOT, 31, slot_entry(9000, 3000));
+-        add_record(records, REC_SLOT, 32, slot_entry(10000, 10000));
+-        add_record(records, REC_SLOT, 63, slot_entry(38500, 1000));
++        add_record(records, REC_SLOT, 32, slot_entry(10000, 14000));
++        add_record(records, REC_SLOT, 63, slot_entry(36200, 3800));
+         add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+         send_config(0, records, "config");
+         env.tx_stall_percent = 20;
+@@ -866,8 +866,9 @@
+             if (number == 2) begin
+                 write32(MAP_TX + 8, 32'h0000_0010, 4'hF);
+             end
+-            wait_t(38000);
+-            env.tx_stall_percent = 60;
++            // A MAC slower than the stream holds the last frame across the boundary
++            wait_t(36000);
++            env.tx_stall_percent = 80;
+             wait_cycle(number);
+ 
+             // Read-modify-write just after the swap keeps both bits
+@@ -887,6 +888,14 @@
+         end
+         require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
+         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
++
++        // The guard band runs go on from here, because the bench has at most
++        // twelve runs
++        if ($test$plusargs("guard")) begin
++            test_guard_band(1'b0);
++            test_guard_rollover(1'b0);
++            finish_checks();
++        end
+     endtask
+ 
+     task automatic sync_from_master(longint delay);
+@@ -1385,7 +1394,7 @@
+         env.rx_queue[0].push_back(config_frame);
+         frame = new("cutrecord", env.random64());
+         frame.header(FRAME_CONFIG, 2);
+-        frame.record(REC_SLOT, 9, slot_entry(1000, 500));
++        frame.record(REC_SLOT, 9, slot_entry(1000, 1000));
+         frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
+         frame.cut(4 + 3 + 2);
+         env.rx_queue[0].push_back(frame);
+@@ -1415,7 +1424,7 @@
+                 add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
+             end
+             add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
+-            add_record(records, REC_SLOT, 10 + port, slot_entry(2000 + 1000 * port, 500));
++            add_record(records, REC_SLOT, 10 + port, slot_entry(2000 + 1000 * port, 1000));
+             frames.delete();
+             env.config_frames(records, $sformatf("both%0d", port), frames);
+             env.queue_frames(port, frames);
+@@ -1649,6 +1658,7 @@
+         int             offset [5];
+         int             window [5];
+         int             sent;
++        int             guard;
+         int             long_cycle;
+         offset = '{0, 1, 1, 8, 8};
+         window = '{1, 8, 9, 1, 2};
+@@ -1662,19 +1672,22 @@
+         // Local time now moves by exactly 9 ns a cycle and the period is a
+         // multiple of 9, so t takes the same residue modulo 9 in every cycle.
+         // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
++        // Each window also holds the frame's wire time and the lead less 1 ns,
++        // so that the edges fall as they would without the guard band.
+         phase = int'(env.local_ns % 9);
++        guard = env.model.tx_wire_ns() + LEAD_NS - 1;
+         records.delete();
+         sent = 0;
+         for (int slot = 0; slot < 30; slot++) begin
+             start = 9 * (222 + 78 * slot) + (phase + offset[slot % 5]) % 9;
+-            add_record(records, REC_SLOT, slot, slot_entry(start, window[slot % 5]));
++            add_record(records, REC_SLOT, slot, slot_entry(start, guard + window[slot % 5]));
+             sent = sent + (((9 - offset[slot % 5]) % 9 < window[slot % 5]) ? 1 : 0);
+         end
+         add_record(records, REC_TIMING, 0, timing_value(40005, 15700));
+         send_config(0, records, "edges");
+         wait_cycle(4);
+         for (int number = 1; number <= 3; number++) begin
+-            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == sent, $sformatf("cycle %0d sent %0d frames on 1 ns to 9 ns windows, expected %0d", number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0, sent));
++            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == sent, $sformatf("cycle %0d sent %0d frames on windows 1 ns to 9 ns over the guard, expected %0d", number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0, sent));
+         end
+ 
+         // A step to 8 us before a second puts local time plus the offset into
+@@ -1974,6 +1987,155 @@
+     endtask
+ 
+     // ----------------------------------------------------------------------
++    // Runs: guard band
++    // ----------------------------------------------------------------------
++
++    // Local time moves by exactly 9 ns a cycle and the period is a multiple
++    // of 9, so a start at residue phase - offset is first reached at
++    // t = start + offset, and the first beat follows at exactly t + LEAD_NS.
++    // Each window is the lead, the offset and the wire time, plus a margin,
++    // and the frame is sent when the margin is at or above 0.
++    function automatic void guard_slots(ref config_record_t records [$], input int phase, input int margin [9], output int sent, output int exact);
++        int offset;
++        int start;
++        sent  = 0;
++        exact = 0;
++        for (int slot = 0; slot < 9; slot++) begin
++            offset = (slot == 5 || slot == 6) ? 5 : 0;
++            start  = 9 * (100 + 200 * slot) + phase - offset;
++            add_record(records, REC_SLOT, slot, slot_entry(start, LEAD_NS + offset + env.model.tx_wire_ns() + margin[slot]));
++            sent  = sent + ((margin[slot] >= 0) ? 1 : 0);
++            exact = exact + ((margin[slot] == 0) ? 1 : 0);
++        end
++    endfunction
++
++    // The guard runs follow another run's last slot when fresh is 0. The
++    // slot table is then cleared before receive close.
++    task automatic guard_setup(bit fresh);
++        config_record_t records [$];
++        env.tx_stall_percent = 0;
++        if (fresh) begin
++            bring_up();
++            write_tx_random(0, 16);
++        end else begin
++            wait_t(20000);
++            for (int slot = 0; slot < SLOTS; slot++) begin
++                add_record(records, REC_SLOT, slot, 64'h0);
++            end
++        end
++        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
++        send_config(0, records, "increment");
++        core_cycles(20);
++    endtask
++
++    // A frame of 40 beats, the 24-byte frame padded to 60 bytes, and frames
++    // of 15 and 16 beats on either side of the padding. The windows fill the
++    // frame exactly, fall 1 ns or one byte short, give the wire time with no
++    // lead, give 200 ns, and give the frame's time without padding.
++    task automatic test_guard_band(bit fresh);
++        config_record_t records [$];
++        int             rx_bits [4];
++        int             rwr_words [4];
++        int             margin [9];
++        int             phase;
++        int             wire_ns;
++        int             sent;
++        int             exact;
++        int             first;
++        int             fills;
++        rx_bits   = '{100, 0, 0, 0};
++        rwr_words = '{62, 2, 20, 22};
++        guard_setup(fresh);
++        phase = int'(env.local_ns % 9);
++
++        // The records land after the last slot and before receive close
++        for (int frame = 0; frame < 4; frame++) begin
++            records.delete();
++            transmit_records(records, 4, rx_bits[frame], rwr_words[frame], 0, 100);
++            send_config(0, records, $sformatf("frame%0d", frame));
++            wire_ns = env.model.tx_wire_ns();
++            margin  = '{0, -1, -8, 1 - LEAD_NS, 1, 0, -1, 200 - wire_ns, 8 * (4 * env.model.tx_frame_beats() + 12) - wire_ns};
++            records.delete();
++            guard_slots(records, phase, margin, sent, exact);
++            if (frame == 0) begin
++                add_record(records, REC_TIMING, 0, timing_value(40005, 15700));
++            end
++            send_config(0, records, $sformatf("slots%0d", frame));
++            first = env.cycle + 1;
++            wait_cycle(first);
++            fills = env.tx_exact_fills;
++            wait_cycle(first + 2);
++            wait_t(20000);
++            for (int number = first; number <= first + 1; number++) begin
++                require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == sent, $sformatf("frame of %0d beats: cycle %0d sent %0d frames, expected %0d", env.model.tx_frame_beats(), number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0, sent));
++            end
++            require(env.tx_exact_fills - fills == 3 * exact, $sformatf("frame of %0d beats: %0d frames filled their windows exactly, expected %0d", env.model.tx_frame_beats(), env.tx_exact_fills - fills, 3 * exact));
++        end
++        if (fresh) begin
++            finish_checks();
++        end
++    endtask
++
++    // A step to 100 us before a second with a 40,005 ns period, so the
++    // second ends with a cycle of 35,020 ns. The wire time is chosen so that
++    // slot 2 fills its window exactly up to the rollover. The rollover takes
++    // one off the time residue, so slots 0 and 2 fall 8 ns short after it and
++    // slot 1, with 8 ns to spare before, fills exactly.
++    task automatic test_guard_rollover(bit fresh);
++        config_record_t records [$];
++        int             phase;
++        int             beats;
++        int             wire_ns;
++        int             first;
++        int             fills_before;
++        int             expected [4];
++        int             fills [4];
++        if (fresh) begin
++            guard_setup(fresh);
++        end
++        env.set_master(NS_PER_SEC - 100000);
++        sync_from_master(480);
++        wait_steps(env.steps_seen + 1);
++        phase = int'(env.local_ns % 9);
++
++        // Frames of 17 to 25 beats have no padding and 4 x beats + 12 bytes on the wire
++        beats = 17;
++        while ((35020 - LEAD_NS - 8 * (4 * beats + 12) - phase) % 9 != 0) begin
++            beats++;
++        end
++        wire_ns = 8 * (4 * beats + 12);
++        records.delete();
++        transmit_records(records, 4, 0, 2 * (beats - 5), 0, 100);
++        add_record(records, REC_SLOT, 0, slot_entry(9 * 300 + phase, LEAD_NS + wire_ns));
++        add_record(records, REC_SLOT, 1, slot_entry(9 * 1000 + phase, LEAD_NS + wire_ns + 8));
++        add_record(records, REC_SLOT, 2, slot_entry(35020 - LEAD_NS - wire_ns, LEAD_NS + wire_ns));
++        add_record(records, REC_SLOT, 3, slot_entry(36000, 3000));
++        for (int slot = 4; slot < 9; slot++) begin
++            add_record(records, REC_SLOT, slot, 64'h0);
++        end
++        add_record(records, REC_TIMING, 0, timing_value(40005, 15700));
++        send_config(0, records, "rollover");
++        require(env.model.tx_wire_ns() == wire_ns, $sformatf("wire time %0d ns, expected %0d ns", env.model.tx_wire_ns(), wire_ns));
++
++        // Cycles from 999,924,975 ns, one long, one short and two in the next second
++        expected = '{4, 3, 2, 2};
++        fills    = '{2, 2, 1, 1};
++        first    = env.cycle + 1;
++        wait_cycle(first);
++        require(env.last_boundary == NS_PER_SEC - 75025, $sformatf("first cycle after the step opened at %0d", env.last_boundary));
++        for (int number = first; number < first + 4; number++) begin
++            fills_before = env.tx_exact_fills;
++            wait_cycle(number + 1);
++            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == expected[number - first], $sformatf("cycle %0d sent %0d frames, expected %0d", number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0, expected[number - first]));
++            require(env.tx_exact_fills - fills_before == fills[number - first], $sformatf("cycle %0d: %0d frames filled their windows exactly, expected %0d", number, env.tx_exact_fills - fills_before, fills[number - first]));
++        end
++        require(env.rollovers > 0, "no second rollover");
++        if (fresh) begin
++            finish_checks();
++        end
++    endtask
++
++    // ----------------------------------------------------------------------
+     // Run selection, watchdog and verdict
+     // ----------------------------------------------------------------------
+ 
+@@ -2007,6 +2169,8 @@
+             "copy_forward": test_copy_forward();
+             "close": test_close();
+             "transmit": test_transmit();
++            "guard_band": test_guard_band(1'b1);
++            "guard_rollover": test_guard_rollover(1'b1);
+             "time": test_time();
+             "unused": test_unused();
+             "resets": test_resets();

@@ -1,0 +1,702 @@
+ECO 1 hold timeout (revision ctc-eco1): per-station lost-cycle count
+in the offset table, timeout limit record, area clear at the limit.
+Apply with patch -p1 in the repository root.
+
+diff -ruN pristine/design.json eco1-subset/design.json
+--- pristine/design.json	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/design.json	2026-12-25 23:18:08.688676689 +0000
+@@ -49,7 +49,8 @@
+       "+test=resets",
+       "+test=frames",
+       "+test=host",
+-      "+test=limits"
++      "+test=limits",
++      "+test=hold"
+     ]
+   },
+   "spec": "doc/spec.rst",
+diff -ruN pristine/model/ctc_model_pkg.sv eco1-subset/model/ctc_model_pkg.sv
+--- pristine/model/ctc_model_pkg.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/model/ctc_model_pkg.sv	2026-12-25 23:18:08.688530277 +0000
+@@ -176,6 +176,14 @@
+         return int'(entry[54:44]);
+     endfunction
+ 
++    function automatic int entry_lost_count(bit [63:0] entry);
++        return int'(entry[58:55]);
++    endfunction
++
++    function automatic bit entry_fault(bit [63:0] entry);
++        return entry[59];
++    endfunction
++
+     function automatic bit entry_used(bit [63:0] entry);
+         return (entry[27:16] != 0) || (entry[54:44] != 0);
+     endfunction
+@@ -576,6 +584,7 @@
+         int          tx_rwr_words;
+         int          tx_rx_offset;
+         int          tx_rwr_offset;
++        int          timeout_limit;
+ 
+         // Transmit copy as the host sees it, and per cycle what is sent
+         bit [63:0]   tx_host [TX_WORDS];
+@@ -631,6 +640,7 @@
+             tx_rwr_words   = 0;
+             tx_rx_offset   = 0;
+             tx_rwr_offset  = 0;
++            timeout_limit  = 0;
+             store_front();
+         endfunction
+ 
+@@ -787,6 +797,7 @@
+                     tx_rwr_offset = int'(value[59:46]);
+                 end
+                 REC_TIMEOUT: begin
++                    timeout_limit = int'(value[3:0]);
+                 end
+                 default: begin
+                     reject();
+@@ -808,16 +819,51 @@
+             return 1'b0;
+         endfunction
+ 
++        // Count of lost cycles after the walk's update, and whether the area clears
++        function void hold_update(int station, output bit clear);
++            bit [63:0] entry;
++            int        count;
++            entry = entries[station];
++            clear = 1'b0;
++            if (refreshed[station]) begin
++                entries[station][59:55] = '0;
++                return;
++            end
++            if (timeout_limit == 0) begin
++                return;
++            end
++            count = entry_lost_count(entry);
++            if (count < 15) begin
++                count++;
++            end
++            clear = (count >= timeout_limit);
++            entries[station][58:55] = 4'(count);
++            entries[station][59]    = entry_fault(entry) | clear;
++        endfunction
++
+         function void copy_forward();
+             bit [63:0] entry;
++            bit        clear;
+             for (int station = 0; station < STATIONS; station++) begin
+                 entry = entries[station];
++                if (!entry_used(entry) && !refreshed[station]) begin
++                    continue;
++                end
++                hold_update(station, clear);
+                 if (entry_used(entry) && !refreshed[station]) begin
+                     for (int index = 0; index < entry_ry_bits(entry); index++) begin
+-                        copy_bit(back, entry_ry_offset(entry) + index);
++                        if (clear) begin
++                            put_bit(back, entry_ry_offset(entry) + index, 1'b0);
++                        end else begin
++                            copy_bit(back, entry_ry_offset(entry) + index);
++                        end
+                     end
+                     for (int index = 0; index < 16 * entry_rww_words(entry); index++) begin
+-                        copy_bit(back, entry_rww_offset(entry) + index);
++                        if (clear) begin
++                            put_bit(back, entry_rww_offset(entry) + index, 1'b0);
++                        end else begin
++                            copy_bit(back, entry_rww_offset(entry) + index);
++                        end
+                     end
+                 end
+             end
+diff -ruN pristine/rtl/ctc.sv eco1-subset/rtl/ctc.sv
+--- pristine/rtl/ctc.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/ctc.sv	2026-12-25 23:18:08.687582324 +0000
+@@ -434,6 +434,8 @@
+         .scan_en         (scan_en),
+         .swap            (swap),
+         .close           (rx_close),
++        .timeout_limit   (timeout_limit),
++        .ot_cfg_write    (ot_cfg_valid),
+         .desc0_valid     (desc0_valid),
+         .desc0_ready     (desc0_ready),
+         .desc0_station   (desc0_station),
+diff -ruN pristine/rtl/offset_table.sv eco1-subset/rtl/offset_table.sv
+--- pristine/rtl/offset_table.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/offset_table.sv	2026-12-25 23:18:08.687753814 +0000
+@@ -58,7 +58,8 @@
+     );
+ 
+     sram_1p #(
+-        .WORDS (64)
++        .WORDS     (64),
++        .MASK_DATA (1'b1)
+     ) u_sram (
+         .clk       (clk),
+         .rst_n     (rst_n),
+diff -ruN pristine/rtl/refresh_context.sv eco1-subset/rtl/refresh_context.sv
+--- pristine/rtl/refresh_context.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/refresh_context.sv	2026-12-25 23:18:08.687803869 +0000
+@@ -38,6 +38,7 @@
+     input  logic [3:0]    pair_avail,
+     output logic          alloc,
+     output logic [1:0]    alloc_pair,
++    output logic          alloc_clear,
+     output logic [9:0]    alloc_first,
+     output logic [9:0]    alloc_last,
+     output logic          alloc_first_skip,
+@@ -133,6 +134,9 @@
+     assign alloc_end    = area_end[need_area];
+     assign alloc_single = (alloc_start[15:6] == alloc_end[15:6]);
+ 
++    // In copy-forward the good bit of a segment marks a timed-out station
++    assign alloc_clear = cf_mode & seg_good[need_area[1]];
++
+     // An edge word needs no read when the area covers it whole
+     assign alloc_first      = alloc_start[15:6];
+     assign alloc_last       = alloc_end[15:6];
+diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
+--- pristine/rtl/refresh_engine.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/refresh_engine.sv	2026-12-25 23:18:08.687861575 +0000
+@@ -13,6 +13,8 @@
+     // verilator lint_on UNUSEDSIGNAL
+     input  logic        swap,
+     input  logic        close,
++    input  logic [3:0]  timeout_limit,
++    input  logic        ot_cfg_write,
+ 
+     input  logic        desc0_valid,
+     output logic        desc0_ready,
+@@ -77,10 +79,6 @@
+         end
+     endgenerate
+ 
+-    // The table port is reserved for the hold-timeout update
+-    assign ot_we    = 1'b0;
+-    assign ot_wdata = '0;
+-
+     // ----------------------------------------------------------------------
+     // Cycle state
+     // ----------------------------------------------------------------------
+@@ -129,6 +127,8 @@
+         .swap            (kill),
+         .cf_mode         (cf_mode),
+         .flags           (flags),
++        .timeout_limit   (timeout_limit),
++        .cfg_write       (ot_cfg_write),
+         .desc0_valid     (desc0_valid),
+         .desc0_ready     (desc0_ready),
+         .desc0_station   (desc0_station),
+@@ -145,7 +145,9 @@
+         .queued1         (queued1),
+         .ot_req          (ot_req),
+         .ot_gnt          (ot_gnt),
++        .ot_we           (ot_we),
+         .ot_index        (ot_index),
++        .ot_wdata        (ot_wdata),
+         .ot_rdata        (ot_rdata),
+         .push0           (push0),
+         .push1           (push1),
+@@ -174,6 +176,10 @@
+     logic          empty            [2];
+     logic          alloc            [2];
+     logic [1:0]    alloc_pair       [2];
++    // verilator lint_off UNUSEDSIGNAL
++    // Only context 0 copies forward
++    logic          alloc_clear      [2];
++    // verilator lint_on UNUSEDSIGNAL
+     logic [9:0]    alloc_first      [2];
+     logic [9:0]    alloc_last       [2];
+     logic          alloc_first_skip [2];
+@@ -226,6 +232,7 @@
+         .pair_avail       (pair_avail),
+         .alloc            (alloc[0]),
+         .alloc_pair       (alloc_pair[0]),
++        .alloc_clear      (alloc_clear[0]),
+         .alloc_first      (alloc_first[0]),
+         .alloc_last       (alloc_last[0]),
+         .alloc_first_skip (alloc_first_skip[0]),
+@@ -279,6 +286,7 @@
+         .pair_avail       (pair_avail),
+         .alloc            (alloc[1]),
+         .alloc_pair       (alloc_pair[1]),
++        .alloc_clear      (alloc_clear[1]),
+         .alloc_first      (alloc_first[1]),
+         .alloc_last       (alloc_last[1]),
+         .alloc_first_skip (alloc_first_skip[1]),
+@@ -441,6 +449,8 @@
+     logic       front_last;
+     logic [5:0] front_start;
+     logic [5:0] front_end;
++    logic       front_clear;
++    logic [3:0] pair_clear;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -452,6 +462,7 @@
+             front_last    <= 1'b0;
+             front_start   <= '0;
+             front_end     <= '0;
++            front_clear   <= 1'b0;
+         end else begin
+             front_write   <= a2_write & cf_mode & ~kill;
+             front_release <= a2_release & cf_mode & ~flush;
+@@ -461,6 +472,7 @@
+             front_last    <= a2_last;
+             front_start   <= a2_start;
+             front_end     <= a2_end;
++            front_clear   <= cf_mode & ~kill & pair_clear[a2_pair];
+         end
+     end
+ 
+@@ -510,11 +522,12 @@
+         end
+     end
+ 
+-    // Selects stay one-hot, so a cleared select gives zeros without a new data input
++    // A timed-out station is copied forward as zeros on its own bits, and an
++    // edge word keeps its neighbour's bits through the base select
+     logic [63:0] select_new;
+     logic [63:0] select_base;
+ 
+-    assign select_new   = merge_mask;
++    assign select_new   = merge_mask & ~{64{front_clear}};
+     assign select_base  = ~merge_mask;
+     assign merge_result = (select_new & merge_new) | (select_base & merge_base);
+ 
+@@ -641,6 +654,15 @@
+             .data         (edge_data[2*p+1])
+         );
+ 
++        // Clear of a timed-out station, set with the pair's copy-forward area
++        always_ff @(posedge clk or negedge rst_n) begin
++            if (!rst_n) begin
++                pair_clear[p] <= 1'b0;
++            end else if (load) begin
++                pair_clear[p] <= alloc_clear[0];
++            end
++        end
++
+         assign pair_ready[p] = edge_ready[2*p] & edge_ready[2*p+1];
+         assign pair_avail[p] = pair_free[p] & ~edge_outstanding[2*p] & ~edge_outstanding[2*p+1];
+ 
+diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
+--- pristine/rtl/refresh_lookup.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/refresh_lookup.sv	2026-12-25 23:18:08.687901052 +0000
+@@ -8,6 +8,8 @@
+     input  logic        swap,
+     input  logic        cf_mode,
+     input  logic [63:0] flags,
++    input  logic [3:0]  timeout_limit,
++    input  logic        cfg_write,
+ 
+     input  logic        desc0_valid,
+     output logic        desc0_ready,
+@@ -26,9 +28,11 @@
+ 
+     output logic        ot_req,
+     input  logic        ot_gnt,
++    output logic        ot_we,
+     output logic [5:0]  ot_index,
++    output logic [63:0] ot_wdata,
+     // verilator lint_off UNUSEDSIGNAL
+-    // Bits 63:55 hold the reserved hold-timeout fields
++    // Bits 63:60 are reserved
+     input  logic [63:0] ot_rdata,
+     // verilator lint_on UNUSEDSIGNAL
+ 
+@@ -70,6 +74,8 @@
+     logic       req0;
+     logic       req1;
+     logic       req_cf;
++    logic       req_read;
++    logic       req_write;
+     logic       pick1;
+     logic       last1;
+     logic       issue;
+@@ -84,9 +90,12 @@
+     assign req_cf       = cf_mode & ~cf_end & ~cf_wait & ~cf_refreshed & room0;
+     assign pick1        = req1 & (~req0 | ~last1);
+ 
+-    assign ot_req    = req0 | req1 | req_cf;
+-    assign ot_index  = req_cf ? cf_station[5:0] : (pick1 ? desc1_station : desc0_station);
+-    assign issue     = ot_req & ot_gnt;
++    // The walk's writes use the copy-forward index, so the index follows cf_mode
++    assign req_read  = req0 | req1 | req_cf;
++    assign ot_req    = req_read | req_write;
++    assign ot_we     = req_write;
++    assign ot_index  = cf_mode ? cf_station[5:0] : (pick1 ? desc1_station : desc0_station);
++    assign issue     = req_read & ot_gnt;
+     assign issue_src = req_cf ? SRC_CF : (pick1 ? SRC_PORT1 : SRC_PORT0);
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+@@ -163,6 +172,49 @@
+     assign error       = table_valid & ~table_cf & ~good;
+ 
+     // ----------------------------------------------------------------------
++    // Lost-cycle count
++    // ----------------------------------------------------------------------
++
++    logic       enabled;
++    logic [3:0] entry_count;
++    logic       entry_fault;
++    logic [3:0] count_next;
++    logic       timed_out;
++    logic       update;
++    logic       refused;
++    logic       zero_write;
++    logic       cfg_seen;
++
++    // A limit of 0 counts no lost cycle
++    assign enabled     = (timeout_limit != 4'd0);
++    assign entry_count = ot_rdata[58:55];
++    assign entry_fault = ot_rdata[59];
++    assign count_next  = (&entry_count) ? entry_count : entry_count + 4'd1;
++    assign timed_out   = enabled & (count_next >= timeout_limit);
++
++    // The walk writes back the count of every used station that it reads, in
++    // the cycle its entry returns. A record that reached the table since the
++    // read, or that takes the table now, refuses the write and the walk
++    // reads the entry again.
++    assign update     = table_valid & table_cf & entry_used & enabled;
++    assign refused    = update & (cfg_seen | ~ot_gnt);
++    assign zero_write = cf_mode & ~cf_end & ~cf_wait & cf_refreshed;
++    assign req_write  = (update & ~cfg_seen) | zero_write;
++
++    // A refreshed station gets count 0 and fault 0 without a read
++    assign ot_wdata = {4'h0, {5{cf_wait}} & {timed_out | entry_fault, count_next}, 55'h0};
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            cfg_seen <= 1'b0;
++        end else if (issue) begin
++            cfg_seen <= 1'b0;
++        end else if (cfg_write) begin
++            cfg_seen <= 1'b1;
++        end
++    end
++
++    // ----------------------------------------------------------------------
+     // Area bounds
+     // ----------------------------------------------------------------------
+ 
+@@ -197,11 +249,11 @@
+             found_rww_start <= '0;
+             found_rww_span  <= '0;
+         end else begin
+-            found_valid     <= table_valid;
+-            found_push      <= table_valid & (~table_cf | entry_used);
++            found_valid     <= table_valid & ~refused;
++            found_push      <= table_valid & ~refused & (~table_cf | entry_used);
+             found_src       <= tag_src[2];
+             found_write     <= good | table_cf;
+-            found_good      <= good;
++            found_good      <= table_cf ? timed_out : good;
+             found_stale     <= tag_stale[2] | swap;
+             found_station   <= desc_station;
+             found_ry_used   <= table_cf ? (entry_ry_bits != 12'd0) : (desc_ry_bits != 12'd0);
+@@ -294,7 +346,7 @@
+         end
+     end
+ 
+-    // Stations refreshed in this cycle are passed over without a table read
++    // Stations refreshed in this cycle are passed over with a count write and no read
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             cf_station <= '0;
+@@ -306,9 +358,11 @@
+             if (found_valid & found_cf) begin
+                 cf_station <= cf_station + 7'd1;
+                 cf_wait    <= 1'b0;
++            end else if (refused) begin
++                cf_wait <= 1'b0;
+             end else if (issue & req_cf) begin
+                 cf_wait <= 1'b1;
+-            end else if (~cf_wait & ~cf_end & cf_refreshed) begin
++            end else if (zero_write & ot_gnt) begin
+                 cf_station <= cf_station + 7'd1;
+             end
+         end
+diff -ruN pristine/rtl/sram_1p.sv eco1-subset/rtl/sram_1p.sv
+--- pristine/rtl/sram_1p.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/rtl/sram_1p.sv	2026-12-25 23:18:08.688053155 +0000
+@@ -4,6 +4,7 @@
+ 
+ module sram_1p #(
+     parameter int WORDS = 512,
++    parameter bit MASK_DATA = 1'b0,
+     localparam int ADDR_BITS = $clog2(WORDS)
+ ) (
+     input  logic                 clk,
+@@ -63,13 +64,15 @@
+     end
+ 
+     // Zero data and a full mask serve the clear, and a constant full mask
+-    // from the requester then folds away in synthesis.
++    // from the requester then folds away in synthesis. With MASK_DATA a data
++    // register loads only under its mask bit, so a masked write leaves the
++    // other data registers as they were.
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             din      <= '0;
+             bit_mask <= '1;
+         end else if (write) begin
+-            din      <= wdata;
++            din      <= MASK_DATA ? ((wdata & wmask) | (din & ~wmask)) : wdata;
+             bit_mask <= wmask;
+         end
+     end
+diff -ruN pristine/tb/ctc_tb.sv eco1-subset/tb/ctc_tb.sv
+--- pristine/tb/ctc_tb.sv	2026-12-25 22:38:20.000000000 +0000
++++ eco1-subset/tb/ctc_tb.sv	2026-12-25 23:18:08.688438900 +0000
+@@ -1740,6 +1740,240 @@
+     endtask
+ 
+     // ----------------------------------------------------------------------
++    // Runs: hold timeout
++    // ----------------------------------------------------------------------
++
++    // Lost-cycle count and fault of one entry, read from the offset table window
++    task automatic expect_hold(int station, int count, bit fault, string label);
++        bit [31:0] expected;
++        expected = (32'(fault) << 27) | (32'(count) << 23);
++        expect_reg(16'(MAP_OFFSET + 8 * station + 4), expected, 32'h0F80_0000, $sformatf("%s, station %0d", label, station));
++    endtask
++
++    // Bits of a front word that read as zero after their station was cleared
++    task automatic expect_zero_bits(int word, bit [31:0] mask, string label);
++        expect_reg(16'(MAP_LINK + 8 * word), 32'h0, mask, label);
++    endtask
++
++    task automatic send_limit(int port, int limit);
++        config_record_t records [$];
++        add_record(records, REC_TIMEOUT, 0, 64'(limit));
++        send_config(port, records, $sformatf("limit%0d", limit));
++    endtask
++
++    // Stations 5 and 6 share word 100 (station 5 bits 0 to 9, station 6 bits
++    // 10 to 63), station 4 shares word 98 with station 5, station 7 word 102
++    // with station 6. Stations 8 and 9 put three areas into word 110, and
++    // station 10 wraps past bit 65,535. Stations 20 to 29 lie apart from them.
++    function automatic void hold_layout(station_layout layout);
++        layout.entry[4]  = station_entry(6240, 42, 0, 0);
++        layout.port[4]   = 1;
++        layout.entry[5]  = station_entry(6282, 128, 9000, 2);
++        layout.port[5]   = 0;
++        layout.entry[6]  = station_entry(6410, 118, 6528, 3);
++        layout.port[6]   = 1;
++        layout.entry[7]  = station_entry(6576, 25, 12000, 40);
++        layout.port[7]   = 0;
++        layout.entry[8]  = station_entry(7050, 11, 7061, 1);
++        layout.port[8]   = 1;
++        layout.entry[9]  = station_entry(7077, 14, 20000, 70);
++        layout.port[9]   = 0;
++        layout.entry[10] = station_entry(65500, 100, 30000, 9);
++        layout.port[10]  = 1;
++        layout.entry[11] = station_entry(64, 300, 364, 12);
++        layout.port[11]  = 0;
++        for (int index = 0; index < 10; index++) begin
++            layout.entry[20 + index] = station_entry(40333 + 2000 * index, 500 + 10 * index, 41000 + 2000 * index, 20 + index);
++            layout.port[20 + index]  = index % 2;
++        end
++    endfunction
++
++    // Frames of the stations in send for the cycle under way, then the start
++    // of the next cycle, when the walk of this one has updated the table
++    task automatic hold_cycle(station_layout layout, bit [63:0] send);
++        send_cycle(layout, send, $sformatf("c%0d", env.cycle));
++        wait_cycle(env.cycle + 1);
++        wait_t(1000);
++    endtask
++
++    // The table is read ahead of the front copy, so that its beats return
++    // well before receive close, when the walk writes the counts
++    task automatic hold_reads();
++        host_txn txn;
++        txn = env.read(MAP_OFFSET, 127, 3'd2, BURST_INCR, 4'h3);
++        read_front(1'b0);
++    endtask
++
++    // A station cleared beside a refreshed one and beside one copied forward
++    // on shared edge words, with limit 0 first, then 1, then 2
++    task automatic hold_edges(station_layout layout, bit [63:0] all);
++        hold_cycle(layout, all & ~station_set(5, 5, 1));
++        expect_hold(5, 0, 1'b0, "limit 0 after a lost cycle");
++        hold_reads();
++
++        // Limit 1 clears station 5 at its first lost cycle while station 6
++        // refreshes the rest of word 100 and station 4 the rest of word 98
++        send_limit(1, 1);
++        hold_cycle(layout, all & ~station_set(5, 5, 1) & ~station_set(8, 8, 1) & ~station_set(10, 10, 1));
++        expect_hold(5, 1, 1'b1, "limit 1, one lost cycle");
++        expect_hold(6, 0, 1'b0, "limit 1, refreshed neighbour");
++        expect_hold(8, 1, 1'b1, "limit 1, areas inside one word");
++        expect_hold(10, 1, 1'b1, "limit 1, wrapped area");
++        expect_zero_bits(100, 32'h0000_03FF, "station 5 bits of word 100 after the clear");
++        hold_reads();
++
++        // Station 5 returns and station 6 is cleared beside it on word 100
++        // and beside station 7 on word 102
++        hold_cycle(layout, all & ~station_set(6, 6, 1));
++        expect_hold(5, 0, 1'b0, "limit 1, refreshed after the clear");
++        expect_hold(6, 1, 1'b1, "limit 1, cleared beside a refreshed station");
++        expect_hold(8, 0, 1'b0, "limit 1, areas inside one word refreshed");
++        hold_reads();
++
++        // Limit 2: station 5 is lost twice and cleared while station 4, lost
++        // once, is copied forward into the other bits of word 98
++        send_limit(0, 2);
++        hold_cycle(layout, all & ~station_set(5, 5, 1));
++        expect_hold(5, 1, 1'b0, "limit 2, one lost cycle");
++        hold_cycle(layout, all & ~station_set(4, 5, 1));
++        expect_hold(4, 1, 1'b0, "limit 2, neighbour copied forward");
++        expect_hold(5, 2, 1'b1, "limit 2, two lost cycles");
++        hold_reads();
++        hold_cycle(layout, all);
++        expect_hold(5, 0, 1'b0, "limit 2, refreshed after the clear");
++        hold_reads();
++    endtask
++
++    // Counts against limit 3: a station lost, refreshed and lost again, one
++    // truncated in every cycle, one exactly at the limit, one refreshed a
++    // cycle short of it, an entry rewritten in mid-count, and one lost long
++    // enough to saturate. Limit 10 is then lowered to 5 at a count of 7.
++    task automatic hold_counts(station_layout layout, bit [63:0] all);
++        config_record_t records [$];
++        rx_frame        frame;
++        bit [63:0]      lost [$];
++        send_limit(0, 3);
++
++        // Station 20: lost, refreshed, then lost three times. Station 21 is
++        // cut in every cycle. Station 22 is lost three times, station 23
++        // twice and then refreshed. Station 24 is lost from here on. Station
++        // 27 is lost twice, rewritten and lost twice more.
++        lost.push_back(station_set(20, 24, 1) | station_set(27, 27, 1));
++        lost.push_back(station_set(21, 24, 1) | station_set(27, 27, 1));
++        lost.push_back(station_set(20, 22, 1) | station_set(24, 24, 1) | station_set(27, 27, 1));
++        lost.push_back(station_set(20, 21, 1) | station_set(24, 24, 1) | station_set(27, 27, 1));
++        lost.push_back(station_set(20, 21, 1) | station_set(24, 24, 1));
++        foreach (lost[index]) begin
++            send_cycle(layout, all & ~lost[index], $sformatf("c%0d", env.cycle));
++            frame = one_frame(layout, layout.port[21], station_set(21, 21, 1), $sformatf("cut%0d", env.cycle));
++            frame.cut(4 + 1 + 3);
++            env.rx_queue[layout.port[21]].push_back(frame);
++            wait_cycle(env.cycle + 1);
++            wait_t(1000);
++            case (index)
++                0: begin
++                    expect_hold(20, 1, 1'b0, "lost once");
++                    expect_hold(21, 1, 1'b0, "cut once");
++                    expect_hold(29, 0, 1'b0, "refreshed");
++                end
++                1: begin
++                    expect_hold(20, 0, 1'b0, "refreshed after a lost cycle");
++                    expect_hold(23, 2, 1'b0, "one short of the limit");
++                    expect_hold(27, 2, 1'b0, "two lost cycles before the rewrite");
++                    records.delete();
++                    add_record(records, REC_OFFSET, 27, layout.entry[27]);
++                    send_config(0, records, "rewrite27");
++                    expect_hold(27, 0, 1'b0, "entry rewritten in mid-count");
++                end
++                2: begin
++                    expect_hold(21, 3, 1'b1, "cut in three cycles");
++                    expect_hold(22, 3, 1'b1, "exactly at the limit");
++                    expect_hold(23, 0, 1'b0, "refreshed a cycle short of the limit");
++                    expect_hold(27, 1, 1'b0, "lost once after the rewrite");
++                    expect_zero_bits(int'(entry_ry_offset(layout.entry[22]) / 64 + 1), '1, "interior word of a cleared area");
++                end
++                3: begin
++                    expect_hold(20, 2, 1'b0, "lost again twice");
++                    expect_hold(27, 2, 1'b0, "lost twice after the rewrite");
++                end
++                default: begin
++                    expect_hold(20, 3, 1'b1, "lost again three times");
++                    expect_hold(24, 5, 1'b1, "lost five times");
++                    expect_hold(27, 0, 1'b0, "refreshed after the rewrite");
++                end
++            endcase
++            hold_reads();
++        end
++
++        // Station 24 keeps losing until its count saturates at 15
++        for (int number = 0; number < 11; number++) begin
++            hold_cycle(layout, all & ~station_set(24, 24, 1));
++        end
++        expect_hold(24, 15, 1'b1, "saturated");
++        hold_reads();
++        hold_cycle(layout, all & ~station_set(24, 24, 1));
++        expect_hold(24, 15, 1'b1, "held at 15");
++
++        // Limit 10, station 25 lost seven times, then the limit falls to 5
++        send_limit(1, 10);
++        for (int number = 0; number < 7; number++) begin
++            hold_cycle(layout, all & ~station_set(25, 25, 1));
++        end
++        expect_hold(24, 0, 1'b0, "refreshed after saturation");
++        expect_hold(25, 7, 1'b0, "limit 10 at a count of 7");
++        send_limit(0, 5);
++        hold_cycle(layout, all & ~station_set(25, 25, 1));
++        expect_hold(25, 8, 1'b1, "limit lowered below the count");
++        hold_reads();
++    endtask
++
++    // Limit 15 clears at the fifteenth lost cycle and not at the
++    // fourteenth, and limit 0 then counts nothing but still clears a fault
++    task automatic hold_limits(station_layout layout, bit [63:0] all);
++        send_limit(1, 15);
++        for (int number = 1; number <= 14; number++) begin
++            hold_cycle(layout, all & ~station_set(6, 6, 1) & ~station_set(25, 25, 1));
++        end
++        expect_hold(6, 14, 1'b0, "limit 15, one short");
++        expect_hold(25, 15, 1'b1, "limit 15 at a saturated count");
++        hold_reads();
++        hold_cycle(layout, all & ~station_set(6, 6, 1) & ~station_set(25, 25, 1));
++        expect_hold(6, 15, 1'b1, "limit 15, at the limit");
++        expect_zero_bits(101, '1, "station 6 interior word after the clear");
++        hold_reads();
++        send_limit(0, 0);
++        hold_cycle(layout, all & ~station_set(6, 6, 1));
++        expect_hold(6, 15, 1'b1, "limit 0 holds the count of a lost station");
++        expect_hold(25, 0, 1'b0, "limit 0 clears the fault of a refreshed station");
++        hold_reads();
++        hold_cycle(layout, all);
++        expect_hold(6, 0, 1'b0, "limit 0, refreshed");
++        hold_reads();
++    endtask
++
++    // The hold timeout from the reset value of the limit to its extremes
++    task automatic test_hold();
++        station_layout  layout;
++        config_record_t records [$];
++        bit [63:0]      all;
++        layout = new();
++        hold_layout(layout);
++        all = station_set(4, 11, 1) | station_set(20, 29, 1);
++        bring_up();
++        layout_records(records, layout);
++        add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
++        send_config(0, records, "config");
++        send_cycle(layout, all, "c0");
++        wait_cycle(1);
++        wait_t(1000);
++        hold_edges(layout, all);
++        hold_counts(layout, all);
++        hold_limits(layout, all);
++        finish_checks();
++        require(env.words_checked >= 15 * 2048, $sformatf("only %0d front words checked", env.words_checked));
++    endtask
++
++    // ----------------------------------------------------------------------
+     // Run selection, watchdog and verdict
+     // ----------------------------------------------------------------------
+ 
+@@ -1779,6 +2013,7 @@
+             "frames": test_frames();
+             "host": test_host();
+             "limits": test_limits();
++            "hold": test_hold();
+             default: env.fail($sformatf("unknown test %s", test_name));
+         endcase
+         verdict();
