@@ -259,40 +259,91 @@ The bench settles the points below where the specification is silent.
 2.3 Logic without an effect at the ports
 ----------------------------------------
 
-The mutation check of sign-off also draws changes that leave every port as
-the specification defines it, so no run can catch them. The table gives each
-of them with the reason.
+The mutation check of sign-off draws seven changes that no run catches. Six
+survive the runs, and mutant 108 is set aside by the check's own rule
+without a proof. None of them changes a port behaviour that the
+specification defines, so no run was added for them. Two are settled by a
+proof on the smallest unit that holds them, and the other five remain
+listed misses, each with the reason below.
 
-======================================  ==============================================
-Change                                  Reason
-======================================  ==============================================
-First stage of the FIFO reset           The core side of the FIFOs and ``host_port``
-synchronizer not reset                  leave reset one clk_core cycle early. No
-                                        request can reach them before the bridge
-                                        has left its own reset and seen the core
-                                        ready.
-Write burst count or active write       Under AXI4, a write burst whose data is still
-burst left out of the bridge's          due also holds the burst sequencer or the
-``busy``                                response tracker, so the other terms keep
-                                        the abort. At most, new transfers are taken
-                                        a few host cycles earlier once the core is
-                                        ready.
-``host_port`` limited to one            Fewer requests in flight lower the host read
-response slot                           bandwidth only, for which the specification
-                                        gives no figure.
-Round robin of configuration records    It orders only two records that complete in
-between the ports                       the same cycle, an order left free (2.2).
-Remainder of the boundary choice        The remainder is cleared again before every
-cleared while the target wraps          division, so the boundary does not change.
-======================================  ==============================================
+The table below gives each change and how it is answered.
 
-The engine's kill of a held edge word's update, at a swap or when receive
-close ends without one, also survives the run of commit d11f4eb (mutant 92,
-``u_last`` of edge pair 2). Edge pair 2 serves only copy-forward, and every
-kill in copy-forward also frees the pair, so the killed write can only reach a
-held word that is reloaded, with its state cleared, before it is used again.
-No port shows the change, and no run is added for it. This was found by
-reading the engine's edge register and has no proof of its own.
+======  ======================================  ================================================
+Mutant  Change                                  Answer
+======  ======================================  ================================================
+108     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
+        in every cycle of TARGET_WRAP, not      in DIVIDE, ROUND_DOWN and ROUND_UP, and the last
+        only in the last one                    cycle of TARGET_WRAP clears it in both designs.
+15      ``served_one`` of ``config_loader``     Proved equivalent whenever the two ports do not
+        stuck at 0, so port 1 wins when both    offer a record in the same cycle. In that case
+        ports offer a record                    the order, and the cycle in which the later
+                                                record is taken, are free (Pingyao-CTC Block
+                                                Specification, section 3.4, and Pingyao-CTC
+                                                Interface, section 3.2). Listed miss for that
+                                                case.
+17      ``meta`` of the FIFOs' core-side reset  Listed miss, argued only. After a later reset
+        synchronizer not reset                  the core side of both FIFOs and ``host_port``
+                                                leave reset one clk_core cycle early. The host
+                                                side of both FIFOs is held by the same reset and
+                                                leaves it at the second clk_host edge, and a
+                                                request needs a third. Because clk_core is the
+                                                faster clock, the extra core cycle sees both
+                                                host pointers at zero and returns the core side
+                                                to its reset state. The argument depends on the
+                                                clock ratio, and no two-clock proof was made.
+27      ``w_bursts[1]`` of ``host_bridge``      Listed miss, argued only. Under AXI4 a write
+        stuck at 0 in ``busy``                  burst whose last data beat is still due is held
+                                                in the write burst sequencer, so ``write_busy``
+                                                keeps the abort. A PDR run on ``host_bridge``
+                                                with an AXI4 rule for ``s_axi_wlast`` did not
+                                                finish within 7 minutes.
+103     ``active_valid`` stuck at 0 in          Listed miss. The abort can end in the cycle
+        ``busy`` of the write burst sequencer   after the last beat of an aborted write burst is
+                                                issued, before its response, so new transfers
+                                                may be accepted a few host cycles earlier after
+                                                a core reset. The specification gives no cycle
+                                                for the first transfer accepted once the core
+                                                is ready.
+104     ``held[1]`` of ``host_port`` stuck at   Listed miss. Only one host request is in flight
+        1                                       in the core at a time, which lowers the host
+                                                read bandwidth only. The specification gives no
+                                                figure for it.
+92      ``kill`` stuck at 0 in the update       Listed miss. Port 1's context allocates edge
+        enable of ``g_pair[2].u_last`` in       pairs 2 and 3, and copy-forward all four, so
+        ``refresh_engine``                      pair 2 is not used by copy-forward alone. In
+                                                copy-forward every kill also frees the pair,
+                                                and a freed word is reloaded with its state
+                                                cleared before use. At a swap outside
+                                                copy-forward the pair is not freed, and its last
+                                                word can take a write that the swap killed. That
+                                                write belongs to a segment cut by the swap,
+                                                whose data the testbench holds unknown (1.1) and
+                                                the specification does not define.
+======  ======================================  ================================================
+
+Both proofs are made on a miter of the original unit and a copy that
+``formal/mutate.sh`` derives from the frozen RTL, and start from reset with
+every input free. Each asserts that all outputs of the two copies are equal
+in every cycle. The proof of mutant 108 also asserts that the state is
+one-hot and that every register but the remainder is equal, and the
+remainder wherever it is read, so that it is inductive. ``make formal`` runs
+each proof together with a bad input, which must fail, and fails itself on
+any other result, an undecided one included. The results below come from
+one run of the target, which shared its core with a sign-off run.
+
+=========================  ================================  ===========================  ========
+File and task              Design                            Engine and result            Time (s)
+=========================  ================================  ===========================  ========
+``time_cycle.sby`` proof   mutant 108                        smtbmc yices, k-induction    6
+                                                             of depth 3, pass
+``time_cycle.sby`` bad     remainder set to 1 before a       smtbmc yices, BMC,           126
+                           division                          ``rx_close`` differs at
+                                                             step 43, fail
+``config_loader.sby``      mutant 15, ports never offer a    abc pdr, pass                12
+proof                      record in the same cycle
+``config_loader.sby`` bad  port 0 ready whatever the         abc pdr, outputs differ,     12
+                           arbiter picks                     fail
+=========================  ================================  ===========================  ========
 
 2.4 Results
 -----------
