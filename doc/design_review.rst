@@ -65,25 +65,25 @@ R10  medium    SRAM data pins were placed by a wrong formula,   Merge-slice posi
                and the macro clock pin could sit 0.6 ns from    the macro pins by query, and each        hold repair count
                its data registers.                              macro clock pin shares a leaf cluster
                                                                 with its data registers.
-R11  high      Stations 5 and 6 share word 100, station 5       A clear flag per edge pair gates the     ``hold``
-               holding bits 0 to 9. Station 6 is refreshed and  new data, so the select of the new data
-               station 5 reaches its limit in the same cycle.   is the mask and not the clear. The base
-               No select of the frozen merge writes zeros on    select is kept (specification 9.5).
-               station 5's bits alone, and turning a select
+R11  high      Stations 5 and 6 share word 100, station 5       A clear flag that follows each copied    ``copy_forward``
+               holding bits 0 to 9. Station 6 is refreshed and  word gates the new data, so the select
+               station 5 reaches its limit in the same cycle.   of the new data is the mask gated by
+               No select of the frozen merge writes zeros on    the flag. The base select is kept
+               station 5's bits alone, and turning a select     (specification 9.5).
                off zeroes station 6's new bits.
-R12  high      The engine's table write is tied off, so         One shared register drives the mask      ``hold``
-               synthesis folds the table's bit mask to          pins, the walk writes bits 59:55 alone,  synthesized cell
-               constants and drops the unloaded limit           and the limit register is loaded again   count
-               register. A mask register per bit would take 59  (9.3, 9.5).
-               registers and their hold cells at the macro
-               pins.
-R13  medium    With the count updated only when the walk reads  The walk updates every used station      ``hold``
+R12  high      The engine's table write is tied off, so         One register drives the mask pins, and   ``copy_forward``
+               synthesis folds the table's bit mask to          walk writes pass the arbiter into the    ECO patch cell
+               constants and drops the unloaded limit           SRAM request registers through one mux   count
+               register. A mask register per bit would take 59  each. The limit register is loaded
+               registers and their hold cells at the macro      again (9.3, 9.5). The logic patch adds
+               pins.                                            159 cells before timing repair.
+R13  medium    With the count updated only when the walk reads  The walk updates every used station      ``copy_forward``
                a lost station, a station lost twice, refreshed  from its final refreshed flag. Unused
                for 98 cycles and lost once is cleared at a      entries are not written, and stations
                limit of 3. With the count reset at a good       not reached at an overrun keep their
                lookup, a station cut in every cycle alternates  count (9.1, 9.3).
                0 and 1 and is never cleared.
-R14  medium    Limit 10 at a count of 7 is lowered to 5, and    Limit 0 turns the timeout off, the       ``hold``
+R14  medium    Limit 10 at a count of 7 is lowered to 5, and    Limit 0 turns the timeout off, the       ``copy_forward``
                an equal compare never clears. Limit 0, the      count saturates at 15, and the area
                reset value, would clear every station after     clears at or above a nonzero limit. The
                one lost cycle. The fault can read 1 beside old  fault clears with the first good frame

@@ -735,3 +735,116 @@ Stage         Setup WNS  Hold WNS   Area (um2)
 ``6_final``   +0.071 ns  +0.045 ns  1,958,116
 ``6_1_eco``   +0.070 ns  +0.045 ns  1,958,192
 ============  =========  =========  ==========
+
+13 Functional ECOs
+==================
+
+13.1 Revisions
+--------------
+
+The two ECOs of the specification, sections 9 and 10, are revisions of the
+frozen base. Each is a patch in eco/ that changes the RTL, the reference
+model and the bench, and a script run on the signed-off database of the
+revision before it. The base keeps building from its own sources.
+
+=========  ===========================================  ===============  ===============
+Revision   Patches, applied in order                    Starts from      Signed-off stage
+=========  ===========================================  ===============  ===============
+``base``   none                                         RTL              ``6_1_eco``
+``eco1``   hold_timeout.patch                           base, 6_1_eco    ``7_2_eco``
+``eco2``   hold_timeout.patch, guard_band.patch         eco1, 7_2_eco    ``7_2_eco``
+=========  ===========================================  ===============  ===============
+
+``make REVISION=eco1 patch`` copies rtl/, tb/, model/ and design.json to
+``build/flow/eco1/src``, applies the patches there and writes
+``build/flow/eco1/design.json`` with its file lists pointing into that copy.
+The revision's synthesis (``1_synth.v``, the same script as the base) is the
+netlist that sign-off's equivalence check holds the layout to. The stages
+after it are listed below.
+
+===============  =============================================================
+Stage            Work
+===============  =============================================================
+``patch/``       the revision before and this one synthesized unit by unit
+                 (eco_synth.tcl), as JSON
+``7_1_patch``    the functional patch placed and routed (patch.tcl), antenna
+                 rounds, fill and extraction (eco_antenna.tcl, eco_finish.tcl)
+``7_2_eco``      the repair stage of section 11.3 on the patched database
+``7_2_eco.gds``  its GDS, and ``7_2_eco.v`` its netlist
+===============  =============================================================
+
+The patch stage follows the RTL alone, through the synthesis stamp, and the
+hash of its start database, so an edit of the bench does not route a
+revision again.
+
+13.2 Patch
+----------
+
+No tool computes a functional patch, so flow/eco_patch.py does it from
+three netlists: the routed one, and the revision before and this one, each
+synthesized unit by unit. Flat synthesis merges equal registers and removes
+redundant ones differently after any RTL change anywhere in the design, which
+would show as changes in units that the patch does not touch. Units
+synthesized apart change only where their RTL does.
+
+All three netlists are simulated from the same random values of every
+register, SRAM output and input port, 4,096 patterns of which a quarter are
+ones at 1/8 and a quarter at 7/8 so that counters carry and wide compares
+hit, with scan_en and test_mode at 0. A register whose next state (its data
+under its clock-gate enable), reset or clock root differs between the two
+unit netlists, or whose data reads another set of registers, is changed, and
+so is an SRAM input or a clock-gate enable. A port that would change stops
+the patch, since pins are frozen. New registers that are constant, equal to
+each other or equal to a routed one, with each register's own output set to
+one value so that hold loops compare, are merged as flat synthesis would
+merge them.
+
+The new function of each changed endpoint is built in the routed netlist in
+order of cost:
+
+1. A routed net in the fan-in of the wrong endpoints is given a new function
+   with at most one new gate (the net itself gated by a new signal, or a new
+   signal in its place), where flipping it at the patterns that are wrong
+   makes those endpoints right and changes no other endpoint it reaches. One
+   gate can serve many endpoints. Register outputs and scan pins are left
+   alone.
+2. The old data net is kept and forced to 0, 1, the register's own output or
+   a nearby routed net by one signal of the new cone.
+3. The new cone is copied gate by gate, cut at every net whose function and
+   support the routed netlist already carries, the nearest such net first.
+
+Routed gates that then drive nothing are removed, with their antenna
+diodes. A new register becomes a scan flip-flop of the name that synthesis
+gave it, on the clock leaf of the nearest routed register with the same
+root and enable that has fewer than eight sinks, and in front of the nearest
+register of a chain on its clock, at most one new register in front of each
+and chains with fewer new ones first, so that the 16 chains stay within two
+flip-flops of each other. patch.tcl applies the result with odb calls,
+places the new cells at the middle of what they connect, legalizes them with
+every other cell locked, and routes only the nets whose pins changed, with
+the other wires held as special wires (section 11.3).
+
+13.3 Antenna Rounds and Router Markers
+--------------------------------------
+
+The nets that a patch or repair routes again are longer than the base's
+repair nets and can break the antenna rule again, and the router keeps its
+first view of the block within a session. Each antenna round therefore runs
+in a session of its own (eco_antenna.tcl), and make repeats rounds, up to
+four, until one finds no violation. A routing that ends with router markers
+hands their nets on to the next round, which routes them again, the held
+ones among them too, and a stage fails only if markers or violations remain
+after the last round.
+
+13.4 Sign-off of a Revision
+---------------------------
+
+signoff/ctc.toml includes ``signoff/ctc-$revision.toml``. The base's file
+names design.json. An ECO revision's names its patched design.json and holds
+the ``[frozen]`` table against the signed-off database of the revision
+before, with pins, pin order, outline and clock tree kept and the
+TopMetal1 power straps and their vias unchanged, and goals of at most 150
+cells added and 400 cells moved. ``make signoff`` builds and signs off
+``base``, ``eco1`` and ``eco2`` in turn, each with the own checks, and
+``make release`` runs ``signoff run --release`` on the two revisions that
+are handed off.

@@ -654,18 +654,21 @@ SRAM or clock gate is added.
 ==================  =====================================  ==================
 Unit                Change                                 New registers
 ==================  =====================================  ==================
-``refresh_engine``  The select of the new data is the      ``pair_clear``
-                    merge mask and not the clear flag of   (one per edge
-                    the word's edge pair. The base select  pair),
-                    stays the inverse of the mask, so a    ``front_clear``
-                    held edge word keeps the bits of a
-                    neighbour on the word that it shares
-                    with a cleared area.
+``refresh_engine``  The select of the new data is the      ``issue_clear``
+                    merge mask gated by a clear flag that  (2 bits),
+                    follows each copied word from its      ``front_clear``
+                    segment. The base select stays the
+                    inverse of the mask, so a held edge
+                    word keeps the bits of a neighbour on
+                    the word that it shares with a
+                    cleared area.
 ``refresh_lookup``  Count update, walk writes and the      ``cfg_seen``
                     record check of section 9.3.
-``offset_table``    One register drives the mask of bits   ``bit_mask``
-                    63:60 and 54:0. The data registers of  (one, shared)
-                    those bits take record writes only.
+``offset_table``    Walk writes reach the SRAM request     ``walk_masked``
+                    registers past the arbiter, and a
+                    host read waits in that cycle. One
+                    register drives the mask of bits
+                    63:60 and 54:0.
 ``config_loader``   The limit register is read by the      ``timeout_limit``
                     engine.                                (4 bits)
 ==================  =====================================  ==================

@@ -2,22 +2,9 @@ ECO 1 hold timeout (revision ctc-eco1): per-station lost-cycle count
 in the offset table, timeout limit record, area clear at the limit.
 Apply with patch -p1 in the repository root.
 
-diff -ruN pristine/design.json eco1-subset/design.json
---- pristine/design.json	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/design.json	2026-12-25 23:18:08.688676689 +0000
-@@ -49,7 +49,8 @@
-       "+test=resets",
-       "+test=frames",
-       "+test=host",
--      "+test=limits"
-+      "+test=limits",
-+      "+test=hold"
-     ]
-   },
-   "spec": "doc/spec.rst",
-diff -ruN pristine/model/ctc_model_pkg.sv eco1-subset/model/ctc_model_pkg.sv
---- pristine/model/ctc_model_pkg.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/model/ctc_model_pkg.sv	2026-12-25 23:18:08.688530277 +0000
+diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
+--- base/model/ctc_model_pkg.sv	2026-12-26 00:47:05.938285366 +0000
++++ eco1/model/ctc_model_pkg.sv	2026-12-26 00:47:05.948696092 +0000
 @@ -176,6 +176,14 @@
          return int'(entry[54:44]);
      endfunction
@@ -111,10 +98,60 @@ diff -ruN pristine/model/ctc_model_pkg.sv eco1-subset/model/ctc_model_pkg.sv
                      end
                  end
              end
-diff -ruN pristine/rtl/ctc.sv eco1-subset/rtl/ctc.sv
---- pristine/rtl/ctc.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/ctc.sv	2026-12-25 23:18:08.687582324 +0000
-@@ -434,6 +434,8 @@
+diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
+--- base/rtl/ctc.sv	2026-12-26 00:47:05.936724243 +0000
++++ eco1/rtl/ctc.sv	2026-12-26 00:47:05.944608655 +0000
+@@ -350,6 +350,7 @@
+     logic        ot_eng_gnt;
+     logic        ot_eng_we;
+     logic [5:0]  ot_eng_index;
++    logic [5:0]  ot_eng_write_index;
+     logic [63:0] ot_eng_wdata;
+     logic [63:0] ot_eng_rdata;
+     logic        ot_host_req;
+@@ -358,23 +359,24 @@
+     logic [63:0] ot_host_rdata;
+ 
+     offset_table u_offset_table (
+-        .clk        (clk_core),
+-        .rst_n      (core_rst_n),
+-        .init_done  (ot_init_done),
+-        .cfg_valid  (ot_cfg_valid),
+-        .cfg_ready  (ot_cfg_ready),
+-        .cfg_index  (ot_cfg_index),
+-        .cfg_data   (ot_cfg_data),
+-        .eng_req    (ot_eng_req),
+-        .eng_gnt    (ot_eng_gnt),
+-        .eng_we     (ot_eng_we),
+-        .eng_index  (ot_eng_index),
+-        .eng_wdata  (ot_eng_wdata),
+-        .eng_rdata  (ot_eng_rdata),
+-        .host_req   (ot_host_req),
+-        .host_gnt   (ot_host_gnt),
+-        .host_index (ot_host_index),
+-        .host_rdata (ot_host_rdata)
++        .clk             (clk_core),
++        .rst_n           (core_rst_n),
++        .init_done       (ot_init_done),
++        .cfg_valid       (ot_cfg_valid),
++        .cfg_ready       (ot_cfg_ready),
++        .cfg_index       (ot_cfg_index),
++        .cfg_data        (ot_cfg_data),
++        .eng_req         (ot_eng_req),
++        .eng_gnt         (ot_eng_gnt),
++        .eng_index       (ot_eng_index),
++        .eng_we          (ot_eng_we),
++        .eng_write_index (ot_eng_write_index),
++        .eng_wdata       (ot_eng_wdata),
++        .eng_rdata       (ot_eng_rdata),
++        .host_req        (ot_host_req),
++        .host_gnt        (ot_host_gnt),
++        .host_index      (ot_host_index),
++        .host_rdata      (ot_host_rdata)
+     );
+ 
+     logic        st_sch_req;
+@@ -434,6 +436,8 @@
          .scan_en         (scan_en),
          .swap            (swap),
          .close           (rx_close),
@@ -123,43 +160,116 @@ diff -ruN pristine/rtl/ctc.sv eco1-subset/rtl/ctc.sv
          .desc0_valid     (desc0_valid),
          .desc0_ready     (desc0_ready),
          .desc0_station   (desc0_station),
-diff -ruN pristine/rtl/offset_table.sv eco1-subset/rtl/offset_table.sv
---- pristine/rtl/offset_table.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/offset_table.sv	2026-12-25 23:18:08.687753814 +0000
-@@ -58,7 +58,8 @@
+@@ -460,6 +464,7 @@
+         .ot_gnt          (ot_eng_gnt),
+         .ot_we           (ot_eng_we),
+         .ot_index        (ot_eng_index),
++        .ot_write_index  (ot_eng_write_index),
+         .ot_wdata        (ot_eng_wdata),
+         .ot_rdata        (ot_eng_rdata),
+         .even_req        (even_req),
+diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
+--- base/rtl/offset_table.sv	2026-12-26 00:47:05.937069283 +0000
++++ eco1/rtl/offset_table.sv	2026-12-26 00:47:05.945057685 +0000
+@@ -14,8 +14,9 @@
+ 
+     input  logic        eng_req,
+     output logic        eng_gnt,
+-    input  logic        eng_we,
+     input  logic [5:0]  eng_index,
++    input  logic        eng_we,
++    input  logic [5:0]  eng_write_index,
+     input  logic [63:0] eng_wdata,
+     output logic [63:0] eng_rdata,
+ 
+@@ -28,11 +29,17 @@
+     // Engine writes reach only lost_count and fault (bits 59:55)
+     localparam logic [63:0] ENGINE_MASK = 64'h0F80_0000_0000_0000;
+ 
++    // The engine writes past the arbiter, and a host read waits for that cycle
++    logic host_grant;
++
+     logic        mem_req;
+-    logic        mem_we;
+     logic [5:0]  mem_addr;
+-    logic [63:0] mem_wdata;
+     logic [63:0] mem_wmask;
++    // verilator lint_off UNUSEDSIGNAL
++    // Only records write through the arbiter, and they go to the SRAM directly
++    logic        mem_we;
++    logic [63:0] mem_wdata;
++    // verilator lint_on UNUSEDSIGNAL
+     logic [63:0] mem_rdata;
+ 
+     table_arbiter u_arbiter (
+@@ -43,12 +50,12 @@
+         .cfg_data     (cfg_data),
+         .lookup_req   (eng_req),
+         .lookup_gnt   (eng_gnt),
+-        .lookup_we    (eng_we),
++        .lookup_we    (1'b0),
+         .lookup_index (eng_index),
+-        .lookup_wdata (eng_wdata),
++        .lookup_wdata ('0),
+         .lookup_wmask (ENGINE_MASK),
+         .host_req     (host_req),
+-        .host_gnt     (host_gnt),
++        .host_gnt     (host_grant),
+         .host_index   (host_index),
+         .mem_req      (mem_req),
+         .mem_we       (mem_we),
+@@ -58,19 +65,24 @@
      );
  
      sram_1p #(
 -        .WORDS (64)
 +        .WORDS     (64),
-+        .MASK_DATA (1'b1)
++        .WALK_BITS (ENGINE_MASK)
      ) u_sram (
-         .clk       (clk),
-         .rst_n     (rst_n),
-diff -ruN pristine/rtl/refresh_context.sv eco1-subset/rtl/refresh_context.sv
---- pristine/rtl/refresh_context.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/refresh_context.sv	2026-12-25 23:18:08.687803869 +0000
-@@ -38,6 +38,7 @@
-     input  logic [3:0]    pair_avail,
-     output logic          alloc,
-     output logic [1:0]    alloc_pair,
-+    output logic          alloc_clear,
-     output logic [9:0]    alloc_first,
-     output logic [9:0]    alloc_last,
-     output logic          alloc_first_skip,
-@@ -133,6 +134,9 @@
-     assign alloc_end    = area_end[need_area];
-     assign alloc_single = (alloc_start[15:6] == alloc_end[15:6]);
+-        .clk       (clk),
+-        .rst_n     (rst_n),
+-        .init_done (init_done),
+-        .req       (mem_req),
+-        .we        (mem_we),
+-        .addr      (mem_addr),
+-        .wdata     (mem_wdata),
+-        .wmask     (mem_wmask),
+-        .rdata     (mem_rdata)
++        .clk        (clk),
++        .rst_n      (rst_n),
++        .init_done  (init_done),
++        .req        (mem_req),
++        .we         (cfg_valid),
++        .addr       (mem_addr),
++        .wdata      (cfg_data),
++        .wmask      (mem_wmask),
++        .rdata      (mem_rdata),
++        .walk_write (eng_we),
++        .walk_row   (eng_write_index),
++        .walk_data  (eng_wdata)
+     );
  
-+    // In copy-forward the good bit of a segment marks a timed-out station
-+    assign alloc_clear = cf_mode & seg_good[need_area[1]];
-+
-     // An edge word needs no read when the area covers it whole
-     assign alloc_first      = alloc_start[15:6];
-     assign alloc_last       = alloc_end[15:6];
-diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
---- pristine/rtl/refresh_engine.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/refresh_engine.sv	2026-12-25 23:18:08.687861575 +0000
++    assign host_gnt   = host_grant & ~eng_we;
+     assign eng_rdata  = mem_rdata;
+     assign host_rdata = mem_rdata;
+ 
+diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
+--- base/rtl/refresh_edge.sv	2026-12-26 00:47:05.937176197 +0000
++++ eco1/rtl/refresh_edge.sv	2026-12-26 00:47:05.945225668 +0000
+@@ -24,7 +24,9 @@
+     output logic        outstanding,
+     output logic        ready,
+     output logic [9:0]  word,
+-    output logic [63:0] data
++    // Bit 0 of a last edge word is never merged. The keep holds its register,
++    // so that the netlist has every register of the frozen one.
++    (* keep *) output logic [63:0] data
+ );
+ 
+     logic fresh;
+diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
+--- base/rtl/refresh_engine.sv	2026-12-26 00:47:05.937225392 +0000
++++ eco1/rtl/refresh_engine.sv	2026-12-26 00:47:05.945324351 +0000
 @@ -13,6 +13,8 @@
      // verilator lint_on UNUSEDSIGNAL
      input  logic        swap,
@@ -169,7 +279,15 @@ diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
  
      input  logic        desc0_valid,
      output logic        desc0_ready,
-@@ -77,10 +79,6 @@
+@@ -42,6 +44,7 @@
+     input  logic        ot_gnt,
+     output logic        ot_we,
+     output logic [5:0]  ot_index,
++    output logic [5:0]  ot_write_index,
+     output logic [63:0] ot_wdata,
+     input  logic [63:0] ot_rdata,
+ 
+@@ -77,10 +80,6 @@
          end
      endgenerate
  
@@ -180,7 +298,7 @@ diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
      // ----------------------------------------------------------------------
      // Cycle state
      // ----------------------------------------------------------------------
-@@ -129,6 +127,8 @@
+@@ -129,6 +128,8 @@
          .swap            (kill),
          .cf_mode         (cf_mode),
          .flags           (flags),
@@ -189,53 +307,27 @@ diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
          .desc0_valid     (desc0_valid),
          .desc0_ready     (desc0_ready),
          .desc0_station   (desc0_station),
-@@ -145,7 +145,9 @@
+@@ -145,7 +146,10 @@
          .queued1         (queued1),
          .ot_req          (ot_req),
          .ot_gnt          (ot_gnt),
 +        .ot_we           (ot_we),
          .ot_index        (ot_index),
++        .ot_write_index  (ot_write_index),
 +        .ot_wdata        (ot_wdata),
          .ot_rdata        (ot_rdata),
          .push0           (push0),
          .push1           (push1),
-@@ -174,6 +176,10 @@
-     logic          empty            [2];
-     logic          alloc            [2];
-     logic [1:0]    alloc_pair       [2];
-+    // verilator lint_off UNUSEDSIGNAL
-+    // Only context 0 copies forward
-+    logic          alloc_clear      [2];
-+    // verilator lint_on UNUSEDSIGNAL
-     logic [9:0]    alloc_first      [2];
-     logic [9:0]    alloc_last       [2];
-     logic          alloc_first_skip [2];
-@@ -226,6 +232,7 @@
-         .pair_avail       (pair_avail),
-         .alloc            (alloc[0]),
-         .alloc_pair       (alloc_pair[0]),
-+        .alloc_clear      (alloc_clear[0]),
-         .alloc_first      (alloc_first[0]),
-         .alloc_last       (alloc_last[0]),
-         .alloc_first_skip (alloc_first_skip[0]),
-@@ -279,6 +286,7 @@
-         .pair_avail       (pair_avail),
-         .alloc            (alloc[1]),
-         .alloc_pair       (alloc_pair[1]),
-+        .alloc_clear      (alloc_clear[1]),
-         .alloc_first      (alloc_first[1]),
-         .alloc_last       (alloc_last[1]),
-         .alloc_first_skip (alloc_first_skip[1]),
-@@ -441,6 +449,8 @@
+@@ -441,6 +445,8 @@
      logic       front_last;
      logic [5:0] front_start;
      logic [5:0] front_end;
 +    logic       front_clear;
-+    logic [3:0] pair_clear;
++    logic [1:0] issue_clear;
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -452,6 +462,7 @@
+@@ -452,6 +458,7 @@
              front_last    <= 1'b0;
              front_start   <= '0;
              front_end     <= '0;
@@ -243,15 +335,26 @@ diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
          end else begin
              front_write   <= a2_write & cf_mode & ~kill;
              front_release <= a2_release & cf_mode & ~flush;
-@@ -461,6 +472,7 @@
+@@ -461,6 +468,18 @@
              front_last    <= a2_last;
              front_start   <= a2_start;
              front_end     <= a2_end;
-+            front_clear   <= cf_mode & ~kill & pair_clear[a2_pair];
++            front_clear   <= issue_clear[1] & cf_mode & ~kill;
++        end
++    end
++
++    // In copy-forward the flag of the head segment is its good bit, which
++    // marks a timed-out station. It follows the issued word through the two
++    // aligner stages.
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            issue_clear <= '0;
++        end else begin
++            issue_clear <= {issue_clear[0], cf_mode & flag_set[0]};
          end
      end
  
-@@ -510,11 +522,12 @@
+@@ -510,11 +529,12 @@
          end
      end
  
@@ -266,25 +369,9 @@ diff -ruN pristine/rtl/refresh_engine.sv eco1-subset/rtl/refresh_engine.sv
      assign select_base  = ~merge_mask;
      assign merge_result = (select_new & merge_new) | (select_base & merge_base);
  
-@@ -641,6 +654,15 @@
-             .data         (edge_data[2*p+1])
-         );
- 
-+        // Clear of a timed-out station, set with the pair's copy-forward area
-+        always_ff @(posedge clk or negedge rst_n) begin
-+            if (!rst_n) begin
-+                pair_clear[p] <= 1'b0;
-+            end else if (load) begin
-+                pair_clear[p] <= alloc_clear[0];
-+            end
-+        end
-+
-         assign pair_ready[p] = edge_ready[2*p] & edge_ready[2*p+1];
-         assign pair_avail[p] = pair_free[p] & ~edge_outstanding[2*p] & ~edge_outstanding[2*p+1];
- 
-diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
---- pristine/rtl/refresh_lookup.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/refresh_lookup.sv	2026-12-25 23:18:08.687901052 +0000
+diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
+--- base/rtl/refresh_lookup.sv	2026-12-26 00:47:05.937290569 +0000
++++ eco1/rtl/refresh_lookup.sv	2026-12-26 00:47:05.945394043 +0000
 @@ -8,6 +8,8 @@
      input  logic        swap,
      input  logic        cf_mode,
@@ -294,12 +381,13 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
  
      input  logic        desc0_valid,
      output logic        desc0_ready,
-@@ -26,9 +28,11 @@
+@@ -26,9 +28,12 @@
  
      output logic        ot_req,
      input  logic        ot_gnt,
 +    output logic        ot_we,
      output logic [5:0]  ot_index,
++    output logic [5:0]  ot_write_index,
 +    output logic [63:0] ot_wdata,
      // verilator lint_off UNUSEDSIGNAL
 -    // Bits 63:55 hold the reserved hold-timeout fields
@@ -307,32 +395,7 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
      input  logic [63:0] ot_rdata,
      // verilator lint_on UNUSEDSIGNAL
  
-@@ -70,6 +74,8 @@
-     logic       req0;
-     logic       req1;
-     logic       req_cf;
-+    logic       req_read;
-+    logic       req_write;
-     logic       pick1;
-     logic       last1;
-     logic       issue;
-@@ -84,9 +90,12 @@
-     assign req_cf       = cf_mode & ~cf_end & ~cf_wait & ~cf_refreshed & room0;
-     assign pick1        = req1 & (~req0 | ~last1);
- 
--    assign ot_req    = req0 | req1 | req_cf;
--    assign ot_index  = req_cf ? cf_station[5:0] : (pick1 ? desc1_station : desc0_station);
--    assign issue     = ot_req & ot_gnt;
-+    // The walk's writes use the copy-forward index, so the index follows cf_mode
-+    assign req_read  = req0 | req1 | req_cf;
-+    assign ot_req    = req_read | req_write;
-+    assign ot_we     = req_write;
-+    assign ot_index  = cf_mode ? cf_station[5:0] : (pick1 ? desc1_station : desc0_station);
-+    assign issue     = req_read & ot_gnt;
-     assign issue_src = req_cf ? SRC_CF : (pick1 ? SRC_PORT1 : SRC_PORT0);
- 
-     always_ff @(posedge clk or negedge rst_n) begin
-@@ -163,6 +172,49 @@
+@@ -163,6 +168,48 @@
      assign error       = table_valid & ~table_cf & ~good;
  
      // ----------------------------------------------------------------------
@@ -341,32 +404,31 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
 +
 +    logic       enabled;
 +    logic [3:0] entry_count;
-+    logic       entry_fault;
 +    logic [3:0] count_next;
 +    logic       timed_out;
 +    logic       update;
 +    logic       refused;
-+    logic       zero_write;
++    logic       skip;
 +    logic       cfg_seen;
 +
 +    // A limit of 0 counts no lost cycle
 +    assign enabled     = (timeout_limit != 4'd0);
 +    assign entry_count = ot_rdata[58:55];
-+    assign entry_fault = ot_rdata[59];
 +    assign count_next  = (&entry_count) ? entry_count : entry_count + 4'd1;
 +    assign timed_out   = enabled & (count_next >= timeout_limit);
 +
 +    // The walk writes back the count of every used station that it reads, in
-+    // the cycle its entry returns. A record that reached the table since the
-+    // read, or that takes the table now, refuses the write and the walk
-+    // reads the entry again.
-+    assign update     = table_valid & table_cf & entry_used & enabled;
-+    assign refused    = update & (cfg_seen | ~ot_gnt);
-+    assign zero_write = cf_mode & ~cf_end & ~cf_wait & cf_refreshed;
-+    assign req_write  = (update & ~cfg_seen) | zero_write;
++    // the cycle its entry returns, and writes count 0 to a refreshed station
++    // as it passes over it. A record that reached the table since the read,
++    // or that takes the table now, refuses the write-back and the walk reads
++    // the entry again. Walk writes bypass the table arbiter.
++    assign update   = cf_mode & table_valid & table_cf & entry_used & enabled;
++    assign refused  = update & (cfg_seen | cfg_write);
++    assign skip     = cf_mode & ~cf_end & ~cf_wait & cf_refreshed;
++    assign ot_we    = ((update & ~cfg_seen) | skip) & ~cfg_write;
++    assign ot_wdata = {4'h0, {5{cf_wait}} & {timed_out | ot_rdata[59], count_next}, 55'h0};
 +
-+    // A refreshed station gets count 0 and fault 0 without a read
-+    assign ot_wdata = {4'h0, {5{cf_wait}} & {timed_out | entry_fault, count_next}, 55'h0};
++    assign ot_write_index = cf_station[5:0];
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
@@ -382,7 +444,7 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
      // Area bounds
      // ----------------------------------------------------------------------
  
-@@ -197,11 +249,11 @@
+@@ -197,11 +244,11 @@
              found_rww_start <= '0;
              found_rww_span  <= '0;
          end else begin
@@ -397,16 +459,16 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
              found_stale     <= tag_stale[2] | swap;
              found_station   <= desc_station;
              found_ry_used   <= table_cf ? (entry_ry_bits != 12'd0) : (desc_ry_bits != 12'd0);
-@@ -294,7 +346,7 @@
+@@ -294,7 +341,7 @@
          end
      end
  
 -    // Stations refreshed in this cycle are passed over without a table read
-+    // Stations refreshed in this cycle are passed over with a count write and no read
++    // A refreshed station is passed over without a read once its count write takes the table
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              cf_station <= '0;
-@@ -306,9 +358,11 @@
+@@ -306,9 +353,11 @@
              if (found_valid & found_cf) begin
                  cf_station <= cf_station + 7'd1;
                  cf_wait    <= 1'b0;
@@ -415,47 +477,249 @@ diff -ruN pristine/rtl/refresh_lookup.sv eco1-subset/rtl/refresh_lookup.sv
              end else if (issue & req_cf) begin
                  cf_wait <= 1'b1;
 -            end else if (~cf_wait & ~cf_end & cf_refreshed) begin
-+            end else if (zero_write & ot_gnt) begin
++            end else if (~cf_wait & ~cf_end & cf_refreshed & ~cfg_write) begin
                  cf_station <= cf_station + 7'd1;
              end
          end
-diff -ruN pristine/rtl/sram_1p.sv eco1-subset/rtl/sram_1p.sv
---- pristine/rtl/sram_1p.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/rtl/sram_1p.sv	2026-12-25 23:18:08.688053155 +0000
-@@ -4,6 +4,7 @@
+diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
+--- base/rtl/sram_1p.sv	2026-12-26 00:47:05.937436323 +0000
++++ eco1/rtl/sram_1p.sv	2026-12-26 00:47:05.945752176 +0000
+@@ -3,8 +3,9 @@
+ // ==========================================================================
  
  module sram_1p #(
-     parameter int WORDS = 512,
-+    parameter bit MASK_DATA = 1'b0,
-     localparam int ADDR_BITS = $clog2(WORDS)
+-    parameter int WORDS = 512,
+-    localparam int ADDR_BITS = $clog2(WORDS)
++    parameter int          WORDS     = 512,
++    parameter logic [63:0] WALK_BITS = '0,
++    localparam int         ADDR_BITS = $clog2(WORDS)
  ) (
      input  logic                 clk,
-@@ -63,13 +64,15 @@
+     input  logic                 rst_n,
+@@ -15,7 +16,12 @@
+     input  logic [ADDR_BITS-1:0] addr,
+     input  logic [63:0]          wdata,
+     input  logic [63:0]          wmask,
+-    output logic [63:0]          rdata
++    output logic [63:0]          rdata,
++
++    // Direct write of WALK_BITS, ahead of every request but a write
++    input  logic                 walk_write = 1'b0,
++    input  logic [ADDR_BITS-1:0] walk_row   = '0,
++    input  logic [63:0]          walk_data  = '0
+ );
+ 
+     logic                 clearing;
+@@ -27,6 +33,7 @@
+     logic [ADDR_BITS-1:0] row;
+     logic [63:0]          din;
+     logic [63:0]          bit_mask;
++    logic [63:0]          macro_mask;
+     logic [63:0]          dout;
+ 
+     assign init_done = ~clearing;
+@@ -37,9 +44,36 @@
+     // Request registers
+     // ----------------------------------------------------------------------
+ 
+-    // The row register counts through the memory after reset and writes
+-    // every row with the reset values of din and bit_mask. Requests are
+-    // ignored until the last row is written.
++    logic                 next_mem_enable;
++    logic                 next_write_enable;
++    logic                 next_read_enable;
++    logic [ADDR_BITS-1:0] next_row;
++    logic [63:0]          next_din;
++    logic                 walk_masked;
++    logic [63:0]          walk_bits;
++
++    // The request logic sits in its own unit, so that a walk write is one
++    // mux in front of each register and leaves that logic as it is
++    sram_request #(
++        .ADDR_BITS (ADDR_BITS)
++    ) u_request (
++        .clearing          (clearing),
++        .last_row          (last_row),
++        .req               (req),
++        .we                (we),
++        .write             (write),
++        .addr              (addr),
++        .wdata             (wdata),
++        .read_enable       (read_enable),
++        .row               (row),
++        .din               (din),
++        .next_mem_enable   (next_mem_enable),
++        .next_write_enable (next_write_enable),
++        .next_read_enable  (next_read_enable),
++        .next_row          (next_row),
++        .next_din          (next_din)
++    );
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             clearing     <= 1'b1;
+@@ -47,33 +81,46 @@
+             write_enable <= 1'b1;
+             read_enable  <= 1'b0;
+             row          <= '0;
+-        end else if (clearing) begin
+-            clearing     <= ~last_row;
+-            mem_enable   <= ~last_row;
+-            write_enable <= ~last_row;
+-            row          <= row + 1'b1;
++            walk_masked  <= 1'b0;
+         end else begin
+-            mem_enable   <= req;
+-            write_enable <= req & we;
+-            read_enable  <= req & ~we;
+-            if (req) begin
+-                row <= addr;
+-            end
++            clearing     <= clearing & ~last_row;
++            mem_enable   <= next_mem_enable | walk_write;
++            write_enable <= next_write_enable | walk_write;
++            read_enable  <= next_read_enable & ~walk_write;
++            row          <= walk_write ? walk_row : next_row;
++            walk_masked  <= walk_write;
+         end
      end
  
++    assign walk_bits = WALK_BITS & {64{walk_write}};
++
      // Zero data and a full mask serve the clear, and a constant full mask
--    // from the requester then folds away in synthesis.
-+    // from the requester then folds away in synthesis. With MASK_DATA a data
-+    // register loads only under its mask bit, so a masked write leaves the
-+    // other data registers as they were.
+     // from the requester then folds away in synthesis.
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              din      <= '0;
              bit_mask <= '1;
-         end else if (write) begin
+-        end else if (write) begin
 -            din      <= wdata;
-+            din      <= MASK_DATA ? ((wdata & wmask) | (din & ~wmask)) : wdata;
-             bit_mask <= wmask;
+-            bit_mask <= wmask;
++        end else begin
++            din <= (walk_bits & walk_data) | (~walk_bits & next_din);
++            if (write) begin
++                bit_mask <= wmask;
++            end
          end
      end
-diff -ruN pristine/tb/ctc_tb.sv eco1-subset/tb/ctc_tb.sv
---- pristine/tb/ctc_tb.sv	2026-12-25 22:38:20.000000000 +0000
-+++ eco1-subset/tb/ctc_tb.sv	2026-12-25 23:18:08.688438900 +0000
-@@ -1740,6 +1740,240 @@
+ 
++    // A memory with a walk port takes only full-word requests, so its mask
++    // is open but for the bits outside WALK_BITS in a walk write
++    if (WALK_BITS != '0) begin : g_walk_mask
++        // The unread mask registers are kept, so that the netlist keeps
++        // every register of the frozen one for the ECO compare
++        (* keep *) logic [63:0] mask_kept;
++
++        assign mask_kept  = bit_mask;
++        assign macro_mask = ~({64{walk_masked}} & ~WALK_BITS);
++    end else begin : g_plain_mask
++        assign macro_mask = bit_mask;
++    end
++
+     // ----------------------------------------------------------------------
+     // Macro
+     // ----------------------------------------------------------------------
+@@ -88,7 +135,7 @@
+             .A_DIN       (din),
+             .A_DLY       (1'b1),
+             .A_DOUT      (dout),
+-            .A_BM        (bit_mask),
++            .A_BM        (macro_mask),
+             .A_BIST_CLK  (1'b0),
+             .A_BIST_EN   (1'b0),
+             .A_BIST_MEN  (1'b0),
+@@ -108,7 +155,7 @@
+             .A_DIN       (din),
+             .A_DLY       (1'b1),
+             .A_DOUT      (dout),
+-            .A_BM        (bit_mask),
++            .A_BM        (macro_mask),
+             .A_BIST_CLK  (1'b0),
+             .A_BIST_EN   (1'b0),
+             .A_BIST_MEN  (1'b0),
+@@ -128,7 +175,7 @@
+             .A_DIN       (din),
+             .A_DLY       (1'b1),
+             .A_DOUT      (dout),
+-            .A_BM        (bit_mask),
++            .A_BM        (macro_mask),
+             .A_BIST_CLK  (1'b0),
+             .A_BIST_EN   (1'b0),
+             .A_BIST_MEN  (1'b0),
+diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
+--- base/rtl/sram_request.sv	1970-01-01 00:00:00.000000000 +0000
++++ eco1/rtl/sram_request.sv	2026-12-26 00:47:05.945861675 +0000
+@@ -0,0 +1,44 @@
++// ==========================================================================
++// sram_request.sv : next values of the SRAM request registers
++// ==========================================================================
++
++module sram_request #(
++    parameter int ADDR_BITS = 9
++) (
++    input  logic                 clearing,
++    input  logic                 last_row,
++    input  logic                 req,
++    input  logic                 we,
++    input  logic                 write,
++    input  logic [ADDR_BITS-1:0] addr,
++    input  logic [63:0]          wdata,
++    input  logic                 read_enable,
++    input  logic [ADDR_BITS-1:0] row,
++    input  logic [63:0]          din,
++    output logic                 next_mem_enable,
++    output logic                 next_write_enable,
++    output logic                 next_read_enable,
++    output logic [ADDR_BITS-1:0] next_row,
++    output logic [63:0]          next_din
++);
++
++    // The row register counts through the memory after reset and writes
++    // every row with the reset values of din and bit_mask. Requests are
++    // ignored until the last row is written.
++    always_comb begin
++        if (clearing) begin
++            next_mem_enable   = ~last_row;
++            next_write_enable = ~last_row;
++            next_read_enable  = read_enable;
++            next_row          = row + 1'b1;
++        end else begin
++            next_mem_enable   = req;
++            next_write_enable = req & we;
++            next_read_enable  = req & ~we;
++            next_row          = req ? addr : row;
++        end
++    end
++
++    assign next_din = write ? wdata : din;
++
++endmodule
+diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
+--- base/tb/ctc_tb.sv	2026-12-26 00:47:05.937939181 +0000
++++ eco1/tb/ctc_tb.sv	2026-12-26 00:47:05.955270728 +0000
+@@ -922,7 +922,8 @@
+         env.note($sformatf("C6 first word before its edge read: 2 cycles, %0d failures", env.failures - failures));
+     endtask
+ 
+-    // Every other station missing, then every station missing under full-rate host reads
++    // Every other station missing, then every station missing under full-rate
++    // host reads, then the hold timeout cases after a reset
+     task automatic test_copy_forward();
+         station_layout  layout;
+         config_record_t records [$];
+@@ -961,6 +962,7 @@
+         expect_reg(REG_REFRESHED_LO, 0, '1, "no station refreshed in cycle 4");
+         finish_checks();
+         require(env.words_checked >= 4 * 2048, $sformatf("only %0d front words checked", env.words_checked));
++        hold_run();
      endtask
  
      // ----------------------------------------------------------------------
-+    // Runs: hold timeout
+@@ -2334,6 +2336,245 @@
+     endtask
+ 
+     // ----------------------------------------------------------------------
++    // Hold timeout cases
 +    // ----------------------------------------------------------------------
 +
 +    // Lost-cycle count and fault of one entry, read from the offset table window
@@ -666,15 +930,20 @@ diff -ruN pristine/tb/ctc_tb.sv eco1-subset/tb/ctc_tb.sv
 +        hold_reads();
 +    endtask
 +
-+    // The hold timeout from the reset value of the limit to its extremes
-+    task automatic test_hold();
++    // The hold timeout from the reset value of the limit to its extremes,
++    // run after a reset of both domains
++    task automatic hold_run();
 +        station_layout  layout;
 +        config_record_t records [$];
 +        bit [63:0]      all;
++        int             checked;
 +        layout = new();
 +        hold_layout(layout);
 +        all = station_set(4, 11, 1) | station_set(20, 29, 1);
-+        bring_up();
++        both_reset_pulse(8);
++        wait_ready();
++        flush_ports();
++        checked = env.words_checked;
 +        layout_records(records, layout);
 +        add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
 +        send_config(0, records, "config");
@@ -685,18 +954,10 @@ diff -ruN pristine/tb/ctc_tb.sv eco1-subset/tb/ctc_tb.sv
 +        hold_counts(layout, all);
 +        hold_limits(layout, all);
 +        finish_checks();
-+        require(env.words_checked >= 15 * 2048, $sformatf("only %0d front words checked", env.words_checked));
++        require(env.words_checked - checked >= 15 * 2048, $sformatf("only %0d front words checked in the hold timeout cases", env.words_checked - checked));
 +    endtask
 +
 +    // ----------------------------------------------------------------------
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -1779,6 +2013,7 @@
-             "frames": test_frames();
-             "host": test_host();
-             "limits": test_limits();
-+            "hold": test_hold();
-             default: env.fail($sformatf("unknown test %s", test_name));
-         endcase
-         verdict();

@@ -17,6 +17,9 @@ set reports $build_dir/reports
 # The rounds of eco_antenna.tcl have run before this session
 set routed_list $reports/${eco_stage}_routed_nets.txt
 set rerouted [split [string trim [exec cat $routed_list]] "\n"]
+if {[file exists $reports/${eco_stage}_marker_nets.txt]} {
+    fail "router markers are left after the antenna rounds"
+}
 if {[check_antennas -report_file $reports/${eco_stage}_antennas.txt]} {
     fail "antenna violations are left after the antenna rounds"
 }
@@ -119,8 +122,12 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 20 -format end -corner fast > $reports/${eco_stage}_hold_end.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_electrical.txt
 write_summary $reports/${eco_stage}_summary.txt
+# A patch stage leaves its limits to the repair stage that follows it
 set left [near_limit_drivers 1.0]
-if {[llength $left]} {
+set repaired_later [expr {[info exists ::env(ECO_REPAIR_FOLLOWS)] && $::env(ECO_REPAIR_FOLLOWS)}]
+if {[llength $left] && $repaired_later} {
+    puts "FLOW ECO [llength $left] drivers over a slew or capacitance limit, for the repair stage: $left"
+} elseif {[llength $left]} {
     fail "drivers over a slew or capacitance limit after the ECO: $left"
 }
 

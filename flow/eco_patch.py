@@ -1137,6 +1137,51 @@ class Patch:
             return self.add_cell("sg13g2_mux2_1", {"A0": kept, "A1": own, "S": signal}, "X", anchor)
         return self.add_cell("sg13g2_mux2_1", {"A0": own, "A1": kept, "S": signal}, "X", anchor)
 
+    # Fanout of new connections
+
+    def target_place(self, target):
+        if target[0] == "new":
+            for name, _, anchor in self.cells:
+                if name == target[1]:
+                    return anchor
+            return None
+        place = self.places.get(target[1])
+        return (place["x"], place["y"]) if place else None
+
+    def buffer_fanout(self):
+        """Nets that new connections take over the library's fanout limit of
+        8 get buffers, each for up to 7 of the new loads nearest together."""
+        groups = defaultdict(list)
+        for index, (target, reference) in enumerate(self.connects):
+            groups[reference].append(index)
+        cut = defaultdict(int)
+        for target in self.disconnects:
+            _, cell, pin, index = target
+            cut[self.base.cells[cell]["connections"][pin][index]] += 1
+        for reference, indices in list(groups.items()):
+            existing = 0
+            if reference[0] == "base":
+                existing = len([load for load in self.base.loads.get(reference[1], [])
+                                if load[0] != "port" and self.base.kind(load[0]) != "sg13g2_antennanp"])
+                existing -= cut[reference[1]]
+            level = 0
+            while existing + len(indices) > MAX_FANOUT and len(indices) > 1 and level < 3:
+                places = [(self.target_place(self.connects[index][0]) or (0, 0), index) for index in indices]
+                places.sort(key=lambda item: (item[0][1] // 20000, item[0][0]))
+                following = []
+                for start in range(0, len(places), MAX_FANOUT - 1):
+                    chunk = places[start:start + MAX_FANOUT - 1]
+                    middle = (sum(item[0][0] for item in chunk) // len(chunk),
+                              sum(item[0][1] for item in chunk) // len(chunk))
+                    net = self.add_cell("sg13g2_buf_4", {"A": reference}, "X", middle)
+                    following.append(len(self.connects) - 2)
+                    for _, index in chunk:
+                        target, _ = self.connects[index]
+                        self.connects[index] = (target, net)
+                self.log.append(f"{len(indices)} new loads of {reference} buffered by {len(following)} cells")
+                indices = following
+                level += 1
+
     # Dead logic of the routed netlist
 
     def sweep(self):
@@ -1397,6 +1442,7 @@ def main():
     patch = Patch(base, reference, new, keys, places, ports, args.prefix, functions)
     chains = Chains(base, places, patch.base_value, functions)
     patch.run(chains)
+    patch.buffer_fanout()
     removed = patch.sweep()
     write_script(patch, removed, args.script)
 

@@ -301,7 +301,7 @@ proc release_wires {kept} {
 
 # Wires of the nets whose pins differ from BEFORE go, and the router lays
 # them with every other wire held. Returns the names of the nets routed.
-proc route_changed_nets {before drc_report} {
+proc route_changed_nets {before drc_report {extra {}}} {
     global reports antenna_cell antenna_ratio_margin
     set after [net_pins]
     set routed [dict create]
@@ -310,7 +310,7 @@ proc route_changed_nets {before drc_report} {
         if {![dict exists $after $name]} {
             continue
         }
-        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name] || $name in $extra} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -355,6 +355,37 @@ proc route_changed_nets {before drc_report} {
     detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
     release_wires $kept
     return [dict keys $routed]
+}
+
+# Nets named by the markers of a router report
+proc marker_nets {path} {
+    set nets {}
+    set report [open $path]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+    }
+    close $report
+    return $nets
+}
+
+# Nets left with router markers hand on to the next antenna round, which
+# routes them again with their neighbours' wires released; an empty list
+# clears the hand-over
+proc hand_on_markers {nets} {
+    global reports eco_stage
+    set path $reports/${eco_stage}_marker_nets.txt
+    file delete $path
+    if {[llength $nets]} {
+        set file [open $path w]
+        puts $file [join $nets "\n"]
+        close $file
+    }
 }
 
 # Router markers in a report of the detailed router

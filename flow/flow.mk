@@ -196,7 +196,7 @@ define eco_finish
 	done; \
 	test -f $(FLOW_BUILD)/$(1)_antennas.done || \
 	    { echo "FLOW ERROR: antenna violations after $(ECO_ANTENNA_ROUNDS) rounds"; exit 1; }
-	ECO_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log flow/eco_finish.tcl
+	ECO_STAGE=$(1) ECO_REPAIR_FOLLOWS=$(2) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log flow/eco_finish.tcl
 endef
 
 # Several antenna rounds, forced on a copy of the base's repair stage
@@ -209,7 +209,7 @@ $(STAMPS)/6_1_eco: $(STAMPS)/6_final flow-always
 
 $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.spef &: $(STAMPS)/6_1_eco $(FLOW_BUILD)/6_final.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_1_eco.log flow/eco.tcl
-	$(call eco_finish,6_1_eco)
+	$(call eco_finish,6_1_eco,0)
 
 $(STAMPS)/6_1_eco_gds: $(STAMPS)/6_1_eco flow-always
 	$(call stamp,flow/stream.py)

@@ -208,9 +208,8 @@ read_rule_widths
 set rerouted [route_changed_nets $before $reports/${eco_stage}_drc.rpt]
 set markers [router_markers $reports/${eco_stage}_drc.rpt]
 puts "FLOW PATCH $markers router markers"
-if {$markers} {
-    fail "the patch leaves router markers"
-}
+# A marker's nets are routed again by the first antenna round
+hand_on_markers [marker_nets $reports/${eco_stage}_drc.rpt]
 
 set routed_list [open $reports/${eco_stage}_routed_nets.txt w]
 puts $routed_list [join [lsort -unique $rerouted] "\n"]

@@ -90,14 +90,14 @@ $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.
         $(PATCH_DIR)/frozen.json $(PATCH_DIR)/patched.json
 	ECO_STAGE=7_1_patch ECO_START_DB=$(ECO_START_DB) ECO_PREFIX=$(REVISION) $(OPENROAD) \
 	    -log $(FLOW_BUILD)/7_1_patch.log flow/patch.tcl
-	$(call eco_finish,7_1_patch)
+	$(call eco_finish,7_1_patch,1)
 
 $(STAMPS)/7_2_eco: $(STAMPS)/7_1_patch flow-always
 	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/7_2_eco.odb $(FLOW_BUILD)/7_2_eco.def $(FLOW_BUILD)/7_2_eco.spef &: $(STAMPS)/7_2_eco $(FLOW_BUILD)/7_1_patch.odb
 	ECO_START=7_1_patch ECO_STAGE=7_2_eco $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco.tcl
-	$(call eco_finish,7_2_eco)
+	$(call eco_finish,7_2_eco,0)
 
 $(STAMPS)/7_2_eco_gds: $(STAMPS)/7_2_eco flow-always
 	$(call stamp,flow/stream.py)

@@ -31,4 +31,5 @@ signoff-3   29d7e73      sign-off   -0.762    -3.811    +0.049     0         0  
 signoff-4   27b6f69      sign-off   +0.071    0.000     +0.045     0         0    1,958,133   28 groups pass; one driver at 300.3 fF
 route-5     6861e2f      repair     +0.070    0.000     +0.045     0         0    1,958,192   closing rounds; repair with held wires
 signoff-5   6861e2f      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   SIGNOFF PASS; own checks pass
+clean-1     f093b3c      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   empty build folder; repeats exactly
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
