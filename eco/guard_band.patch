@@ -3,9 +3,8 @@ scheduled frame starts only if the window left at its first beat covers
 its time on the wire at 8 ns per byte, else the slot is skipped.
 Apply with patch -p1 in the repository root, after hold_timeout.patch.
 
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 23:19:45.445665683 +0000
-+++ b/design.json	2026-12-25 23:19:45.451901592 +0000
+--- a/design.json
++++ b/design.json
 @@ -43,7 +43,7 @@
        "+test=edges",
        "+test=copy_forward",
@@ -15,9 +14,8 @@ diff -ruN a/design.json b/design.json
        "+test=time",
        "+test=unused",
        "+test=resets",
-diff -ruN a/model/ctc_model_pkg.sv b/model/ctc_model_pkg.sv
---- a/model/ctc_model_pkg.sv	2026-12-25 23:19:45.445567193 +0000
-+++ b/model/ctc_model_pkg.sv	2026-12-25 23:19:45.451806854 +0000
+--- a/model/ctc_model_pkg.sv
++++ b/model/ctc_model_pkg.sv
 @@ -20,6 +20,7 @@
      localparam int CLEAR_CYCLES  = 512;
      localparam int SWAP_BOUND    = 4;
@@ -56,9 +54,8 @@ diff -ruN a/model/ctc_model_pkg.sv b/model/ctc_model_pkg.sv
          // Beat of the transmit frame gathered from one image, unknown bits in the upper half
          function bit [63:0] tx_beat_of(tx_image image, int beat);
              bit [31:0] word;
-diff -ruN a/rtl/tx_scheduler.sv b/rtl/tx_scheduler.sv
---- a/rtl/tx_scheduler.sv	2026-12-25 23:19:45.445387092 +0000
-+++ b/rtl/tx_scheduler.sv	2026-12-25 23:19:45.451381950 +0000
+--- a/rtl/tx_scheduler.sv
++++ b/rtl/tx_scheduler.sv
 @@ -48,6 +48,7 @@
      logic start_frame;
      logic skip_slot;
@@ -130,9 +127,8 @@ diff -ruN a/rtl/tx_scheduler.sv b/rtl/tx_scheduler.sv
      logic        beat_valid;
      logic [31:0] beat_data;
      logic        beat_last;
-diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
---- a/tb/ctc_bench_pkg.sv	2026-12-25 23:19:45.445507554 +0000
-+++ b/tb/ctc_bench_pkg.sv	2026-12-25 23:19:45.451695548 +0000
+--- a/tb/ctc_bench_pkg.sv
++++ b/tb/ctc_bench_pkg.sv
 @@ -312,6 +312,7 @@
          int          registers_checked;
          int          tx_frames_checked;
@@ -141,7 +137,7 @@ diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
          int          tx_frames_by_cycle [int];
          int          starts_checked;
          int          steps_seen;
-@@ -441,6 +442,7 @@
+@@ -444,6 +445,7 @@
              registers_checked = 0;
              tx_frames_checked = 0;
              tx_crossing_frames = 0;
@@ -149,7 +145,7 @@ diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
              starts_checked   = 0;
              steps_seen       = 0;
              rollovers        = 0;
-@@ -1173,13 +1175,15 @@
+@@ -1177,13 +1179,15 @@
          endfunction
  
          function bit slot_closed(int slot);
@@ -166,7 +162,7 @@ diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
              bit     recent;
              slot = next_slot(slot_ptr);
              while (slot >= 0 && slot_closed(slot)) begin
-@@ -1203,6 +1207,16 @@
+@@ -1207,6 +1211,16 @@
                  end else if (core_edges - prev_end_edge > 16) begin
                      fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
                  end
@@ -183,7 +179,7 @@ diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
                  slot_ptr = slot + 1;
              end
              skipped_slot = -1;
-@@ -1229,7 +1243,7 @@
+@@ -1233,7 +1247,7 @@
                      end
                      slot_ptr = slot + 1;
                  end else if (core_edges > deadline) begin
@@ -192,10 +188,9 @@ diff -ruN a/tb/ctc_bench_pkg.sv b/tb/ctc_bench_pkg.sv
                          fail($sformatf("slot %0d (start %0d ns, window %0d ns) not sent by t=%0d ns in cycle %0d", slot, start, window, t, cycle));
                      end
                      slot_ptr = slot + 1;
-diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
---- a/tb/ctc_tb.sv	2026-12-25 23:19:45.445452970 +0000
-+++ b/tb/ctc_tb.sv	2026-12-25 23:19:45.451745992 +0000
-@@ -841,16 +841,16 @@
+--- a/tb/ctc_tb.sv
++++ b/tb/ctc_tb.sv
+@@ -1105,16 +1105,16 @@
          bit [1:0]       response;
          bring_up();
          transmit_records(records, 9, 250, 199, 16300, 8000);
@@ -219,7 +214,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
          add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
          send_config(0, records, "config");
          env.tx_stall_percent = 20;
-@@ -866,8 +866,9 @@
+@@ -1130,8 +1130,9 @@
              if (number == 2) begin
                  write32(MAP_TX + 8, 32'h0000_0010, 4'hF);
              end
@@ -231,7 +226,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -887,6 +888,14 @@
+@@ -1151,6 +1152,14 @@
          end
          require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
          require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
@@ -246,7 +241,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
      endtask
  
      task automatic sync_from_master(longint delay);
-@@ -1385,7 +1394,7 @@
+@@ -1981,7 +1990,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -255,7 +250,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -1415,7 +1424,7 @@
+@@ -2011,7 +2020,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -264,7 +259,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -1649,6 +1658,7 @@
+@@ -2245,6 +2254,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -272,7 +267,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -1662,19 +1672,22 @@
+@@ -2258,19 +2268,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -297,7 +292,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -1974,6 +1987,155 @@
+@@ -2575,6 +2588,155 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -453,7 +448,7 @@ diff -ruN a/tb/ctc_tb.sv b/tb/ctc_tb.sv
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -2007,6 +2169,8 @@
+@@ -2608,6 +2770,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();

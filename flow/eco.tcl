@@ -87,8 +87,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 puts "FLOW ECO $upsized drivers upsized near a slew or capacitance limit"
 
 # Sizes and pin swaps only, since new buffers would be placed on wire-load
-# estimates
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning
+# estimates. On the patched database of revision eco1, repair_timing -setup
+# stops with signal 11 at its first move on the host request crossing,
+# whatever moves it is given, so a revision can leave setup repair out
+# (ECO_SETUP_REPAIR=0) and its misses stand open.
+if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal
+} else {
+    puts "FLOW ECO setup repair left out"
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -13,8 +13,9 @@ design = "build/flow/eco1/design.json"
 start  = "build/flow/base/6_1_eco.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = []
-reason = "the hold timeout (ECO 1) adds its registers to existing clock leaves; macros, power grid, pins and outline stay"
+except = ["u_config.timeout_limit*", "u_engine.front_clear_reg", "u_engine.issue_clear*",
+          "u_engine.u_lookup.cfg_seen_reg", "u_offset_table.u_sram.walk_masked_reg"]
+reason = "the hold timeout (ECO 1) adds these nine registers as sinks of existing clock leaves; macros, power grid, pins and outline stay"
 
 # --------------------------------------------------------------------------
 # ECO size

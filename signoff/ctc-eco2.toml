@@ -13,8 +13,8 @@ design = "build/flow/eco2/design.json"
 start  = "build/flow/eco1/7_2_eco.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = []
-reason = "the transmit guard band (ECO 2) on revision eco1 adds its registers to existing clock leaves; macros, power grid, pins and outline stay"
+except = ["u_scheduler.wire_beats*"]
+reason = "the transmit guard band (ECO 2) adds the eleven wire-time registers as sinks of existing clock leaves; macros, power grid, pins and outline stay"
 
 # --------------------------------------------------------------------------
 # ECO size

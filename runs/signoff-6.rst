@@ -1,0 +1,52 @@
+.. ==========================================================================
+.. signoff-6.rst : base signed off with the extended bench
+.. ==========================================================================
+
+=============
+Run signoff-6
+=============
+
+1 Purpose
+=========
+
+Run signoff-6 is ``signoff run`` of revision base at commit 6e4ad6a, on the
+repair stage that the scripts of that commit built from the final database
+of run clean-1. That commit's bench carries the counterexample cases C1 to
+C11 and the reset sweeps, and its repair stage runs each antenna round in a
+session of its own. The run was started by a dry run of the make target,
+which executes its recipe line, so it ran unpinned with seven jobs beside
+an ECO run; the own checks were not part of it and were run on their own
+afterwards (section 3).
+
+2 Result
+========
+
+Every group passed in both modes at every corner::
+
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      27 of 30 caught, 17 of 20 in control logic
+    PASS  drc          3 of 3 items passed, 2355 s
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ctc-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The repair stage's DEF is identical to that of runs route-5 and clean-1, so
+every layout figure repeats. The bench's simulation time rose from 4.1 to
+9.2 s with the new cases, and the refresh figures stay at 1,181 and 2,179
+cycles.
+
+===========================  ==========
+Figure                       Value
+===========================  ==========
+Setup slack, slow            +0.070 ns
+Hold slack, fast             +0.045 ns
+Line and branch coverage     99.29%, 99.05%
+Mutants caught               27 of 30, 17 of 20
+Power, workload              69.67 mW
+Static IR drop               0.11%
+===========================  ==========
+
+3 Own Checks
+============
+
+The own checks were run on the same database once the ECO run had finished
+with the base; their lines are kept in the README's table of targets.
