@@ -24,6 +24,7 @@ MASK = (1 << WIDTH) - 1
 ACTIVE = 16
 MAX_FANOUT = 8
 SCAN_PINS = ("SCD", "SCE")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
 
 
 def fail(message):
@@ -1153,6 +1154,8 @@ class Patch:
         8 get buffers, each for up to 7 of the new loads nearest together."""
         groups = defaultdict(list)
         for index, (target, reference) in enumerate(self.connects):
+            if target[0] == "new" and target[2] in OUTPUT_PINS:
+                continue
             groups[reference].append(index)
         cut = defaultdict(int)
         for target in self.disconnects:
@@ -1379,6 +1382,20 @@ def write_script(patch, removed, path):
             return f"{tcl_string(odb_name(patch, target[1]))} {target[2]}"
         _, cell, pin, index = target
         return f"{tcl_string(odb_name(patch, cell))} {tcl_string(pin_name(base, cell, pin, index))}"
+
+    # Every new pin connected once, and every new net driven once
+    seen = defaultdict(int)
+    drivers = defaultdict(int)
+    for target, ref in patch.connects:
+        seen[target] += 1
+        if target[0] == "new" and target[2] in OUTPUT_PINS and ref[0] == "net":
+            drivers[ref[1]] += 1
+    twice = [target for target, count in seen.items() if count > 1]
+    if twice:
+        fail(f"pins connected twice: {twice[:5]}")
+    undriven = [net for net in patch.nets if drivers[net] != 1]
+    if undriven:
+        fail(f"new nets without exactly one driver: {undriven[:5]}")
 
     position = cell_positions(patch)
     with open(path, "w") as out:

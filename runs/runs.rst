@@ -32,4 +32,5 @@ signoff-4   27b6f69      sign-off   +0.071    0.000     +0.045     0         0  
 route-5     6861e2f      repair     +0.070    0.000     +0.045     0         0    1,958,192   closing rounds; repair with held wires
 signoff-5   6861e2f      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   SIGNOFF PASS; own checks pass
 clean-1     f093b3c      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   empty build folder; repeats exactly
+signoff-6   6e4ad6a      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   C1 to C11 in the bench; own checks pass
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -49,4 +49,16 @@ Static IR drop               0.11%
 ============
 
 The own checks were run on the same database once the ECO run had finished
-with the base; their lines are kept in the README's table of targets.
+with the base, on cores 8 to 14. The clock check now reads every corner in
+both modes, and all passed::
+
+    PASS slow func  insertion: 2.448 ns over 7358 register and 8 macro clock pins, at most 2.700 ns
+    PASS slow func  skew: 0.563 ns over 7358 register and 8 macro clock pins, at most 0.600 ns
+    PASS typ  func  insertion: 1.635 ns ...   skew: 0.431 ns
+    PASS fast func  insertion: 1.178 ns ...   skew: 0.346 ns
+    PASS 6_1_eco        utilization  55.8%: ... at most 70%
+    PASS TopMetal2: 0 shapes in ctc over 34 layers
+    scan-check: PASS, 16 chains shift 1578 bits at 40.0 ns
+    xcheck: PASS, 21 outputs known for 800 clk_core and 700 clk_host cycles after reset
+
+Shift mode gives the same clock figures as func at each corner.

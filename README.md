@@ -13,38 +13,44 @@ macros.
 
 ## Status
 
-The RTL is frozen at commit 67a36bf (runs/freeze.rst). `make signoff`
-builds the frozen RTL to a routed database, repairs the last misses on it
-(the stage `6_1_eco`), writes its GDS and netlist, runs the whole `signoff
-run` in both modes, `func` and `shift`, at the slow, typical and fast
-corners, and then the project's own checks. In run signoff-5, at commit
-6861e2f, it ended **SIGNOFF PASS** with every own check passing, and the
-pending list is empty. The two ECOs have not been started.
+The RTL is frozen at commit 67a36bf (runs/freeze.rst) and the base is signed
+off. Release 1.0 is not declared: revision `eco1` is built on the routed
+database but not signed off, and `eco2` is specified, patched and
+bench-tested but has no routed database yet.
 
-The figures below come from runs route-5 and signoff-5 on commit 67a36bf's
-RTL unless a row says otherwise.
+| Revision | Content | State | Runs |
+|---|---|---|---|
+| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass; repeats exactly from an empty build folder | clean-1, signoff-6 |
+| `eco1` | hold timeout (specification, section 9) | bench passes; routed by the patch and repair stages; over the 150-cell ECO goal and 0.247 ns short of setup on the host request crossing | eco1-1 |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | bench passes on RTL; the patch tool's estimate is 110 cells; no layout | eco2-0 |
+
+`make signoff` builds and signs off `base`, `eco1` and `eco2` in turn, each
+through its own stages and own checks, and fails if any fails. The base's
+figures below come from runs clean-1 and signoff-6 on commit 67a36bf's RTL,
+unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Refresh of 64 stations and 8 KB, even split | at most 1,400 cycles | 1,181 | signoff-5, run `workload` |
-| Refresh with all stations on one port | reported | 2,179 | signoff-5, run `one_port` |
-| Bench runs | all pass, under 40 s | all pass | signoff-5 |
-| Line and branch coverage | at least 90% | 99.29%, 99.05% | coverage group with `-v` at commit 6861e2f |
-| Mutants caught | 26 of 30, 14 of 20 | pass; 27 of 30, 17 of 20 in signoff-2 | signoff-5 |
-| Setup, both modes, slow corner | WNS 0 | +0.070 ns | signoff-5 |
-| Hold, both modes, fast corner | WNS 0 | +0.045 ns | signoff-5 |
-| Slew and capacitance | Liberty limits | none over | signoff-5 |
-| clk_core insertion and skew, slow corner | 2.7 ns, 0.6 ns | 2.448 ns, 0.563 ns (own script, extracted) | signoff-5 |
-| Static IR drop, each rail | 3% | VDD 0.11%, VSS 0.09% | signoff-5 |
-| DRC and LVS by the kit's decks | clean | clean | signoff-5 |
-| Power, workload at typical corner | reported | 69.7 mW | signoff-5 |
-| Router markers, antennas | 0 | 0, 0 | route-5 |
-| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-5 |
-| Four-state reset | no unknown output | 21 outputs known after reset | signoff-5 |
-| Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-5 |
-| Outline | 3:2 | die 2,340.96 x 1,561.14 um, core 2,305.44 x 1,523.34 um | route-4 |
-| TopMetal2 shapes | none | none | signoff-5 |
+| Refresh of 64 stations and 8 KB, even split | at most 1,400 cycles | 1,181 | signoff-6, run `workload` |
+| Refresh with all stations on one port | reported | 2,179 | signoff-6, run `one_port` |
+| Bench runs | all pass, under 40 s | 12 of 12 pass | signoff-6 |
+| Line and branch coverage | at least 90% | 99.29%, 99.05% | signoff-6 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-6 |
+| Setup, both modes, slow corner | WNS 0 | +0.070 ns | signoff-6 |
+| Hold, both modes, fast corner | WNS 0 | +0.045 ns | signoff-6 |
+| Slew and capacitance | Liberty limits | none over | signoff-6 |
+| clk_core insertion and skew, every corner and mode | 2.7 ns, 0.6 ns | slow 2.448/0.563, typical 1.635/0.431, fast 1.178/0.346 ns | signoff-6 (own check) |
+| Static IR drop, each rail | 3% | VDD 0.11%, VSS 0.09% | signoff-6 |
+| DRC and LVS by the kit's decks | clean | clean | signoff-6 |
+| Power, workload at typical corner | reported | 69.7 mW | signoff-6 |
+| Router markers, antennas | 0 | 0, 0 | clean-1 |
+| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-6 (own check) |
+| Four-state reset | no unknown output | 21 outputs known after reset | signoff-6 (own check) |
+| Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-6 |
+| Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-1 |
+| TopMetal2 shapes | none | none | signoff-6 (own check) |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
+| ECO 1 size | at most 150 added, 400 moved | 189 added by the patch (159 logic, 30 fanout buffers) before timing repair | eco1-1 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -68,7 +74,12 @@ Debian's packages.
 | `make place-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make gds` | clock tree, routing, final database and GDS after placement |
-| `make signoff` | the flow to GDS through the repair stage, the whole `signoff run` and the own checks (hours) |
+| `make signoff` | every revision in turn: its flow to GDS, the whole `signoff run` and the own checks (hours) |
+| `make REVISION=eco1 patch` | the patched sources, the functional patch and repair on the revision before, and the GDS |
+| `make views` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode of `base` and `eco2` in build/views/ |
+| `make release` | `signoff run --release` on `base` and `eco2` |
+| `make formal` | the SBY proofs of surviving mutants, outside CI |
+| `make antenna-rounds-test` | two forced antenna rounds on a copy of the base's repair stage |
 | `make clock-check`, `utilization-check`, `gds-check`, `scan-check`, `xcheck` | the own checks one by one |
 | `make eco` | the repair stage on the routed database and its GDS |
 | `make model` | the Murphi model checks, outside CI |
@@ -83,15 +94,18 @@ The test command of CI is `make ci`.
 | `tb/`, `model/` | top-level testbench and its reference model; `model/murphi/` holds the Murphi models |
 | `checks/` | scan-shift and four-state simulations of the final netlist |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO patch tool, and the make rules |
+| `eco/` | the RTL, model and bench patches of the two ECOs, applied in order to a copy |
+| `formal/` | SBY proofs that two surviving mutants leave the ports unchanged |
 | `signoff/` | sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
-| `doc/` | specification, interface, implementation, verification plan, design review and model-checking record |
+| `doc/` | specification, interface, implementation, integration notes, verification plan, design review and model-checking record |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
 ## Open items
 
-- The two ECOs (hold timeout, transmit guard band) and their sign-off.
+- Release 1.0 (`base` and `eco2` signed off) is not declared.
+- `eco1`: 189 cells added against the goal of 150, after two RTL structures and three patch methods (run record eco1-1); 0.247 ns of setup short on the host request FIFO's read crossing, which `repair_timing -setup` cannot repair because it crashes on the patched database (a tool fault, implementation section 13.4); its sign-off run is not made.
+- `eco2`: no layout; its patch would add about 110 cells by the tool's estimate.
+- Five surviving mutants (17, 27, 92, 103, 104) have neither a port-visible test nor a proof (Verification Plan, section 2.3); mutants 15 and 108 are proved.
 - The cell count, 42,565 against an estimate of 31,000.
-- Seven surviving mutants that change nothing the specification defines at the ports, by the reasoning in the Pingyao-CTC Verification Plan, section 2.3.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
-- The repair stage supports one antenna round after its routing; a second would need another session, and the stage fails instead (run record route-5).
