@@ -848,3 +848,25 @@ cells added and 400 cells moved. ``make signoff`` builds and signs off
 ``base``, ``eco1`` and ``eco2`` in turn, each with the own checks, and
 ``make release`` runs ``signoff run --release`` on the two revisions that
 are handed off.
+
+13.5 Results
+------------
+
+The hold timeout was built on the routed base in run eco1-1. The patch tool
+added 189 cells, 159 of logic and 30 fanout buffers, and removed 24, over
+the goal of 150 cells added; the clear of the 64 merge-data bits alone needs
+64 gates, because the base's merge logic carries no per-bit net of the
+new-data select. No unchanged cell moved. The patch's routing left one
+router marker, and three antenna rounds followed: 16 violations and the
+marker's two nets, then 2 violations and the same two nets, then none.
+
+The repair stage added two hold buffers. Its setup repair was left out:
+``repair_timing -setup`` stops with signal 11 at its first move on the
+patched database, with its full move list, without buffer removal and with
+size-up alone, while hold repair on the same database runs. The 15 setup
+misses, the worst at -0.247 ns, lie on the host request FIFO's read crossing
+(``u_request_fifo.rd_gray``, bounded by a maximum delay), whose logic the
+walk's hold-off of host table grants lengthens. They stay open.
+
+The transmit guard band has no layout yet. Against the base's routed
+netlist the patch tool builds it with about 110 cells (run eco2-0).

@@ -338,6 +338,7 @@ class Patch:
         self.new_flops = {}
         self.leaf_added = defaultdict(int)
         self.moved = {}
+        self.rejected = set()
         self.log = []
         self.count = 0
         self.base_value, self.base_support = simulate(base, keys)
@@ -953,6 +954,8 @@ class Patch:
                     continue
                 best = None
                 for other in cheap:
+                    if (bit, other) in self.rejected:
+                        continue
                     signal = self.new_value[other]
                     forms = (("net", signal, 0), ("inverted", ~signal & MASK, 1),
                              ("and", old & signal, 1), ("and_not", old & ~signal & MASK, 1),
@@ -974,7 +977,9 @@ class Patch:
             for score, bit, other, form, fixed, nets, value, ends in sorted(found, key=lambda item: -item[0]):
                 if bit in used_nets or used_nets & set(nets) or used_ends & ends:
                     continue
-                self.apply_substitution(bit, other, form, fixed, nets, value)
+                if not self.apply_substitution(bit, other, form, fixed, nets, value):
+                    applied += 1
+                    continue
                 used_nets.add(bit)
                 used_nets.update(nets)
                 used_ends.update(ends)
@@ -982,12 +987,44 @@ class Patch:
             if not applied:
                 return
 
+    def cone_base_nets(self, reference, seen=None):
+        """Routed nets that a realized reference reads, through new cells."""
+        seen = set() if seen is None else seen
+        if reference[0] == "base":
+            return {reference[1]}
+        if reference in seen:
+            return set()
+        seen.add(reference)
+        found = set()
+        if reference[0] == "net":
+            for target, source in self.connects:
+                if source == reference and target[0] == "new" and target[2] in OUTPUT_PINS:
+                    for input_target, input_source in self.connects:
+                        if input_target[0] == "new" and input_target[1] == target[1] and \
+                                input_target[2] not in OUTPUT_PINS:
+                            found |= self.cone_base_nets(input_source, seen)
+        return found
+
     def apply_substitution(self, bit, other, form, fixed, nets, value):
         base = self.base
         driver = base.driver[bit]
         place = self.places.get(driver[0])
         anchor = (place["x"], place["y"]) if place else None
+
+        # The new signal must not read the net or what it drives, or the
+        # substitution closes a loop; such a substitution is undone
+        saved = (len(self.cells), len(self.nets), len(self.connects), len(self.disconnects),
+                 dict(self.realized), self.count)
         signal = self.realize(other, anchor)
+        if self.cone_base_nets(signal) & (set(nets) | {bit}):
+            del self.cells[saved[0]:]
+            del self.nets[saved[1]:]
+            del self.connects[saved[2]:]
+            del self.disconnects[saved[3]:]
+            self.realized = saved[4]
+            self.count = saved[5]
+            self.rejected.add((bit, other))
+            return False
         kept = ("base", bit)
         if form == "net":
             reference = signal
@@ -1022,6 +1059,7 @@ class Patch:
                 self.by_value[values[net]].append(net)
                 self.base_value[net] = values[net]
         self.substituted = getattr(self, "substituted", set()) | {bit}
+        return True
 
     # Cheaper patches: the old net kept and gated by one new signal
 
@@ -1299,6 +1337,75 @@ class Chains:
 # OpenROAD script
 # --------------------------------------------------------------------------
 
+def check_loops(patch, removed):
+    """Stop on a combinational loop in the patched netlist."""
+    base = patch.base
+    gone = set(removed)
+    moved = {}
+    for target, reference in patch.connects:
+        if target[0] == "base_pin":
+            moved[target[1:]] = reference
+    def node(reference):
+        if reference[0] == "base":
+            return ("bit", reference[1])
+        if reference[0] == "net":
+            return ("net", reference[1])
+        return ("pin", reference[1], reference[2])
+    edges = defaultdict(set)
+    for name, cell in base.cells.items():
+        if name in gone or cell["type"] not in patch.functions:
+            continue
+        outputs = [pin for pin, direction in cell["port_directions"].items() if direction == "output"]
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"][pin] != "input" or not isinstance(bits[0], int):
+                continue
+            source = moved.get((name, pin, 0))
+            source = node(source) if source else ("bit", bits[0])
+            for output in outputs:
+                edges[source].add(("bit", cell["connections"][output][0]))
+    new_inputs = defaultdict(list)
+    new_outputs = {}
+    for target, reference in patch.connects:
+        if target[0] != "new":
+            continue
+        if target[2] in OUTPUT_PINS:
+            new_outputs.setdefault(target[1], []).append(node(reference))
+        else:
+            new_inputs[target[1]].append(node(reference))
+    kinds = {name: kind for name, kind, _ in patch.cells}
+    for name, sources in new_inputs.items():
+        if is_flop(kinds.get(name, "")):
+            continue
+        for source in sources:
+            for output in new_outputs.get(name, []):
+                edges[source].add(output)
+    # A new flop's output pin and its net are one node
+    for name, outputs in new_outputs.items():
+        for output in outputs:
+            for pin in OUTPUT_PINS:
+                edges[("pin", name, pin)].add(output)
+    state = {}
+    for start in list(edges):
+        if start in state:
+            continue
+        stack = [(start, iter(edges[start]))]
+        state[start] = 1
+        while stack:
+            current, children = stack[-1]
+            advanced = False
+            for child in children:
+                if state.get(child) == 1:
+                    fail(f"the patch closes a combinational loop through {child}")
+                if child not in state:
+                    state[child] = 1
+                    stack.append((child, iter(edges.get(child, ()))))
+                    advanced = True
+                    break
+            if not advanced:
+                state[current] = 2
+                stack.pop()
+
+
 def tcl_string(text):
     return "{" + text + "}"
 
@@ -1461,6 +1568,7 @@ def main():
     patch.run(chains)
     patch.buffer_fanout()
     removed = patch.sweep()
+    check_loops(patch, removed)
     write_script(patch, removed, args.script)
 
     added = len(patch.cells)

@@ -90,8 +90,10 @@ $(STAMPS)/7_1_patch: $(STAMPS)/1_synth eco-start flow-always
 	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_synth.tcl flow/synth.tcl \
 	    $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
 
+# The revision's flat synthesis is the netlist that sign-off's equivalence
+# holds the layout to, so it is built with the patch
 $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.spef &: $(STAMPS)/7_1_patch \
-        $(PATCH_DIR)/frozen.json $(PATCH_DIR)/patched.json
+        $(PATCH_DIR)/frozen.json $(PATCH_DIR)/patched.json $(FLOW_BUILD)/1_synth.v
 	ECO_STAGE=7_1_patch ECO_START_DB=$(ECO_START_DB) ECO_PREFIX=$(REVISION) $(OPENROAD) \
 	    -log $(FLOW_BUILD)/7_1_patch.log flow/patch.tcl
 	$(call eco_finish,7_1_patch,1)
