@@ -853,20 +853,28 @@ are handed off.
 ------------
 
 The hold timeout was built on the routed base in run eco1-1. The patch tool
-added 189 cells, 159 of logic and 30 fanout buffers, and removed 24, over
-the goal of 150 cells added; the clear of the 64 merge-data bits alone needs
-64 gates, because the base's merge logic carries no per-bit net of the
-new-data select. No unchanged cell moved. The patch's routing left one
-router marker, and three antenna rounds followed: 16 violations and the
-marker's two nets, then 2 violations and the same two nets, then none.
+added 189 cells, 159 of logic and 30 fanout buffers, and removed 24; no
+unchanged cell moved. The patch's routing left one router marker, and three
+antenna rounds followed: 16 violations and the marker's two nets, then 2
+violations and the same two nets, then none. The repair stage added two hold
+buffers and ended with hold at +0.029 ns.
 
-The repair stage added two hold buffers. Its setup repair was left out:
-``repair_timing -setup`` stops with signal 11 at its first move on the
-patched database, with its full move list, without buffer removal and with
-size-up alone, while hold repair on the same database runs. The 15 setup
-misses, the worst at -0.247 ns, lie on the host request FIFO's read crossing
-(``u_request_fifo.rd_gray``, bounded by a maximum delay), whose logic the
-walk's hold-off of host table grants lengthens. They stay open.
+That layout is not a valid ECO. Sign-off's structure check found two
+combinational loops, where a net given a new function read a signal that
+the tool had realized from nets the same net drives. The tool now undoes
+such a substitution and checks the whole patched netlist for loops; with
+that guard the same RTL takes 233 cells, and no layout of it was made. The
+count stays over the goal of 150 in every attempt: the clear of the 64
+merge-data bits alone needs 64 gates, because the base's merge logic carries
+no per-bit net of the new-data select.
+
+The repair stage's setup repair was left out: ``repair_timing -setup`` stops
+with signal 11 at its first move on the patched database, with its full move
+list, without buffer removal and with size-up alone, while hold repair on
+the same database runs. The 12 setup misses, the worst at -0.285 ns, lie on
+the host request FIFO's read crossing (``u_request_fifo.rd_gray``, bounded
+by a maximum delay), whose logic the walk's hold-off of host table grants
+lengthens.
 
 The transmit guard band has no layout yet. Against the base's routed
 netlist the patch tool builds it with about 110 cells (run eco2-0).

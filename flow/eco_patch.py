@@ -339,6 +339,7 @@ class Patch:
         self.leaf_added = defaultdict(int)
         self.moved = {}
         self.rejected = set()
+        self.fanout_added = defaultdict(int)
         self.log = []
         self.count = 0
         self.base_value, self.base_support = simulate(base, keys)
@@ -439,7 +440,20 @@ class Patch:
         place = self.places.get(driver[0])
         return (place["x"], place["y"]) if place else None
 
+    def room(self, bit):
+        """A routed net can take one more load under the fanout limit."""
+        loads = [load for load in self.base.loads.get(bit, []) if load[0] != "port"
+                 and self.base.kind(load[0]) != "sg13g2_antennanp"]
+        return len(loads) + self.fanout_added[bit] < MAX_FANOUT
+
     def nearest(self, bits, anchor):
+        """The nearest of equal routed nets, among those with room for a load."""
+        roomy = [bit for bit in bits if self.room(bit)] or bits
+        chosen = self.nearest_place(roomy, anchor)
+        self.fanout_added[chosen] += 1
+        return chosen
+
+    def nearest_place(self, bits, anchor):
         if anchor is None or len(bits) == 1:
             return bits[0]
 
@@ -727,7 +741,7 @@ class Patch:
                 seen.add(bit)
                 found = self.matches(bit)
                 if found:
-                    place = self.place_of_base_bit(self.nearest(found, None))
+                    place = self.place_of_base_bit(self.nearest_place(found, None))
                     if place:
                         points.append(place)
                         continue

@@ -21,7 +21,7 @@ bench-tested but has no routed database yet.
 | Revision | Content | State | Runs |
 |---|---|---|---|
 | `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass; repeats exactly from an empty build folder | clean-1, signoff-6 |
-| `eco1` | hold timeout (specification, section 9) | bench passes; routed by the patch and repair stages; over the 150-cell ECO goal and 0.247 ns short of setup on the host request crossing | eco1-1 |
+| `eco1` | hold timeout (specification, section 9) | bench passes; laid out once by the patch and repair stages, but that layout has two combinational loops from the patch tool (since fixed, not rebuilt); 189 to 233 cells against the goal of 150; setup 0.285 ns short on the host request crossing | eco1-1 |
 | `eco2` | eco1 and the transmit guard band (specification, section 10) | bench passes on RTL; the patch tool's estimate is 110 cells; no layout | eco2-0 |
 
 `make signoff` builds and signs off `base`, `eco1` and `eco2` in turn, each
@@ -50,7 +50,7 @@ unless a row says otherwise.
 | Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-1 |
 | TopMetal2 shapes | none | none | signoff-6 (own check) |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
-| ECO 1 size | at most 150 added, 400 moved | 189 added by the patch (159 logic, 30 fanout buffers) before timing repair | eco1-1 |
+| ECO 1 size | at most 150 added, 400 moved | 189 added (159 logic, 30 fanout buffers), 0 moved, in a layout with two loops; 233 with the loop-safe tool, not laid out | eco1-1 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -104,7 +104,7 @@ The test command of CI is `make ci`.
 ## Open items
 
 - Release 1.0 (`base` and `eco2` signed off) is not declared.
-- `eco1`: 189 cells added against the goal of 150, after two RTL structures and three patch methods (run record eco1-1); 0.247 ns of setup short on the host request FIFO's read crossing, which `repair_timing -setup` cannot repair because it crashes on the patched database (a tool fault, implementation section 13.4); its sign-off run is not made.
+- `eco1`: over the 150-cell goal in every attempt (189 to 233 cells, run record eco1-1); its one layout has two combinational loops that the patch tool now avoids, and is not rebuilt; setup 0.285 ns short on the host request FIFO's read crossing, which `repair_timing -setup` cannot repair because it crashes on the patched database (implementation section 13.5).
 - `eco2`: no layout; its patch would add about 110 cells by the tool's estimate.
 - Five surviving mutants (17, 27, 92, 103, 104) have neither a port-visible test nor a proof (Verification Plan, section 2.3); mutants 15 and 108 are proved.
 - The cell count, 42,565 against an estimate of 31,000.
