@@ -861,9 +861,13 @@ buffers and ended with hold at +0.029 ns.
 
 That layout is not a valid ECO. Sign-off's structure check found two
 combinational loops, where a net given a new function read a signal that
-the tool had realized from nets the same net drives. The tool now undoes
-such a substitution and checks the whole patched netlist for loops; with
-that guard the same RTL takes 233 cells, and no layout of it was made. The
+the tool had realized from nets the same net drives, and four pins drove
+nine loads. The tool now undoes such a substitution, checks the whole
+patched netlist for loops and prefers equal routed nets with room for a
+load. Its second layout added 234 cells and removed 49, with none moved,
+and passed the structure, frozen, placement, routing and antenna checks,
+but failed equivalence on the 15 registers whose data it built by forcing
+the old net, so a match found by random simulation alone is wrong there. The
 count stays over the goal of 150 in every attempt: the clear of the 64
 merge-data bits alone needs 64 gates, because the base's merge logic carries
 no per-bit net of the new-data select.
@@ -871,10 +875,12 @@ no per-bit net of the new-data select.
 The repair stage's setup repair was left out: ``repair_timing -setup`` stops
 with signal 11 at its first move on the patched database, with its full move
 list, without buffer removal and with size-up alone, while hold repair on
-the same database runs. The 12 setup misses, the worst at -0.285 ns, lie on
-the host request FIFO's read crossing (``u_request_fifo.rd_gray``, bounded
-by a maximum delay), whose logic the walk's hold-off of host table grants
-lengthens.
+the same database runs. In the first layout the 12 setup misses, the worst
+at -0.285 ns, lie on the host request FIFO's read crossing
+(``u_request_fifo.rd_gray``, bounded by a maximum delay), whose logic the
+walk's hold-off of host table grants lengthens. In the second the worst,
+-1.794 ns, runs through the copied table-row cone, placed between the
+engine and the offset table.
 
 The transmit guard band has no layout yet. Against the base's routed
 netlist the patch tool builds it with about 110 cells (run eco2-0).

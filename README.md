@@ -14,14 +14,15 @@ macros.
 ## Status
 
 The RTL is frozen at commit 67a36bf (runs/freeze.rst) and the base is signed
-off. Release 1.0 is not declared: revision `eco1` is built on the routed
-database but not signed off, and `eco2` is specified, patched and
-bench-tested but has no routed database yet.
+off. Release 1.0 is not declared: revision `eco1` is laid out on the routed
+base but its layout is not yet a valid ECO, and `eco2` is specified,
+patched and bench-tested but has no layout yet. The misses stand in
+signoff/pending.
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
 | `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass; repeats exactly from an empty build folder | clean-1, signoff-6 |
-| `eco1` | hold timeout (specification, section 9) | bench passes; laid out once by the patch and repair stages, but that layout has two combinational loops from the patch tool (since fixed, not rebuilt); 189 to 233 cells against the goal of 150; setup 0.285 ns short on the host request crossing | eco1-1 |
+| `eco1` | hold timeout (specification, section 9) | bench passes; laid out twice by the patch and repair stages, frozen items unchanged and no cell moved, but neither layout is valid: the second fails equivalence on 15 registers, setup by 1.794 ns and the 150-cell goal with 234 | eco1-1 |
 | `eco2` | eco1 and the transmit guard band (specification, section 10) | bench passes on RTL; the patch tool's estimate is 110 cells; no layout | eco2-0 |
 
 `make signoff` builds and signs off `base`, `eco1` and `eco2` in turn, each
@@ -50,7 +51,7 @@ unless a row says otherwise.
 | Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-1 |
 | TopMetal2 shapes | none | none | signoff-6 (own check) |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
-| ECO 1 size | at most 150 added, 400 moved | 189 added (159 logic, 30 fanout buffers), 0 moved, in a layout with two loops; 233 with the loop-safe tool, not laid out | eco1-1 |
+| ECO 1 size | at most 150 added, 400 moved | 234 added, 0 moved (second layout); 189 in a first layout with two loops | eco1-1 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -104,7 +105,7 @@ The test command of CI is `make ci`.
 ## Open items
 
 - Release 1.0 (`base` and `eco2` signed off) is not declared.
-- `eco1`: over the 150-cell goal in every attempt (189 to 233 cells, run record eco1-1); its one layout has two combinational loops that the patch tool now avoids, and is not rebuilt; setup 0.285 ns short on the host request FIFO's read crossing, which `repair_timing -setup` cannot repair because it crashes on the patched database (implementation section 13.5).
+- `eco1` (signoff/pending): its second layout fails equivalence on 15 registers, because the patch tool's forced-net step or a match found by simulation alone is wrong; setup is 1.794 ns short on a copied table-row cone, and `repair_timing -setup` crashes on the patched database; 234 cells against the goal of 150 after two RTL structures and three patch methods (run record eco1-1, implementation section 13.5).
 - `eco2`: no layout; its patch would add about 110 cells by the tool's estimate.
 - Five surviving mutants (17, 27, 92, 103, 104) have neither a port-visible test nor a proof (Verification Plan, section 2.3); mutants 15 and 108 are proved.
 - The cell count, 42,565 against an estimate of 31,000.
