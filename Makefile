@@ -116,13 +116,15 @@ model:
 # --------------------------------------------------------------------------
 
 # Each proof runs its mutant (expected to pass) and a bad input (expected to
-# fail), and sby returns non-zero when either ends otherwise or undecided
+# fail), each listed miss runs its mutant (expected to fail), and sby returns
+# non-zero when a task ends otherwise or undecided
 FORMAL_BUILD  ?= $(BUILD)/formal
-FORMAL_PROOFS := time_cycle config_loader
+FORMAL_PROOFS := time_cycle config_loader host_bridge host_crossing
+FORMAL_MISSES := host_port refresh_engine
 
 formal:
 	formal/mutate.sh $(abspath $(FORMAL_BUILD))/mutants
-	cd formal && for proof in $(FORMAL_PROOFS); do \
+	cd formal && for proof in $(FORMAL_PROOFS) $(FORMAL_MISSES); do \
 	    FORMAL_GEN=$(abspath $(FORMAL_BUILD))/mutants timeout 900 \
 	        sby -f --prefix $(abspath $(FORMAL_BUILD))/$$proof $$proof.sby || exit 1; \
 	done

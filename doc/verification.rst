@@ -262,8 +262,8 @@ The bench settles the points below where the specification is silent.
 The mutation check of sign-off draws seven changes that no run catches. Six
 survive the runs, and mutant 108 is set aside by the check's own rule
 without a proof. None of them changes a port behaviour that the
-specification defines, so no run was added for them. Two are settled by a
-proof on the smallest unit that holds them, and the other five remain
+specification defines, so no run was added for them. Four are settled by a
+proof on the smallest unit that holds them, and the other three remain
 listed misses, each with the reason below.
 
 The table below gives each change and how it is answered.
@@ -281,69 +281,132 @@ Mutant  Change                                  Answer
                                                 Specification, section 3.4, and Pingyao-CTC
                                                 Interface, section 3.2). Listed miss for that
                                                 case.
-17      ``meta`` of the FIFOs' core-side reset  Listed miss, argued only. After a later reset
-        synchronizer not reset                  the core side of both FIFOs and ``host_port``
-                                                leave reset one clk_core cycle early. The host
-                                                side of both FIFOs is held by the same reset and
-                                                leaves it at the second clk_host edge, and a
-                                                request needs a third. Because clk_core is the
-                                                faster clock, the extra core cycle sees both
-                                                host pointers at zero and returns the core side
-                                                to its reset state. The argument depends on the
-                                                clock ratio, and no two-clock proof was made.
-27      ``w_bursts[1]`` of ``host_bridge``      Listed miss, argued only. Under AXI4 a write
-        stuck at 0 in ``busy``                  burst whose last data beat is still due is held
-                                                in the write burst sequencer, so ``write_busy``
-                                                keeps the abort. A PDR run on ``host_bridge``
-                                                with an AXI4 rule for ``s_axi_wlast`` did not
-                                                finish within 7 minutes.
-103     ``active_valid`` stuck at 0 in          Listed miss. The abort can end in the cycle
-        ``busy`` of the write burst sequencer   after the last beat of an aborted write burst is
-                                                issued, before its response, so new transfers
-                                                may be accepted a few host cycles earlier after
-                                                a core reset. The specification gives no cycle
-                                                for the first transfer accepted once the core
-                                                is ready.
-104     ``held[1]`` of ``host_port`` stuck at   Listed miss. Only one host request is in flight
-        1                                       in the core at a time, which lowers the host
-                                                read bandwidth only. The specification gives no
-                                                figure for it.
-92      ``kill`` stuck at 0 in the update       Listed miss. Port 1's context allocates edge
-        enable of ``g_pair[2].u_last`` in       pairs 2 and 3, and copy-forward all four, so
-        ``refresh_engine``                      pair 2 is not used by copy-forward alone. In
-                                                copy-forward every kill also frees the pair,
-                                                and a freed word is reloaded with its state
-                                                cleared before use. At a swap outside
-                                                copy-forward the pair is not freed, and its last
-                                                word can take a write that the swap killed. That
-                                                write belongs to a segment cut by the swap,
-                                                whose data the testbench holds unknown (1.1) and
-                                                the specification does not define.
+17      ``meta`` of the FIFOs' core-side reset  Proved equivalent on the host path, which holds
+        synchronizer not reset, so it is set    the bridge, both FIFOs, ``host_port`` and their
+        at every clk_core edge                  reset synchronizers, with two clocks. The core
+                                                side of both FIFOs and ``host_port`` leave
+                                                reset one clk_core cycle early and idle, because
+                                                the bridge aborts until several clk_host cycles
+                                                after the host side leaves reset. The proof
+                                                assumes that every clk_host period holds a
+                                                clk_core rising edge, which the periods of
+                                                Pingyao-CTC Block Specification, section 7.1,
+                                                give at any phase, and that test_mode is static
+                                                (Pingyao-CTC Interface, section 2.1). Without
+                                                the clock rule the outputs differ at step 21.
+27      ``w_bursts[1]`` of ``host_bridge``      Proved equivalent under the AXI4 rules that
+        stuck at 0 in ``busy``                  write data follows the write addresses in order
+                                                and that ``s_axi_wlast`` marks the last beat of
+                                                each burst and no other (Pingyao-CTC Interface,
+                                                section 2.1). A burst still waiting for data is
+                                                then held in the write burst sequencer, so
+                                                ``write_busy`` keeps the abort. Without the rule
+                                                on ``s_axi_wlast`` the outputs differ at step
+                                                13.
+103     ``active_valid`` stuck at 0 in          Listed miss. After a core reset the abort can
+        ``busy`` of the write burst sequencer   end as soon as the last beat of an aborted write
+                                                burst is issued, without waiting for its
+                                                response, so new transfers are accepted at
+                                                least two host cycles earlier, and as long
+                                                before as the host holds ``s_axi_bready`` low.
+                                                The specification gives no cycle for the first
+                                                transfer accepted once the core is ready. At the
+                                                ports of ``host_bridge`` the change also sends a
+                                                beat of an aborted burst to the core when
+                                                ``req_ready`` was low as the abort began (task
+                                                bad of ``host_bridge.sby``). In the chip the
+                                                request FIFO takes every request while it is
+                                                reset, so that case is not reached.
+104     ``held[1]`` of ``host_port`` stuck at   Listed miss. ``host_port`` keeps one request in
+        1                                       flight instead of three, so it takes a request
+                                                at most every third clk_core cycle and the host
+                                                read bandwidth is lower. The specification gives
+                                                no figure for it. ``host_port.sby`` shows the
+                                                second of two requests refused at step 2.
+92      ``kill`` stuck at 0 in the update       Listed miss. The held last word of edge pair 2
+        enable of ``g_pair[2].u_last`` in       takes a write that a swap outside copy-forward
+        ``refresh_engine``                      killed. Every segment in a context is stale
+                                                after that swap and writes nothing more, the
+                                                aligner and the merge slices drop the killed
+                                                words, and a reloaded word is read again, so the
+                                                held data never reaches link memory. The word
+                                                becomes ready without its read, however, and a
+                                                read that returns to another held word in the
+                                                next cycle is dropped and issued again. The
+                                                ports' words are then taken a few cycles
+                                                earlier or later. ``refresh_engine.sby`` shows
+                                                ``word0_ready`` and ``word1_ready`` differing at
+                                                step 11. The specification gives no cycle for
+                                                it.
 ======  ======================================  ================================================
 
-Both proofs are made on a miter of the original unit and a copy that
-``formal/mutate.sh`` derives from the frozen RTL, and start from reset with
-every input free. Each asserts that all outputs of the two copies are equal
-in every cycle. The proof of mutant 108 also asserts that the state is
-one-hot and that every register but the remainder is equal, and the
-remainder wherever it is read, so that it is inductive. ``make formal`` runs
-each proof together with a bad input, which must fail, and fails itself on
-any other result, an undecided one included. The results below come from
-one run of the target, which shared its core with a sign-off run.
+Every proof is made on a miter of the original unit and a copy that
+``formal/mutate.sh`` derives from the frozen RTL, and starts from reset with
+every input free except the rules named in the table. Each asserts that all
+outputs of the two copies are equal in every cycle. Proofs by k-induction
+also assert that every register of the two copies is equal, except those
+named below, together with the facts that make this inductive. For mutant
+108 these are the one-hot state and the remainder wherever it is read. For
+mutant 27 a model of the AXI4 host counts the bursts still waiting for data
+and the beats received, and relates them to the write burst sequencer and
+the data queue. For mutant 17 the stage sources of ``host_port`` may hold
+their reset value in the original while the changed copy runs idle, and
+while the original's core side is in reset both FIFOs are empty and the
+bridge is aborting. The host path of ``formal/host_crossing.sv`` holds the
+instances and nets of ``ctc`` between the AXI4 ports and the memory ports of
+``host_port``, with ``core_ready`` and the memory data free.
 
-=========================  ================================  ===========================  ========
-File and task              Design                            Engine and result            Time (s)
-=========================  ================================  ===========================  ========
-``time_cycle.sby`` proof   mutant 108                        smtbmc yices, k-induction    6
-                                                             of depth 3, pass
-``time_cycle.sby`` bad     remainder set to 1 before a       smtbmc yices, BMC,           126
-                           division                          ``rx_close`` differs at
-                                                             step 43, fail
-``config_loader.sby``      mutant 15, ports never offer a    abc pdr, pass                12
-proof                      record in the same cycle
-``config_loader.sby`` bad  port 0 ready whatever the         abc pdr, outputs differ,     12
-                           arbiter picks                     fail
-=========================  ================================  ===========================  ========
+``make formal`` runs each proof together with a bad input, which must fail,
+and each listed miss that a BMC shows at the ports of its unit, which must
+also fail. It fails itself on any other result, an undecided one included.
+The results below come from one run of the target on seven cores of its own.
+
+=============================  ================================  ===========================  ========
+File and task                  Design                            Engine and result            Time (s)
+=============================  ================================  ===========================  ========
+``time_cycle.sby`` proof       mutant 108                        smtbmc yices, k-induction    2
+                                                                 of depth 3, pass
+``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC,           48
+                               division                          ``rx_close`` differs at
+                                                                 step 43, fail
+``config_loader.sby`` proof    mutant 15, ports never offer a    abc pdr, pass                4
+                               record in the same cycle
+``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     1
+                               arbiter picks                     fail
+``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    2
+                                                                 of depth 2, pass
+``host_bridge.sby`` bad        mutant 103                        smtbmc yices, BMC, outputs   1
+                                                                 differ at step 10, fail
+``host_bridge.sby`` free       mutant 27 without the rule on     smtbmc yices, BMC, outputs   74
+                               ``s_axi_wlast``                   differ at step 13, fail
+``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    <1
+                               for data while the bridge aborts  8, pass
+                               with the core up
+``host_crossing.sby`` proof    mutant 17, a clk_core edge in     smtbmc yices, two clocks,    102
+                               every clk_host period             k-induction of depth 3,
+                                                                 pass
+``host_crossing.sby`` bad      the same change on the FIFOs'     smtbmc yices, two clocks,    3
+                               host-side synchronizer            BMC, outputs differ at
+                                                                 step 12, fail
+``host_crossing.sby`` free     mutant 17 without the clock rule  smtbmc yices, two clocks,    118
+                                                                 BMC, outputs differ at
+                                                                 step 21, fail
+``host_crossing.sby`` reach    mutant 17, the changed core side  smtbmc yices, two clocks,    5
+                               leaves reset first, a request     cover, steps 3 and 17,
+                               reaches ``lm_req`` after a core   pass
+                               reset
+``host_port.sby`` changed      mutant 104                        smtbmc yices, BMC,           <1
+                                                                 ``req_ready`` differs at
+                                                                 step 2, fail
+``refresh_engine.sby``         mutant 92                         abc bmc3, ready outputs      43
+changed                                                          differ at step 11, fail
+=============================  ================================  ===========================  ========
+
+Only ``host_bridge.sby`` and ``host_crossing.sby`` have the tasks free and
+reach. Task free drops the rule that the proof assumes and must fail, which
+shows that the rule is needed. Task reach covers the states in which the
+change acts, which shows that the proof is not vacuous. The whole target
+took 292 s.
 
 2.4 Results
 -----------

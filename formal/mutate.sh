@@ -11,7 +11,9 @@ mkdir -p "$out"
 
 # Copy SOURCE as module NAME with one Perl substitution applied. A pattern
 # that matches no text, or more than once, stops the run, so a change in
-# the RTL cannot leave a copy that is silently the original.
+# the RTL cannot leave a copy that is silently the original. A change that
+# needs several substitutions checks each count and yields 1 only if all
+# of them match.
 mutate() {
     local source=$1 module=$2 name=$3 expression=$4
     local target="$out/$name.sv"
@@ -42,6 +44,27 @@ mutate config_loader.sv config_loader config_loader_m15 \
 mutate time_cycle.sv time_cycle time_cycle_m108 \
     '$text =~ s/(work_sec <= sec_step;\n)(\s+end else begin\n\s+dividend  <= work\[29:0\];)/$1                    remainder <= 32'"'"'d0;\n$2/g'
 
+# 27: bit 1 of the write burst count left out of busy
+mutate host_bridge.sv host_bridge host_bridge_m27 \
+    '$text =~ s/\|\| \(w_bursts != 2'"'"'d0\);/|| ({1'"'"'b0, w_bursts[0]} != 2'"'"'d0);/g'
+
+# 17: meta of a reset synchronizer without its reset, set at every edge
+mutate reset_sync.sv reset_sync reset_sync_m17 \
+    '$text =~ s/(\n\s+always_ff \@\(posedge clk or negedge rst_n\) begin\n\s+if \(!rst_n\) begin\n)\s+meta      <= 1'"'"'b0;\n(\s+release_n <= 1'"'"'b0;\n\s+end else begin\n)\s+meta      <= 1'"'"'b1;\n/\n\n    always_ff \@(posedge clk) begin\n        meta <= 1'"'"'b1;\n    end$1$2/g'
+
+# --------------------------------------------------------------------------
+# Listed misses, each a change that the unit's ports show
+# --------------------------------------------------------------------------
+
+# 92: kill left out of the update enable of the last word of edge pair 2
+mutate refresh_engine.sv refresh_engine refresh_engine_m92 \
+    '$text =~ s/(refresh_edge u_last \(\n(?:.*\n)*?\s+\.merge_valid  \()merge_write & ~kill\)/$1(p == 2) ? merge_write : (merge_write \& ~kill))/g'
+
+# 104: bit 1 of the request count of host_port read as 1
+mutate host_port.sv host_port host_port_m104 \
+    '(($text =~ s/(logic \[1:0\] held;\n)/$1    logic [1:0] held_q;\n\n    assign held = {1'"'"'b1, held_q[0]};\n/g) == 1
+      && ($text =~ s/(\n\s+)held <= /$1held_q <= /g) == 3) ? 1 : 0'
+
 # --------------------------------------------------------------------------
 # Bad inputs, each a change that the ports do show
 # --------------------------------------------------------------------------
@@ -53,3 +76,9 @@ mutate config_loader.sv config_loader config_loader_bad \
 # remainder set to 1 instead of cleared before a division
 mutate time_cycle.sv time_cycle time_cycle_bad \
     '$text =~ s/(dividend  <= work\[29:0\];\n\s+remainder <= 32)'"'"'d0;/$1'"'"'d1;/g'
+
+# mutant 103, the write burst sequencer busy without its active burst
+mutate host_burst.sv host_burst host_burst_m103 \
+    '$text =~ s/assign busy = active_valid \|\| skid_valid;/assign busy = 1'"'"'b0 || skid_valid;/g'
+mutate host_bridge.sv host_bridge host_bridge_m103 \
+    '$text =~ s/host_burst( #\(\n\s+\.PAIR \(1'"'"'b0\)\n\s+\) u_write_burst)/host_burst_m103$1/g'
