@@ -23,25 +23,40 @@ foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ne $antenna_cell} {
         continue
     }
-    set net [[lindex [$inst getITerms] 0] getNet]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A"} {
+            set net [$iterm getNet]
+            set pin($inst) $iterm
+        }
+    }
     if {$net eq "NULL" || [$net getName] in $skipped || [$net getWire] eq "NULL"} {
         continue
     }
-    lappend candidates [list [[$net getWire] getLength] [$net getName] $inst]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lappend candidates [list $span [$net getName] $inst]
 }
 set stripped {}
 foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
     lassign $candidate length name inst
-    if {$name in $stripped} {
-        odb::dbInst_destroy $inst
-        continue
+    if {$name ni $stripped} {
+        if {[llength $stripped] >= $count} {
+            continue
+        }
+        lappend stripped $name
+        puts "FLOW TEST diode taken off $name, [microns $length] um between its pins"
     }
-    if {[llength $stripped] >= $count} {
-        continue
-    }
-    lappend stripped $name
-    puts "FLOW TEST diode taken off $name, [microns $length] um of wire"
-    odb::dbInst_destroy $inst
+    # The diode stays in place, unconnected: destroying it leaves the
+    # routed wire pointing at a pin that no longer exists
+    $pin($inst) disconnect
 }
 
 set violations [check_antennas]
@@ -50,6 +65,12 @@ if {!$violations} {
     fail "stripping diodes left no antenna violation to repair"
 }
 set file [open $skip_file a]
+puts $file [join $stripped "\n"]
+close $file
+
+# The stripped nets go to the next round as marker nets, so that their
+# wires to the unconnected diodes are routed again
+set file [open $build_dir/reports/${eco_stage}_marker_nets.txt a]
 puts $file [join $stripped "\n"]
 close $file
 save_stage ${eco_stage}_route
