@@ -15,14 +15,18 @@ import argparse
 import hashlib
 import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
+
+from eco_proof import Aig, Cones
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 ACTIVE = 16
 MAX_FANOUT = 8
+ROUNDS = 12
 SCAN_PINS = ("SCD", "SCE")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
 
@@ -149,10 +153,16 @@ class Keys:
 
     def __init__(self):
         self.index = {}
+        self.values = {}
 
     def value(self, key):
         """Random bits, uniform in half of the word, ones at 1/8 and 7/8 in
         the other two quarters, so that counters carry and compares hit."""
+        if key not in self.values:
+            self.values[key] = self.draw(key)
+        return self.values[key]
+
+    def draw(self, key):
         seed = hashlib.sha256(key.encode()).digest()
         words = []
         for part in range(3):
@@ -298,6 +308,117 @@ def clock_of(netlist, values, bit):
 
 
 # --------------------------------------------------------------------------
+# Views for the proofs
+# --------------------------------------------------------------------------
+
+class NetlistView:
+    def __init__(self, netlist):
+        self.netlist = netlist
+
+    def source(self, bit):
+        return source_key(self.netlist, bit)
+
+    def gate(self, bit):
+        cell, pin, _ = self.netlist.driver[bit]
+        data = self.netlist.cells[cell]
+        inputs = {name: bits[0] for name, bits in data["connections"].items()
+                  if data["port_directions"][name] == "input"}
+        return data["type"], pin, inputs
+
+    def pin(self, cell, pin, index=0):
+        bit = self.netlist.pin(cell, pin, index)
+        return "0" if bit is None else bit
+
+    def clock_step(self, bit):
+        driver = self.netlist.driver.get(bit)
+        if driver is None:
+            return None
+        cell, pin, _ = driver
+        if cell == "port":
+            return ("root", pin)
+        data = self.netlist.cells[cell]
+        if is_gate(data["type"]):
+            return ("gate", (self.pin(cell, "GATE"), self.pin(cell, "SCE"), self.pin(cell, "CLK")))
+        inputs = [name for name, direction in data["port_directions"].items() if direction == "input"]
+        if len(inputs) != 1:
+            return None
+        return ("next", data["connections"][inputs[0]][0])
+
+
+class PatchedView:
+    """The routed netlist with the patch's cells and connections."""
+
+    def __init__(self, patch):
+        self.base = patch.base
+        self.overrides = {}
+        self.new_inputs = defaultdict(dict)
+        self.new_drivers = {}
+        self.kinds = {name: kind for name, kind, _ in patch.cells}
+        for target, reference in patch.connects:
+            if target[0] == "base_pin":
+                self.overrides[target[1:]] = self.net(reference)
+            elif target[2] in OUTPUT_PINS and not is_flop(self.kinds[target[1]]):
+                self.new_drivers[self.net(reference)] = (target[1], target[2])
+            else:
+                self.new_inputs[target[1]][target[2]] = self.net(reference)
+
+    @staticmethod
+    def net(reference):
+        if reference[0] == "base":
+            return ("b", reference[1])
+        if reference[0] == "net":
+            return ("n", reference[1])
+        return ("q", reference[1], reference[2])
+
+    def source(self, net):
+        if net[0] == "b":
+            return source_key(self.base, net[1])
+        if net[0] == "q":
+            return ("Q:" if net[2] == "Q" else "QN:") + net[1]
+        return None
+
+    def base_input(self, cell, pin, index=0):
+        if (cell, pin, index) in self.overrides:
+            return self.overrides[(cell, pin, index)]
+        bit = self.base.cells[cell]["connections"][pin][index]
+        return bit if isinstance(bit, str) else ("b", bit)
+
+    def gate(self, net):
+        if net[0] == "b":
+            cell, pin, _ = self.base.driver[net[1]]
+            data = self.base.cells[cell]
+            inputs = {name: self.base_input(cell, name) for name in data["connections"]
+                      if data["port_directions"][name] == "input"}
+            return data["type"], pin, inputs
+        cell, pin = self.new_drivers[net]
+        return self.kinds[cell], pin, dict(self.new_inputs[cell])
+
+    def pin(self, cell, pin, index=0):
+        if cell in self.kinds:
+            return self.new_inputs[cell].get(pin, "0")
+        if pin not in self.base.cells[cell]["connections"]:
+            return "0"
+        return self.base_input(cell, pin, index)
+
+    def clock_step(self, net):
+        if net[0] != "b":
+            return None
+        driver = self.base.driver.get(net[1])
+        if driver is None:
+            return None
+        cell, pin, _ = driver
+        if cell == "port":
+            return ("root", pin)
+        data = self.base.cells[cell]
+        if is_gate(data["type"]):
+            return ("gate", (self.pin(cell, "GATE"), self.pin(cell, "SCE"), self.pin(cell, "CLK")))
+        inputs = [name for name, direction in data["port_directions"].items() if direction == "input"]
+        if len(inputs) != 1:
+            return None
+        return ("next", self.base_input(cell, inputs[0]))
+
+
+# --------------------------------------------------------------------------
 # Placement of the routed netlist
 # --------------------------------------------------------------------------
 
@@ -325,9 +446,32 @@ def read_places(path):
 # Patch
 # --------------------------------------------------------------------------
 
+class Bans:
+    """Claims that a proof refuted, kept from one round to the next."""
+
+    def __init__(self):
+        self.merged = set()
+        self.matches = set()
+        self.substitutions = set()
+        self.forced = set()
+        self.exact = set()
+        self.plain = set()
+        self.changed = set()
+
+
 class Patch:
-    def __init__(self, base, reference, new, keys, places, ports, prefix, functions):
+    def __init__(self, base, reference, new, target, keys, places, ports, prefix, functions, bans):
         self.base, self.reference, self.new, self.keys = base, reference, new, keys
+        self.target = target
+        self.bans = bans
+        self.exact_mode = 0
+        self.realized_modes = {1: {}, 2: {}}
+        self.match_claims = set()
+        self.substitution_ends = {}
+        self.forced_targets = set()
+        self.patched_ends = set()
+        new.alias = {}
+        new.constant = set()
         self.places, self.port_places, self.prefix = places, ports, prefix
         self.functions = functions
         self.cells = []
@@ -338,7 +482,7 @@ class Patch:
         self.new_flops = {}
         self.leaf_added = defaultdict(int)
         self.moved = {}
-        self.rejected = set()
+        self.rejected = set(bans.substitutions)
         self.fanout_added = defaultdict(int)
         self.log = []
         self.count = 0
@@ -372,6 +516,10 @@ class Patch:
         removes and merges those, and which name it keeps can change.
         Registers that hold their value feed their own data, so the data
         are compared with each register's own output set to one value."""
+        self.merge_by_simulation()
+        self.prove_merged()
+
+    def merge_by_simulation(self):
         base, new = self.base, self.new
         itself = self.keys.value("itself")
         for _ in range(6):
@@ -379,7 +527,7 @@ class Patch:
             for name in sorted(base.flops & new.flops):
                 index.setdefault(self.own_state(new, self.new_value, self.new_support, name, itself), name)
             merged = 0
-            for name in sorted(new.flops - base.flops - set(new.alias) - new.constant):
+            for name in sorted(new.flops - base.flops - set(new.alias) - new.constant - self.bans.merged):
                 if all(self.own_state(new, self.new_value, self.new_support, name, level)[0] == 0
                        for level in (0, MASK)):
                     new.constant.add(name)
@@ -397,6 +545,39 @@ class Patch:
             if not merged:
                 return
             self.new_value, self.new_support = simulate(new, self.keys)
+
+    def prove_merged(self):
+        """Each register taken as constant or equal to another is proved so,
+        all claims together, by one step of induction from reset."""
+        new = self.new
+        for _ in range(20):
+            if not new.alias and not new.constant:
+                return
+            aig = Aig()
+            cones = Cones(aig, NetlistView(new), self.functions)
+            pairs, claims = [], []
+            for name in sorted(new.constant):
+                state, _, _ = cones.register(name, "const:0")
+                pairs.append((state, 0))
+                claims.append(name)
+            for name, other in sorted(new.alias.items()):
+                state, reset, root = cones.register(name, "Q:" + other)
+                other_state, other_reset, other_root = cones.register(other, "Q:" + other)
+                pairs.append((state, other_state) if root == other_root else (0, 1))
+                pairs.append((reset, other_reset))
+                claims += [name, name]
+            results = aig.prove(pairs, self.keys.value, MASK, log=self.log)
+            wrong = sorted({claim for claim, good in zip(claims, results) if not good})
+            if not wrong:
+                self.log.append(f"merged registers proved: {len(new.alias)} equal, {len(new.constant)} constant")
+                return
+            for name in wrong:
+                self.log.append(f"register {name} is not proved {'constant' if name in new.constant else 'equal'}, kept")
+                self.bans.merged.add(name)
+                new.alias.pop(name, None)
+                new.constant.discard(name)
+            self.new_value, self.new_support = simulate(new, self.keys)
+        fail("merged registers are not settled after 20 proofs")
 
     def own_state(self, netlist, values, supports, name, itself):
         """Data, reset and clock of a register, its own output set to ITSELF."""
@@ -467,6 +648,8 @@ class Patch:
     # Nets of the routed netlist that carry a new net's function
 
     def matches(self, bit, inverted=False):
+        if self.exact_mode == 2:
+            return []
         value = self.new_value[bit]
         support = self.new_support[bit]
         if inverted:
@@ -474,14 +657,16 @@ class Patch:
         ones = bin(value).count("1")
         if ones < ACTIVE or ones > WIDTH - ACTIVE:
             return []
-        return [other for other in self.by_value.get(value, []) if self.base_support[other] == support]
+        return [other for other in self.by_value.get(value, []) if self.base_support[other] == support
+                and (bit, other, inverted) not in self.bans.matches]
 
     def realize(self, bit, anchor):
         """A routed-netlist net reference that carries new net 'bit'."""
         if isinstance(bit, str):
             return self.tie(bit, anchor)
-        if bit in self.realized:
-            return self.realized[bit]
+        memo = self.realized_modes[self.exact_mode] if self.exact_mode else self.realized
+        if bit in memo:
+            return memo[bit]
         key = source_key(self.new, bit)
         if key == "const:0" or key == "const:1":
             reference = self.tie(key[-1], anchor)
@@ -492,6 +677,7 @@ class Patch:
             found = self.matches(bit)
             if found:
                 reference = ("base", self.nearest(found, anchor))
+                self.match_claims.add((bit, reference[1], False))
             elif key is not None and key.startswith("Q:") and key[2:] in self.base.flops:
                 reference = ("base", self.base.pin(key[2:], "Q"))
             elif key is not None and (key.startswith("Q:") or key.startswith("QN:")):
@@ -509,7 +695,8 @@ class Patch:
                 fail(f"new net {self.new.names.get(bit, bit)} starts at {key}, which the routed netlist lacks")
             else:
                 reference = self.copy_driver(bit, anchor)
-        self.realized[bit] = reference
+        memo = self.realized_modes[self.exact_mode] if self.exact_mode else self.realized
+        memo[bit] = reference
         return reference
 
     def tie(self, level, anchor):
@@ -519,7 +706,7 @@ class Patch:
         net = self.fresh("net")
         self.cells.append((name, kind, anchor))
         self.nets.append(net)
-        self.connects.append((("new", name, pin), net))
+        self.connects.append((("new", name, pin), ("net", net)))
         return ("net", net)
 
     def copy_driver(self, bit, anchor):
@@ -538,6 +725,7 @@ class Patch:
         found = self.matches(bit, inverted=True)
         if found:
             source = ("base", self.nearest(found, anchor))
+            self.match_claims.add((bit, source[1], True))
             return self.add_cell("sg13g2_inv_1", {"A": source}, "Y", anchor)
 
         references = {name: self.realize(data["connections"][name][0], anchor) for name in inputs}
@@ -596,7 +784,7 @@ class Patch:
                 continue
             old = self.flop_state(reference, self.reference_value, name)
             now = self.flop_state(new, self.compare_value, name)
-            if old[0] != now[0] or old[1] != now[1] or old[2] != now[2] or \
+            if ("reg", name) in self.bans.changed or old[0] != now[0] or old[1] != now[1] or old[2] != now[2] or \
                     self.flop_support(reference, self.reference_support, name, self.reference_value) != \
                     self.flop_support(new, self.compare_support, name, self.compare_value):
                 if name in base.flops:
@@ -627,7 +815,7 @@ class Patch:
                     same_support = (self.compare_support.get(bit, 0) if isinstance(bit, int) else 0) == \
                         (self.reference_support.get(old_bit, 0) if isinstance(old_bit, int) else 0)
                     if net_value(new, self.compare_value, bit) != net_value(reference, self.reference_value, old_bit) \
-                            or not same_support:
+                            or not same_support or ("pin", name, pin, index) in self.bans.changed:
                         self.log.append(f"changed input {name}/{pin}[{index}]")
                         pins.append((name, pin, index, bit))
         for port, data in new.ports.items():
@@ -642,26 +830,42 @@ class Patch:
         for name in added:
             self.add_flop(name, chains)
         for name in added:
+            self.exact_mode = self.mode_of(("reg", name))
             self.wire_flop(name, self.new_flops[name]["anchor"], new_register=True)
+            self.exact_mode = 0
+        self.patched_ends = {("reg", name) for name in added + changed} | \
+            {("pin", name, pin, index) for name, pin, index, _ in pins}
 
         # Shared nets of the routed netlist given a new function, where one
         # change serves several endpoints
         targets = {}
         for name in changed:
+            if ("reg", name) in self.bans.exact:
+                continue
             base_root, base_enable = self.base_clock(name)
             root, enable, _ = clock_of(new, self.new_value, new.pin(name, "CLK"))
             data = new.pin(name, "D")
             if base_enable == enable and isinstance(data, int):
                 targets[(name, "D", 0)] = self.new_value[data]
         for name, pin, index, bit in pins:
-            if isinstance(bit, int):
+            if isinstance(bit, int) and ("pin", name, pin, index) not in self.bans.exact:
                 targets[(name, pin, index)] = self.new_value[bit]
         self.substitute_nets(targets)
 
         for name in changed:
+            self.exact_mode = self.mode_of(("reg", name))
             self.wire_flop(name, self.flop_place(name), new_register=False)
         for name, pin, index, bit in pins:
+            self.exact_mode = self.mode_of(("pin", name, pin, index))
             self.rewire(("base_pin", name, pin, index), bit, self.flop_place(name))
+        self.exact_mode = 0
+
+    def mode_of(self, end):
+        """0: every shortcut; 1: no substitution or forced net, and proved
+        matches only; 2: a plain copy of the new cone."""
+        if end in self.bans.plain:
+            return 2
+        return 1 if end in self.bans.exact else 0
 
     def flop_place(self, name):
         place = self.places.get(name)
@@ -813,11 +1017,12 @@ class Patch:
             moved = self.moved.get(target)
             if moved is not None:
                 # The pin already reads a substituted net
-                if isinstance(bit, int) and self.new_value[bit] == moved:
+                if not self.exact_mode and isinstance(bit, int) and self.new_value[bit] == moved:
                     return
                 self.connects = [item for item in self.connects if item[0] != target]
                 del self.moved[target]
-            elif isinstance(bit, int) and isinstance(old_bit, int) and self.new_value[bit] == self.base_value[old_bit]:
+            elif not self.exact_mode and isinstance(bit, int) and isinstance(old_bit, int) and \
+                    self.new_value[bit] == self.base_value[old_bit]:
                 return
             else:
                 self.disconnects.append(target)
@@ -945,6 +1150,9 @@ class Patch:
                         any(load[0] == "port" for load in base.loads.get(bit, [])):
                     continue
                 nets, ends = self.fanout(bit)
+                if any(("reg", end[0]) in self.bans.exact or ("pin",) + tuple(end) in self.bans.exact
+                       for end in ends):
+                    continue
                 old = self.base_value[bit]
                 flipped = self.evaluate_with(bit, ~old & MASK, nets)
                 must = 0
@@ -994,6 +1202,7 @@ class Patch:
                 if not self.apply_substitution(bit, other, form, fixed, nets, value):
                     applied += 1
                     continue
+                self.substitution_ends[(bit, other)] = ends
                 used_nets.add(bit)
                 used_nets.update(nets)
                 used_ends.update(ends)
@@ -1126,6 +1335,8 @@ class Patch:
         """The new function as the old net forced to 0, 1 or the register's
         own output by one signal of the new cone, where that is cheaper
         than a copy of the whole cone."""
+        if self.exact_mode or target in self.bans.forced:
+            return self.realize(bit, anchor)
         direct = self.cone_cost(bit, set()) if isinstance(bit, int) else 0
         if not isinstance(bit, int) or not isinstance(old_bit, int):
             return self.realize(bit, anchor)
@@ -1173,6 +1384,7 @@ class Patch:
         if best is None or best[0] >= direct:
             return self.realize(bit, anchor)
         cost, name, own_bit, other, inverted = best
+        self.forced_targets.add(target)
         self.log.append(f"patch {target[1]}/{target[2]}: old net forced to {name} by one signal, "
                         f"{cost} cells against {direct}")
         signal = self.realize(other, anchor)
@@ -1189,6 +1401,158 @@ class Patch:
         if not inverted:
             return self.add_cell("sg13g2_mux2_1", {"A0": kept, "A1": own, "S": signal}, "X", anchor)
         return self.add_cell("sg13g2_mux2_1", {"A0": own, "A1": kept, "S": signal}, "X", anchor)
+
+    # Proof of the patched netlist
+
+    def touched_nets(self, view):
+        """Routed nets whose function the patch can change: the outputs of
+        cells with a new input connection, and all that they drive."""
+        base = self.base
+        cells = {target[0] for target in view.overrides}
+        touched = set()
+        stack = []
+        for cell in cells:
+            if cell in base.cells and base.kind(cell) in self.functions:
+                for pin, bits in base.cells[cell]["connections"].items():
+                    if base.cells[cell]["port_directions"][pin] == "output":
+                        stack.append(bits[0])
+        while stack:
+            bit = stack.pop()
+            if bit in touched:
+                continue
+            touched.add(bit)
+            for cell, pin, _ in base.loads.get(bit, []):
+                if cell == "port" or base.kind(cell) not in self.functions:
+                    continue
+                for out_pin, bits in base.cells[cell]["connections"].items():
+                    if base.cells[cell]["port_directions"][out_pin] == "output":
+                        stack.append(bits[0])
+        return touched
+
+    def prove(self):
+        """Every endpoint that the patch reaches, or whose logic differs
+        between the two unit-by-unit netlists, is proved equal to the flat
+        synthesis of the new RTL, the netlist that sign-off holds the layout
+        to. Claims behind a refuted endpoint are banned for the next round."""
+        base, new, target = self.base, self.new, self.target
+        aig = Aig()
+        view = PatchedView(self)
+        patched = Cones(aig, view, self.functions)
+        flat = Cones(aig, NetlistView(target), self.functions)
+        fresh = Cones(aig, NetlistView(new), self.functions)
+        reference = Cones(aig, NetlistView(self.reference), self.functions)
+        touched = self.touched_nets(view)
+
+        def reached(cell, pins):
+            for pin in pins:
+                for index, _ in enumerate(base.cells[cell]["connections"].get(pin, [])):
+                    net = view.base_input(cell, pin, index)
+                    if (cell, pin, index) in view.overrides or (isinstance(net, tuple) and net[1] in touched):
+                        return True
+            return False
+
+        def clock_cells(name):
+            _, _, gates = clock_of(base, self.base_value, base.pin(name, "CLK"))
+            return gates
+
+        def unit_changed(name):
+            if name not in self.reference.flops or name not in new.flops or name in new.alias:
+                return True
+            old = reference.register(name, "Q:" + name)
+            now = fresh.register(name, "Q:" + name)
+            return old != now
+
+        ends, pairs, pins_of = [], [], {}
+        for name in sorted(target.flops & (base.flops | set(self.new_flops))):
+            mark = ("reg", name)
+            pins_of[mark] = [(name, "D", 0), (name, "RESET_B", 0)]
+            if name in base.flops:
+                gates = clock_cells(name)
+                pins_of[mark] += [(gate, "GATE", 0) for gate in gates]
+                if not (mark in self.patched_ends or reached(name, ("D", "RESET_B"))
+                        or any(reached(gate, ("GATE", "SCE")) for gate in gates) or unit_changed(name)):
+                    continue
+            state, reset, root = patched.register(name, "Q:" + name)
+            new_state, new_reset, new_root = flat.register(name, "Q:" + name)
+            ends += [mark, mark]
+            pairs += [(state, new_state) if root == new_root else (0, 1), (reset, new_reset)]
+        for name in sorted(target.macros | target.gates):
+            if name not in base.cells:
+                fail(f"macro or clock gate {name} of the flat synthesis is not in the routed netlist")
+            for pin, bits in target.cells[name]["connections"].items():
+                if target.cells[name]["port_directions"][pin] != "input" or pin in ("CLK", "A_CLK", "B_CLK"):
+                    continue
+                for index, bit in enumerate(bits):
+                    mark = ("pin", name, pin, index)
+                    pins_of[mark] = [(name, pin, index)]
+                    if mark not in self.patched_ends and not reached(name, (pin,)) and name in new.cells:
+                        if reference.lit(self.reference.cells[name]["connections"][pin][index]) == \
+                                fresh.lit(new.cells[name]["connections"][pin][index]):
+                            continue
+                    ends.append(mark)
+                    pairs.append((patched.lit(view.base_input(name, pin, index)), flat.lit(bit)))
+        for port, data in target.ports.items():
+            if data["direction"] != "output" or port.startswith("scan_out"):
+                continue
+            for index, bit in enumerate(data["bits"]):
+                ends.append(("port", port, index))
+                pairs.append((patched.lit(("b", base.ports[port]["bits"][index])), flat.lit(bit)))
+        results = aig.prove(pairs, self.keys.value, MASK, log=self.log)
+        failed = sorted({end for end, good in zip(ends, results) if not good})
+        self.log.append(f"proof: {len(set(ends))} endpoints checked against the flat synthesis, {len(failed)} refuted")
+        if not failed:
+            return True
+
+        # Net matches in the patched cones of the refuted endpoints, each
+        # proved alone against the new netlist
+        claims_by_net = defaultdict(set)
+        for claim in self.match_claims:
+            claims_by_net[("b", claim[1])].add(claim)
+        cone = {end: self.cone_claims(view, touched, pins_of[end], claims_by_net)
+                for end in failed if end[0] != "port"}
+        claims = sorted(set().union(*cone.values())) if cone else []
+        results = aig.prove([(fresh.lit(bit) ^ (1 if inverted else 0), patched.lit(("b", other)))
+                             for bit, other, inverted in claims], self.keys.value, MASK, log=self.log)
+        refuted = {claim for claim, good in zip(claims, results) if not good}
+        self.log.append(f"proof: {len(claims)} net matches in refuted cones, {len(refuted)} refuted")
+        for end in failed:
+            self.log.append(f"refuted endpoint {' '.join(str(part) for part in end)}")
+            if end[0] == "port":
+                fail(f"output {end[1]}[{end[2]}] is not proved")
+            self.bans.matches |= cone[end] & refuted
+            for (bit, other), reached_ends in self.substitution_ends.items():
+                if any(item[0] == end[1] for item in reached_ends):
+                    self.bans.substitutions.add((bit, other))
+            for item in self.forced_targets:
+                if item[1] == end[1] and (end[0] == "reg" or item[2:] == end[2:]):
+                    self.bans.forced.add(item)
+            if end not in self.patched_ends:
+                self.bans.changed.add(end)
+            elif end not in self.bans.exact:
+                self.bans.exact.add(end)
+            elif end not in self.bans.plain:
+                self.bans.plain.add(end)
+            else:
+                fail(f"endpoint {' '.join(str(part) for part in end)} is not proved even as a plain copy")
+        return False
+
+    def cone_claims(self, view, touched, pins, claims_by_net):
+        """Net matches that the patched logic of some pins reads."""
+        found = set()
+        seen = set()
+        stack = [view.base_input(cell, pin, index) if cell in self.base.cells else view.pin(cell, pin)
+                 for cell, pin, index in pins]
+        while stack:
+            net = stack.pop()
+            if not isinstance(net, tuple) or net in seen:
+                continue
+            seen.add(net)
+            found |= claims_by_net.get(net, set())
+            if net[0] == "q" or (net[0] == "b" and net[1] not in touched) or view.source(net) is not None:
+                continue
+            _, _, inputs = view.gate(net)
+            stack.extend(inputs.values())
+        return found
 
     # Fanout of new connections
 
@@ -1560,6 +1924,7 @@ def main():
     parser.add_argument("--base", required=True, help="routed netlist as Yosys JSON")
     parser.add_argument("--reference", required=True, help="frozen RTL synthesized unit by unit, as Yosys JSON")
     parser.add_argument("--new", required=True, help="patched RTL synthesized unit by unit, as Yosys JSON")
+    parser.add_argument("--target", required=True, help="patched RTL synthesized flat, as Yosys JSON")
     parser.add_argument("--places", required=True, help="cell and port places of the routed database")
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
@@ -1572,17 +1937,34 @@ def main():
     base = Netlist(args.base, functions, constant)
     reference = Netlist(args.reference, functions, constant)
     new = Netlist(args.new, functions, constant)
+    target = Netlist(args.target, functions, constant)
     places, ports = read_places(args.places)
     missing = [name for name in base.cells if name not in places]
     if missing:
         fail(f"{len(missing)} routed cells have no place, such as {missing[:3]}")
     keys = Keys()
-    patch = Patch(base, reference, new, keys, places, ports, args.prefix, functions)
-    chains = Chains(base, places, patch.base_value, functions)
-    patch.run(chains)
-    patch.buffer_fanout()
-    removed = patch.sweep()
-    check_loops(patch, removed)
+    bans = Bans()
+    log = []
+    for round_number in range(1, ROUNDS + 1):
+        patch = Patch(base, reference, new, target, keys, places, ports, args.prefix, functions, bans)
+        chains = Chains(base, places, patch.base_value, functions)
+        patch.run(chains)
+        patch.buffer_fanout()
+        removed = patch.sweep()
+        check_loops(patch, removed)
+        proved = patch.prove()
+        log += [f"round {round_number}: {len(patch.cells)} cells added"] + \
+            [line for line in patch.log if line.startswith(("proof", "refuted")) or "is not proved" in line]
+        print(f"ECO PATCH round {round_number}: {len(patch.cells)} cells, {'proved' if proved else 'refuted'}")
+        if os.environ.get("ECO_PATCH_VERBOSE"):
+            print("\n".join(log[-40:]))
+        if proved:
+            break
+    else:
+        for line in log:
+            print(line)
+        fail(f"the patch is not proved after {ROUNDS} rounds")
+    patch.log = log + patch.log
     write_script(patch, removed, args.script)
 
     added = len(patch.cells)

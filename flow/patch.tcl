@@ -43,18 +43,21 @@ foreach bterm [[block] getBTerms] {
 }
 close $out
 
-set json_script [open $patch_dir/routed.ys w]
-foreach lib [dict get $corner_libs slow] {
-    puts $json_script "read_liberty -lib $lib"
+# Routed netlist, and the revision's flat synthesis that the patch is proved against
+foreach {name netlist} [list routed $patch_dir/routed.v target $build_dir/1_synth.v] {
+    set json_script [open $patch_dir/$name.ys w]
+    foreach lib [dict get $corner_libs slow] {
+        puts $json_script "read_liberty -lib $lib"
+    }
+    puts $json_script "read_verilog $netlist"
+    puts $json_script "hierarchy -top ctc"
+    puts $json_script "write_json $patch_dir/$name.json"
+    close $json_script
+    exec yosys -q -l $patch_dir/${name}_json.log $patch_dir/$name.ys
 }
-puts $json_script "read_verilog $patch_dir/routed.v"
-puts $json_script "hierarchy -top ctc"
-puts $json_script "write_json $patch_dir/routed.json"
-close $json_script
-exec yosys -q -l $patch_dir/routed_json.log $patch_dir/routed.ys
 
 exec python3 flow/eco_patch.py --base $patch_dir/routed.json --reference $patch_dir/frozen.json \
-    --new $patch_dir/patched.json --places $patch_dir/places.tsv --liberty [lindex [dict get $corner_libs slow] 0] \
+    --new $patch_dir/patched.json --target $patch_dir/target.json --places $patch_dir/places.tsv --liberty [lindex [dict get $corner_libs slow] 0] \
     --prefix $::env(ECO_PREFIX) --script $patch_dir/patch_cells.tcl --report $reports/${eco_stage}_patch.txt \
     >@ stdout 2>@ stderr
 

@@ -87,7 +87,7 @@ eco-start:
 	    $(BEFORE_BUILD)/$(BEFORE_STAGE).spef
 
 $(STAMPS)/7_1_patch: $(STAMPS)/1_synth eco-start flow-always
-	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_synth.tcl flow/synth.tcl \
+	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_proof.py flow/eco_synth.tcl flow/synth.tcl \
 	    $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
 
 # The revision's flat synthesis is the netlist that sign-off's equivalence
