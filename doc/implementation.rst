@@ -813,6 +813,20 @@ order of cost:
 3. The new cone is copied gate by gate, cut at every net whose function and
    support the routed netlist already carries, the nearest such net first.
 
+Random simulation only proposes these choices. The patched netlist is then
+proved against the revision's flat synthesis, the netlist that sign-off's
+equivalence check uses. Each endpoint that the patch reaches, or whose logic
+differs between the two unit netlists, is cut at registers, SRAM outputs and
+ports into an and-inverter graph (flow/eco_proof.py) and proved equal by z3,
+with a 30 s limit for each pair. An undecided pair counts as refuted. The
+registers that the tool merges are proved the same way, all together, by one
+step of induction. For a refuted endpoint, the next round bans the net
+matches in its patched cone that fail a proof of their own, the net
+substitutions that reach it and a forced net at it, and takes one step down
+the order: first a patch with no substitution or forced net, then a plain
+copy of its cone. The script is written only for a patch with nothing
+refuted, and the tool stops after 12 rounds.
+
 Routed gates that then drive nothing are removed, with their antenna
 diodes. A new register becomes a scan flip-flop of the name that synthesis
 gave it, on the clock leaf of the nearest routed register with the same

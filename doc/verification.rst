@@ -411,21 +411,22 @@ took 292 s.
 2.4 Results
 -----------
 
-The run of commit d11f4eb (``signoff run`` of lock, design, bench, coverage
-and mutants) gave the figures below.
+Run signoff-6 (commit 6e4ad6a, ``signoff run`` of the whole base) gave the
+bench figures below.
 
-=========================  ===============================
+=========================  ================================================
 Figure                     Value
-=========================  ===============================
+=========================  ================================================
 Runs passed                12 of 12
-Simulation time            4.5 s
+Simulation time            9.2 s
 refresh_cycles             1,181
 one_port_refresh_cycles    2,179
-Lines covered              99.29%
-Branches covered           99.05%
-Mutants caught, all        27 of 30 (1 proved equivalent)
-Mutants caught, control    16 of 20 (2 proved equivalent)
-=========================  ===============================
+Lines covered              99.29% (1,670 of 1,682)
+Branches covered           99.05% (833 of 841)
+Mutants caught, all        27 of 30 (1 proved equivalent by sign-off)
+Mutants caught, control    17 of 20 (3 proved equivalent by sign-off, 1 set
+                           aside)
+=========================  ================================================
 
 2.5 Guards on Class Handles
 ---------------------------

@@ -26,6 +26,9 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 ACTIVE = 16
 MAX_FANOUT = 8
+MACRO_HALO = 6000
+DRIVE_SPAN = 400000
+DRIVE_CELL = "sg13g2_buf_8"
 ROUNDS = 12
 SCAN_PINS = ("SCD", "SCE")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
@@ -435,7 +438,8 @@ def read_places(path):
             if fields[0] == "inst":
                 _, name, master, x, y, width, height, status = fields
                 cells[unescape(name)] = {"odb": name, "master": master, "x": int(x) + int(width) // 2,
-                                         "y": int(y) + int(height) // 2, "status": status}
+                                         "y": int(y) + int(height) // 2, "status": status,
+                                         "box": (int(x), int(y), int(x) + int(width), int(y) + int(height))}
             elif fields[0] == "port":
                 _, name, x, y = fields
                 ports[unescape(name)] = (int(x), int(y))
@@ -473,6 +477,8 @@ class Patch:
         new.alias = {}
         new.constant = set()
         self.places, self.port_places, self.prefix = places, ports, prefix
+        self.macro_boxes = macro_boxes(places)
+        self.fixed_cells = set()
         self.functions = functions
         self.cells = []
         self.nets = []
@@ -882,6 +888,7 @@ class Patch:
         if not points:
             fail(f"new register {name} has no routed neighbour to be placed by")
         anchor = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+        anchor = clear_of_macros(anchor, points, self.macro_boxes)
         self.new_flops[name] = {"name": name, "anchor": anchor, "root": root, "enable": enable}
         self.cells.append((name, "sg13g2_sdfrbp_1", anchor))
 
@@ -1601,6 +1608,50 @@ class Patch:
                 indices = following
                 level += 1
 
+    def drive_long_nets(self):
+        """A new connection that spans more than DRIVE_SPAN, or runs round a
+        macro, is driven through a strong buffer beside its driver, since the
+        patch's cells are of the smallest size and the repair stage after it
+        only resizes."""
+        position = cell_positions(self)
+
+        def place(item):
+            if item[0] == "new":
+                return position.get(item[1])
+            if item[0] == "base":
+                return self.place_of_base_bit(item[1])
+            if item[0] == "base_pin":
+                cell = self.places.get(item[1])
+                return (cell["x"], cell["y"]) if cell else None
+            if item[0] == "net":
+                for target, reference in self.connects:
+                    if reference == item and target[0] == "new" and target[2] in OUTPUT_PINS:
+                        return position.get(target[1])
+            return None
+
+        groups = defaultdict(list)
+        for index, (target, reference) in enumerate(self.connects):
+            if target[0] == "new" and target[2] in OUTPUT_PINS:
+                continue
+            groups[reference].append(index)
+        driven = 0
+        for reference, indices in groups.items():
+            source = place(reference)
+            loads = [place(self.connects[index][0]) for index in indices]
+            if source is None or any(load is None for load in loads):
+                continue
+            points = [source] + loads
+            span = max(p[0] for p in points) - min(p[0] for p in points) + \
+                max(p[1] for p in points) - min(p[1] for p in points)
+            if span <= DRIVE_SPAN and not crosses_macro(points, self.macro_boxes):
+                continue
+            net = self.add_cell(DRIVE_CELL, {"A": reference}, "X", source)
+            self.fixed_cells.add(self.cells[-1][0])
+            for index in indices:
+                self.connects[index] = (self.connects[index][0], net)
+            driven += 1
+        self.log.append(f"{driven} long new connections driven through {DRIVE_CELL}")
+
     # Dead logic of the routed netlist
 
     def sweep(self):
@@ -1795,6 +1846,32 @@ def odb_name(patch, cell):
     return cell.replace("[", "\\[").replace("]", "\\]")
 
 
+def macro_boxes(places):
+    return [place["box"] for place in places.values() if is_macro(place["master"])]
+
+
+def clear_of_macros(point, points, boxes):
+    """A point inside a macro moves just outside the edge that is nearest,
+    in sum, to the points it connects, so that a cell is not legalized to
+    the far side of an SRAM from what it drives."""
+    x, y = point
+    for left, bottom, right, top in boxes:
+        if not (left - MACRO_HALO < x < right + MACRO_HALO and bottom - MACRO_HALO < y < top + MACRO_HALO):
+            continue
+        sides = [(x, bottom - MACRO_HALO), (x, top + MACRO_HALO), (left - MACRO_HALO, y), (right + MACRO_HALO, y)]
+        return min(sides, key=lambda side: sum(abs(side[0] - p[0]) + abs(side[1] - p[1]) for p in points))
+    return point
+
+
+def crosses_macro(points, boxes):
+    """Points on both sides of a macro, which a wire must go round."""
+    for left, bottom, right, top in boxes:
+        inside = [p for p in points if left <= p[0] <= right]
+        if any(p[1] < bottom for p in inside) and any(p[1] > top for p in inside):
+            return True
+    return False
+
+
 def cell_positions(patch):
     """New cells at the middle of the routed cells and new cells they connect."""
     base = patch.base
@@ -1836,8 +1913,9 @@ def cell_positions(patch):
                             points.append(end)
                         elif end_kind == "cell" and end != name and position.get(end):
                             points.append(position[end])
-            if points and name not in patch.new_flops:
-                position[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+            if points and name not in patch.new_flops and name not in patch.fixed_cells:
+                middle = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+                position[name] = clear_of_macros(middle, points, patch.macro_boxes)
     return position
 
 
@@ -1950,6 +2028,7 @@ def main():
         chains = Chains(base, places, patch.base_value, functions)
         patch.run(chains)
         patch.buffer_fanout()
+        patch.drive_long_nets()
         removed = patch.sweep()
         check_loops(patch, removed)
         proved = patch.prove()

@@ -188,15 +188,27 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 ECO_ANTENNA_ROUNDS ?= 4
 ECO_FINISH_FILES   := flow/eco_antenna.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/check_layout.tcl
 
+# New markers of the finishing layout check on nets that the stage routed
+# are handed on, once, to up to two more rounds
 define eco_finish
-	for round in $$(seq 1 $(ECO_ANTENNA_ROUNDS)); do \
-	    ECO_STAGE=$(1) ECO_ROUND=$$round $(OPENROAD) -log $(FLOW_BUILD)/$(1)_antenna_$$round.log \
-	        flow/eco_antenna.tcl || exit 1; \
-	    test -f $(FLOW_BUILD)/$(1)_antennas.done && break; \
+	round=0; limit=$(ECO_ANTENNA_ROUNDS); \
+	for pass in 1 2; do \
+	    while [ $$round -lt $$limit ]; do \
+	        round=$$((round + 1)); \
+	        ECO_STAGE=$(1) ECO_ROUND=$$round $(OPENROAD) -log $(FLOW_BUILD)/$(1)_antenna_$$round.log \
+	            flow/eco_antenna.tcl || exit 1; \
+	        test -f $(FLOW_BUILD)/$(1)_antennas.done && break; \
+	    done; \
+	    test -f $(FLOW_BUILD)/$(1)_antennas.done || \
+	        { echo "FLOW ERROR: antenna violations or router markers after round $$round"; exit 1; }; \
+	    ECO_STAGE=$(1) ECO_REPAIR_FOLLOWS=$(2) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log \
+	        flow/eco_finish.tcl && exit 0; \
+	    grep -q "FLOW ERROR: the ECO leaves new markers" $(FLOW_BUILD)/$(1)_finish.log && [ $$pass = 1 ] || exit 1; \
+	    ECO_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_markers.log flow/eco_markers.tcl || exit 1; \
+	    rm -f $(FLOW_BUILD)/$(1)_antennas.done; \
+	    limit=$$((round + 2)); \
 	done; \
-	test -f $(FLOW_BUILD)/$(1)_antennas.done || \
-	    { echo "FLOW ERROR: antenna violations after $(ECO_ANTENNA_ROUNDS) rounds"; exit 1; }
-	ECO_STAGE=$(1) ECO_REPAIR_FOLLOWS=$(2) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log flow/eco_finish.tcl
+	exit 1
 endef
 
 # Several antenna rounds, forced on a copy of the base's repair stage

@@ -88,7 +88,7 @@ eco-start:
 
 $(STAMPS)/7_1_patch: $(STAMPS)/1_synth eco-start flow-always
 	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_proof.py flow/eco_synth.tcl flow/synth.tcl \
-	    $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
+	    $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
 
 # The revision's flat synthesis is the netlist that sign-off's equivalence
 # holds the layout to, so it is built with the patch
@@ -99,7 +99,7 @@ $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.
 	$(call eco_finish,7_1_patch,1)
 
 $(STAMPS)/7_2_eco: $(STAMPS)/7_1_patch flow-always
-	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(ECO_SETUP_REPAIR))
+	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(ECO_SETUP_REPAIR))
 
 $(FLOW_BUILD)/7_2_eco.odb $(FLOW_BUILD)/7_2_eco.def $(FLOW_BUILD)/7_2_eco.spef &: $(STAMPS)/7_2_eco $(FLOW_BUILD)/7_1_patch.odb
 	ECO_START=7_1_patch ECO_STAGE=7_2_eco ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco.tcl
