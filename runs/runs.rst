@@ -35,5 +35,5 @@ clean-1     f093b3c      sign-off   +0.070    0.000     +0.045     0         0  
 signoff-6   6e4ad6a      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   C1 to C11 in the bench; own checks pass
 eco1-1      127fd14      sign-off   -1.794    -9.175    +0.032     0         0    1,960,968   ECO 1 patch: 234 cells, equiv and size fail
 eco2-0      127fd14      bench                                                                ECO 2 patch: bench passes, 110-cell estimate
-antenna-t1  (this)       repair                                                               two forced antenna rounds, third clean
+antenna-1   b2caeee      repair                                                               two forced antenna rounds, third clean
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

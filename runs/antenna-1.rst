@@ -1,17 +1,17 @@
 .. ==========================================================================
-.. antenna-test-1.rst : forced antenna rounds on a copy of the base
+.. antenna-1.rst : forced antenna rounds on a copy of the base
 .. ==========================================================================
 
-===================
-Run antenna-test-1
-===================
+=============
+Run antenna-1
+=============
 
 1 Purpose
 =========
 
 The repair stage runs antenna rounds, each in a session of its own, until a
 round finds no violation and no net left with a router marker
-(implementation section 13). Run antenna-test-1 forces two such rounds on a
+(implementation section 13). Run antenna-1 forces two such rounds on a
 copy of the signed-off base repair stage with ``make antenna-rounds-test``
 (flow/test_antenna_rounds.sh), at eight threads.
 
