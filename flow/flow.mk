@@ -185,14 +185,14 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_final_gds $(FLOW_BUILD)/6_final.def
 
 # Antenna rounds after an ECO's routing, each in a session of its own,
 # until one finds no violation
-ECO_ANTENNA_ROUNDS ?= 4
+ECO_ANTENNA_ROUNDS ?= 6
 ECO_FINISH_FILES   := flow/eco_antenna.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/check_layout.tcl
 
 # New markers of the finishing layout check on nets that the stage routed
-# are handed on, once, to up to two more rounds
+# are handed on to up to two more rounds, twice at most
 define eco_finish
 	round=0; limit=$(ECO_ANTENNA_ROUNDS); \
-	for pass in 1 2; do \
+	for pass in 1 2 3; do \
 	    while [ $$round -lt $$limit ]; do \
 	        round=$$((round + 1)); \
 	        ECO_STAGE=$(1) ECO_ROUND=$$round $(OPENROAD) -log $(FLOW_BUILD)/$(1)_antenna_$$round.log \
@@ -203,8 +203,9 @@ define eco_finish
 	        { echo "FLOW ERROR: antenna violations or router markers after round $$round"; exit 1; }; \
 	    ECO_STAGE=$(1) ECO_REPAIR_FOLLOWS=$(2) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_finish.log \
 	        flow/eco_finish.tcl && exit 0; \
-	    grep -q "FLOW ERROR: the ECO leaves new markers" $(FLOW_BUILD)/$(1)_finish.log && [ $$pass = 1 ] || exit 1; \
-	    ECO_STAGE=$(1) $(OPENROAD) -log $(FLOW_BUILD)/$(1)_markers.log flow/eco_markers.tcl || exit 1; \
+	    grep -q "FLOW ERROR: the ECO leaves new markers" $(FLOW_BUILD)/$(1)_finish.log && [ $$pass != 3 ] || exit 1; \
+	    ECO_STAGE=$(1) ECO_MARKER_PASS=$$pass $(OPENROAD) -log $(FLOW_BUILD)/$(1)_markers_$$pass.log \
+	        flow/eco_markers.tcl || exit 1; \
 	    rm -f $(FLOW_BUILD)/$(1)_antennas.done; \
 	    limit=$$((round + 2)); \
 	done; \

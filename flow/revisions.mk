@@ -9,9 +9,6 @@ ECO_PATCHES_eco2 := eco/hold_timeout.patch eco/guard_band.patch
 ECO_BEFORE_eco1  := base
 ECO_BEFORE_eco2  := eco1
 
-# repair_timing -setup crashes on the patched databases (implementation
-# section 13.3), so the revisions' repair stage repairs hold and limits only
-ECO_SETUP_REPAIR ?= 0
 
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 
@@ -99,10 +96,10 @@ $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.
 	$(call eco_finish,7_1_patch,1)
 
 $(STAMPS)/7_2_eco: $(STAMPS)/7_1_patch flow-always
-	$(call stamp,flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(ECO_SETUP_REPAIR))
+	$(call stamp,flow/eco_revision.tcl flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/7_2_eco.odb $(FLOW_BUILD)/7_2_eco.def $(FLOW_BUILD)/7_2_eco.spef &: $(STAMPS)/7_2_eco $(FLOW_BUILD)/7_1_patch.odb
-	ECO_START=7_1_patch ECO_STAGE=7_2_eco ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR) $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco.tcl
+	ECO_START=7_1_patch ECO_STAGE=7_2_eco $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco_revision.tcl
 	$(call eco_finish,7_2_eco,0)
 
 $(STAMPS)/7_2_eco_gds: $(STAMPS)/7_2_eco flow-always
