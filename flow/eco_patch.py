@@ -30,6 +30,8 @@ MACRO_HALO = 6000
 DRIVE_SPAN = 400000
 DRIVE_CELL = "sg13g2_buf_8"
 ROUNDS = 12
+COUNTEREXAMPLES = 64
+SIGNAL_COST = 120
 SCAN_PINS = ("SCD", "SCE")
 OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "L_HI", "L_LO")
 
@@ -157,12 +159,24 @@ class Keys:
     def __init__(self):
         self.index = {}
         self.values = {}
+        self.patterns = []
+
+    def set_patterns(self, patterns):
+        """Counterexamples of the proofs, each the values of one pattern
+        (the first ones of the word), so that simulation sees them."""
+        if patterns != self.patterns:
+            self.patterns = list(patterns)
+            self.values = {}
 
     def value(self, key):
         """Random bits, uniform in half of the word, ones at 1/8 and 7/8 in
         the other two quarters, so that counters carry and compares hit."""
         if key not in self.values:
-            self.values[key] = self.draw(key)
+            value = self.draw(key)
+            for position, pattern in enumerate(self.patterns[:WIDTH // 4]):
+                if key in pattern:
+                    value = value | (1 << position) if pattern[key] else value & ~(1 << position)
+            self.values[key] = value
         return self.values[key]
 
     def draw(self, key):
@@ -461,6 +475,8 @@ class Bans:
         self.exact = set()
         self.plain = set()
         self.changed = set()
+        self.retried = set()
+        self.patterns = []
 
 
 class Patch:
@@ -1131,7 +1147,7 @@ class Patch:
             if not wrong:
                 return
             costs = {other: self.cone_cost(other, set()) for other in new_nets}
-            cheap = [other for other in sorted(new_nets) if costs[other] <= 2]
+            cheap = [other for other in sorted(new_nets) if costs[other] <= SIGNAL_COST]
 
             # Nets in the routed fan-in of the wrong endpoints
             reach = defaultdict(int)
@@ -1518,21 +1534,40 @@ class Patch:
         cone = {end: self.cone_claims(view, touched, pins_of[end], claims_by_net)
                 for end in failed if end[0] != "port"}
         claims = sorted(set().union(*cone.values())) if cone else []
-        results = aig.prove([(fresh.lit(bit) ^ (1 if inverted else 0), patched.lit(("b", other)))
-                             for bit, other, inverted in claims], self.keys.value, MASK, log=self.log)
-        refuted = {claim for claim, good in zip(claims, results) if not good}
+        claim_results = aig.prove([(fresh.lit(bit) ^ (1 if inverted else 0), patched.lit(("b", other)))
+                                   for bit, other, inverted in claims], self.keys.value, MASK, log=self.log)
+        refuted = {claim for claim, good in zip(claims, claim_results) if not good}
         self.log.append(f"proof: {len(claims)} net matches in refuted cones, {len(refuted)} refuted")
+        # An endpoint refuted with no claim behind it is one that simulation
+        # took as right. Its counterexamples join the patterns, and it is
+        # tried once more at the same step before it takes the next.
+        claims = {}
         for end in failed:
-            self.log.append(f"refuted endpoint {' '.join(str(part) for part in end)}")
             if end[0] == "port":
                 fail(f"output {end[1]}[{end[2]}] is not proved")
-            self.bans.matches |= cone[end] & refuted
-            for (bit, other), reached_ends in self.substitution_ends.items():
-                if any(item[0] == end[1] for item in reached_ends):
-                    self.bans.substitutions.add((bit, other))
-            for item in self.forced_targets:
-                if item[1] == end[1] and (end[0] == "reg" or item[2:] == end[2:]):
-                    self.bans.forced.add(item)
+            substitutions = [(bit, other) for (bit, other), reached_ends in self.substitution_ends.items()
+                             if any(item[0] == end[1] for item in reached_ends)]
+            forced = [item for item in self.forced_targets
+                      if item[1] == end[1] and (end[0] == "reg" or item[2:] == end[2:])]
+            claims[end] = (cone[end] & refuted, substitutions, forced)
+        retry = {end for end in failed if end not in self.bans.retried and not any(claims[end])}
+        values = aig.simulate({lit for pair in pairs for lit in pair}, self.keys.value, MASK)
+        missed = [pair for end, pair, good in zip(ends, pairs, results)
+                  if end in retry and not good and values[pair[0]] == values[pair[1]]]
+        found = aig.counterexamples(missed[:COUNTEREXAMPLES])
+        self.log.append(f"proof: {len(retry)} refuted endpoints with no claim, {len(missed)} pairs missed by simulation")
+        if found:
+            self.bans.patterns += found
+            self.log.append(f"proof: {len(found)} counterexamples added to the patterns")
+        for end in failed:
+            self.log.append(f"refuted endpoint {' '.join(str(part) for part in end)}")
+            matches, substitutions, forced = claims[end]
+            self.bans.matches |= matches
+            self.bans.substitutions.update(substitutions)
+            self.bans.forced.update(forced)
+            if end in retry and found:
+                self.bans.retried.add(end)
+                continue
             if end not in self.patched_ends:
                 self.bans.changed.add(end)
             elif end not in self.bans.exact:
@@ -2024,6 +2059,7 @@ def main():
     bans = Bans()
     log = []
     for round_number in range(1, ROUNDS + 1):
+        keys.set_patterns(bans.patterns)
         patch = Patch(base, reference, new, target, keys, places, ports, args.prefix, functions, bans)
         chains = Chains(base, places, patch.base_value, functions)
         patch.run(chains)

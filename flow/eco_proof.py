@@ -6,6 +6,7 @@ macros, and proofs of literal pairs by z3. A pair that random simulation
 separates is not sent to the solver. Undecided counts as different."""
 
 import os
+import re
 import subprocess
 import tempfile
 
@@ -143,6 +144,61 @@ class Aig:
             log.append(f"proof: {len(pairs)} pairs, {len(open_pairs)} to the solver over {len(needed)} nodes, "
                        f"{undecided} undecided")
         return results
+
+
+    def counterexamples(self, pairs, timeout=30):
+        """Input values under which each pair differs, where z3 finds one."""
+        found = []
+        if not pairs:
+            return found
+
+        def cone(lits):
+            needed = set()
+            stack = [lit >> 1 for lit in lits]
+            while stack:
+                node = stack.pop()
+                if node in needed or node == 0:
+                    continue
+                needed.add(node)
+                if self.nodes[node] is not None:
+                    stack.extend(child >> 1 for child in self.nodes[node])
+            return needed
+
+        def term(lit):
+            if lit < 2:
+                return "true" if lit == 1 else "false"
+            name = f"n{lit >> 1}"
+            return f"(not {name})" if lit & 1 else name
+
+        cones = [cone(pair) for pair in pairs]
+        needed = set().union(*cones)
+        handle, path = tempfile.mkstemp(suffix=".smt2")
+        with os.fdopen(handle, "w") as out:
+            out.write(f"(set-option :timeout {timeout * 1000})\n(set-option :produce-models true)\n")
+            for node in sorted(needed):
+                children = self.nodes[node]
+                if children is None:
+                    out.write(f"(declare-const n{node} Bool)\n")
+                else:
+                    out.write(f"(define-fun n{node} () Bool (and {term(children[0])} {term(children[1])}))\n")
+            for (a, b), nodes in zip(pairs, cones):
+                inputs = " ".join(f"n{node}" for node in sorted(nodes) if self.nodes[node] is None)
+                out.write(f"(push 1)\n(assert (xor {term(a)} {term(b)}))\n(check-sat)\n")
+                out.write(f"(get-value ({inputs}))\n(pop 1)\n" if inputs else "(pop 1)\n")
+        try:
+            done = subprocess.run(["z3", path], capture_output=True, text=True,
+                                  timeout=timeout * len(pairs) + 120)
+            text = done.stdout
+        except subprocess.TimeoutExpired:
+            text = ""
+        finally:
+            os.unlink(path)
+        for block in re.split(r"^(?:sat|unsat|unknown)$", text, flags=re.M)[1:]:
+            values = {self.keys[int(node)]: value == "true"
+                      for node, value in re.findall(r"\(n(\d+) (true|false)\)", block)}
+            if values:
+                found.append(values)
+        return found
 
 
 class Symbol:

@@ -2,15 +2,24 @@
 # eco_revision.tcl : repair stage of an ECO revision
 # ==========================================================================
 
-# The repair stage of the base (eco.tcl), with the global router started
-# around setup repair. Without it, repair_timing -setup stops with signal 11
-# in GlobalRouter::addDirtyNet at its first resize on a patched database.
-# The base's own repair stage is left as it was signed off.
+# The repair stage of the base (eco.tcl), with two changes to setup repair.
+# The global router is started around it, since without it repair_timing
+# -setup stops with signal 11 in GlobalRouter::addDirtyNet at its first
+# resize on a patched database. It also repairs to a margin of 0.1 ns with
+# its last-gasp sizing, because sign-off read the first eco1 repair 34 ps
+# worse than this stage (-0.039 against -0.005 ns). The base's own repair
+# stage is left as it was signed off.
+set eco_revision_setup_margin 0.1
+
 rename repair_timing repair_timing_base
 proc repair_timing {args} {
+    global eco_revision_setup_margin
     if {"-setup" ni $args} {
         return [repair_timing_base {*}$args]
     }
+    set index [expr {[lsearch -exact $args -setup_margin] + 1}]
+    set args [lreplace $args $index $index $eco_revision_setup_margin]
+    set args [lsearch -all -inline -not -exact $args -skip_last_gasp]
     global_route -start_incremental
     repair_timing_base {*}$args
     global_route -end_incremental
