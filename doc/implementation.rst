@@ -824,8 +824,20 @@ step of induction. For a refuted endpoint, the next round bans the net
 matches in its patched cone that fail a proof of their own, the net
 substitutions that reach it and a forced net at it, and takes one step down
 the order: first a patch with no substitution or forced net, then a plain
-copy of its cone. The script is written only for a patch with nothing
-refuted, and the tool stops after 12 rounds.
+copy of its cone. An endpoint refuted with no such claim behind it is one
+that simulation took as unchanged. Up to 64 counterexamples that z3 gives
+for those endpoints then replace the first patterns of the random words,
+and the endpoint is tried once more at the same step. A substitution may
+use a new signal whose cone costs up to 120 cells. The script is written
+only for a patch with nothing refuted, and the tool stops after 12 rounds.
+
+New cells are placed at the middle of what they connect. One whose middle
+falls on a macro moves just outside the macro edge that is nearest, in sum,
+to its connections, since legalization would otherwise put it on either
+side of an SRAM. A new connection that spans more than 400 um, or has pins
+on both sides of a macro, is driven by a sg13g2_buf_8 beside its driver,
+because the patch's cells are of the smallest size and the repair stage
+after it only resizes.
 
 Routed gates that then drive nothing are removed, with their antenna
 diodes. A new register becomes a scan flip-flop of the name that synthesis
@@ -845,10 +857,17 @@ The nets that a patch or repair routes again are longer than the base's
 repair nets and can break the antenna rule again, and the router keeps its
 first view of the block within a session. Each antenna round therefore runs
 in a session of its own (eco_antenna.tcl), and make repeats rounds, up to
-four, until one finds no violation. A routing that ends with router markers
-hands their nets on to the next round, which routes them again, the held
-ones among them too, and a stage fails only if markers or violations remain
-after the last round.
+six, until one finds no violation and no marker net, so the last round only
+checks. A routing that ends with router markers hands their nets on to the
+next round, which routes them again, the held ones among them too.
+
+The router's check inside a session does not see every spacing to a held
+wire, so the finishing step checks the saved database in a session of its
+own (check_layout.tcl). A marker there that names a net the stage routed is
+new. Its routed nets are handed on to up to two more rounds
+(eco_markers.tcl), and if a new marker remains after them, its held nets
+go too. A stage fails if a new marker remains after the third finishing
+pass, or markers or violations after the last round.
 
 13.4 Sign-off of a Revision
 ---------------------------
@@ -866,35 +885,36 @@ are handed off.
 13.5 Results
 ------------
 
-The hold timeout was built on the routed base in run eco1-1. The patch tool
-added 189 cells, 159 of logic and 30 fanout buffers, and removed 24; no
-unchanged cell moved. The patch's routing left one router marker, and three
-antenna rounds followed: 16 violations and the marker's two nets, then 2
-violations and the same two nets, then none. The repair stage added two hold
-buffers and ended with hold at +0.029 ns.
+The hold timeout was first built on the routed base in run eco1-1. Its
+second layout added 234 cells and passed the structure, frozen, placement,
+routing and antenna checks, but failed equivalence on 15 registers whose
+data a one-gate net substitution had made right on 4,096 random patterns
+only. That led to the proof of section 13.2, which refutes exactly those 15
+registers in the first round of the same patch.
 
-That layout is not a valid ECO. Sign-off's structure check found two
-combinational loops, where a net given a new function read a signal that
-the tool had realized from nets the same net drives, and four pins drove
-nine loads. The tool now undoes such a substitution, checks the whole
-patched netlist for loops and prefers equal routed nets with room for a
-load. Its second layout added 234 cells and removed 49, with none moved,
-and passed the structure, frozen, placement, routing and antenna checks,
-but failed equivalence on the 15 registers whose data it built by forcing
-the old net, so a match found by random simulation alone is wrong there. The
-count stays over the goal of 150 in every attempt: the clear of the 64
-merge-data bits alone needs 64 gates, because the base's merge logic carries
-no per-bit net of the new-data select.
+Run eco1-2 built the proved patch of 404 cells: 9 registers, 64 gates that
+clear the merge data, 22 fanout buffers, 42 drive buffers and 267 cells of
+other logic, with none of the base's cells moved by the patch. Its first
+layout read -4.14 ns, because cells placed at the middle of what they
+connect were legalized on both sides of the offset-table SRAM and weak
+cells drove the detours round it. Cells are now kept clear of macros and
+long connections are driven by a buffer, which brought the patch stage to
+-1.258 ns. The repair stage's setup repair, which stopped with signal 11
+in ``GlobalRouter::addDirtyNet`` on the patched database, runs with the
+global router started around it (flow/eco_revision.tcl), and repairs to a
+margin of 0.1 ns since sign-off read its first result 34 ps worse. The
+revision ended at +0.016 ns of setup and +0.037 ns of hold at sign-off.
 
-The repair stage's setup repair was left out: ``repair_timing -setup`` stops
-with signal 11 at its first move on the patched database, with its full move
-list, without buffer removal and with size-up alone, while hold repair on
-the same database runs. In the first layout the 12 setup misses, the worst
-at -0.285 ns, lie on the host request FIFO's read crossing
-(``u_request_fifo.rd_gray``, bounded by a maximum delay), whose logic the
-walk's hold-off of host table grants lengthens. In the second the worst,
--1.794 ns, runs through the copied table-row cone, placed between the
-engine and the offset table.
+The count stays over the goal of 150 in every attempt (189 and 234 in run
+eco1-1, both not equivalent, and 404 proved). The clear of the 64 merge-data
+bits alone needs 64 gates, because the base's merge logic carries no per-bit
+net of the new-data select, and the host hold-off cones are copied where
+every cheaper patch was refuted.
 
-The transmit guard band has no layout yet. Against the base's routed
-netlist the patch tool builds it with about 110 cells (run eco2-0).
+The transmit guard band adds 252 cells to revision eco1 by the tool's
+proved patch: 11 registers, the new start and skip logic, and 35 drive
+buffers. Random simulation alone took all 297 changed scheduler registers
+as unchanged, so the first round's patch left them as they were. The
+counterexamples of its proof, added to the patterns, show the new function
+to simulation, and the second round builds it with substitutions on the
+routed start and skip nets.

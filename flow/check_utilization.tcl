@@ -32,9 +32,10 @@ proc utilization {odb} {
     return [list $core_area $cell_area $macro_area $cells]
 }
 
+# An ECO revision starts from the base's floorplan
 set failed 0
-foreach {stage limit} [list 2_1_floorplan {} $::env(CHECK_STAGE) $max_utilization] {
-    set odb $build_dir/$stage.odb
+foreach {stage odb limit} [list 2_1_floorplan $::env(FLOORPLAN_DB) {} \
+        $::env(CHECK_STAGE) $build_dir/$::env(CHECK_STAGE).odb $max_utilization] {
     if {![file exists $odb]} {
         fail "$odb is missing"
     }

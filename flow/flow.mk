@@ -265,8 +265,10 @@ power-sources: $(FLOW_BUILD)/2_3_pdn.odb
 # shape on TopMetal2 in its GDS
 CHECK_STAGE ?= $(SIGNOFF_STAGE)
 
+FLOORPLAN_DB ?= $(FLOW_BUILD)/2_1_floorplan.odb
+
 utilization-check: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	FLOW_SET="$(CHECK_SET)" CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) \
+	FLOW_SET="$(CHECK_SET)" CHECK_STAGE=$(CHECK_STAGE) FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD) \
 	    -log $(FLOW_BUILD)/check_utilization_$(CHECK_STAGE).log flow/check_utilization.tcl
 
 gds-check: $(FLOW_BUILD)/$(CHECK_STAGE).gds

@@ -21,6 +21,7 @@ FROZEN_SOURCES := $(shell python3 -c 'import glob, json; print(" ".join(f for p 
 BENCH_SOURCES  := $(sort $(wildcard model/*.sv tb/*.sv))
 PATCH_DIR      := $(FLOW_BUILD)/patch
 KIT_CELL_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOORPLAN_DB   := $(BUILD)/flow/base/2_1_floorplan.odb
 
 .PHONY: sources patch eco-start
 
