@@ -315,5 +315,27 @@ functional mode.
 9 Revisions
 ===========
 
-This edition covers revision ctc-base. The ECO revisions ctc-eco1 and
-ctc-eco2 are described here once they are signed off.
+Two ECO revisions follow the base on its routed database, applied in order.
+Neither moves a pin, changes the outline, the power straps or the clock
+entry, or adds a port, so sections 2 to 7 hold for both. Their function is
+given in the Pingyao-CTC Block Specification, sections 9 and 10, and the
+host's view of the hold timeout in the Pingyao-CTC Interface, section 3.3.
+
+The table below lists the revisions and the database of each.
+
+============  ===================================  ==============================  ==========
+Revision      Function                             Database                        Run
+============  ===================================  ==============================  ==========
+ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     clean-1
+ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     eco1-2
+ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     eco2-1
+              band
+============  ===================================  ==============================  ==========
+
+The revision handed off with the base is ctc-eco2. ``make revision-views
+REVISION=eco2`` builds its views in the same form as section 8, from its
+repair stage. Its timing at the ports differs from the base's only by the
+patch's cells and resizes near the scheduler and the offset table, so the
+port budgets of section 5 are unchanged. The ECO size goal of the
+requirements (at most 150 cells added) is not met by either revision, as
+listed with the sign-off results in the README.

@@ -510,6 +510,31 @@ to the gate simulation, which runs every run of the bench from three
 random starts and from all ones, and to the four-state check of section
 3.2. A random point of the RTL runs is a state reached by seeded traffic.
 
+2.7 Revisions
+-------------
+
+The bench of each ECO revision is the base's with that revision's cases
+(specification, sections 9 and 10), applied to the patched copy in the
+same twelve runs. The table below gives the figures of the whole sign-off
+runs eco1-2 and eco2-1.
+
+=========================  ==========================  ==========================
+Figure                     eco1                        eco2
+=========================  ==========================  ==========================
+Runs passed                12 of 12                    12 of 12
+refresh_cycles             1,181                       1,181
+Lines covered              99.18% (1,698 of 1,712)     99.19% (1,705 of 1,719)
+Branches covered           98.95% (849 of 858)         98.96% (852 of 861)
+Mutants caught, all        26 of 30                    26 of 30
+Mutants caught, control    16 of 20                    16 of 20
+=========================  ==========================  ==========================
+
+The survivors are those of section 2.3 under the draw's new numbers, and
+one more. Mutant 28 holds the offset table's host grant on (``~eng_we``
+stuck at 1 in ``host_grant & ~eng_we``), so a host request is granted in a
+cycle in which the walk writes an entry. No run makes the two meet in one
+cycle, and no case or proof covers it yet. It is a listed miss.
+
 3 Netlist Checks
 ================
 

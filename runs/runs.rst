@@ -36,4 +36,6 @@ signoff-6   6e4ad6a      sign-off   +0.070    0.000     +0.045     0         0  
 eco1-1      127fd14      sign-off   -1.794    -9.175    +0.032     0         0    1,960,968   ECO 1 patch: 234 cells, equiv and size fail
 eco2-0      127fd14      bench                                                                ECO 2 patch: bench passes, 110-cell estimate
 antenna-1   b2caeee      repair                                                               two forced antenna rounds, third clean
+eco1-2      e67b367      sign-off   +0.016    0.000     +0.037     0         0    1,962,603   ECO 1 proved, 406 cells; all but size pass
+eco2-1      e67b367      sign-off   +0.104    0.000     +0.037     0         0    1,966,150   ECO 2 proved, 252 cells; all but size pass
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -14,16 +14,16 @@ macros.
 ## Status
 
 The RTL is frozen at commit 67a36bf (runs/freeze.rst) and the base is signed
-off. Release 1.0 is not declared: revision `eco1` is laid out on the routed
-base but its layout is not yet a valid ECO, and `eco2` is specified,
-patched and bench-tested but has no layout yet. The misses stand in
-signoff/pending.
+off. Both ECOs are laid out on the routed database as scripted, proved
+patches and pass every sign-off check but the ECO size goal, which stands in
+signoff/pending, so neither is signed off (SIGNOFF OPEN). Release 1.0 is not declared, because the release bars allow
+nothing open.
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
 | `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass; repeats exactly from an empty build folder | clean-1, signoff-6 |
-| `eco1` | hold timeout (specification, section 9) | bench passes; laid out twice by the patch and repair stages, frozen items unchanged and no cell moved, but neither layout is valid: the second fails equivalence on 15 registers, setup by 1.794 ns and the 150-cell goal with 234 | eco1-1 |
-| `eco2` | eco1 and the transmit guard band (specification, section 10) | bench passes on RTL; the patch tool's estimate is 110 cells; no layout | eco2-0 |
+| `eco1` | hold timeout (specification, section 9) | every sign-off check and own check passes but the ECO size goal (406 cells against 150), which stands open; equivalence proved at sign-off | eco1-2 |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | every sign-off check and own check passes but the ECO size goal (252 cells against 150), which stands open; hand-off views built | eco2-1 |
 
 `make signoff` builds and signs off `base`, `eco1` and `eco2` in turn, each
 through its own stages and own checks, and fails if any fails. The base's
@@ -51,7 +51,9 @@ unless a row says otherwise.
 | Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-1 |
 | TopMetal2 shapes | none | none | signoff-6 (own check) |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
-| ECO 1 size | at most 150 added, 400 moved | 234 added, 0 moved (second layout); 189 in a first layout with two loops | eco1-1 |
+| ECO 1 size | at most 150 added, 400 moved | 406 added, 3 moved | eco1-2 |
+| ECO 2 size | at most 150 added, 400 moved | 252 added, 2 moved | eco2-1 |
+| ECO timing, setup and hold | WNS 0 | eco1 +0.016/+0.037 ns, eco2 +0.104/+0.037 ns | eco1-2, eco2-1 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -79,7 +81,7 @@ Debian's packages.
 | `make REVISION=eco1 patch` | the patched sources, the functional patch and repair on the revision before, and the GDS |
 | `make views` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode of `base` and `eco2` in build/views/ |
 | `make release` | `signoff run --release` on `base` and `eco2` |
-| `make formal` | the SBY proofs of surviving mutants, outside CI |
+| `make formal` | the SBY proofs and runs on surviving mutants, outside CI |
 | `make antenna-rounds-test` | two forced antenna rounds on a copy of the base's repair stage |
 | `make clock-check`, `utilization-check`, `gds-check`, `scan-check`, `xcheck` | the own checks one by one |
 | `make eco` | the repair stage on the routed database and its GDS |
@@ -97,16 +99,16 @@ The test command of CI is `make ci`.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO patch tool, and the make rules |
 | `eco/` | the RTL, model and bench patches of the two ECOs, applied in order to a copy |
-| `formal/` | SBY proofs that two surviving mutants leave the ports unchanged |
+| `formal/` | SBY proofs that four surviving mutants leave their units' ports unchanged, and runs that show three others change them |
 | `signoff/` | sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
 | `doc/` | specification, interface, implementation, integration notes, verification plan, design review and model-checking record |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures |
 
 ## Open items
 
-- Release 1.0 (`base` and `eco2` signed off) is not declared.
-- `eco1` (signoff/pending): its second layout fails equivalence on 15 registers, because the patch tool's forced-net step or a match found by simulation alone is wrong; setup is 1.794 ns short on a copied table-row cone, and `repair_timing -setup` crashes on the patched database; 234 cells against the goal of 150 after two RTL structures and three patch methods (run record eco1-1, implementation section 13.5).
-- `eco2`: no layout; its patch would add about 110 cells by the tool's estimate.
-- Five surviving mutants (17, 27, 92, 103, 104) have neither a port-visible test nor a proof (Verification Plan, section 2.3); mutants 15 and 108 are proved.
+- Release 1.0 is not declared: the release bars allow nothing open, and the ECO size goal is open on both revisions.
+- ECO size (signoff/pending): eco1 adds 406 cells and eco2 252 against at most 150 each. For eco1, two RTL structures and four patch methods were tried; the two smaller layouts (189 and 234 cells) were not equivalent, and the proved patch needs 64 gates for the merge-data clear, 64 buffers for fanout and long connections, and plain copies of the host hold-off cones (run records eco1-1 and eco1-2, implementation section 13.5).
+- The eco1 patch stage was finished by hand from its fifth antenna round with the committed scripts, and its stamps were renewed without a rebuild when the patch tool changed (its eco1 patch is byte-identical). A rebuild of both revisions from an empty build folder has not been run.
+- Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3). Revision eco1's RTL adds survivor 28 (the offset table's host grant not blocked by an engine write), which no test kills yet.
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
