@@ -11,7 +11,7 @@ SIGNOFF     := $(SIGNOFF_RUN) -D revision=$(REVISION)
 
 export TMPDIR := /tmp
 
-.PHONY: help bench function early ci ci-function ci-flow signoff signoff-revision release model formal clean
+.PHONY: help bench function early ci ci-function ci-flow signoff signoff-revision signoff-layout signoff-checks release model formal clean
 
 help:
 	@echo "make bench      sign-off lock, design and bench checks"
@@ -64,24 +64,51 @@ ci:
 # Every revision in order, each one's layout to GDS (the base through its
 # repair stage, an ECO revision through its patch and repair on the
 # revision before), the sign-off run, then the project's own checks of that
-# stage's layout and netlist. Every step runs, and the target fails if any
-# of them failed. SIGNOFF_ARGS=--record renews the recorded figures in
-# runs/signoff.csv.
-REVISIONS    := base eco1 eco2
-OWN_CHECKS   := clock-check utilization-check gds-check scan-check xcheck
-SIGNOFF_ARGS ?=
+# stage's layout and netlist. The layouts are built one after another on
+# the flow's cores (FLOW_CPUS, THREADS), and each revision's sign-off and
+# own checks run on cores of their own (CHECK_CPUS, CHECK_THREADS) as soon
+# as its layout is built, one revision at a time, beside the next layout.
+# Every step runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
+REVISIONS     := base eco1 eco2
+OWN_CHECKS    := clock-check utilization-check gds-check scan-check xcheck
+SIGNOFF_ARGS  ?=
+CHECK_CPUS    ?= 8-14
+CHECK_THREADS ?= 7
+QUEUE         := $(BUILD)/signoff/queue
+REVISION_MAKE := env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE)
 
 signoff:
+	rm -rf $(QUEUE)
+	mkdir -p $(QUEUE)
+	{ for revision in $(REVISIONS); do \
+	      if $(REVISION_MAKE) signoff-layout REVISION=$$revision > $(QUEUE)/$$revision.log 2>&1; \
+	      then echo pass > $(QUEUE)/$$revision; else echo fail > $(QUEUE)/$$revision; fi; \
+	  done; } & \
+	layouts=$$!; \
 	status=0; \
 	for revision in $(REVISIONS); do \
-	    env -u FLOW_BUILD -u FLOW_SOURCES $(MAKE) signoff-revision REVISION=$$revision || status=1; \
+	    while [ ! -f $(QUEUE)/$$revision ]; do sleep 20; done; \
+	    tail -n 5 $(QUEUE)/$$revision.log; \
+	    if [ "$$(cat $(QUEUE)/$$revision)" != pass ]; then \
+	        echo "LAYOUT FAILED: $$revision (log $(QUEUE)/$$revision.log)"; status=1; continue; \
+	    fi; \
+	    $(REVISION_MAKE) signoff-checks REVISION=$$revision THREADS=$(CHECK_THREADS) FLOW_CPUS=$(CHECK_CPUS) || status=1; \
 	done; \
+	wait $$layouts; \
 	exit $$status
 
+# One revision: its layout, then its sign-off and own checks
 signoff-revision:
+	$(MAKE) signoff-layout
+	$(MAKE) signoff-checks
+
+signoff-layout:
 	$(MAKE) $(FLOW_BUILD)/$(SIGNOFF_STAGE).gds netlist
+
+signoff-checks:
 	status=0; \
-	$(SIGNOFF) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
+	$(FLOW_PIN) $(SIGNOFF) -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ctc-$(REVISION) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check CLOCK_STAGE=$(SIGNOFF_STAGE) CHECK_STAGE=$(SIGNOFF_STAGE) \
 	        NETLIST=$(BUILD)/flow/$(REVISION)/$(SIGNOFF_STAGE).v || \
