@@ -843,9 +843,12 @@ Routed gates that then drive nothing are removed, with their antenna
 diodes. A new register becomes a scan flip-flop of the name that synthesis
 gave it, on the clock leaf of the nearest routed register with the same
 root and enable that has fewer than eight sinks, and in front of the nearest
-register of a chain on its clock, at most one new register in front of each
-and chains with fewer new ones first, so that the 16 chains stay within two
-flip-flops of each other. patch.tcl applies the result with odb calls,
+register of a chain on its clock, at most one new register in front of each.
+Distance counts 200 um more on a chain for each new register it has already
+taken. That weighs the new registers, not the chains' lengths, so the
+balance of the base (525 or 526 flip-flops on each clk_core chain) is not
+kept: the clk_core chains hold 525 to 528 in eco1 and 525 to 530 in eco2
+(run clean-2). The shift takes 4 cycles more than the base's at most. patch.tcl applies the result with odb calls,
 places the new cells at the middle of what they connect, legalizes them with
 every other cell locked, and routes only the nets whose pins changed, with
 the other wires held as special wires (section 11.3).
@@ -877,10 +880,12 @@ names design.json. An ECO revision's names its patched design.json and holds
 the ``[frozen]`` table against the signed-off database of the revision
 before, with pins, pin order, outline and clock tree kept and the
 TopMetal1 power straps and their vias unchanged, and goals of at most 150
-cells added and 400 cells moved. ``make signoff`` builds and signs off
-``base``, ``eco1`` and ``eco2`` in turn, each with the own checks, and
-``make release`` runs ``signoff run --release`` on the two revisions that
-are handed off.
+cells added and 400 cells moved. ``make signoff`` builds the layouts of
+``base``, ``eco1`` and ``eco2`` in turn on cores 0 to 7, and signs off each
+revision with its own checks on cores 8 to 14 as soon as its layout is
+built, one revision at a time, so that a sign-off run overlaps the next
+layout. ``make release`` runs ``signoff run --release`` on the two
+revisions that are handed off.
 
 13.5 Results
 ------------
@@ -918,3 +923,17 @@ as unchanged, so the first round's patch left them as they were. The
 counterexamples of its proof, added to the patterns, show the new function
 to simulation, and the second round builds it with substitutions on the
 routed start and skip nets.
+
+Run eco2-2 measured seven other RTL structures of the guard band with the
+patch tool alone, and the smallest proved patch was 203 cells. It showed two
+weaknesses of the tool. After a refuted substitution the tool takes one step
+down its order and tries no other signal, so a structure whose cheapest
+matching signal is wrong falls to plain cone copies of about 1,600 cells.
+It also spreads new registers over the scan chains by a penalty for each
+register a chain has already taken, so links that cross an SRAM get a drive
+buffer where a link without a crossing lies within 34 um.
+
+Run clean-2 rebuilt the base, eco1 and eco2 from an empty build folder with
+``make signoff``. The repair stages of all three are identical to those of
+runs clean-1, eco1-2 and eco2-1. eco1's patch took nine antenna rounds over
+three finishing passes, as the make rule now runs them.

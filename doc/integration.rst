@@ -326,11 +326,35 @@ The table below lists the revisions and the database of each.
 ============  ===================================  ==============================  ==========
 Revision      Function                             Database                        Run
 ============  ===================================  ==============================  ==========
-ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     clean-1
-ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     eco1-2
-ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     eco2-1
+ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     clean-2
+ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     clean-2
+ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     clean-2
               band
 ============  ===================================  ==============================  ==========
+
+The table below gives what each revision changes at the ports and in the
+registers, against the base.
+
+=========================  ======================================  ======================================
+Item                       ctc-eco1                                ctc-eco2
+=========================  ======================================  ======================================
+Ports, pins, clocks        unchanged                               unchanged
+Offset table window        ``lost_count`` and ``fault`` in bits    as ctc-eco1
+                           26:23 and 27 of the high word
+                           (Interface, section 3.3)
+Configuration records      type 0x16 sets the hold timeout limit,  as ctc-eco1
+                           reset 0 (timeout off)
+Transmit start             as the base                             a frame starts only if its window
+                                                                   covers its time on the wire
+                                                                   (specification, section 10)
+New registers              9: ``u_config.timeout_limit[3:0]``,     11 more: ``u_scheduler.wire_beats``
+                           ``u_engine.front_clear``,
+                           ``u_engine.issue_clear[1:0]``,
+                           ``u_engine.u_lookup.cfg_seen``,
+                           ``u_offset_table.u_sram.walk_masked``
+Scan                       16 chains; clk_core chains of 525 to    clk_core chains of 525 to 530
+                           528 flip-flops (base 525 or 526)        flip-flops
+=========================  ======================================  ======================================
 
 The revision handed off with the base is ctc-eco2. ``make revision-views
 REVISION=eco2`` builds its views in the same form as section 8, from its

@@ -524,7 +524,7 @@ Figure                     eco1                        eco2
 Runs passed                12 of 12                    12 of 12
 refresh_cycles             1,181                       1,181
 Lines covered              99.18% (1,698 of 1,712)     99.19% (1,705 of 1,719)
-Branches covered           98.95% (849 of 858)         98.96% (852 of 861)
+Branches covered           98.95% (849 of 858)         98.95% (852 of 861)
 Mutants caught, all        26 of 30                    26 of 30
 Mutants caught, control    16 of 20                    16 of 20
 =========================  ==========================  ==========================

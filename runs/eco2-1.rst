@@ -78,7 +78,7 @@ Cells resized, moved        13, 3         4, 2
 Nets routed again           1,722         768
 Utilization                 55.9%         56.0%
 Power, workload (mW)        69.8          69.9
-Lines, branches covered     99.18, 98.95  99.19, 98.96
+Lines, branches covered     99.18, 98.95  99.19, 98.95
 Mutants caught              26/30, 16/20  26/30, 16/20
 ==========================  ============  ============
 

@@ -11,24 +11,31 @@ macros.
 
 ![Routed layout, run route-5](runs/route-5.png)
 
-## Status
+## Status and Release 1.0
 
-The RTL is frozen at commit 67a36bf (runs/freeze.rst) and the base is signed
-off. Both ECOs are laid out on the routed database as scripted, proved
-patches and pass every sign-off check but the ECO size goal, which stands in
-signoff/pending, so neither is signed off (SIGNOFF OPEN). Release 1.0 is not declared, because the release bars allow
-nothing open.
+Release 1.0 is `ctc-base` and `ctc-eco2` at commit f61700a, as `make
+signoff` rebuilt them from a clean checkout with an empty build folder in run
+clean-2. The RTL of the base is frozen at commit 67a36bf (runs/freeze.rst).
+
+- `ctc-base` is signed off: SIGNOFF PASS, with every own check passing.
+- `ctc-eco2` is **not signed off**. Every sign-off check and own check
+  passes except the ECO size goal (252 cells added against at most 150),
+  which stands open in signoff/pending, so its verdict is SIGNOFF OPEN and
+  `signoff run --release` fails on it. It is handed off from its routed
+  database, the best one built, with that goal open.
+- `ctc-eco1`, the revision between them, is in the same state with 406
+  cells added.
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
-| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass; repeats exactly from an empty build folder | clean-1, signoff-6 |
-| `eco1` | hold timeout (specification, section 9) | every sign-off check and own check passes but the ECO size goal (406 cells against 150), which stands open; equivalence proved at sign-off | eco1-2 |
-| `eco2` | eco1 and the transmit guard band (specification, section 10) | every sign-off check and own check passes but the ECO size goal (252 cells against 150), which stands open; hand-off views built | eco2-1 |
+| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass, `--release` passes; repeats exactly from an empty build folder | clean-2 (also clean-1, signoff-6) |
+| `eco1` | hold timeout (specification, section 9) | SIGNOFF OPEN: every check passes but the ECO size goal (406 cells against 150); equivalence proved at sign-off | clean-2 (layout of eco1-2) |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | SIGNOFF OPEN: every check passes but the ECO size goal (252 cells against 150); hand-off views built | clean-2 (layout of eco2-1) |
 
-`make signoff` builds and signs off `base`, `eco1` and `eco2` in turn, each
-through its own stages and own checks, and fails if any fails. The base's
-figures below come from runs clean-1 and signoff-6 on commit 67a36bf's RTL,
-unless a row says otherwise.
+Both ECO layouts rebuilt in run clean-2 are identical to those of runs
+eco1-2 and eco2-1, so the figures of those runs stand. The base's figures
+below come from runs clean-2 and signoff-6 on commit 67a36bf's RTL, unless
+a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,16 +51,33 @@ unless a row says otherwise.
 | Static IR drop, each rail | 3% | VDD 0.11%, VSS 0.09% | signoff-6 |
 | DRC and LVS by the kit's decks | clean | clean | signoff-6 |
 | Power, workload at typical corner | reported | 69.7 mW | signoff-6 |
-| Router markers, antennas | 0 | 0, 0 | clean-1 |
+| Router markers, antennas | 0 | 0, 0 | clean-2 |
 | Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-6 (own check) |
 | Four-state reset | no unknown output | 21 outputs known after reset | signoff-6 (own check) |
 | Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-6 |
-| Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-1 |
+| Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-2 |
 | TopMetal2 shapes | none | none | signoff-6 (own check) |
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
-| ECO 1 size | at most 150 added, 400 moved | 406 added, 3 moved | eco1-2 |
-| ECO 2 size | at most 150 added, 400 moved | 252 added, 2 moved | eco2-1 |
-| ECO timing, setup and hold | WNS 0 | eco1 +0.016/+0.037 ns, eco2 +0.104/+0.037 ns | eco1-2, eco2-1 |
+
+The table below gives the figures of the two ECO revisions from run
+clean-2, whose layouts are those of runs eco1-2 and eco2-1.
+
+| Target | Limit | eco1 | eco2 |
+|---|---|---|---|
+| Cells added, moved | at most 150, 400 | **406**, 3 (open) | **252**, 2 (open) |
+| Cells removed, resized | reported | 109, 13 | 0, 4 |
+| Equivalence with the revision's RTL | proved | proved | proved |
+| Frozen pins, outline, clock tree, TopMetal1 | unchanged | unchanged | unchanged |
+| Setup, slow corner; hold, fast corner | WNS 0 | +0.016 ns, +0.037 ns | +0.104 ns, +0.037 ns |
+| Bench runs, refresh cycles | all pass, at most 1,400 | 12 of 12, 1,181 | 12 of 12, 1,181 |
+| Line and branch coverage | at least 90% | 99.18%, 98.95% | 99.19%, 98.95% |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| DRC, LVS, antennas, router markers | clean | clean | clean |
+| Static IR drop | 3% | 0.11% | 0.11% |
+| Power, workload | reported | 69.8 mW | 69.9 mW |
+| clk_core insertion and skew, slow | 2.7 ns, 0.6 ns | 2.439/0.558 ns | 2.439/0.557 ns |
+| Utilization, final | at most 70% | 55.9% | 56.0% |
+| Scan | 16 chains | 16, clk_core chains of 525 to 528 | 16, clk_core chains of 525 to 530 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -77,7 +101,7 @@ Debian's packages.
 | `make place-check` | the placed design against the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make gds` | clock tree, routing, final database and GDS after placement |
-| `make signoff` | every revision in turn: its flow to GDS, the whole `signoff run` and the own checks (hours) |
+| `make signoff` | every revision's flow to GDS in turn on cores 0 to 7, and beside it each revision's whole `signoff run` and own checks on cores 8 to 14 (hours) |
 | `make REVISION=eco1 patch` | the patched sources, the functional patch and repair on the revision before, and the GDS |
 | `make views` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF by corner and SDC by mode of `base` and `eco2` in build/views/ |
 | `make release` | `signoff run --release` on `base` and `eco2` |
@@ -106,9 +130,8 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- Release 1.0 is not declared: the release bars allow nothing open, and the ECO size goal is open on both revisions.
-- ECO size (signoff/pending): eco1 adds 406 cells and eco2 252 against at most 150 each. For eco1, two RTL structures and four patch methods were tried; the two smaller layouts (189 and 234 cells) were not equivalent, and the proved patch needs 64 gates for the merge-data clear, 64 buffers for fanout and long connections, and plain copies of the host hold-off cones (run records eco1-1 and eco1-2, implementation section 13.5).
-- The eco1 patch stage was finished by hand from its fifth antenna round with the committed scripts, and its stamps were renewed without a rebuild when the patch tool changed (its eco1 patch is byte-identical). A rebuild of both revisions from an empty build folder has not been run.
+- `ctc-eco1` and `ctc-eco2` are not signed off: the ECO size goal (signoff/pending) is open on both, so `signoff run --release` fails on `ctc-eco2`. eco1 adds 406 cells and eco2 252 against at most 150 each. For eco1, two RTL structures and four patch methods were tried; the two smaller layouts (189 and 234 cells) were not equivalent, and the proved patch needs 64 gates for the merge-data clear, 64 buffers for fanout and long connections, and plain copies of the host hold-off cones (run records eco1-1 and eco1-2, implementation section 13.5). For eco2, seven RTL structures of the guard band gave 203 cells at best by the patch alone, because the routed netlist carries no copy of the frame's length in beats and the patch tool's placement and scan-chain choice add 35 drive buffers (run records eco2-1 and eco2-2).
+- Scan balance of the revisions: the patch tool joins new flip-flops to the nearest chain with a penalty for the new ones a chain already holds, not by chain length, so the clk_core chains hold 525 to 528 flip-flops in eco1 and 525 to 530 in eco2 against 525 or 526 in the base (implementation section 13.2). The chain count stays 16 and every chain shifts.
 - Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3). Revision eco1's RTL adds survivor 28 (the offset table's host grant not blocked by an engine write), which no test kills yet.
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
