@@ -13,8 +13,9 @@ Run clean-2 is ``make signoff`` at commit f61700a in a fresh clone whose
 build folder was linked to an empty folder under /var/cache. It built the
 layouts of ``base``, ``eco1`` and ``eco2`` one after another on cores 0 to
 7 at eight threads, and ran each revision's ``signoff run`` and five own
-checks on cores 8 to 14 as soon as its layout was built. It then ran
-``signoff run --release`` on the base and ``make views``. A second build
+checks on cores 8 to 14 as soon as its layout was built. ``signoff run
+--release`` on the base and on eco2, and ``make views``, ran in the same
+build. A second build
 of the eco1 and eco2 layouts, on the base in this machine's working build
 folder, shared cores 8 to 14 during the first two hours, so the times below are longer than an idle
 machine gives. The whole run took 3 hours 42 minutes.
@@ -35,6 +36,7 @@ eco1, sign-off and own checks   43          8 to 14
 eco2, patch and repair          28          0 to 7
 eco2, sign-off and own checks   42          8 to 14
 base, ``--release``             20          8 to 14
+eco2, ``--release``             18          8 to 14
 views of base and eco2          4.5         0 to 7
 ==============================  ==========  ====================
 
@@ -51,7 +53,13 @@ The verdicts of ``signoff run`` were::
 DRC ran without the kit's extra rules, as the command does for a release of
 over 10,000 cells. The goals open on eco1 and eco2 are their cell counts,
 406 and 252 against at most 150, and stand in signoff/pending, so neither
-revision is signed off and ``--release`` was not run on eco2. Every own
+revision is signed off. ``signoff run --release`` on eco2 failed on that
+goal alone::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL ctc-eco2 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Every own
 check of the three revisions passed, with the figures below.
 
 ==========================  ==============  ==============  ==============

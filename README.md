@@ -15,13 +15,15 @@ macros.
 
 Release 1.0 is `ctc-base` and `ctc-eco2` at commit f61700a, as `make
 signoff` rebuilt them from a clean checkout with an empty build folder in run
-clean-2. The RTL of the base is frozen at commit 67a36bf (runs/freeze.rst).
+clean-2. The commits after it change only documents, run records and the
+wording of the pending list. The RTL of the base is frozen at commit 67a36bf
+(runs/freeze.rst).
 
 - `ctc-base` is signed off: SIGNOFF PASS, with every own check passing.
 - `ctc-eco2` is **not signed off**. Every sign-off check and own check
   passes except the ECO size goal (252 cells added against at most 150),
   which stands open in signoff/pending, so its verdict is SIGNOFF OPEN and
-  `signoff run --release` fails on it. It is handed off from its routed
+  `signoff run --release` fails on it (run clean-2). It is handed off from its routed
   database, the best one built, with that goal open.
 - `ctc-eco1`, the revision between them, is in the same state with 406
   cells added.
