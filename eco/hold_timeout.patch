@@ -3,8 +3,8 @@ in the offset table, timeout limit record, area clear at the limit.
 Apply with patch -p1 in the repository root.
 
 diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
---- base/model/ctc_model_pkg.sv	2026-12-26 00:47:05.938285366 +0000
-+++ eco1/model/ctc_model_pkg.sv	2026-12-26 00:47:05.948696092 +0000
+--- base/model/ctc_model_pkg.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/model/ctc_model_pkg.sv	2026-12-26 12:38:30.258516933 +0000
 @@ -176,6 +176,14 @@
          return int'(entry[54:44]);
      endfunction
@@ -99,8 +99,8 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
                  end
              end
 diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
---- base/rtl/ctc.sv	2026-12-26 00:47:05.936724243 +0000
-+++ eco1/rtl/ctc.sv	2026-12-26 00:47:05.944608655 +0000
+--- base/rtl/ctc.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/ctc.sv	2026-12-26 12:38:30.258775011 +0000
 @@ -350,6 +350,7 @@
      logic        ot_eng_gnt;
      logic        ot_eng_we;
@@ -169,8 +169,8 @@ diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
          .ot_rdata        (ot_eng_rdata),
          .even_req        (even_req),
 diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
---- base/rtl/offset_table.sv	2026-12-26 00:47:05.937069283 +0000
-+++ eco1/rtl/offset_table.sv	2026-12-26 00:47:05.945057685 +0000
+--- base/rtl/offset_table.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/offset_table.sv	2026-12-26 12:38:30.258931330 +0000
 @@ -14,8 +14,9 @@
  
      input  logic        eng_req,
@@ -254,8 +254,8 @@ diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
      assign host_rdata = mem_rdata;
  
 diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
---- base/rtl/refresh_edge.sv	2026-12-26 00:47:05.937176197 +0000
-+++ eco1/rtl/refresh_edge.sv	2026-12-26 00:47:05.945225668 +0000
+--- base/rtl/refresh_edge.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/refresh_edge.sv	2026-12-26 12:38:30.259006730 +0000
 @@ -24,7 +24,9 @@
      output logic        outstanding,
      output logic        ready,
@@ -268,8 +268,8 @@ diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
  
      logic fresh;
 diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
---- base/rtl/refresh_engine.sv	2026-12-26 00:47:05.937225392 +0000
-+++ eco1/rtl/refresh_engine.sv	2026-12-26 00:47:05.945324351 +0000
+--- base/rtl/refresh_engine.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/refresh_engine.sv	2026-12-26 12:38:30.259111228 +0000
 @@ -13,6 +13,8 @@
      // verilator lint_on UNUSEDSIGNAL
      input  logic        swap,
@@ -370,8 +370,8 @@ diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
      assign merge_result = (select_new & merge_new) | (select_base & merge_base);
  
 diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
---- base/rtl/refresh_lookup.sv	2026-12-26 00:47:05.937290569 +0000
-+++ eco1/rtl/refresh_lookup.sv	2026-12-26 00:47:05.945394043 +0000
+--- base/rtl/refresh_lookup.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/refresh_lookup.sv	2026-12-26 12:38:30.259279471 +0000
 @@ -8,6 +8,8 @@
      input  logic        swap,
      input  logic        cf_mode,
@@ -482,8 +482,8 @@ diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
              end
          end
 diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
---- base/rtl/sram_1p.sv	2026-12-26 00:47:05.937436323 +0000
-+++ eco1/rtl/sram_1p.sv	2026-12-26 00:47:05.945752176 +0000
+--- base/rtl/sram_1p.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/rtl/sram_1p.sv	2026-12-26 12:38:30.259418209 +0000
 @@ -3,8 +3,9 @@
  // ==========================================================================
  
@@ -648,7 +648,7 @@ diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
              .A_BIST_MEN  (1'b0),
 diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
 --- base/rtl/sram_request.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/rtl/sram_request.sv	2026-12-26 00:47:05.945861675 +0000
++++ eco1/rtl/sram_request.sv	2026-12-26 12:38:30.259491784 +0000
 @@ -0,0 +1,44 @@
 +// ==========================================================================
 +// sram_request.sv : next values of the SRAM request registers
@@ -695,8 +695,8 @@ diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
 +
 +endmodule
 diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
---- base/tb/ctc_tb.sv	2026-12-26 00:47:05.937939181 +0000
-+++ eco1/tb/ctc_tb.sv	2026-12-26 00:47:05.955270728 +0000
+--- base/tb/ctc_tb.sv	2026-12-26 12:37:49.000000000 +0000
++++ eco1/tb/ctc_tb.sv	2026-12-26 12:40:25.686003203 +0000
 @@ -922,7 +922,8 @@
          env.note($sformatf("C6 first word before its edge read: 2 cycles, %0d failures", env.failures - failures));
      endtask
@@ -715,7 +715,7 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
      endtask
  
      // ----------------------------------------------------------------------
-@@ -2334,6 +2336,245 @@
+@@ -2334,6 +2336,270 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -930,6 +930,30 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
 +        hold_reads();
 +    endtask
 +
++    // Host reads of used entries go on from the frames to the next cycle,
++    // so that they meet the walk's writes. Each burst takes the high word
++    // of an even entry and the low word of the next, so that no two reads
++    // in a row return the same entry.
++    task automatic hold_walk_reads(station_layout layout, bit [63:0] all);
++        host_txn txn;
++        int      cycle;
++        int      reads;
++        cycle = env.cycle;
++        reads = 0;
++        send_cycle(layout, all, $sformatf("c%0d", env.cycle));
++        while (env.cycle == cycle) begin
++            for (int pair = 2; pair < 15; pair++) begin
++                if (pair < 6 || pair >= 10) begin
++                    txn = env.read(16'(MAP_OFFSET + 16 * pair + 4), 1, 3'd2, BURST_INCR, 4'(pair));
++                end
++            end
++            host_wait(txn);
++            reads++;
++        end
++        require(reads >= 10, $sformatf("only %0d table reads through the walk", reads));
++        wait_t(1000);
++    endtask
++
 +    // The hold timeout from the reset value of the limit to its extremes,
 +    // run after a reset of both domains
 +    task automatic hold_run();
@@ -953,6 +977,7 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
 +        hold_edges(layout, all);
 +        hold_counts(layout, all);
 +        hold_limits(layout, all);
++        hold_walk_reads(layout, all);
 +        finish_checks();
 +        require(env.words_checked - checked >= 15 * 2048, $sformatf("only %0d front words checked in the hold timeout cases", env.words_checked - checked));
 +    endtask
