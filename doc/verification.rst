@@ -515,8 +515,8 @@ random starts and from all ones, and to the four-state check of section
 
 The bench of each ECO revision is the base's with that revision's cases
 (specification, sections 9 and 10), applied to the patched copy in the
-same twelve runs. The table below gives the figures of the whole sign-off
-runs eco1-2 and eco2-1.
+same twelve runs. The table below gives the figures of run function-3 on
+the netlists of run clean-2.
 
 =========================  ==========================  ==========================
 Figure                     eco1                        eco2
@@ -525,15 +525,18 @@ Runs passed                12 of 12                    12 of 12
 refresh_cycles             1,181                       1,181
 Lines covered              99.18% (1,698 of 1,712)     99.19% (1,705 of 1,719)
 Branches covered           98.95% (849 of 858)         98.95% (852 of 861)
-Mutants caught, all        26 of 30                    26 of 30
+Mutants caught, all        27 of 30                    27 of 30
 Mutants caught, control    16 of 20                    16 of 20
 =========================  ==========================  ==========================
 
-The survivors are those of section 2.3 under the draw's new numbers, and
-one more. Mutant 28 holds the offset table's host grant on (``~eng_we``
-stuck at 1 in ``host_grant & ~eng_we``), so a host request is granted in a
-cycle in which the walk writes an entry. No run makes the two meet in one
-cycle, and no case or proof covers it yet. It is a listed miss.
+The survivors are those of section 2.3 under the draw's new numbers.
+Mutant 28 of the revisions holds the offset table's host grant on
+(``~eng_we`` stuck at 1 in ``host_grant & ~eng_we``), so a host request is
+granted in a cycle in which the walk writes an entry. The ``copy_forward``
+run kills it with host reads of used entries from the frames of a cycle to
+the start of the next, in two-beat bursts that never read the same entry
+twice in a row. It survived runs eco1-2 and eco2-1, whose table reads all
+ended before receive close.
 
 3 Netlist Checks
 ================

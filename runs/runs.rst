@@ -40,4 +40,5 @@ eco1-2      e67b367      sign-off   +0.016    0.000     +0.037     0         0  
 eco2-1      e67b367      sign-off   +0.104    0.000     +0.037     0         0    1,966,150   ECO 2 proved, 252 cells; all but size pass
 eco2-2      f61700a      patch                                                                ECO 2 RTL variants: 203 cells at best
 clean-2     f61700a      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   three revisions from an empty build folder
+function-3  b000534      bench                                                                ECO bench kills mutant 28, 27 of 30
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -15,8 +15,9 @@ macros.
 
 Release 1.0 is `ctc-base` and `ctc-eco2` at commit f61700a, as `make
 signoff` rebuilt them from a clean checkout with an empty build folder in run
-clean-2. The commits after it change only documents, run records and the
-wording of the pending list. The RTL of the base is frozen at commit 67a36bf
+clean-2. The commits after it change documents, run records and the
+wording of the pending list, and add one case to the ECO bench (run
+function-3), which leaves every layout unchanged. The RTL of the base is frozen at commit 67a36bf
 (runs/freeze.rst).
 
 - `ctc-base` is signed off: SIGNOFF PASS, with every own check passing.
@@ -73,7 +74,7 @@ clean-2, whose layouts are those of runs eco1-2 and eco2-1.
 | Setup, slow corner; hold, fast corner | WNS 0 | +0.016 ns, +0.037 ns | +0.104 ns, +0.037 ns |
 | Bench runs, refresh cycles | all pass, at most 1,400 | 12 of 12, 1,181 | 12 of 12, 1,181 |
 | Line and branch coverage | at least 90% | 99.18%, 98.95% | 99.19%, 98.95% |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| Mutants caught (run function-3) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
 | DRC, LVS, antennas, router markers | clean | clean | clean |
 | Static IR drop | 3% | 0.11% | 0.11% |
 | Power, workload | reported | 69.8 mW | 69.9 mW |
@@ -134,6 +135,6 @@ The test command of CI is `make ci`.
 
 - `ctc-eco1` and `ctc-eco2` are not signed off: the ECO size goal (signoff/pending) is open on both, so `signoff run --release` fails on `ctc-eco2`. eco1 adds 406 cells and eco2 252 against at most 150 each. For eco1, two RTL structures and four patch methods were tried; the two smaller layouts (189 and 234 cells) were not equivalent, and the proved patch needs 64 gates for the merge-data clear, 64 buffers for fanout and long connections, and plain copies of the host hold-off cones (run records eco1-1 and eco1-2, implementation section 13.5). For eco2, seven RTL structures of the guard band gave 203 cells at best by the patch alone, because the routed netlist carries no copy of the frame's length in beats and the patch tool's placement and scan-chain choice add 35 drive buffers (run records eco2-1 and eco2-2).
 - Scan balance of the revisions: the patch tool joins new flip-flops to the nearest chain with a penalty for the new ones a chain already holds, not by chain length, so the clk_core chains hold 525 to 528 flip-flops in eco1 and 525 to 530 in eco2 against 525 or 526 in the base (implementation section 13.2). The chain count stays 16 and every chain shifts.
-- Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3). Revision eco1's RTL adds survivor 28 (the offset table's host grant not blocked by an engine write), which no test kills yet.
+- Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3).
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
