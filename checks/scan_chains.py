@@ -8,6 +8,7 @@ import re
 import sys
 
 CHAIN_COUNT = 16
+MAX_SPREAD = 1
 CLOCK_PORTS = ("clk_core", "clk_host")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+$")
@@ -367,6 +368,22 @@ def main():
 
     if failed:
         print(f"scan trace: FAIL, {failed} of {CHAIN_COUNT} chains not traced")
+        return 1
+
+    # Balance: the chains of one clock differ by at most one flop, as the
+    # stitching of the base leaves them, so that no chain sets the shift
+    # length for the others
+    lengths = {}
+    for members, clock in chains:
+        lengths.setdefault(clock, []).append(len(members))
+    unbalanced = []
+    for clock, counts in sorted(lengths.items()):
+        verdict = "PASS" if max(counts) - min(counts) <= MAX_SPREAD else "FAIL"
+        print(f"scan balance: {verdict}, {len(counts)} chains on {clock} hold {min(counts)} to {max(counts)} flops")
+        if verdict == "FAIL":
+            unbalanced.append(clock)
+    if unbalanced:
+        print(f"scan trace: FAIL, the chains on {', '.join(unbalanced)} differ by more than {MAX_SPREAD} flop")
         return 1
     write_include(arguments.include, chains)
     print(f"scan trace: PASS, {CHAIN_COUNT} chains traced")

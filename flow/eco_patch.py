@@ -476,6 +476,7 @@ class Bans:
         self.plain = set()
         self.changed = set()
         self.retried = set()
+        self.blamed = set()
         self.patterns = []
 
 
@@ -937,8 +938,8 @@ class Patch:
         self.connects.append((("new", name, "CLK"), ("base", self.base.pin(leaf, "CLK"))))
         self.log.append(f"register {name} clocked with {leaf} ({'same enable' if self.new_flops[name]['gated'] else 'free leaf, enable as a feedback mux'}), {best / 1000:.1f} um away")
 
-        # Scan: in front of the nearest register of a chain on the same root
-        chain, after = chains.insert(name, anchor, root)
+        # Scan: into a chain of the fewest registers on the same root
+        chain, after = chains.insert(name, anchor, root, self.macro_boxes)
         self.connects.append((("new", name, "SCE"), ("base", self.base.pin(after, "SCE"))))
         self.connects.append((("new", name, "SCD"), ("base", self.base.pin(after, "SCD"))))
         self.disconnects.append(("base_pin", after, "SCD", 0))
@@ -1551,11 +1552,13 @@ class Patch:
                       if item[1] == end[1] and (end[0] == "reg" or item[2:] == end[2:])]
             claims[end] = (cone[end] & refuted, substitutions, forced)
         retry = {end for end in failed if end not in self.bans.retried and not any(claims[end])}
+        blame = {end for end in failed if end not in self.bans.blamed and any(claims[end])}
         values = aig.simulate({lit for pair in pairs for lit in pair}, self.keys.value, MASK)
         missed = [pair for end, pair, good in zip(ends, pairs, results)
-                  if end in retry and not good and values[pair[0]] == values[pair[1]]]
+                  if end in retry | blame and not good and values[pair[0]] == values[pair[1]]]
         found = aig.counterexamples(missed[:COUNTEREXAMPLES])
-        self.log.append(f"proof: {len(retry)} refuted endpoints with no claim, {len(missed)} pairs missed by simulation")
+        self.log.append(f"proof: {len(retry)} refuted endpoints with no claim, {len(blame)} with claims tried again, "
+                        f"{len(missed)} pairs missed by simulation")
         if found:
             self.bans.patterns += found
             self.log.append(f"proof: {len(found)} counterexamples added to the patterns")
@@ -1567,6 +1570,13 @@ class Patch:
             self.bans.forced.update(forced)
             if end in retry and found:
                 self.bans.retried.add(end)
+                continue
+            # An endpoint refuted with claims behind it is tried once more
+            # at the same step, with those claims banned and its
+            # counterexamples in the patterns, so that it can take another
+            # substitution or match before it loses them all
+            if end in blame:
+                self.bans.blamed.add(end)
                 continue
             if end not in self.patched_ends:
                 self.bans.changed.add(end)
@@ -1740,11 +1750,19 @@ class Patch:
 # --------------------------------------------------------------------------
 
 class Chains:
-    def __init__(self, base, places, values, functions):
+    """The routed scan chains, each from its scan_in port through its
+    registers in order. A new register goes into a chain of the fewest
+    registers on its clock, so that the chains stay within one register of
+    each other as the base's are, at the place in that chain that lengthens
+    its wire least."""
+
+    def __init__(self, base, places, ports, values, functions):
         self.base = base
         self.places = places
         self.chain_of = {}
-        self.added = defaultdict(int)
+        self.previous = {}
+        self.spot = {}
+        self.length = defaultdict(int)
         self.fronted = set()
         following = {}
         heads = {}
@@ -1754,14 +1772,24 @@ class Chains:
                 continue
             if source[0] == "port" and source[1].startswith("scan_in"):
                 heads[source[2]] = name
+                port = ports.get(f"{source[1]}[{source[2]}]")
+                self.previous[name] = None
+                if port is not None:
+                    self.spot[("port", source[2])] = port
+                    self.previous[name] = ("port", source[2])
             elif source[0] in base.flops and source[1] == "Q":
                 following[source[0]] = name
+                self.previous[name] = source[0]
         for index, head in heads.items():
             name = head
             while name is not None and name not in self.chain_of:
                 self.chain_of[name] = index
+                self.length[index] += 1
                 name = following.get(name)
+        for name in self.chain_of:
+            self.spot[name] = (places[name]["x"], places[name]["y"])
         self.roots = {name: clock_of(base, values, base.pin(name, "CLK"))[0] for name in self.chain_of}
+        self.chain_root = {index: self.roots[head] for index, head in heads.items() if head in self.roots}
 
     def scan_source(self, bit, functions):
         """Driver of a scan input through buffers and delay cells."""
@@ -1777,23 +1805,46 @@ class Chains:
             return driver
         return None
 
-    def insert(self, name, anchor, root):
-        """Chain register that a new register goes in front of."""
+    def insert(self, name, anchor, root, boxes):
+        """Chain register that a new register goes in front of: in a chain
+        of the fewest registers on its clock, the one whose scan wire from
+        the register before it grows least by the detour through the new
+        register, each scan wire that will need a drive buffer (longer than
+        DRIVE_SPAN or round a macro) counted as DRIVE_SPAN more."""
+        chains = [index for index, chain_root in self.chain_root.items() if chain_root == root]
+        if not chains:
+            fail(f"no scan chain on clock {root} for {name}")
+        shortest = min(self.length[index] for index in chains)
+        allowed = {index for index in chains if self.length[index] == shortest}
+
+        def distance(one, other):
+            return abs(one[0] - other[0]) + abs(one[1] - other[1])
+
+        def long_hop(one, other):
+            return distance(one, other) > DRIVE_SPAN or crosses_macro([one, other], boxes)
+
         best = None
         for other, chain in self.chain_of.items():
-            if self.roots[other] != root or other not in self.base.flops or other in self.fronted:
+            if chain not in allowed or other not in self.base.flops or other in self.fronted:
                 continue
-            place = self.places[other]
-            distance = abs(place["x"] - anchor[0]) + abs(place["y"] - anchor[1]) + self.added[chain] * 200000
-            if best is None or distance < best[0]:
-                best = (distance, other, chain)
+            here = self.spot[other]
+            before = self.spot.get(self.previous.get(other))
+            hops = [(anchor, here)] + ([(before, anchor)] if before is not None else [])
+            cost = sum(distance(one, two) for one, two in hops) - \
+                (distance(before, here) if before is not None else 0)
+            cost += DRIVE_SPAN * sum(1 for one, two in hops if long_hop(one, two))
+            if best is None or (cost, other) < best[:2]:
+                best = (cost, other, chain)
         if best is None:
-            fail(f"no scan chain on clock {root} for {name}")
+            fail(f"no scan chain on clock {root} with room for {name}")
         _, other, chain = best
-        self.added[chain] += 1
+        self.length[chain] += 1
         self.fronted.add(other)
         self.chain_of[name] = chain
         self.roots[name] = root
+        self.spot[name] = anchor
+        self.previous[name] = self.previous.get(other)
+        self.previous[other] = name
         return chain, other
 
 
@@ -2061,7 +2112,7 @@ def main():
     for round_number in range(1, ROUNDS + 1):
         keys.set_patterns(bans.patterns)
         patch = Patch(base, reference, new, target, keys, places, ports, args.prefix, functions, bans)
-        chains = Chains(base, places, patch.base_value, functions)
+        chains = Chains(base, places, ports, patch.base_value, functions)
         patch.run(chains)
         patch.buffer_fanout()
         patch.drive_long_nets()
