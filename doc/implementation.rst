@@ -827,7 +827,10 @@ the order: first a patch with no substitution or forced net, then a plain
 copy of its cone. An endpoint refuted with no such claim behind it is one
 that simulation took as unchanged. Up to 64 counterexamples that z3 gives
 for those endpoints then replace the first patterns of the random words,
-and the endpoint is tried once more at the same step. A substitution may
+and the endpoint is tried once more at the same step. An endpoint refuted
+with claims behind it is also tried once more at the same step, with those
+claims banned and its counterexamples among the patterns, before it takes
+the next step down. A substitution may
 use a new signal whose cone costs up to 120 cells. The script is written
 only for a patch with nothing refuted, and the tool stops after 12 rounds.
 
@@ -842,13 +845,16 @@ after it only resizes.
 Routed gates that then drive nothing are removed, with their antenna
 diodes. A new register becomes a scan flip-flop of the name that synthesis
 gave it, on the clock leaf of the nearest routed register with the same
-root and enable that has fewer than eight sinks, and in front of the nearest
-register of a chain on its clock, at most one new register in front of each.
-Distance counts 200 um more on a chain for each new register it has already
-taken. That weighs the new registers, not the chains' lengths, so the
-balance of the base (525 or 526 flip-flops on each clk_core chain) is not
-kept: the clk_core chains hold 525 to 528 in eco1 and 525 to 530 in eco2
-(run clean-2). The shift takes 4 cycles more than the base's at most. patch.tcl applies the result with odb calls,
+root and enable that has fewer than eight sinks. It joins a chain of the
+fewest flip-flops on its clock, so that the chains stay within one
+flip-flop of each other as the base's are (525 or 526 on each clk_core
+chain). Within those chains it goes in front of the register whose scan
+links grow least by the detour through it, and each link that would need a
+drive buffer (over 400 um, or round a macro) counts 400 um more. At most
+one new register goes in front of each. The scan check (section 12) fails
+when the chains of one clock differ by more than one flip-flop, as they did
+in eco1 (525 to 528) and eco2 (525 to 530) of run clean-2, when the tool
+still chose the nearest chain. patch.tcl applies the result with odb calls,
 places the new cells at the middle of what they connect, legalizes them with
 every other cell locked, and routes only the nets whose pins changed, with
 the other wires held as special wires (section 11.3).
@@ -926,14 +932,38 @@ routed start and skip nets.
 
 Run eco2-2 measured seven other RTL structures of the guard band with the
 patch tool alone, and the smallest proved patch was 203 cells. It showed two
-weaknesses of the tool. After a refuted substitution the tool takes one step
-down its order and tries no other signal, so a structure whose cheapest
-matching signal is wrong falls to plain cone copies of about 1,600 cells.
-It also spreads new registers over the scan chains by a penalty for each
-register a chain has already taken, so links that cross an SRAM get a drive
-buffer where a link without a crossing lies within 34 um.
+weaknesses of the tool. After a refuted substitution the tool took one step
+down its order and tried no other signal, so a structure whose cheapest
+matching signal is wrong fell to plain cone copies of about 1,600 cells.
+It now tries once more at the same step with the refuted claims banned
+(section 13.2), which in eco1 took another wrong substitution (run
+eco1-3). The tool of that run also spread new registers over the scan chains by a
+penalty for each register a chain had already taken, so links that crossed
+an SRAM got a drive buffer where a link without a crossing lay within
+34 um.
 
 Run clean-2 rebuilt the base, eco1 and eco2 from an empty build folder with
 ``make signoff``. The repair stages of all three are identical to those of
 runs clean-1, eco1-2 and eco2-1. eco1's patch took nine antenna rounds over
 three finishing passes, as the make rule now runs them.
+
+Run eco1-3 measured nine RTL structures of the hold timeout with the patch
+tool alone, and the smallest proved patch was 318 cells. About 200 cells of
+every structure are fixed by the change itself (the merge-data clear, the
+mask-pin and scan buffers, and the registers). The refuted endpoints of the
+first round are right on the random patterns because the conditions that
+decide them are rare there: an entry's configuration write is set in 8 of
+4,096 patterns and a host table request in 13.
+
+Run signoff-7 built both revisions again with the chain choice of section
+13.2. Their clk_core chains hold 526 or 527 flip-flops in eco1 and 527 in
+eco2, and the shift is 3 cycles longer than the base's. The patches came to
+404 and 260 cells, with 53 and 45 drive buffers against 42 and 35, because
+the shortest chains lie farther from the new registers. A new register
+takes its scan enable from the register it goes in front of, so a far
+chain costs a buffer on that link as well as on the scan data. Both
+revisions pass every check but the size goal, at +0.079 and +0.021 ns of
+setup and +0.033 and +0.034 ns of hold. Run eco2-3 took the scan enable from the nearest
+register with room instead, which saved 6 cells in each revision by the
+patch tool alone, and with the guard band's structure v7 of run eco2-2
+brought eco2 to 202 cells. Neither was laid out.

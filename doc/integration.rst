@@ -326,9 +326,9 @@ The table below lists the revisions and the database of each.
 ============  ===================================  ==============================  ==========
 Revision      Function                             Database                        Run
 ============  ===================================  ==============================  ==========
-ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     clean-2
-ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     clean-2
-ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     clean-2
+ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     signoff-7
+ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     signoff-7
+ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     signoff-7
               band
 ============  ===================================  ==============================  ==========
 
@@ -352,8 +352,8 @@ New registers              9: ``u_config.timeout_limit[3:0]``,     11 more: ``u_
                            ``u_engine.issue_clear[1:0]``,
                            ``u_engine.u_lookup.cfg_seen``,
                            ``u_offset_table.u_sram.walk_masked``
-Scan                       16 chains; clk_core chains of 525 to    clk_core chains of 525 to 530
-                           528 flip-flops (base 525 or 526)        flip-flops
+Scan                       16 chains; clk_core chains of 526 or    clk_core chains of 527 flip-flops
+                           527 flip-flops (base 525 or 526)
 =========================  ======================================  ======================================
 
 The revision handed off with the base is ctc-eco2. ``make revision-views

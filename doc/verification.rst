@@ -554,7 +554,9 @@ missing tool, model or netlist, on a crash and after 900 s.
 ``make scan-check`` traces every chain from scan_in[i] through buffers, hold
 cells and each scan flop's SCD to Q up to scan_out[i], and fails if a chain
 stops, branches, loops, ends on another port, mixes clocks or holds no flop,
-or if any flop of the netlist lies on no chain. With test_mode and scan_en at
+or if any flop of the netlist lies on no chain. It also fails if the
+chains of one clock differ in length by more than one flop, the balance
+that the base's stitching gives. With test_mode and scan_en at
 1, both clocks at 25 MHz and clk_host 13 ns behind clk_core, every chain then
 shifts three times the longest chain's length of its own pseudo-random
 pattern, and every bit at scan_out[i] is compared: zeros from reset for the
@@ -578,7 +580,8 @@ resets released to show the check failing.
 On the final netlist of run route-4 the checks gave the results below, and
 on the repair stage's netlist of run route-5 both passed again in run
 signoff-5 with the same figures. The failing inputs were shown on the
-netlist of run signoff-1, which has the same chains.
+netlist of run signoff-1, which has the same chains, and the balance
+failure on eco2's netlist of run clean-2.
 
 =====================  ==============================================  ========
 Check                  Result                                          Time (s)
@@ -586,6 +589,8 @@ Check                  Result                                          Time (s)
 scan-check             16 chains of 525, 526 and 304 flops, 1,578      60
                        bits each, 7,966 flops on chains, pass
 scan-check, break 14   646 bits wrong from shift 304, fail
+scan-check, unequal    eco2's clk_core chains of 525 to 530 flops in
+                       run clean-2, fail
 xcheck                 21 outputs known for 800 clk_core and 700       12
                        clk_host cycles, rx0_tready high at cycle 516,
                        pass

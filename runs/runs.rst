@@ -41,4 +41,7 @@ eco2-1      e67b367      sign-off   +0.104    0.000     +0.037     0         0  
 eco2-2      f61700a      patch                                                                ECO 2 RTL variants: 203 cells at best
 clean-2     f61700a      sign-off   +0.070    0.000     +0.045     0         0    1,958,192   three revisions from an empty build folder
 function-3  b000534      bench                                                                ECO bench kills mutant 28, 27 of 30
+signoff-7   7e7d31e      sign-off   +0.021    0.000     +0.034     0         0    1,966,544   balanced chains; eco1 407, eco2 260 cells
+eco1-3      7e7d31e      patch                                                                ECO 1 RTL variants: 318 cells at best
+eco2-3      7e7d31e      patch                                                                scan-enable source: 6 fewer; eco2 202 at best
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -13,32 +13,32 @@ macros.
 
 ## Status and Release 1.0
 
-Release 1.0 is `ctc-base` and `ctc-eco2` at commit f61700a, as `make
-signoff` rebuilt them from a clean checkout with an empty build folder in run
-clean-2. The commits after it change documents, run records and the
-wording of the pending list, and add one case to the ECO bench (run
-function-3), which leaves every layout unchanged. The RTL of the base is frozen at commit 67a36bf
-(runs/freeze.rst).
+Release 1.0 is `ctc-base` and `ctc-eco2` at commit 7e7d31e, as `make
+signoff` built them in run signoff-7. That commit's patch tool keeps the
+scan chains of both revisions within one flip-flop of each other, so it
+replaces the layouts of eco1 and eco2 that were declared at commit f61700a
+(run clean-2). The base's layout is unchanged since run clean-2, which
+rebuilt it from an empty build folder. The RTL of the base is frozen at
+commit 67a36bf (runs/freeze.rst).
 
 - `ctc-base` is signed off: SIGNOFF PASS, with every own check passing.
 - `ctc-eco2` is **not signed off**. Every sign-off check and own check
-  passes except the ECO size goal (252 cells added against at most 150),
+  passes except the ECO size goal (260 cells added against at most 150),
   which stands open in signoff/pending, so its verdict is SIGNOFF OPEN and
-  `signoff run --release` fails on it (run clean-2). It is handed off from its routed
+  `signoff run --release` fails on it. It is handed off from its routed
   database, the best one built, with that goal open.
-- `ctc-eco1`, the revision between them, is in the same state with 406
+- `ctc-eco1`, the revision between them, is in the same state with 407
   cells added.
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
-| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass, `--release` passes; repeats exactly from an empty build folder | clean-2 (also clean-1, signoff-6) |
-| `eco1` | hold timeout (specification, section 9) | SIGNOFF OPEN: every check passes but the ECO size goal (406 cells against 150); equivalence proved at sign-off | clean-2 (layout of eco1-2) |
-| `eco2` | eco1 and the transmit guard band (specification, section 10) | SIGNOFF OPEN: every check passes but the ECO size goal (252 cells against 150); hand-off views built | clean-2 (layout of eco2-1) |
+| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass, `--release` passes; repeats exactly from an empty build folder | signoff-7 (also clean-2, clean-1, signoff-6) |
+| `eco1` | hold timeout (specification, section 9) | SIGNOFF OPEN: every check passes but the ECO size goal (407 cells against 150); equivalence proved at sign-off | signoff-7 |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | SIGNOFF OPEN: every check passes but the ECO size goal (260 cells against 150); hand-off views built | signoff-7 |
 
-Both ECO layouts rebuilt in run clean-2 are identical to those of runs
-eco1-2 and eco2-1, so the figures of those runs stand. The base's figures
-below come from runs clean-2 and signoff-6 on commit 67a36bf's RTL, unless
-a row says otherwise.
+The base's figures below come from runs signoff-7, clean-2 and signoff-6
+on commit 67a36bf's RTL, unless a row says otherwise. Its layout and
+figures are the same in all three.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ a row says otherwise.
 | DRC and LVS by the kit's decks | clean | clean | signoff-6 |
 | Power, workload at typical corner | reported | 69.7 mW | signoff-6 |
 | Router markers, antennas | 0 | 0, 0 | clean-2 |
-| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-6 (own check) |
+| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-7 (own check) |
 | Four-state reset | no unknown output | 21 outputs known after reset | signoff-6 (own check) |
 | Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-6 |
 | Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-2 |
@@ -63,24 +63,24 @@ a row says otherwise.
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
 
 The table below gives the figures of the two ECO revisions from run
-clean-2, whose layouts are those of runs eco1-2 and eco2-1.
+signoff-7.
 
 | Target | Limit | eco1 | eco2 |
 |---|---|---|---|
-| Cells added, moved | at most 150, 400 | **406**, 3 (open) | **252**, 2 (open) |
-| Cells removed, resized | reported | 109, 13 | 0, 4 |
+| Cells added, moved | at most 150, 400 | **407**, 5 (open) | **260**, 4 (open) |
+| Cells removed, resized | reported | 109, 15 | 0, 4 |
 | Equivalence with the revision's RTL | proved | proved | proved |
 | Frozen pins, outline, clock tree, TopMetal1 | unchanged | unchanged | unchanged |
-| Setup, slow corner; hold, fast corner | WNS 0 | +0.016 ns, +0.037 ns | +0.104 ns, +0.037 ns |
+| Setup, slow corner; hold, fast corner | WNS 0 | +0.079 ns, +0.033 ns | +0.021 ns, +0.034 ns |
 | Bench runs, refresh cycles | all pass, at most 1,400 | 12 of 12, 1,181 | 12 of 12, 1,181 |
 | Line and branch coverage | at least 90% | 99.18%, 98.95% | 99.19%, 98.95% |
-| Mutants caught (run function-3) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
 | DRC, LVS, antennas, router markers | clean | clean | clean |
 | Static IR drop | 3% | 0.11% | 0.11% |
 | Power, workload | reported | 69.8 mW | 69.9 mW |
-| clk_core insertion and skew, slow | 2.7 ns, 0.6 ns | 2.439/0.558 ns | 2.439/0.557 ns |
+| clk_core insertion and skew, slow | 2.7 ns, 0.6 ns | 2.435/0.555 ns | 2.435/0.555 ns |
 | Utilization, final | at most 70% | 55.9% | 56.0% |
-| Scan | 16 chains | 16, clk_core chains of 525 to 528 | 16, clk_core chains of 525 to 530 |
+| Scan | 16 chains, balanced by clock | 16, clk_core chains of 526 or 527 | 16, clk_core chains of 527 |
 
 The cell count is 37% over the estimate at either refresh width, so
 `REFRESH_WIDTH` stays at 64 (run record synth-1).
@@ -133,8 +133,8 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- `ctc-eco1` and `ctc-eco2` are not signed off: the ECO size goal (signoff/pending) is open on both, so `signoff run --release` fails on `ctc-eco2`. eco1 adds 406 cells and eco2 252 against at most 150 each. For eco1, two RTL structures and four patch methods were tried; the two smaller layouts (189 and 234 cells) were not equivalent, and the proved patch needs 64 gates for the merge-data clear, 64 buffers for fanout and long connections, and plain copies of the host hold-off cones (run records eco1-1 and eco1-2, implementation section 13.5). For eco2, seven RTL structures of the guard band gave 203 cells at best by the patch alone, because the routed netlist carries no copy of the frame's length in beats and the patch tool's placement and scan-chain choice add 35 drive buffers (run records eco2-1 and eco2-2).
-- Scan balance of the revisions: the patch tool joins new flip-flops to the nearest chain with a penalty for the new ones a chain already holds, not by chain length, so the clk_core chains hold 525 to 528 flip-flops in eco1 and 525 to 530 in eco2 against 525 or 526 in the base (implementation section 13.2). The chain count stays 16 and every chain shifts.
+- `ctc-eco1` and `ctc-eco2` are not signed off: the ECO size goal (signoff/pending) is open on both, so `signoff run --release` fails on `ctc-eco2`. eco1 adds 407 cells and eco2 260 against at most 150 each (run signoff-7). For eco1, three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. For eco2, seven RTL structures of the guard band gave 203 cells at best by the patch alone, because the routed netlist carries no copy of the frame's length in beats (run records eco2-1 and eco2-2), and the best of them came to 202 on the eco1 of run signoff-7 with a nearer scan-enable source (run eco2-3).
+- The patch tool takes a new register's scan enable from the chain register it goes in front of, and the balanced chains lie farther from the new registers than the nearest chain, so 12 of eco1's 53 drive buffers drive the scan inputs of six new registers, one for each scan-enable and scan-data pin (run signoff-7). Taking the scan enable from the nearest register with room saves 6 cells in each revision by the patch tool alone (run eco2-3); it changes both patches and was not built.
 - Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3).
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
