@@ -111,3 +111,31 @@ of six new registers. The scan-enable pin of a new register is taken from
 the register it goes in front of, so a far chain costs a buffer on that
 link too. The goals stay
 missed with these figures. The figures were recorded in runs/signoff.csv.
+
+4 Release and Views
+===================
+
+``make release`` then ran ``signoff run --release`` on both hand-off
+revisions, on cores 8 to 14 at seven threads. The base passed with 30
+groups in 20 minutes. eco2 failed on the size goal alone, as the pending
+list cannot stand in a release::
+
+    SIGNOFF PASS ctc-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL ctc-eco2 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+``make views`` built the views of the base and eco2 from the same build
+folder, and their checks passed on all 28 items of each. runs/signoff-7.png
+is eco2's routed layout.
+
+5 Rebuild From an Empty Build Folder
+====================================
+
+The layouts of the three revisions were built once more, at commit
+7e7d31e, in a fresh clone whose build folder was linked to an empty folder,
+with ``make signoff-layout`` for base, eco1 and eco2 in turn on cores 0 to
+7 at eight threads, without sign-off. It took 59, 37 and 18
+minutes. The DEF and netlist of the base's repair stage, and of eco1's and
+eco2's patch and repair stages, are byte-identical to those signed off
+above. eco2's GDS files are equal record by record once the dates in the
+library and structure headers are left out.

@@ -14,7 +14,9 @@ macros.
 ## Status and Release 1.0
 
 Release 1.0 is `ctc-base` and `ctc-eco2` at commit 7e7d31e, as `make
-signoff` built them in run signoff-7. That commit's patch tool keeps the
+signoff` built them in run signoff-7. A rebuild of all three layouts from an
+empty build folder at that commit gave byte-identical DEFs and netlists
+(run signoff-7, section 5). That commit's patch tool keeps the
 scan chains of both revisions within one flip-flop of each other, so it
 replaces the layouts of eco1 and eco2 that were declared at commit f61700a
 (run clean-2). The base's layout is unchanged since run clean-2, which
