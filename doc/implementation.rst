@@ -922,7 +922,7 @@ bits alone needs 64 gates, because the base's merge logic carries no per-bit
 net of the new-data select, and the host hold-off cones are copied where
 every cheaper patch was refuted.
 
-The transmit guard band adds 252 cells to revision eco1 by the tool's
+In run eco2-1 the transmit guard band added 252 cells to revision eco1 by the tool's
 proved patch: 11 registers, the new start and skip logic, and 35 drive
 buffers. Random simulation alone took all 297 changed scheduler registers
 as unchanged, so the first round's patch left them as they were. The
