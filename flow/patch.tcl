@@ -56,10 +56,18 @@ foreach {name netlist} [list routed $patch_dir/routed.v target $build_dir/1_synt
     exec yosys -q -l $patch_dir/${name}_json.log $patch_dir/$name.ys
 }
 
-exec python3 flow/eco_patch.py --base $patch_dir/routed.json --reference $patch_dir/frozen.json \
-    --new $patch_dir/patched.json --target $patch_dir/target.json --places $patch_dir/places.tsv --liberty [lindex [dict get $corner_libs slow] 0] \
-    --prefix $::env(ECO_PREFIX) --script $patch_dir/patch_cells.tcl --report $reports/${eco_stage}_patch.txt \
-    >@ stdout 2>@ stderr
+# A revision with a written change script (ECO_CELLS) takes it in place of
+# the patch tool's. Sign-off's equivalence proves either against the
+# revision's flat synthesis.
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+    set patch_script $::env(ECO_CELLS)
+} else {
+    exec python3 flow/eco_patch.py --base $patch_dir/routed.json --reference $patch_dir/frozen.json \
+        --new $patch_dir/patched.json --target $patch_dir/target.json --places $patch_dir/places.tsv --liberty [lindex [dict get $corner_libs slow] 0] \
+        --prefix $::env(ECO_PREFIX) --script $patch_dir/patch_cells.tcl --report $reports/${eco_stage}_patch.txt \
+        >@ stdout 2>@ stderr
+    set patch_script $patch_dir/patch_cells.tcl
+}
 
 # --------------------------------------------------------------------------
 # Patch
@@ -163,7 +171,7 @@ proc eco_remove_cell {name} {
 remove_fillers
 set places [cell_places]
 set before [net_pins]
-source $patch_dir/patch_cells.tcl
+source $patch_script
 
 # Outputs of removed gates that nothing reads any more
 foreach net $removed_nets {

@@ -9,11 +9,17 @@ ECO_PATCHES_eco2 := eco/hold_timeout.patch eco/guard_band.patch
 ECO_BEFORE_eco1  := base
 ECO_BEFORE_eco2  := eco1
 
+# ECO 2 is a written gate-level change script on the routed database; ECO 1
+# is the patch tool's. The scan stitcher serves the written scripts.
+ECO_CELLS_eco2   := eco/guard_band_cells.tcl
+
 
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 
 ECO_PATCHES    := $(ECO_PATCHES_$(REVISION))
 ECO_BEFORE     := $(ECO_BEFORE_$(REVISION))
+ECO_CELLS      := $(ECO_CELLS_$(REVISION))
+ECO_CELL_FILES := $(if $(ECO_CELLS),$(ECO_CELLS) flow/eco_scan.tcl flow/eco_scan.py)
 BEFORE_BUILD   := $(BUILD)/flow/$(ECO_BEFORE)
 BEFORE_STAGE   := $(if $(filter base,$(ECO_BEFORE)),6_1_eco,7_2_eco)
 ECO_START_DB   := $(BEFORE_BUILD)/$(BEFORE_STAGE).odb
@@ -86,13 +92,13 @@ eco-start:
 
 $(STAMPS)/7_1_patch: $(STAMPS)/1_synth eco-start flow-always
 	$(call stamp,$(ECO_START_DB) flow/patch.tcl flow/eco_patch.py flow/eco_proof.py flow/eco_synth.tcl flow/synth.tcl \
-	    $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC) $(REVISION))
+	    $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS) $(ECO_CELL_FILES),$(FLOW_SDC) $(REVISION))
 
 # The revision's flat synthesis is the netlist that sign-off's equivalence
 # holds the layout to, so it is built with the patch
 $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.spef &: $(STAMPS)/7_1_patch \
         $(PATCH_DIR)/frozen.json $(PATCH_DIR)/patched.json $(FLOW_BUILD)/1_synth.v
-	ECO_STAGE=7_1_patch ECO_START_DB=$(ECO_START_DB) ECO_PREFIX=$(REVISION) $(OPENROAD) \
+	ECO_STAGE=7_1_patch ECO_START_DB=$(ECO_START_DB) ECO_PREFIX=$(REVISION) ECO_CELLS=$(ECO_CELLS) $(OPENROAD) \
 	    -log $(FLOW_BUILD)/7_1_patch.log flow/patch.tcl
 	$(call eco_finish,7_1_patch,1)
 

@@ -1,0 +1,416 @@
+# ==========================================================================
+# guard_band_cells.tcl : ECO 2, the transmit guard band, as gate-level edits
+# ==========================================================================
+#
+# flow/patch.tcl sources this script on the routed database of revision
+# eco1, with every cell in place, in place of the patch tool's script. It
+# builds the guard band of the specification, section 10, as eco/
+# guard_band.patch writes it in tx_scheduler:
+#
+#   wire_beats <= max(rx_beats + rwr_beats, 10) + 8        (every clock)
+#   frame_fits  = !remaining[25] && remaining[24:0] >= {wire_beats, 5'd27}
+#
+# and gives the start and skip gates of the slot compare frame_fits in
+# place of the window test. Every input is found on eco1's database by the
+# names of its registers; each cell is placed beside the logic that it
+# serves and sized for its load, so that no buffer is added.
+#
+# Floorplan: the frame registers stand above the offset-table SRAM, the
+# remaining-window registers below the slot-table SRAM, and the start and
+# skip gates below the offset-table SRAM's east end. The wire time is built
+# beside the frame registers, the eleven wire-time registers at the south
+# mouth of the channel between the two SRAMs, and the compare beside the
+# remaining-window registers. The eleven register inputs are the only long
+# nets; they run through the channel and are driven by cells of size 2 where
+# the kit has one.
+#
+# Structure, from section 10.1 (L = 32 x max(n + 3, 18) ns for n beats):
+#   - A'' = rx_bits[11:5] + (rx_bits[4:0] != 0) + 8, an incrementer whose
+#     bit 3 adds the 8;
+#   - S = A'' + rwr_words[10:1] + rwr_words[0], a ripple adder (S = P + 8
+#     for the payload beats P);
+#   - wire_beats = S, or 18 where S < 18; only bits 4 to 0 can differ;
+#   - the compare: remaining[24:5] + (remaining[4:0] >= 27) > wire_beats,
+#     with bits 24 to 16 of the window a zero test, and bits 15 to 5
+#     against wire_beats in a mux tree of depth five.
+
+source flow/eco_scan.tcl
+
+set gb_prefix eco2
+set gb_report [open $reports/${eco_stage}_patch.txt w]
+array set gb_parts {}
+
+# --------------------------------------------------------------------------
+# Queries
+# --------------------------------------------------------------------------
+
+proc gb_um {value} {
+    return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc gb_place {inst} {
+    set box [$inst getBBox]
+    set unit [[block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}
+
+# Output net of a register of the routed database, by its RTL name
+proc gb_reg {name {pin Q}} {
+    return [eco_pin_net "${name}_reg" $pin]
+}
+
+# The one load of NET that is a cell of type MASTER, and its output net
+proc gb_follow {net master} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $master} {
+            lappend found [$iterm getInst]
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "guard band: [$net getName] has [llength $found] loads of type $master, not one"
+    }
+    foreach iterm [[lindex $found 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+# Registers whose outputs the combinational cone of NET reads
+proc gb_cone_registers {net} {
+    set registers {}
+    set todo [list $net]
+    set seen {}
+    while {[llength $todo]} {
+        set todo [lassign $todo current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set driver [eco_net_driver $current]
+        if {$driver eq "NULL"} {
+            fail "guard band: net [$current getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+            lappend registers [$inst getName]
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend todo [$iterm getNet]
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# --------------------------------------------------------------------------
+# New cells
+# --------------------------------------------------------------------------
+
+# A gate of PART named NAME at X Y (um), with PINS a list of input pin and
+# net pairs; returns its new output net
+proc gb_gate {part name master x y pins {output Y}} {
+    global gb_prefix gb_parts
+    set cell ${gb_prefix}_$name
+    eco_make_cell $cell $master [gb_um $x] [gb_um $y]
+    foreach {pin net} $pins {
+        eco_connect $cell $pin $net
+    }
+    set net [eco_make_net ${cell}_$output]
+    eco_connect $cell $output $net
+    lappend gb_parts($part) $cell
+    return $net
+}
+
+# The clock leaf of the register tree, the core reset and the scan enable
+# nearest to X Y whose nets still have room under the fanout limit of 8
+proc gb_nearest_net {candidates x y} {
+    set best {}
+    foreach {net place} $candidates {
+        if {[eco_scan_loads $net] >= 8} {
+            continue
+        }
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq {}} {
+        fail "guard band: no net with room near $x $y"
+    }
+    return [lindex $best 1]
+}
+
+proc gb_register_nets {pin pattern} {
+    set candidates {}
+    foreach inst [[block] getInsts] {
+        if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        lappend candidates $net [gb_place $inst]
+    }
+    return $candidates
+}
+
+# --------------------------------------------------------------------------
+# Inputs on eco1's database
+# --------------------------------------------------------------------------
+
+for {set bit 0} {$bit < 12} {incr bit} {
+    set rx($bit) [gb_reg "u_scheduler.frame_rx_bits\\\[$bit\\\]"]
+}
+for {set bit 0} {$bit < 11} {incr bit} {
+    set rwr($bit) [gb_reg "u_scheduler.frame_rwr_words\\\[$bit\\\]"]
+}
+for {set bit 0} {$bit < 26} {incr bit} {
+    set window($bit) [gb_reg "u_scheduler.remaining\\\[$bit\\\]"]
+}
+
+# Complements from the registers' second outputs, for frame registers that
+# drive seven or eight loads already
+set rx2_low [gb_reg "u_scheduler.frame_rx_bits\\\[2\\\]" Q_N]
+set rx9_low [gb_reg "u_scheduler.frame_rx_bits\\\[9\\\]" Q_N]
+
+# frame_rx_bits[5] stands below the offset-table SRAM. The routed database
+# carries its complement above the SRAM through an inverter and a buffer
+# (section 5.3's beat count reads it there), so the wire time takes that.
+set rx5_low [gb_follow [gb_follow $rx(5) sg13g2_inv_1] sg13g2_buf_8]
+
+# The start and skip gates of the slot compare read the window test
+# (remaining != 0, remaining[25] clear) on pin A, from one net whose cone
+# reads the remaining-window registers alone.
+set start_gate _054516_
+set skip_gate  _055742_
+set window_open [eco_pin_net $start_gate A]
+if {[eco_pin_net $skip_gate A] ne $window_open} {
+    fail "guard band: the start and skip gates read different nets"
+}
+set window_cone [gb_cone_registers $window_open]
+if {[llength $window_cone] != 26 || [llength [lsearch -all -not $window_cone "u_scheduler.remaining*"]]} {
+    fail "guard band: the window net reads [join $window_cone {, }]"
+}
+if {[eco_scan_loads $window_open] != 2} {
+    fail "guard band: the window net has [eco_scan_loads $window_open] loads, not the start and skip gates alone"
+}
+
+# --------------------------------------------------------------------------
+# Wire time, beside the frame registers (x 915 to 1,165 um, y 1,040 to
+# 1,135 um)
+# --------------------------------------------------------------------------
+
+# Receive bits rounded up to beats, plus 8: c1 = rx_bits[4:0] != 0.
+# rx_bits[2] drives eight loads already, so its complement serves.
+set low4 [gb_gate wire rx_low4 sg13g2_or4_1 1150 1115 [list A $rx(0) B $rx(1) C $rx(3) D $rx(4)] X]
+set c1   [gb_gate wire rx_low  sg13g2_nand2b_1 1150 1110 [list A_N $low4 B $rx2_low]]
+
+# Incrementer on rx_bits[11:5]; bit 0 reads the complement of rx_bits[5]
+set sum_a(0) [gb_gate wire inc_s0 sg13g2_xnor2_1 1140 1095 [list A $rx5_low B $c1]]
+set carry    [gb_gate wire inc_c1 sg13g2_nor2b_1 1135 1095 [list A $rx5_low B_N $c1]]
+foreach bit {1 2 3 4 5 6} x {1080 1040 1000 980 1000 1100} y {1085 1085 1080 1075 1065 1065} {
+    set a $rx([expr {$bit + 5}])
+    if {$bit == 3} {
+        # The 8 of the wire time: sum a ^ c ^ 1, carry a | c
+        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xnor2_1 $x $y [list A $a B $carry]]
+        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_or2_1 $x [expr {$y - 4}] [list A $a B $carry] X]
+    } elseif {$bit == 4} {
+        # rx_bits[9] drives seven loads: the carry reads its complement
+        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xor2_1 $x $y [list A $a B $carry] X]
+        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_nor2b_1 $x [expr {$y - 4}] \
+            [list A $rx9_low B_N $carry]]
+    } else {
+        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xor2_1 $x $y [list A $a B $carry] X]
+        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_and2_1 $x [expr {$y - 4}] [list A $a B $carry] X]
+    }
+}
+set sum_a(7) $carry
+
+# Ripple adder with rwr_words[10:1] and the carry in rwr_words[0]: full
+# adders on bits 0 to 7 (propagate, sum, and a mux for the carry, which is
+# the incrementer's bit where the two bits agree, so that each frame
+# register drives one more load), half adders on bits 8 and 9
+set carry $rwr(0)
+foreach bit {0 1 2 3 4 5 6 7} x {1060 1040 1020 990 970 960 980 1020} y {1060 1058 1056 1054 1052 1050 1048 1046} {
+    set b $rwr([expr {$bit + 1}])
+    set propagate [gb_gate wire add_p$bit sg13g2_xor2_1 $x $y [list A $sum_a($bit) B $b] X]
+    set total($bit) [gb_gate wire add_s$bit sg13g2_xor2_1 [expr {$x + 6}] $y [list A $propagate B $carry] X]
+    set carry [gb_gate wire add_c[expr {$bit + 1}] sg13g2_mux2_1 [expr {$x + 3}] [expr {$y - 4}] \
+        [list A0 $sum_a($bit) A1 $carry S $propagate] X]
+}
+set total(8) [gb_gate wire add_s8 sg13g2_xor2_1 1080 1046 [list A $rwr(9) B $carry] X]
+set carry    [gb_gate wire add_c9 sg13g2_and2_1 1080 1042 [list A $rwr(9) B $carry] X]
+set total(9) [gb_gate wire add_s9 sg13g2_xor2_1 1110 1046 [list A $rwr(10) B $carry] X]
+set total(10) [gb_gate wire add_c10 sg13g2_and2_2 1110 1042 [list A $rwr(10) B $carry] X]
+
+# The minimum of 18 beats: S < 18 holds only with S[10:5] clear, so
+# bits 10 to 5 of wire_beats are those of S
+set high_a [gb_gate wire min_h1 sg13g2_nor3_1 1120 1050 [list A $total(10) B $total(9) C $total(8)]]
+set high_b [gb_gate wire min_h2 sg13g2_nor3_1 1100 1050 [list A $total(7) B $total(6) C $total(5)]]
+set low3   [gb_gate wire min_l3 sg13g2_nor3_1 1080 1050 [list A $total(3) B $total(2) C $total(1)]]
+set low    [gb_gate wire min_l4 sg13g2_nand2b_1 1090 1050 [list A_N $low3 B $total(4)]]
+set short  [gb_gate wire min_lt sg13g2_and3_1 1110 1050 [list A $high_a B $high_b C $low] X]
+set beats(0) [gb_gate wire min_w0 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(0)]]
+set beats(1) [gb_gate wire min_w1 sg13g2_or2_2   1150 1045 [list A $total(1) B $short] X]
+set beats(2) [gb_gate wire min_w2 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(2)]]
+set beats(3) [gb_gate wire min_w3 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(3)]]
+set beats(4) [gb_gate wire min_w4 sg13g2_or2_2   1150 1045 [list A $total(4) B $short] X]
+# S[9:5] come from xor2 cells, which the kit has only at size 1: a buffer
+# of size 2 drives each to its register, about 1,000 um away, where the
+# xor2 alone would pass 2.2 ns of slew at the slow corner
+foreach bit {5 6 7 8 9} {
+    set beats($bit) [gb_gate drive drive_s$bit sg13g2_buf_2 1160 1040 [list A $total($bit)] X]
+}
+set beats(10) $total(10)
+
+# --------------------------------------------------------------------------
+# Wire-time registers, beside the compare
+# --------------------------------------------------------------------------
+
+set leaves  {}
+foreach inst [[block] getInsts] {
+    if {[string match "clkbuf_leaf_*_clock_trunk_*_regs" [$inst getName]]} {
+        lappend leaves [[$inst findITerm X] getNet] [gb_place $inst]
+    }
+}
+set resets [gb_register_nets RESET_B "u_scheduler.*"]
+set new_registers {}
+for {set bit 0} {$bit < 11} {incr bit} {
+    set name "u_scheduler.wire_beats\\\[$bit\\\]_reg"
+    set x [expr {1985 + 16 * ($bit % 4)}]
+    set y [expr {812 - 10 * ($bit / 4)}]
+    eco_make_cell $name sg13g2_sdfrbp_1 [gb_um $x] [gb_um $y]
+    eco_connect $name D $beats($bit)
+    eco_connect $name CLK [gb_nearest_net $leaves $x $y]
+    eco_connect $name RESET_B [gb_nearest_net $resets $x $y]
+    lappend gb_parts(registers) $name
+    lappend new_registers $name $x $y
+    set wire_beats($bit) [eco_new_pin_net $name Q]
+}
+
+# --------------------------------------------------------------------------
+# Compare, beside the remaining-window registers (x 1,767 to 2,020 um,
+# y 822 to 864 um)
+# --------------------------------------------------------------------------
+
+# remaining[4:0] >= 27 (low_short: below 27), and remaining[24:16] == 0
+set low_or    [gb_gate compare low_or sg13g2_a21o_1 1950 835 [list A1 $window(1) A2 $window(0) B1 $window(2)] X]
+set low_short [gb_gate compare low_short sg13g2_nand3_1 1945 835 [list A $window(4) B $window(3) C $low_or]]
+set high_1    [gb_gate compare high_1 sg13g2_nor3_1 1890 812 [list A $window(16) B $window(17) C $window(18)]]
+set high_2    [gb_gate compare high_2 sg13g2_nor3_1 1890 812 [list A $window(19) B $window(20) C $window(21)]]
+set high_3    [gb_gate compare high_3 sg13g2_nor3_1 1890 812 [list A $window(22) B $window(23) C $window(24)]]
+set high_zero [gb_gate compare high_zero sg13g2_and3_1 1880 815 [list A $high_1 B $high_2 C $high_3] X]
+
+# The tree gives "not greater" (NG) of remaining[15:5] against wire_beats
+# and "equal" (E) of groups of bits. Where bit k of a group is the highest
+# that differs, the group is not greater exactly when wire_beats[k] is 1.
+for {set bit 0} {$bit < 11} {incr bit} {
+    set h($bit) $window([expr {$bit + 5}])
+    set differ($bit) [gb_gate compare differ$bit sg13g2_xor2_1 1900 823 [list A $h($bit) B $wire_beats($bit)] X]
+}
+foreach pair {0 1 2 3 4} {
+    set high_bit [expr {2 * $pair + 1}]
+    set low_bit  [expr {2 * $pair}]
+    set low_ng   [gb_gate compare ng$low_bit sg13g2_nand2b_1 1890 823 [list A_N $wire_beats($low_bit) B $h($low_bit)]]
+    set pair_ng($pair) [gb_gate compare pair_ng$pair sg13g2_mux2_1 1890 819 \
+        [list A0 $low_ng A1 $wire_beats($high_bit) S $differ($high_bit)] X]
+}
+foreach pair {0 1 2 3} {
+    set pair_e($pair) [gb_gate compare pair_e$pair sg13g2_nor2_1 1890 819 \
+        [list A $differ([expr {2 * $pair + 1}]) B $differ([expr {2 * $pair}])]]
+}
+set quad_ne0 [gb_gate compare quad_ne0 sg13g2_nand2_1 1885 819 [list A $pair_e(1) B $pair_e(0)]]
+set quad_ne1 [gb_gate compare quad_ne1 sg13g2_nand2_1 1885 819 [list A $pair_e(3) B $pair_e(2)]]
+set top_ne   [gb_gate compare top_ne sg13g2_or3_1 1885 819 [list A $differ(8) B $differ(9) C $differ(10)] X]
+
+# A group over the group below it: NG = E_high ? NG_low : NG_high
+set quad_ng0 [gb_gate compare quad_ng0 sg13g2_mux2_1 1880 819 [list A0 $pair_ng(1) A1 $pair_ng(0) S $pair_e(1)] X]
+set quad_ng1 [gb_gate compare quad_ng1 sg13g2_mux2_1 1880 819 [list A0 $pair_ng(3) A1 $pair_ng(2) S $pair_e(3)] X]
+set top_ng   [gb_gate compare top_ng sg13g2_mux2_1 1880 819 [list A0 $pair_ng(4) A1 $wire_beats(10) S $differ(10)] X]
+set octet_ng [gb_gate compare octet_ng sg13g2_mux2_1 1875 819 [list A0 $quad_ng0 A1 $quad_ng1 S $quad_ne1] X]
+set all_ng   [gb_gate compare all_ng sg13g2_mux2_1 1870 821 [list A0 $octet_ng A1 $top_ng S $top_ne] X]
+set all_e    [gb_gate compare all_e sg13g2_nor3_1 1870 821 [list A $top_ne B $quad_ne1 C $quad_ne0]]
+
+# The mux of size 2 drives the 500 um to the start and skip gates, beside
+# which frame_fits = !remaining[25] && !(remaining[24:16] == 0 && not
+# greater) is formed
+set not_greater [gb_gate compare not_greater sg13g2_mux2_2 1860 823 [list A0 $all_ng A1 $low_short S $all_e] X]
+set frame_fits  [gb_gate compare frame_fits sg13g2_a21oi_1 1420 918 \
+    [list A1 $high_zero A2 $not_greater B1 $window(25)]]
+
+eco_disconnect $start_gate A
+eco_disconnect $skip_gate A
+eco_connect $start_gate A $frame_fits
+eco_connect $skip_gate A $frame_fits
+
+# The window test has no load left: its gates are removed, up to the
+# registers and to nets that still have loads
+set removed_cells {}
+set todo [list $window_open]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[eco_scan_loads $net] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver [eco_net_driver $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    # Antenna diodes on the dead net go with it
+    foreach iterm [$net getITerms] {
+        set diode [$iterm getInst]
+        if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend removed_cells [$diode getName]
+            eco_remove_cell [$diode getName]
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    lappend removed_cells [$inst getName]
+    eco_remove_cell [$inst getName]
+    lappend todo {*}$inputs
+}
+
+# --------------------------------------------------------------------------
+# Scan: the new registers join the chains, which stay balanced
+# --------------------------------------------------------------------------
+
+eco_scan_stitch $new_registers $patch_dir $reports/${eco_stage}_scan.txt
+
+# --------------------------------------------------------------------------
+# Loads and report
+# --------------------------------------------------------------------------
+
+# No routed net that the patch reads passes the fanout limit of 8
+set read_nets [list $rx5_low $rx2_low $rx9_low]
+foreach name {rx rwr window wire_beats} {
+    foreach {bit net} [array get $name] {
+        lappend read_nets $net
+    }
+}
+foreach net $read_nets {
+    if {[eco_scan_loads $net] > 8} {
+        fail "guard band: [$net getName] drives [eco_scan_loads $net] loads"
+    }
+}
+
+set added 0
+foreach part [lsort [array names gb_parts]] {
+    puts $gb_report "[format %-10s $part] [llength $gb_parts($part)]"
+    incr added [llength $gb_parts($part)]
+}
+puts $gb_report "[format %-10s added] $added"
+puts $gb_report "[format %-10s removed] [llength $removed_cells] ([join $removed_cells {, }])"
+close $gb_report
+puts "GUARD BAND: $added cells added, [llength $removed_cells] removed"
