@@ -12,9 +12,9 @@ within one register of each other, so registers move, one at a time, from
 a chain that is too long to a chain that is too short, along a path of
 chains where each move takes a register out of one chain and puts it into
 a link of the next one that passes beside it. Each move is the one that
-adds the least scan wire, and no new link is longer than MAX_LINK. Links
-that run through a buffer or delay cell are kept as they are, and so are
-the chains' first and last registers."""
+adds the least scan wire, and no link that a move makes is longer than
+MAX_LINK. Links that run through a buffer or delay cell are kept as they
+are, and so are the chains' first and last registers."""
 
 import argparse
 import heapq

@@ -13,6 +13,12 @@ ECO_BEFORE_eco2  := eco1
 # is the patch tool's. The scan stitcher serves the written scripts.
 ECO_CELLS_eco2   := eco/guard_band_cells.tcl
 
+# ECO 2's written patch is sized for setup, so its repair stage leaves setup
+# repair out: below its 0.1 ns margin it would size and swap pins on paths
+# inherited from eco1, and the routes of the swapped pins made one of them
+# 66 ps worse (run eco2-4). Hold repair stays.
+ECO_SETUP_REPAIR_eco2 := 0
+
 
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 
@@ -20,6 +26,7 @@ ECO_PATCHES    := $(ECO_PATCHES_$(REVISION))
 ECO_BEFORE     := $(ECO_BEFORE_$(REVISION))
 ECO_CELLS      := $(ECO_CELLS_$(REVISION))
 ECO_CELL_FILES := $(if $(ECO_CELLS),$(ECO_CELLS) flow/eco_scan.tcl flow/eco_scan.py)
+ECO_REPAIR_SET := $(if $(ECO_SETUP_REPAIR_$(REVISION)),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR_$(REVISION)))
 BEFORE_BUILD   := $(BUILD)/flow/$(ECO_BEFORE)
 BEFORE_STAGE   := $(if $(filter base,$(ECO_BEFORE)),6_1_eco,7_2_eco)
 ECO_START_DB   := $(BEFORE_BUILD)/$(BEFORE_STAGE).odb
@@ -103,10 +110,10 @@ $(FLOW_BUILD)/7_1_patch.odb $(FLOW_BUILD)/7_1_patch.def $(FLOW_BUILD)/7_1_patch.
 	$(call eco_finish,7_1_patch,1)
 
 $(STAMPS)/7_2_eco: $(STAMPS)/7_1_patch flow-always
-	$(call stamp,flow/eco_revision.tcl flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/eco_revision.tcl flow/eco.tcl flow/repair.tcl $(ECO_FINISH_FILES) flow/eco_markers.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC)$(if $(ECO_REPAIR_SET), $(ECO_REPAIR_SET)))
 
 $(FLOW_BUILD)/7_2_eco.odb $(FLOW_BUILD)/7_2_eco.def $(FLOW_BUILD)/7_2_eco.spef &: $(STAMPS)/7_2_eco $(FLOW_BUILD)/7_1_patch.odb
-	ECO_START=7_1_patch ECO_STAGE=7_2_eco $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco_revision.tcl
+	ECO_START=7_1_patch ECO_STAGE=7_2_eco $(ECO_REPAIR_SET) $(OPENROAD) -log $(FLOW_BUILD)/7_2_eco.log flow/eco_revision.tcl
 	$(call eco_finish,7_2_eco,0)
 
 $(STAMPS)/7_2_eco_gds: $(STAMPS)/7_2_eco flow-always
