@@ -768,7 +768,9 @@ Stage            Work
 ``patch/``       the revision before and this one synthesized unit by unit
                  (eco_synth.tcl), as JSON
 ``7_1_patch``    the functional patch placed and routed (patch.tcl), antenna
-                 rounds, fill and extraction (eco_antenna.tcl, eco_finish.tcl)
+                 rounds, fill and extraction (eco_antenna.tcl, eco_finish.tcl);
+                 the patch is the patch tool's (eco1) or a written change
+                 script (eco2, section 13.6)
 ``7_2_eco``      the repair stage of section 11.3 on the patched database
 ``7_2_eco.gds``  its GDS, and ``7_2_eco.v`` its netlist
 ===============  =============================================================
@@ -858,6 +860,11 @@ still chose the nearest chain. patch.tcl applies the result with odb calls,
 places the new cells at the middle of what they connect, legalizes them with
 every other cell locked, and routes only the nets whose pins changed, with
 the other wires held as special wires (section 11.3).
+
+The patch tool serves revision eco1. Revision eco2 is a written change
+script (section 13.6), which flow/revisions.mk names as ``ECO_CELLS`` and
+patch.tcl sources in place of the tool's script. Both are then legalized,
+routed and finished alike.
 
 13.3 Antenna Rounds and Router Markers
 --------------------------------------
@@ -967,3 +974,76 @@ setup and +0.033 and +0.034 ns of hold. Run eco2-3 took the scan enable from the
 register with room instead, which saved 6 cells in each revision by the
 patch tool alone, and with the guard band's structure v7 of run eco2-2
 brought eco2 to 202 cells. Neither was laid out.
+
+Run eco2-4 built ECO 2 as the written change script of section 13.6 and
+met the goal: 112 cells added, 13 removed and none moved, against 260 added
+by the patch tool. The parts are 11 registers, 54 cells of wire time, 42 of
+compare and 5 drive buffers, with no fanout buffer. Four trials of its
+placement found that the compare and the registers must stand where the
+rows have room below the remaining-window registers, with only the
+registers' data inputs crossing the channel, and that the equal terms must
+come from two-input gates (run eco2-4, section 3). The revision's repair
+stage leaves setup repair out, since the written patch meets setup and the
+repair's pin swaps on eco1's paths below its margin left one of them at
+-0.001 ns once routed.
+
+13.6 ECO 2 as a Written Change Script
+-------------------------------------
+
+The tool's patches for the guard band came to 203 to 260 cells (runs eco2-1
+to eco2-3). Their causes lay in the tool, not in the change: it tried no
+other signal after a refuted substitution, it placed the compare midway
+between its two input groups and buffered every new net over 400 um, and it
+spread the new registers over far scan chains. eco/guard_band_cells.tcl
+therefore builds ECO 2 as a gate-level change script on eco1's routed
+database, with eco/guard_band.patch's RTL unchanged. Its inputs are found by
+the names of the frame, remaining-window and start registers, and it fails
+where a query finds other than it expects (the start and skip gates not
+reading one window net, that net reading other than the 26 remaining-window
+registers, or a read net passing eight loads).
+
+The wire time follows section 10.1 as L = 32 x max(n + 3, 18) ns for a
+frame of n = 5 + P beats, so that the register holds
+wire_beats = max(P, 10) + 8 beats. The script builds it in three parts
+beside the frame registers, above the offset-table SRAM:
+
+==================  =====  ================================================
+Part                Cells  Structure
+==================  =====  ================================================
+Receive beats       16     rx_bits[4:0] != 0 (2), and an incrementer of
+                           rx_bits[11:5] whose bit 3 also adds the 8 (14)
+Sum                 28     ripple adder with rwr_words[10:1] and the carry
+                           in rwr_words[0]: full adders on bits 0 to 7, a
+                           mux for each carry, half adders on bits 8 and 9
+Minimum of 18       10     S < 18 (5), and bits 4 to 0 forced (5); S < 18
+                           holds only with S[10:5] clear
+==================  =====  ================================================
+
+The eleven registers stand beside the compare, below the slot-table SRAM,
+so that only their data inputs, which have over 0.4 ns of slack, cross the
+channel between the SRAMs (about 1,000 um). Those nets are driven by cells
+of size 2, and bits 5 to 9, whose xor2 has no larger size in the kit, by a
+sg13g2_buf_2 each, since the xor2 alone would pass 2.2 ns of slew there.
+
+The compare follows from remaining >= 32 x wire_beats + 27: bits 24 to 16
+of the window are a zero test, bits 4 to 0 a test of 27 or more, and bits
+15 to 5 are compared with wire_beats in a tree of two-input muxes. Each
+pair of bits gives "not greater" from the higher bit's difference, groups
+combine as NG = E_high ? NG_low : NG_high, and the equal terms come from
+nor and nand gates, five mux levels in all (42 cells). A mux of size 2
+drives the 500 um to the start and skip gates, beside which an a21oi forms
+frame_fits with remaining[25]. The window test's 13 gates then drive
+nothing and are removed.
+
+A new register takes its clock from the nearest leaf of the register tree
+with fewer than eight sinks, its reset from the nearest scheduler register
+whose reset net has room, and its scan enable from the nearest register of
+its chain with room. flow/eco_scan.tcl traces the chains on the database
+and flow/eco_scan.py stitches the registers: all of a clock's new
+registers join, in a row, the chain whose link passes nearest to them.
+Registers then move one at a time from a chain that is too long to a
+neighbouring chain, each taken out of a link and put into a link of the
+other chain that passes beside it, along the path of chains with the least
+added wire, until the chains of every clock are within one flip-flop of
+each other. No link that a move makes is longer than 80 um, and links through a buffer or
+delay cell and the chains' ends stay as they are.

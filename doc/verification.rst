@@ -529,6 +529,10 @@ Mutants caught, all        27 of 30                    27 of 30
 Mutants caught, control    16 of 20                    16 of 20
 =========================  ==========================  ==========================
 
+The RTL of both revisions is unchanged since. In run eco2-4, the sign-off
+of eco2's written patch gave the same coverage and mutant figures on its
+RTL, and the gate simulation of its new netlist passed all 24 items.
+
 The survivors are those of section 2.3 under the draw's new numbers.
 Mutant 28 of the revisions holds the offset table's host grant on
 (``~eng_we`` stuck at 1 in ``host_grant & ~eng_we``), so a host request is

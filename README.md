@@ -11,36 +11,35 @@ macros.
 
 ![Routed layout, run route-5](runs/route-5.png)
 
-## Status and Release 1.0
+## Status and Release 1.1
 
-Release 1.0 is `ctc-base` and `ctc-eco2` at commit 7e7d31e, as `make
-signoff` built them in run signoff-7. A rebuild of all three layouts from an
-empty build folder at that commit gave byte-identical DEFs and netlists
-(run signoff-7, section 5). That commit's patch tool keeps the
-scan chains of both revisions within one flip-flop of each other, so it
-replaces the layouts of eco1 and eco2 that were declared at commit f61700a
-(run clean-2). The base's layout is unchanged since run clean-2, which
-rebuilt it from an empty build folder. The RTL of the base is frozen at
-commit 67a36bf (runs/freeze.rst).
+Release 1.1 is `ctc-base` and `ctc-eco2` at commit 2783ee3, as `make
+signoff` built them from a fresh clone with an empty build folder in run
+eco2-4. Both are signed off:
 
-- `ctc-base` is signed off: SIGNOFF PASS, with every own check passing.
-- `ctc-eco2` is **not signed off**. Every sign-off check and own check
-  passes except the ECO size goal (260 cells added against at most 150),
-  which stands open in signoff/pending, so its verdict is SIGNOFF OPEN and
-  `signoff run --release` fails on it. It is handed off from its routed
-  database, the best one built, with that goal open.
-- `ctc-eco1`, the revision between them, is in the same state with 407
-  cells added.
+- `ctc-base`: SIGNOFF PASS, every own check passes, `--release` passes. Its
+  layout is byte-identical to that of release 1.0.
+- `ctc-eco2`: SIGNOFF PASS with 112 cells added against at most 150, every
+  own check passes, `--release` passes. ECO 2 is now a written gate-level
+  change script on eco1's routed database (eco/guard_band_cells.tcl;
+  implementation, section 13.6) in place of the patch tool's 260 cells. Its
+  RTL, model and bench are those of release 1.0.
+- `ctc-eco1`, the revision between them, is as in release 1.0 and stays
+  SIGNOFF OPEN on the ECO size goal (407 cells added).
+
+Release 1.0 (`ctc-base` and `ctc-eco2` at commit 7e7d31e, run signoff-7)
+stays buildable from its commit; its eco2 layout is superseded. The RTL of
+the base is frozen at commit 67a36bf (runs/freeze.rst).
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
-| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass, `--release` passes; repeats exactly from an empty build folder | signoff-7 (also clean-2, clean-1, signoff-6) |
-| `eco1` | hold timeout (specification, section 9) | SIGNOFF OPEN: every check passes but the ECO size goal (407 cells against 150); equivalence proved at sign-off | signoff-7 |
-| `eco2` | eco1 and the transmit guard band (specification, section 10) | SIGNOFF OPEN: every check passes but the ECO size goal (260 cells against 150); hand-off views built | signoff-7 |
+| `base` | the frozen RTL | **SIGNOFF PASS**, own checks pass, `--release` passes; repeats exactly from an empty build folder | eco2-4 (also signoff-7, clean-2, clean-1, signoff-6) |
+| `eco1` | hold timeout (specification, section 9) | SIGNOFF OPEN: every check passes but the ECO size goal (407 cells against 150); equivalence proved at sign-off | eco2-4, signoff-7 |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | **SIGNOFF PASS**, own checks pass, `--release` passes; 112 cells added; hand-off views built | eco2-4 |
 
 The base's figures below come from runs signoff-7, clean-2 and signoff-6
 on commit 67a36bf's RTL, unless a row says otherwise. Its layout and
-figures are the same in all three.
+figures are the same in all three and in run eco2-4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,15 +64,15 @@ figures are the same in all three.
 | Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
 
 The table below gives the figures of the two ECO revisions from run
-signoff-7.
+eco2-4. eco1's are those of run signoff-7, whose layout it repeats.
 
 | Target | Limit | eco1 | eco2 |
 |---|---|---|---|
-| Cells added, moved | at most 150, 400 | **407**, 5 (open) | **260**, 4 (open) |
-| Cells removed, resized | reported | 109, 15 | 0, 4 |
+| Cells added, moved | at most 150, 400 | **407**, 5 (open) | 112, 0 |
+| Cells removed, resized | reported | 109, 15 | 13, 0 |
 | Equivalence with the revision's RTL | proved | proved | proved |
 | Frozen pins, outline, clock tree, TopMetal1 | unchanged | unchanged | unchanged |
-| Setup, slow corner; hold, fast corner | WNS 0 | +0.079 ns, +0.033 ns | +0.021 ns, +0.034 ns |
+| Setup, slow corner; hold, fast corner | WNS 0 | +0.079 ns, +0.033 ns | +0.065 ns, +0.036 ns |
 | Bench runs, refresh cycles | all pass, at most 1,400 | 12 of 12, 1,181 | 12 of 12, 1,181 |
 | Line and branch coverage | at least 90% | 99.18%, 98.95% | 99.19%, 98.95% |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
@@ -81,7 +80,7 @@ signoff-7.
 | Static IR drop | 3% | 0.11% | 0.11% |
 | Power, workload | reported | 69.8 mW | 69.9 mW |
 | clk_core insertion and skew, slow | 2.7 ns, 0.6 ns | 2.435/0.555 ns | 2.435/0.555 ns |
-| Utilization, final | at most 70% | 55.9% | 56.0% |
+| Utilization, final | at most 70% | 55.9% | 55.9% |
 | Scan | 16 chains, balanced by clock | 16, clk_core chains of 526 or 527 | 16, clk_core chains of 527 |
 
 The cell count is 37% over the estimate at either refresh width, so
@@ -126,8 +125,8 @@ The test command of CI is `make ci`.
 | `tb/`, `model/` | top-level testbench and its reference model; `model/murphi/` holds the Murphi models |
 | `checks/` | scan-shift and four-state simulations of the final netlist |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO patch tool, and the make rules |
-| `eco/` | the RTL, model and bench patches of the two ECOs, applied in order to a copy |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO patch tool, the scan stitcher of written ECO scripts, and the make rules |
+| `eco/` | the RTL, model and bench patches of the two ECOs, applied in order to a copy, and ECO 2's gate-level change script on eco1's routed database |
 | `formal/` | SBY proofs that four surviving mutants leave their units' ports unchanged, and runs that show three others change them |
 | `signoff/` | sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
 | `doc/` | specification, interface, implementation, integration notes, verification plan, design review and model-checking record |
@@ -135,8 +134,10 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- `ctc-eco1` and `ctc-eco2` are not signed off: the ECO size goal (signoff/pending) is open on both, so `signoff run --release` fails on `ctc-eco2`. eco1 adds 407 cells and eco2 260 against at most 150 each (run signoff-7). For eco1, three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. For eco2, seven RTL structures of the guard band gave 203 cells at best by the patch alone, because the routed netlist carries no copy of the frame's length in beats (run records eco2-1 and eco2-2), and the best of them came to 202 on the eco1 of run signoff-7 with a nearer scan-enable source (run eco2-3).
-- The patch tool takes a new register's scan enable from the chain register it goes in front of, and the balanced chains lie farther from the new registers than the nearest chain, so 12 of eco1's 53 drive buffers drive the scan inputs of six new registers, one for each scan-enable and scan-data pin (run signoff-7). Taking the scan enable from the nearest register with room saves 6 cells in each revision by the patch tool alone (run eco2-3); it changes both patches and was not built.
+- `ctc-eco1` is not signed off: the ECO size goal (signoff/pending) is open, with 407 cells added against at most 150 (run signoff-7). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. The written-script method that met the goal for eco2 (run eco2-4) has not been tried on eco1, whose layout stays that of release 1.0.
+- eco2's repair stage leaves setup repair out: below its margin of 0.1 ns it sized and swapped pins on eco1's paths, and the routes of the swapped pins left one of them at -0.001 ns in a trial (run eco2-4). eco1's inherited paths therefore stay where the patch leaves them, the worst at +0.065 ns (u_offset_table.u_sram.din[59], +0.079 ns in eco1).
+- eco/guard_band_cells.tcl names eco1's start and skip gates by their instance names in its routed database. It checks by query that both read one net whose cone is the 26 remaining-window registers, and fails otherwise, but an eco1 rebuilt with other names would need the names changed.
+- eco2's scan stitching moves 21 registers between neighbouring chains to keep the clk_core chains at 527, so 68 scan links differ from eco1's; the scan check and sign-off pass on them.
 - Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3).
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
