@@ -55,7 +55,10 @@ Their xor2 cells exist only at size 1 in the kit, and at that load an xor2
 passes 2.2 ns of transition at the slow corner against the Liberty limit of
 2.5 ns. Every other long net is driven by a cell of size 2: the minimum
 stage's nor2b and or2 cells for bits 4 to 0, the adder's carry and2 for bit
-10, and the mux2 that carries "not greater" to the start and skip gates.
+10, and the mux2 that carries "not greater" to the start and skip gates. A
+scratch script that was not kept in the project found no routed wire of a
+new net over an SRAM in the final layout, so the registers' data inputs
+pass between or around the SRAMs.
 
 The eleven registers join one chain, scan_in[10], in a row between
 ``u_scheduler.slot_end[18]`` and ``u_scheduler.remaining[6]``. 21 registers
