@@ -981,7 +981,7 @@ by the patch tool. The parts are 11 registers, 54 cells of wire time, 42 of
 compare and 5 drive buffers, with no fanout buffer. Four trials of its
 placement found that the compare and the registers must stand where the
 rows have room below the remaining-window registers, with only the
-registers' data inputs crossing the channel, and that the equal terms must
+registers' data inputs running past the SRAM row, and that the equal terms must
 come from two-input gates (run eco2-4, section 3). The revision's repair
 stage leaves setup repair out, since the written patch meets setup and the
 repair's pin swaps on eco1's paths below its margin left one of them at
@@ -1020,8 +1020,8 @@ Minimum of 18       10     S < 18 (5), and bits 4 to 0 forced (5); S < 18
 ==================  =====  ================================================
 
 The eleven registers stand beside the compare, below the slot-table SRAM,
-so that only their data inputs, which have over 0.4 ns of slack, cross the
-channel between the SRAMs (about 1,000 um). Those nets are driven by cells
+so that only their data inputs, which have over 0.4 ns of slack, run from
+above the SRAM row to below it (about 1,000 um). Those nets are driven by cells
 of size 2, and bits 5 to 9, whose xor2 has no larger size in the kit, by a
 sg13g2_buf_2 each, since the xor2 alone would pass 2.2 ns of slew there.
 

@@ -50,7 +50,7 @@ Cells moved             4           0
 ======================  ==========  ==========  ====================================
 
 The five drive buffers (sg13g2_buf_2) drive bits 9 to 5 of the adder's sum
-about 1,000 um through the channel between the SRAMs to their registers.
+about 1,000 um from above the SRAM row to their registers below it.
 Their xor2 cells exist only at size 1 in the kit, and at that load an xor2
 passes 2.2 ns of transition at the slow corner against the Liberty limit of
 2.5 ns. Every other long net is driven by a cell of size 2: the minimum
