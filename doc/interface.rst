@@ -132,7 +132,9 @@ changes only the bytes that ``s_axi_wstrb`` enables, and a narrow read returns
 the whole 32-bit word. A burst of type 3, a WRAP burst of another length and a
 size over 4 bytes get SLVERR on every beat and change nothing. An INCR burst
 that crosses a 4 KB boundary, which AXI4 does not allow, wraps within its
-4 KB page. Error beats of a read return data 0. A write
+4 KB page. Error beats of a read return data 0. Each beat of a write burst
+is written or refused on its own, so beats that fall in the transmit copy are
+written even when other beats of the burst get an error. A write
 burst gets one response, SLVERR or DECERR if any beat did, taken in the order
 SLVERR over DECERR. Reads return in the order of their address beats, and
 writes likewise, with each ``bid`` and ``rid`` equal to the request's ID.
@@ -143,7 +145,9 @@ free.
 Read data and write responses leave the core in one ordered stream, so an R
 beat that the host does not take holds back later B responses, and the other
 way round. The host must therefore take R and B without waiting for one
-another.
+another. Requests reach the core in one ordered stream as well, so every
+access behind a transmit-copy access that waits for the copy of the
+specification, section 5.1, waits with it.
 
 3.2 Requests that meet
 ----------------------

@@ -161,11 +161,11 @@ not delayed.
 ------------------------------------
 
 A configuration frame holds ``count`` records of three beats each. Beat 0
-holds the record type in bits 7:0 and the index in bits 13:8. Beats 1 and 2
-hold the 64-bit value, low word first. Each record takes effect when its
-third beat is received, so the records of a frame apply in order, and a
-record cut short by the end of the frame is dropped. The records are listed
-below.
+holds the record type in bits 7:0 and the index in bits 13:8. Bits 31:14 are
+ignored. Beats 1 and 2 hold the 64-bit value, low word first. Each record
+takes effect when its third beat is received, so the records of a frame apply
+in order, and a record cut short by the end of the frame is dropped. The
+records are listed below.
 
 ======  ==================  ==================================================
 Type    Record              Value
@@ -191,7 +191,8 @@ offset. A period of 0 stops cycle starts and ends receive close. A refused
 record, and a record of an unknown type, changes nothing and counts one
 configuration reject. A table write from a configuration record and a
 lookup of the same entry in the same cycle are ordered with the write
-first. Between a record on one port and traffic on the other the order is
+first. An entry record leaves the station's refreshed flag as it is.
+Between a record on one port and traffic on the other the order is
 free.
 
 All configuration registers reset to zero, except the nominal increment,
@@ -202,7 +203,8 @@ which resets to 0x08B21640 (8.695652 ns).
 
 A frame whose first-beat ``tuser`` is not zero is dropped whole and counts
 one bad frame on its port. A frame that ends before its segments or records
-are complete is truncated. The segment in progress fails. Part of its
+are complete is truncated. The segment in progress fails and counts one
+segment error. Part of its
 areas may already be written, but its station's refreshed flag is cleared,
 so copy-forward restores both areas. The segments that did not arrive are
 missing for this cycle. After a reset
@@ -281,7 +283,10 @@ word both keep their bits.
 Receive close falls a configured time before each cycle boundary (section
 6.4). At receive close each port finishes the frame in progress and then
 holds ``tready`` low until the swap, so later frames wait in the MAC's
-buffer and count for the next cycle.
+buffer and count for the next cycle. The MAC must deliver the rest of a frame
+in progress at receive close before the swap. Otherwise the swap counts an
+overrun, and the areas of the segment then in progress are undefined in the
+next cycle.
 
 Once both ports are idle and both port contexts have drained, every used
 station whose refreshed flag is clear is copied forward, in station order.
@@ -303,7 +308,8 @@ refreshed into the same back copy.
 The status register ``refresh_cycles`` gives, for the last completed
 cycle, the number of clk_core cycles from the swap that opened it to the
 last link-memory write of its refresh (before copy-forward). It is 0 for a
-cycle with no refresh write.
+cycle with no refresh write. Its value for the first cycle after a core reset
+or a cycle timing record is not defined.
 
 4.6 Throughput
 --------------
@@ -353,7 +359,10 @@ Bits       Field       Meaning
 -------------------
 
 In each cycle the scheduler walks the slot entries in index order and skips
-unused ones. Let t be the local time in ns since the last cycle start. A
+unused ones. Used entries must be in order of start. An entry written during
+a cycle is used from the next cycle start. In the cycle of the write the walk
+may use the old or the new value. Let t be local time in ns less the last
+boundary crossed (section 6.3). A
 slot is due when t reaches its start. When a due slot is reached and no
 frame is being sent, the frame starts if t is below start + window, and the
 slot is skipped otherwise. The first beat is valid within 6 cycles of the
@@ -377,6 +386,10 @@ next                RX area: rx_bits bits from the front transmit copy at bit
 next                RWr area: 16 x rwr_words bits at bit rwr_offset, packed as
                     the RWw payload
 ==================  ==============================================================
+
+Each header beat is sent from the header records in force when it is sent,
+so header records, like the segment record, should be written when no slot
+is pending.
 
 Unused bits of the last beat of each area are 0. ``tlast`` marks the last
 beat, and ``tvalid`` stays high until ``tready`` takes each beat. Transmit
@@ -404,7 +417,8 @@ The MAC reports each Sync on ``ptp_sync_valid`` with the offset of the
 master's time from local time (``ptp_offset_sec``, signed, and
 ``ptp_offset_ns``, signed with a magnitude below 10^9) and the current peer
 delay (``ptp_delay_ns``). The corrected offset e is the offset plus the
-delay.
+delay. Cycles after a Sync are counted from the cycle in which
+``ptp_sync_valid`` is high.
 
 The time unit first normalizes e to whole seconds and nanoseconds, with the
 nanoseconds in 0 to 999,999,999. When e is 1 s or more in magnitude, or its
@@ -413,10 +427,11 @@ therefore steps on every Sync. Local time becomes exactly what it would have
 been without the step, plus e, fraction included. The stepped time is formed
 outside the one-adder loop and is in use 9 + k cycles after the Sync, where k
 (0 to 5) is the number of whole seconds folded in the normalization. The
-integrator is cleared, the increment returns to the nominal value, ``locked``
-is cleared, and the next cycle boundary is chosen again (section 6.3). No cycle
-start is given for boundaries that the step passes over, and no transmit frame
-starts until the next cycle start.
+integrator is cleared, the increment is held until the stepped time is in use
+and returns to the nominal value then, ``locked`` is cleared, and the next
+cycle boundary is chosen again (section 6.3). No cycle start is given for
+boundaries that the step passes over, and no transmit frame starts until the
+first cycle start after the stepped time is in use.
 
 Otherwise the servo acts on e in ns. The integrator I (signed, 40 bits,
 saturating at -2^39 and 2^39 - 1) takes e, and the increment becomes
@@ -426,8 +441,14 @@ saturating at -2^39 and 2^39 - 1) takes e, and the increment becomes
 in units of 2^-24 ns, modulo 2^32. Kp and Ki are unsigned and are sampled with
 the Sync. The products are formed iteratively, one gain bit a cycle, so no
 multicycle path is needed, and the new increment is in use 25 + k cycles
-after the Sync. ``locked`` is set by a servo Sync. A Sync that arrives while
-the previous one is being processed is ignored.
+after the Sync. ``locked`` is set by a servo Sync. A Sync that arrives less
+than 24 + k cycles after a servo Sync, or less than 9 + k cycles after a step
+Sync, is ignored.
+
+A new nominal increment is in use 4 cycles after the cycle in which the third
+beat of its record is taken, or later while earlier records wait in the
+configuration loader. It is added to the servo's last correction, which is
+kept.
 
 6.3 Cycle boundaries and cycle start
 ------------------------------------
@@ -450,9 +471,12 @@ after a step, no transmit frame starts until the next cycle start.
 -----------------
 
 Receive close starts when local time reaches the next boundary less the
-receive-close offset, and lasts until the swap. If a step or a timing record
+receive-close offset, and lasts until the swap. No frame starts later than 4
+cycles after local time reaches that point. If a step or a timing record
 moves the boundary while the ports are closed, they stay closed until the
-swap. Setting the period to 0 ends receive close.
+swap. While the next boundary is chosen again after a step or a timing record,
+receive close waits for the chosen boundary. Setting the period to 0 ends
+receive close.
 
 The offset must cover one longest frame (381 beats), the copy-forward of
 the whole link memory (1,400 cycles) and the pipeline drain (about 19
@@ -486,7 +510,10 @@ Reset           Effect
 rst_core_n      The core units, the memories' contents and both FIFOs are
                 cleared. The memories are written to zero in 512 cycles
                 after release (7.3). Every host transaction already
-                accepted completes with SLVERR, read data 0, and no new one
+                accepted completes with SLVERR, read data 0, except an R
+                beat or B response already valid when the reset is
+                asserted, which stays unchanged until the host takes it, as
+                AXI4 requires. No new transaction
                 is accepted until the core is ready. Each receive port
                 drops beats up to the first ``tlast``.
 rst_host_n      The host bridge and both FIFOs are cleared, and so are the
@@ -624,8 +651,10 @@ A hold timeout record against the walk      Each update uses the limit in force 
 The swap ends an unfinished walk            Stations already visited keep their
                                             update, and the others keep their count
                                             and fault.
-A port is still inside a frame at the swap  Copy-forward does not start, and no count
-                                            changes in that cycle.
+A port is still inside a frame at the swap  Copy-forward does not start, no
+                                            lost-cycle count changes in that cycle,
+                                            and the overrun count is incremented
+                                            (section 4.4).
 Receive close ends without a swap           The walk stops where it is, as at the
 (period 0)                                  swap.
 ==========================================  ==========================================
@@ -714,7 +743,8 @@ pending.
 10.2 Compare
 ------------
 
-Let t be the local time in ns since the last cycle start, as in section 5.3.
+Let t be local time in ns less the last boundary crossed (section 6.3), as in
+section 5.3.
 The scheduler decides on a due slot on the t of the clock three clocks before
 the clock in which ``tx_tvalid`` rises with the frame's first beat. It takes
 the first beat to lie 27 ns after t, which is three clocks at an increment of
@@ -736,9 +766,10 @@ compare is exact. An increment above 9 ns, a clk_core slower than about
 10.3 Rollover and cycle boundary
 --------------------------------
 
-t is taken from the last cycle start and keeps counting across the
-nanosecond rollover until the cycle start is taken, by adding 10^9 while the
-nanoseconds have wrapped. The remaining window is therefore continuous across
+t is local time in ns less the last boundary crossed (section 6.3) and keeps
+counting across the nanosecond rollover until the next boundary is crossed,
+by adding 10^9 while the nanoseconds have wrapped. The remaining window is
+therefore continuous across
 a rollover. No window carries over a cycle start, because the walk returns to
 entry 0 and drops the slots that it holds, while a frame in progress
 completes.
