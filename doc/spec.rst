@@ -163,9 +163,10 @@ not delayed.
 A configuration frame holds ``count`` records of three beats each. Beat 0
 holds the record type in bits 7:0 and the index in bits 13:8. Bits 31:14 are
 ignored. Beats 1 and 2 hold the 64-bit value, low word first. Each record
-takes effect when its third beat is received, so the records of a frame apply
-in order, and a record cut short by the end of the frame is dropped. The
-records are listed below.
+takes effect when its third beat is received and every segment that arrived
+before it on the same port has been looked up, so the records of a frame
+apply in order, and a record cut short by the end of the frame is dropped.
+The records are listed below.
 
 ======  ==================  ==================================================
 Type    Record              Value
@@ -338,7 +339,9 @@ After each swap the new front copy is copied word by word into the new back
 copy in 256 cycles, yielding to the gather. The copy starts only when no
 frame is being gathered from the new back copy, because a frame that runs
 across a swap keeps reading the copy on which it started until its last
-beat. Host reads and writes of the transmit copy wait until the copy ends.
+beat. A swap that finds the copy unfinished leaves both transmit copies in
+place, and the copy runs on to its end. Host reads and writes of the
+transmit copy wait until the copy ends.
 Data that the host writes once is therefore sent in every later cycle, and
 a host read after a swap returns the last value written.
 

@@ -266,13 +266,15 @@ module refresh_lookup (
     logic clash1;
 
     // A port's own lookup holds the station at its FIFO head until the entry
-    // returns, then in the found stage, then in its context's queue
+    // returns, then in the found stage, then in its context's queue. A read
+    // in its cancel cycle holds nothing, or the two ports can cancel each
+    // other's reads in turn without end.
     assign issue0    = issue & ~req_cf & ~pick1;
     assign issue1    = issue & ~req_cf & pick1;
     assign found0    = found_valid & (found_src == SRC_PORT0);
     assign found1    = found_valid & (found_src == SRC_PORT1);
-    assign head0     = wait0 & ~found0;
-    assign head1     = wait1 & ~found1;
+    assign head0     = wait0 & ~found0 & ~(cancel & (tag_src[0] == SRC_PORT0));
+    assign head1     = wait1 & ~found1 & ~(cancel & (tag_src[0] == SRC_PORT1));
     assign same_head = (desc0_station == desc1_station);
 
     assign clash0 = queued0 | (found1 & (found_station == desc0_station)) | (head1 & same_head);

@@ -61,6 +61,7 @@ module rx_port (
     logic        word_empty;
     logic        desc_full;
     logic        desc_empty;
+    logic        desc_drained;
 
     // ======================================================================
     // Input register slice
@@ -190,7 +191,7 @@ module rx_port (
         case (state)
             SEGMENT: parser_ready = !desc_full;
             PAYLOAD: parser_ready = half | !word_full;
-            RECORD:  parser_ready = (position != 2'd2) | rec_ready;
+            RECORD:  parser_ready = (position != 2'd2) | (rec_ready & desc_drained);
             FLUSH:   parser_ready = 1'b0;
             default: parser_ready = 1'b1;
         endcase
@@ -524,7 +525,20 @@ module rx_port (
         end
     end
 
-    assign rec_valid = main_valid & (state == RECORD) & (position == 2'd2);
+    // A record waits until every descriptor ahead of it has left for its
+    // lookup, so it cannot change the entry of a segment that arrived before
+    // it. The empty flag is taken a cycle late to keep the pointer compare
+    // off the handshake with the loader. That is safe, because no
+    // descriptor is written in RECORD.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_drained <= 1'b1;
+        end else begin
+            desc_drained <= desc_empty;
+        end
+    end
+
+    assign rec_valid = main_valid & (state == RECORD) & (position == 2'd2) & desc_drained;
     assign rec_value = {main_data, value_low};
 
     // ======================================================================

@@ -36,6 +36,7 @@ module tx_memory (
 
     logic        back_copy;
     logic        front_copy;
+    logic        swap_copies;
     logic        frame_tracking;
     logic        frame_copy;
     logic        gather_copy;
@@ -59,10 +60,15 @@ module tx_memory (
     // Copy swap and gather copy
     // ----------------------------------------------------------------------
 
+    // A swap that finds the copy unfinished leaves both copies in place and
+    // lets the copy run on, because the half-copied back copy must not
+    // become the front copy.
+    assign swap_copies = swap & ~copying;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             back_copy <= 1'b0;
-        end else if (swap) begin
+        end else if (swap_copies) begin
             back_copy <= ~back_copy;
         end
     end
@@ -90,12 +96,11 @@ module tx_memory (
     // ----------------------------------------------------------------------
 
     // Reads wait while a frame still gathers from the new back copy and
-    // yield to every gather read of the front copy. A swap during the copy
-    // drops the reads in flight and starts again from word 0.
+    // yield to every gather read of the front copy
     assign read_row   = read_count[7:0];
     assign read_done  = read_count[8];
     assign copy_read  = copying & ~read_done & ~gather_on_front & ~frame_on_back;
-    assign copy_write = read_pipe[2] & ~swap;
+    assign copy_write = read_pipe[2];
     assign copy_busy  = swap | copying;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -104,7 +109,7 @@ module tx_memory (
             read_count <= '0;
             write_row  <= '0;
             read_pipe  <= '0;
-        end else if (swap) begin
+        end else if (swap_copies) begin
             copying    <= 1'b1;
             read_count <= '0;
             write_row  <= '0;
