@@ -467,7 +467,13 @@ next boundary is the one that follows.
 
 The boundary is crossed in the first cycle in which local time reaches it.
 Within 4 cycles of that cycle the copies swap and ``cycle_start`` is high
-for one cycle. A cycle period of 0 gives no boundaries. After a cycle timing record, as
+for one cycle. This holds also for the shorter last cycle of a second. When
+local time passes two boundaries in one cycle, because the last cycle is
+shorter than one clock, one swap and one cycle start follow within 4 cycles
+of that cycle, and the new cycle counts from the later boundary. A last
+cycle shorter than the receive-close offset is closed from its start, so
+the ports stay closed through it and no station is refreshed in it (section
+4.4). A cycle period of 0 gives no boundaries. After a cycle timing record, as
 after a step, no transmit frame starts until the next cycle start.
 
 6.4 Receive close
@@ -501,9 +507,10 @@ only through ``async_fifo``, with Gray pointers, and through ``sync_bit``.
 
 ``rst_core_n`` and ``rst_host_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. Both sides of
-each ``async_fifo`` are reset when either reset is asserted, and each side is
-released through its own synchronizer. In ``test_mode`` the synchronizers are
-bypassed.
+each ``async_fifo`` are cleared when either reset is asserted. The side in the
+other clock domain is cleared on its own clock edges, after a two-stage
+synchronizer, and the words held in a FIFO are cleared only while both resets
+are asserted. In ``test_mode`` the synchronizers are bypassed.
 
 A reset of one domain alone has the effects below.
 
@@ -524,6 +531,10 @@ rst_host_n      The host bridge and both FIFOs are cleared, and so are the
                 and time continue. Responses to transactions lost in the
                 reset are never given.
 ==============  ==============================================================
+
+After ``rst_core_n`` is asserted the bridge can still accept an address for
+up to 2 clk_host cycles, or 3 when its synchronizer resolves late, and that
+transaction completes with SLVERR.
 
 Each reset must be held for at least 3 cycles of its own clock. Both may be
 asserted together in any order.

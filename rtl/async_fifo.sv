@@ -8,12 +8,15 @@ module async_fifo #(
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst_n,
+    input  logic             wr_clear,
+    input  logic             store_rst_n,
     input  logic             wr_valid,
     output logic             wr_ready,
     input  logic [WIDTH-1:0] wr_data,
 
     input  logic             rd_clk,
     input  logic             rd_rst_n,
+    input  logic             rd_clear,
     output logic             rd_valid,
     input  logic             rd_ready,
     output logic [WIDTH-1:0] rd_data
@@ -29,6 +32,7 @@ module async_fifo #(
     logic [PTR_BITS-1:0]  wr_bin;
     logic [PTR_BITS-1:0]  wr_bin_next;
     logic [PTR_BITS-1:0]  wr_gray;
+    logic [PTR_BITS-1:0]  wr_gray_meta;
     logic [PTR_BITS-1:0]  wr_gray_sync;
     logic [ADDR_BITS-1:0] wr_addr;
     logic                 wr_push;
@@ -45,7 +49,7 @@ module async_fifo #(
     // ----------------------------------------------------------------------
 
     // Full when the write pointer leads the read pointer by DEPTH
-    assign wr_ready    = wr_gray != (rd_gray_sync ^ FULL_FLIP);
+    assign wr_ready    = (wr_gray != (rd_gray_sync ^ FULL_FLIP)) && !wr_clear;
     assign wr_push     = wr_valid & wr_ready;
     assign wr_addr     = wr_bin[ADDR_BITS-1:0];
     assign wr_bin_next = wr_bin + PTR_BITS'(wr_push);
@@ -54,14 +58,19 @@ module async_fifo #(
         if (!wr_rst_n) begin
             wr_bin  <= '0;
             wr_gray <= '0;
+        end else if (wr_clear) begin
+            wr_bin  <= '0;
+            wr_gray <= '0;
         end else begin
             wr_bin  <= wr_bin_next;
             wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
         end
     end
 
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
+    // Words are cleared only when both sides are reset, so a reset of the
+    // write side alone never changes a word that the read side may take.
+    always_ff @(posedge wr_clk or negedge store_rst_n) begin
+        if (!store_rst_n) begin
             for (int i = 0; i < DEPTH; i++) begin
                 storage[i] <= '0;
             end
@@ -79,7 +88,7 @@ module async_fifo #(
             .clk   (rd_clk),
             .rst_n (rd_rst_n),
             .d     (wr_gray[b]),
-            .q     (wr_gray_sync[b])
+            .q     (wr_gray_meta[b])
         );
 
         sync_bit u_rd_gray_sync (
@@ -90,17 +99,30 @@ module async_fifo #(
         );
     end
 
+    // A third stage on the write pointer, so that a write side reset
+    // reaches rd_valid no sooner than rd_clear does.
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            wr_gray_sync <= '0;
+        end else begin
+            wr_gray_sync <= wr_gray_meta;
+        end
+    end
+
     // ----------------------------------------------------------------------
     // Read side
     // ----------------------------------------------------------------------
 
-    assign rd_valid    = rd_gray != wr_gray_sync;
+    assign rd_valid    = (rd_gray != wr_gray_sync) && !rd_clear;
     assign rd_addr     = rd_bin[ADDR_BITS-1:0];
     assign rd_pop      = rd_valid & rd_ready;
     assign rd_bin_next = rd_bin + PTR_BITS'(rd_pop);
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
+            rd_bin  <= '0;
+            rd_gray <= '0;
+        end else if (rd_clear) begin
             rd_bin  <= '0;
             rd_gray <= '0;
         end else begin

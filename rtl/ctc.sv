@@ -78,11 +78,12 @@ module ctc #(
 
     logic core_rst_n;
     logic host_rst_n;
-    logic fifo_rst_n;
-    logic fifo_core_rst_n;
-    logic fifo_host_rst_n;
+    logic store_rst_n;
+    logic store_core_rst_n;
+    logic store_host_rst_n;
 
-    assign fifo_rst_n = rst_core_n & rst_host_n;
+    // FIFO words are cleared only while both resets are asserted
+    assign store_rst_n = rst_core_n | rst_host_n;
 
     reset_sync u_core_reset (
         .clk        (clk_core),
@@ -100,16 +101,26 @@ module ctc #(
 
     reset_sync u_fifo_core_reset (
         .clk        (clk_core),
-        .rst_n      (fifo_rst_n),
+        .rst_n      (store_rst_n),
         .test_mode  (test_mode),
-        .rst_sync_n (fifo_core_rst_n)
+        .rst_sync_n (store_core_rst_n)
     );
 
     reset_sync u_fifo_host_reset (
         .clk        (clk_host),
-        .rst_n      (fifo_rst_n),
+        .rst_n      (store_rst_n),
         .test_mode  (test_mode),
-        .rst_sync_n (fifo_host_rst_n)
+        .rst_sync_n (store_host_rst_n)
+    );
+
+    // A host reset reaches the core side only through this synchronizer
+    logic host_up;
+
+    sync_bit u_host_up_sync (
+        .clk   (clk_core),
+        .rst_n (core_rst_n),
+        .d     (rst_host_n),
+        .q     (host_up)
     );
 
     // Scan chains are stitched by the flow
@@ -132,6 +143,12 @@ module ctc #(
             core_ready <= lm_init_done & tm_init_done & ot_init_done & st_init_done;
         end
     end
+
+    // The core sides of the FIFOs and host_port stay clear through the
+    // memory clear, so that the host side's pointers have settled.
+    logic core_clear;
+
+    assign core_clear = !host_up || !core_ready;
 
     // ----------------------------------------------------------------------
     // Time unit
@@ -592,12 +609,13 @@ module ctc #(
     logic        hrsp_rd_valid;
     logic        hrsp_rd_ready;
     logic [65:0] hrsp_rd_data;
+    logic        host_ready_sync;
 
     host_bridge u_host_bridge (
         .clk           (clk_host),
         .rst_n         (host_rst_n),
-        .fifo_rst_n    (fifo_host_rst_n),
         .core_ready    (core_ready),
+        .ready_sync    (host_ready_sync),
         .s_axi_awid    (s_axi_awid),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awlen   (s_axi_awlen),
@@ -639,32 +657,38 @@ module ctc #(
         .WIDTH (86),
         .DEPTH (4)
     ) u_request_fifo (
-        .wr_clk   (clk_host),
-        .wr_rst_n (fifo_host_rst_n),
-        .wr_valid (hreq_wr_valid),
-        .wr_ready (hreq_wr_ready),
-        .wr_data  (hreq_wr_data),
-        .rd_clk   (clk_core),
-        .rd_rst_n (fifo_core_rst_n),
-        .rd_valid (hreq_rd_valid),
-        .rd_ready (hreq_rd_ready),
-        .rd_data  (hreq_rd_data)
+        .wr_clk      (clk_host),
+        .wr_rst_n    (host_rst_n),
+        .wr_clear    (!host_ready_sync),
+        .store_rst_n (store_host_rst_n),
+        .wr_valid    (hreq_wr_valid),
+        .wr_ready    (hreq_wr_ready),
+        .wr_data     (hreq_wr_data),
+        .rd_clk      (clk_core),
+        .rd_rst_n    (core_rst_n),
+        .rd_clear    (core_clear),
+        .rd_valid    (hreq_rd_valid),
+        .rd_ready    (hreq_rd_ready),
+        .rd_data     (hreq_rd_data)
     );
 
     async_fifo #(
         .WIDTH (66),
         .DEPTH (4)
     ) u_response_fifo (
-        .wr_clk   (clk_core),
-        .wr_rst_n (fifo_core_rst_n),
-        .wr_valid (hrsp_wr_valid),
-        .wr_ready (hrsp_wr_ready),
-        .wr_data  (hrsp_wr_data),
-        .rd_clk   (clk_host),
-        .rd_rst_n (fifo_host_rst_n),
-        .rd_valid (hrsp_rd_valid),
-        .rd_ready (hrsp_rd_ready),
-        .rd_data  (hrsp_rd_data)
+        .wr_clk      (clk_core),
+        .wr_rst_n    (core_rst_n),
+        .wr_clear    (core_clear),
+        .store_rst_n (store_core_rst_n),
+        .wr_valid    (hrsp_wr_valid),
+        .wr_ready    (hrsp_wr_ready),
+        .wr_data     (hrsp_wr_data),
+        .rd_clk      (clk_host),
+        .rd_rst_n    (host_rst_n),
+        .rd_clear    (!host_ready_sync),
+        .rd_valid    (hrsp_rd_valid),
+        .rd_ready    (hrsp_rd_ready),
+        .rd_data     (hrsp_rd_data)
     );
 
     logic        sp_req;
@@ -674,7 +698,8 @@ module ctc #(
 
     host_port u_host_port (
         .clk       (clk_core),
-        .rst_n     (fifo_core_rst_n),
+        .rst_n     (core_rst_n),
+        .clear     (core_clear),
         .req_valid (hreq_rd_valid),
         .req_ready (hreq_rd_ready),
         .req_data  (hreq_rd_data),

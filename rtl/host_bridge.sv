@@ -5,8 +5,8 @@
 module host_bridge (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        fifo_rst_n,
     input  logic        core_ready,
+    output logic        ready_sync,
 
     input  logic [3:0]  s_axi_awid,
     input  logic [15:0] s_axi_awaddr,
@@ -55,18 +55,16 @@ module host_bridge (
     // Core state
     // ----------------------------------------------------------------------
 
-    logic ready_sync;
     logic core_up;
     logic abort;
     logic busy;
     logic enable;
 
-    // The synchronizer is cleared with the FIFOs and reads low as soon as
-    // either reset reaches them. Only core_up samples its output, because it
-    // can fall at any point of the host clock.
+    // A core reset reaches the host side only through this synchronizer, which
+    // also clears the host sides of both FIFOs.
     sync_bit u_ready_sync (
         .clk   (clk),
-        .rst_n (fifo_rst_n),
+        .rst_n (rst_n),
         .d     (core_ready),
         .q     (ready_sync)
     );
@@ -83,6 +81,14 @@ module host_bridge (
     end
 
     assign enable = core_up && !abort;
+
+    // Addresses are refused as soon as the synchronizer shows a core reset,
+    // two cycles before the registered ready would fall.
+    logic read_addr_ready;
+    logic write_addr_ready;
+
+    assign s_axi_arready = read_addr_ready && ready_sync;
+    assign s_axi_awready = write_addr_ready && ready_sync;
 
     // ----------------------------------------------------------------------
     // Read and write bursts
@@ -117,8 +123,8 @@ module host_bridge (
         .axi_len    (s_axi_arlen),
         .axi_size   (s_axi_arsize),
         .axi_burst  (s_axi_arburst),
-        .axi_valid  (s_axi_arvalid),
-        .axi_ready  (s_axi_arready),
+        .axi_valid  (s_axi_arvalid && ready_sync),
+        .axi_ready  (read_addr_ready),
         .beat_valid (read_valid),
         .beat_take  (read_take),
         .beat_addr  (read_addr),
@@ -140,8 +146,8 @@ module host_bridge (
         .axi_len    (s_axi_awlen),
         .axi_size   (s_axi_awsize),
         .axi_burst  (s_axi_awburst),
-        .axi_valid  (s_axi_awvalid),
-        .axi_ready  (s_axi_awready),
+        .axi_valid  (s_axi_awvalid && ready_sync),
+        .axi_ready  (write_addr_ready),
         .beat_valid (write_valid),
         .beat_take  (write_take),
         .beat_addr  (write_addr),
@@ -179,6 +185,7 @@ module host_bridge (
     ) u_write_data (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (1'b0),
         .push      (w_accept),
         .push_data ({s_axi_wstrb, s_axi_wdata}),
         .pop       (write_take),
@@ -290,6 +297,7 @@ module host_bridge (
     ) u_track (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (1'b0),
         .push      (track_push),
         .push_data (track_entry),
         .pop       (track_pop),

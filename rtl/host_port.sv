@@ -5,6 +5,7 @@
 module host_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clear,
 
     input  logic        req_valid,
     output logic        req_ready,
@@ -152,6 +153,20 @@ module host_port (
             s3_valid  <= 1'b0;
             s3_source <= '0;
             s3_resp   <= OKAY;
+        end else if (clear) begin
+            s1_valid  <= 1'b0;
+            s1_source <= '0;
+            s1_resp   <= OKAY;
+            s1_word   <= '0;
+            s1_sample <= 1'b0;
+            s2_valid  <= 1'b0;
+            s2_source <= '0;
+            s2_resp   <= OKAY;
+            s2_word   <= '0;
+            s2_sample <= 1'b0;
+            s3_valid  <= 1'b0;
+            s3_source <= '0;
+            s3_resp   <= OKAY;
         end else begin
             s1_valid  <= granted;
             s1_source <= source;
@@ -202,6 +217,7 @@ module host_port (
     ) u_response (
         .clk       (clk),
         .rst_n     (rst_n),
+        .clear     (clear),
         .push      (queue_push),
         .push_data (s3_response),
         .pop       (!queue_empty && rsp_ready),
@@ -215,6 +231,8 @@ module host_port (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            held <= '0;
+        end else if (clear) begin
             held <= '0;
         end else if (granted && !sent) begin
             held <= held + 1'b1;

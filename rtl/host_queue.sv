@@ -10,6 +10,7 @@ module host_queue #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  clear,
 
     input  logic                  push,
     input  logic [WIDTH-1:0]      push_data,
@@ -41,6 +42,10 @@ module host_queue #(
     // Pointers and fill level
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            write_ptr <= '0;
+            read_ptr  <= '0;
+            count     <= '0;
+        end else if (clear) begin
             write_ptr <= '0;
             read_ptr  <= '0;
             count     <= '0;

@@ -87,6 +87,8 @@ module time_cycle (
     logic close_point_sec_eq;
     logic close_point_ns_ge;
     logic armed;
+    logic boundary_armed;
+    logic skip;
     logic boundary_hit;
     logic close_hit;
     logic crossing;
@@ -100,6 +102,7 @@ module time_cycle (
             close_point_sec_eq <= 1'b0;
             close_point_ns_ge  <= 1'b0;
             armed              <= 1'b0;
+            boundary_armed     <= 1'b0;
         end else begin
             boundary_sec_gt    <= !boundary_gap[7] && (boundary_gap != 8'd0);
             boundary_sec_eq    <= boundary_gap == 8'd0;
@@ -108,12 +111,14 @@ module time_cycle (
             close_point_sec_eq <= close_point_gap == 8'd0;
             close_point_ns_ge  <= time_ns >= close_point_ns;
             armed              <= state[RUN] && !restart && !crossing;
+            boundary_armed     <= (state[RUN] || (!selecting && (state[CLOSE] || state[CLOSE_WRAP])))
+                                  && !restart && !crossing;
         end
     end
 
     assign boundary_hit = boundary_sec_gt || (boundary_sec_eq && boundary_ns_ge);
     assign close_hit    = close_point_sec_gt || (close_point_sec_eq && close_point_ns_ge);
-    assign crossing     = armed && boundary_hit;
+    assign crossing     = boundary_armed && boundary_hit;
 
     // ----------------------------------------------------------------------
     // Shared adder
@@ -153,7 +158,7 @@ module time_cycle (
             add_b     = SECOND;
             add_carry = 1'b0;
         end
-        if (state[ADVANCE]) begin
+        if (state[ADVANCE] || state[RUN]) begin
             add_a     = {4'd0, boundary_ns};
             add_b     = {2'd0, period_ns};
             add_carry = 1'b0;
@@ -191,7 +196,7 @@ module time_cycle (
             state_next = STATES'(1) << WRAP;
         end
         if (state[WRAP]) begin
-            state_next = STATES'(1) << CLOSE;
+            state_next = skip ? (STATES'(1) << ADVANCE) : (STATES'(1) << CLOSE);
         end
         if (state[CLOSE]) begin
             state_next = STATES'(1) << CLOSE_WRAP;
@@ -207,8 +212,11 @@ module time_cycle (
         if (state[CHECK]) begin
             state_next = close_hit ? (STATES'(1) << ADVANCE) : (STATES'(1) << RUN);
         end
-        if (state[RUN] && crossing) begin
-            state_next = STATES'(1) << ADVANCE;
+        // The boundary is compared again from CLOSE on, so that a short last
+        // cycle of a second is crossed in time. In RUN the adder already holds
+        // the next boundary.
+        if (crossing) begin
+            state_next = state[RUN] ? (STATES'(1) << WRAP) : (STATES'(1) << ADVANCE);
         end
         if (state[ADVANCE]) begin
             state_next = STATES'(1) << WRAP;
@@ -233,10 +241,21 @@ module time_cycle (
             close_point_ns  <= 30'd0;
             load_q       <= 1'b0;
             ready_q      <= 1'b0;
+            skip         <= 1'b0;
         end else begin
             state   <= state_next;
             load_q  <= timing_load;
             ready_q <= ready;
+
+            // Local time already in the next second at a crossing has passed
+            // its start too, so that boundary is skipped.
+            if (restart) begin
+                skip <= 1'b0;
+            end else if (crossing) begin
+                skip <= boundary_sec_gt;
+            end else if (state[WRAP]) begin
+                skip <= 1'b0;
+            end
 
             if (restart) begin
                 selecting <= 1'b1;
@@ -291,7 +310,7 @@ module time_cycle (
                 end
             end
 
-            if (state[CLOSE] || state[ADVANCE]) begin
+            if (state[CLOSE] || state[ADVANCE] || (state[RUN] && crossing)) begin
                 work     <= add_sum;
                 work_sec <= boundary_sec;
             end
@@ -352,7 +371,7 @@ module time_cycle (
     logic [29:0] since_wrap;
 
     // time - base + 10^9 is formed beside time - base, not after it
-    assign base_ns    = crossing ? boundary_ns : last_ns;
+    assign base_ns    = crossing ? (boundary_ns & {30{!boundary_sec_gt}}) : last_ns;
     assign base_inv   = ~base_ns;
     assign since      = {1'b0, time_ns} - {1'b0, base_ns};
     assign wrap_sum   = time_ns ^ base_inv ^ SECOND_PLUS_ONE;
@@ -365,7 +384,7 @@ module time_cycle (
             cycle_time <= 30'd0;
         end else begin
             if (crossing) begin
-                last_ns <= boundary_ns;
+                last_ns <= base_ns;
             end
             if (since[30]) begin
                 cycle_time <= since_wrap;

@@ -65,15 +65,17 @@ reason = "scan flip-flops and chains are inserted by the layout flow after place
 # Clock-domain crossings (specification, section on clocks and resets)
 # --------------------------------------------------------------------------
 
-# Each asynchronous reset is released through a two-stage synchroniser in
-# every domain that it clears. The FIFOs' reset is the AND of both resets,
-# so that either one empties both sides. In shift mode test_mode bypasses
-# the synchronisers; that mode shifts scan chains only.
+# Each reset clears at once only the registers of its own clock, and is
+# released there through a two-stage synchroniser. The other clock's FIFO
+# side and host_port are cleared on their own clock edges, after a two-stage
+# synchroniser of rst_host_n or core_ready. FIFO words are cleared only
+# while both resets are asserted. In shift mode test_mode bypasses the
+# synchronisers; that mode shifts scan chains only.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n"]
 modes  = ["func"]
-reason = "asynchronous resets, asserted at once and released by a two-stage synchroniser in each domain"
+reason = "asynchronous resets, each asserted at once only in its own clock domain and released there by a two-stage synchroniser; the other domain sees a reset only through a two-stage synchroniser and clears its FIFO side on its own clock edges"
 
 # Gray-coded FIFO pointers and the core's ready level, each bit through a
 # two-stage synchroniser (sync_bit)
