@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk : scan shift and four-state checks of the final netlist
+# checks.mk : scan shift, four-state and reset crossing checks
 # ==========================================================================
 
 SHELL         := /bin/bash
@@ -21,7 +21,7 @@ DELAYED_CELLS := $(CHECKS_BUILD)/sg13g2_stdcell_q_delay.v
 ICARUS        := iverilog -g2012 -DFUNCTIONAL -y $(SRAM_MODELS)
 CHECK_MODELS  := $(DELAYED_CELLS) $(UDP_MODEL) $(SRAM_CORE)
 
-.PHONY: checks-setup scan-check xcheck
+.PHONY: checks-setup scan-check xcheck reset-check
 
 # --------------------------------------------------------------------------
 # Tools, kit models and netlist
@@ -71,3 +71,21 @@ xcheck: checks-setup $(DELAYED_CELLS)
 	set -o pipefail; $(CHECK_TIME) timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_BUILD)/xcheck.vvp \
 	    $(if $(filter 1,$(SKIP_RESET)),+no_reset) 2>&1 | tee $(CHECKS_BUILD)/xcheck.log
 	grep -q '^xcheck: PASS' $(CHECKS_BUILD)/xcheck.log
+
+# --------------------------------------------------------------------------
+# Reset crossings of the RTL
+# --------------------------------------------------------------------------
+
+RESET_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+RESET_JSON    := $(CHECKS_BUILD)/reset_crossings.json
+
+# Memories become registers, so that every stored bit has its own pins
+reset-check:
+	@command -v yosys > /dev/null || { echo "reset-check: FAIL, yosys is not installed"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(RESET_JSON)
+	yosys -q -l $(CHECKS_BUILD)/reset_crossings_yosys.log -p "read_verilog -lib checks/reset_cells.v; \
+	    read_slang --top ctc $(RESET_SOURCES); hierarchy -check -top ctc; proc; flatten; \
+	    memory_map; opt_clean; write_json $(RESET_JSON)"
+	set -o pipefail; $(CHECK_TIME) timeout 300 python3 checks/reset_crossings.py $(RESET_JSON) \
+	    | tee $(CHECKS_BUILD)/reset_crossings.log

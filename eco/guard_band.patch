@@ -137,7 +137,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int          tx_frames_by_cycle [int];
          int          starts_checked;
          int          steps_seen;
-@@ -444,6 +445,7 @@
+@@ -447,6 +448,7 @@
              registers_checked = 0;
              tx_frames_checked = 0;
              tx_crossing_frames = 0;
@@ -145,7 +145,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              starts_checked   = 0;
              steps_seen       = 0;
              rollovers        = 0;
-@@ -1177,13 +1179,15 @@
+@@ -1210,13 +1212,15 @@
          endfunction
  
          function bit slot_closed(int slot);
@@ -162,7 +162,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit     recent;
              slot = next_slot(slot_ptr);
              while (slot >= 0 && slot_closed(slot)) begin
-@@ -1207,6 +1211,16 @@
+@@ -1240,6 +1244,16 @@
                  end else if (core_edges - prev_end_edge > 16) begin
                      fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
                  end
@@ -179,7 +179,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                  slot_ptr = slot + 1;
              end
              skipped_slot = -1;
-@@ -1233,7 +1247,7 @@
+@@ -1266,7 +1280,7 @@
                      end
                      slot_ptr = slot + 1;
                  end else if (core_edges > deadline) begin
@@ -190,7 +190,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                      slot_ptr = slot + 1;
 --- a/tb/ctc_tb.sv
 +++ b/tb/ctc_tb.sv
-@@ -1105,16 +1105,16 @@
+@@ -1118,16 +1118,16 @@
          bit [1:0]       response;
          bring_up();
          transmit_records(records, 9, 250, 199, 16300, 8000);
@@ -214,7 +214,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
          send_config(0, records, "config");
          env.tx_stall_percent = 20;
-@@ -1130,8 +1130,9 @@
+@@ -1143,8 +1143,9 @@
              if (number == 2) begin
                  write32(MAP_TX + 8, 32'h0000_0010, 4'hF);
              end
@@ -226,22 +226,23 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1151,6 +1152,14 @@
-         end
+@@ -1165,6 +1166,15 @@
          require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
          require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
+         slots_behind_unused();
 +
 +        // The guard band runs go on from here, because the bench has at most
 +        // twelve runs
 +        if ($test$plusargs("guard")) begin
 +            test_guard_band(1'b0);
 +            test_guard_rollover(1'b0);
++            guard_skips();
 +            finish_checks();
 +        end
      endtask
  
-     task automatic sync_from_master(longint delay);
-@@ -1981,7 +1990,7 @@
+     // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
+@@ -2051,7 +2061,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -250,7 +251,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2011,7 +2020,7 @@
+@@ -2081,7 +2091,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -259,7 +260,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -2245,6 +2254,7 @@
+@@ -2315,6 +2325,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -267,7 +268,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -2258,19 +2268,22 @@
+@@ -2328,19 +2339,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -292,7 +293,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -2575,6 +2588,155 @@
+@@ -2670,6 +2684,185 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -444,11 +445,41 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +        end
 +    endtask
 +
++    // Slots 0 to k - 1 at 10,000 ns have windows 74 ns short of the frame's
++    // 576 ns and never fit. Slot k at the same start fits only if it is
++    // decided within 60 ns, so the skips ahead of it must take no time.
++    task automatic guard_skips();
++        config_record_t records [$];
++        int             skips [8];
++        int             wire_ns;
++        int             window;
++        int             number;
++        skips   = '{0, 1, 2, 3, 4, 8, 16, 32};
++        wire_ns = 8 * (60 + 12);
++        env.tx_stall_percent = 0;
++        for (int trial = 0; trial < 8; trial++) begin
++            wait_t(20000);
++            records.delete();
++            add_record(records, REC_TIMING, 0, timing_value(40005, 15700));
++            transmit_records(records, 4, 32, 2, 0, 100);
++            for (int slot = 0; slot < SLOTS; slot++) begin
++                window = (slot < skips[trial]) ? wire_ns - 74 : (slot == skips[trial]) ? wire_ns + 87 : 0;
++                add_record(records, REC_SLOT, slot, (window == 0) ? 64'h0 : slot_entry(10000, window));
++            end
++            send_config(0, records, $sformatf("skips%0d", skips[trial]));
++            require(env.model.tx_wire_ns() == wire_ns, $sformatf("wire time %0d ns, expected %0d ns", env.model.tx_wire_ns(), wire_ns));
++            number = env.cycle + 1;
++            wait_cycle(number);
++            wait_t(12000);
++            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("slot %0d behind %0d slots skipped by the guard band: cycle %0d sent %0d frames, expected 1", skips[trial], skips[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
++        end
++    endtask
++
 +    // ----------------------------------------------------------------------
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -2608,6 +2770,8 @@
+@@ -2703,6 +2896,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();

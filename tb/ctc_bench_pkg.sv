@@ -365,6 +365,9 @@ package ctc_bench_pkg;
         bit          crossing_optional;
         longint      crossing_edge;
         longint      crossed_boundary;
+        bit          earlier_pending;
+        longint      earlier_edge;
+        longint      earlier_boundary;
         bit          closed;
         longint      closed_edge;
         longint      start_edge;
@@ -539,6 +542,9 @@ package ctc_bench_pkg;
             crossing_optional = 1'b0;
             crossing_edge     = 0;
             crossed_boundary  = 0;
+            earlier_pending   = 1'b0;
+            earlier_edge      = 0;
+            earlier_boundary  = 0;
             closed            = 1'b0;
             closed_edge       = 0;
             start_edge        = 0;
@@ -715,9 +721,11 @@ package ctc_bench_pkg;
             end
         endfunction
 
-        // A period of 0 ends receive close at once
+        // A period of 0 ends receive close at once, and as after a step no
+        // frame starts until the next cycle start
         function void timing_changed();
             period_log.put($realtime, longint'(model.period_ns != 0));
+            tx_hold = 1'b1;
             if (local_valid) begin
                 choose_boundary();
             end
@@ -815,18 +823,34 @@ package ctc_bench_pkg;
             return stepped;
         endfunction
 
-        // Boundary crossing and receive close
+        // Boundary crossing and receive close. A last cycle of a second
+        // shorter than four clocks can end before the cycle start of its own
+        // boundary, which then waits as the earlier crossing. Boundaries
+        // crossed in one cycle give a single cycle start.
         function void time_boundaries();
             if (boundary_set && local_ns >= boundary) begin
                 if (crossing_pending && !crossing_optional) begin
-                    fail($sformatf("boundary %0d crossed before the cycle start of boundary %0d", boundary, crossed_boundary));
+                    if (earlier_pending) begin
+                        fail($sformatf("boundary %0d crossed before the cycle start of boundary %0d", boundary, earlier_boundary));
+                    end
+                    earlier_pending  = 1'b1;
+                    earlier_edge     = crossing_edge;
+                    earlier_boundary = crossed_boundary;
                 end
                 crossing_pending  = 1'b1;
                 crossing_optional = boundary_optional;
                 crossing_edge     = core_edges;
                 crossed_boundary  = boundary;
                 boundary          = following_boundary(boundary, model.period_ns);
+                while (local_ns >= boundary) begin
+                    crossed_boundary = boundary;
+                    boundary         = following_boundary(boundary, model.period_ns);
+                end
                 boundary_optional = 1'b0;
+            end
+            if (earlier_pending && core_edges - earlier_edge > longint'(SWAP_BOUND)) begin
+                fail($sformatf("no cycle start within %0d cycles of boundary %0d", SWAP_BOUND, earlier_boundary));
+                earlier_pending = 1'b0;
             end
             if (crossing_pending && core_edges - crossing_edge > longint'(SWAP_BOUND)) begin
                 if (!crossing_optional) begin
@@ -865,14 +889,23 @@ package ctc_bench_pkg;
         endfunction
 
         function void on_cycle_start();
-            bit  idle;
-            int  stations [$];
+            bit      idle;
+            bit      later;
+            longint  opened;
+            int      stations [$];
             host_txn txn;
-            if (!crossing_pending) begin
+            later = 1'b0;
+            if (earlier_pending) begin
+                starts_checked++;
+                opened          = earlier_boundary;
+                earlier_pending = 1'b0;
+                later           = 1'b1;
+            end else if (!crossing_pending) begin
                 fail($sformatf("cycle start with no boundary crossed, local time %0d, next boundary %0d", local_ns, boundary));
-                crossed_boundary = local_ns;
+                opened = local_ns;
             end else begin
                 starts_checked++;
+                opened = crossed_boundary;
             end
             idle = 1'b1;
             for (int port = 0; port < 2; port++) begin
@@ -907,8 +940,8 @@ package ctc_bench_pkg;
             if (cycle_time.exists(cycle - KEEP_CYCLES - 2)) begin
                 cycle_time.delete(cycle - KEEP_CYCLES - 2);
             end
-            last_boundary     = crossed_boundary;
-            crossing_pending  = 1'b0;
+            last_boundary     = opened;
+            crossing_pending  = later;
             closed            = 1'b0;
             start_edge        = core_edges;
             tx_hold           = 1'b0;
@@ -1283,7 +1316,7 @@ package ctc_bench_pkg;
                 slot_times(t);
             end
             if (valid && !tx_in_frame && cycle > 0 && tx_hold) begin
-                fail("transmit frame started after a step, before the next cycle start");
+                fail("transmit frame started after a step or a timing record, before the next cycle start");
             end
             if (valid && !tx_in_frame && cycle > 0) begin
                 tx_in_frame   = 1'b1;

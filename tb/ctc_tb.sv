@@ -278,6 +278,19 @@ module ctc_tb;
         end
     endtask
 
+    // Local time reaches at_ns, across steps and boundaries
+    task automatic wait_local(longint at_ns);
+        realtime limit;
+        limit = $realtime + 400000.0;
+        while (env.local_ns < at_ns) begin
+            @(posedge clk_core);
+            if ($realtime > limit) begin
+                env.fail($sformatf("local time %0d ns not reached", at_ns));
+                break;
+            end
+        end
+    endtask
+
     task automatic wait_ports();
         realtime limit;
         limit = $realtime + 400000.0;
@@ -1149,6 +1162,37 @@ module ctc_tb;
         end
         require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
+        slots_behind_unused();
+    endtask
+
+    // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
+    // slots 15 and 31 at 100 ns, each alone in the table for one cycle with a
+    // frame of 5 beats. The timing record goes first, so that the walk stops
+    // before the slot writes land.
+    task automatic slots_behind_unused();
+        config_record_t records [$];
+        int             slot [7];
+        int             start [7];
+        int             number;
+        slot  = '{63, 63, 63, 63, 63, 15, 31};
+        start = '{0, 30, 100, 200, 400, 100, 100};
+        env.tx_stall_percent = 0;
+        wait_cycle(env.cycle + 1);
+        for (int trial = 0; trial < 7; trial++) begin
+            wait_t(20000);
+            records.delete();
+            add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+            add_record(records, REC_SEGMENT, 0, segment_value(9, 0, 0, 16300, 8000));
+            for (int index = 0; index < SLOTS; index++) begin
+                add_record(records, REC_SLOT, index, (index == slot[trial]) ? slot_entry(start[trial], 20000) : 64'h0);
+            end
+            send_config(0, records, $sformatf("unused%0d", trial));
+            number = env.cycle + 1;
+            wait_cycle(number);
+            wait_t(2000);
+            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("slot %0d at %0d ns behind unused entries: cycle %0d sent %0d frames, expected 1", slot[trial], start[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
+        end
+        finish_checks();
     endtask
 
     task automatic sync_from_master(longint delay);
@@ -1274,6 +1318,32 @@ module ctc_tb;
         require(env.steps_seen == 3, $sformatf("%0d steps seen, expected 3", env.steps_seen));
         require(env.tx_frames_checked > frames_before, "no transmit frame after the steps");
         require(env.words_checked >= 2 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+        short_last_cycles();
+    endtask
+
+    // Periods of 10^9 - r ns leave a last cycle of r ns in every second, and
+    // 333,667 ns leaves 1 ns. A step to 30 to 60 us before the end of a
+    // second reaches both of its last boundaries. A last cycle this short
+    // keeps the ports closed, so only the cycle starts are judged.
+    task automatic short_last_cycles();
+        config_record_t records [$];
+        longint         period [6];
+        longint         second_end;
+        period = '{NS_PER_SEC - 1, NS_PER_SEC - 9, NS_PER_SEC - 17, NS_PER_SEC - 26, NS_PER_SEC - 35, 333667};
+        add_record(records, REC_SLOT, 0, 64'h0);
+        add_record(records, REC_SLOT, 1, 64'h0);
+        for (int trial = 0; trial < 6; trial++) begin
+            add_record(records, REC_TIMING, 0, timing_value(int'(period[trial]), MIN_CLOSE_NS));
+            send_config(1, records, $sformatf("short%0d", trial));
+            records.delete();
+            second_end = (env.local_ns / NS_PER_SEC + 1) * NS_PER_SEC;
+            env.set_master(second_end - 30000 - 6000 * trial);
+            sync_from_master(480);
+            wait_steps(env.steps_seen + 1);
+            wait_local(second_end + 1000);
+            require(env.last_boundary == second_end, $sformatf("period %0d ns, last cycle %0d ns: the cycle after it opened at %0d, expected %0d", period[trial], NS_PER_SEC % period[trial], env.last_boundary, second_end));
+        end
+        finish_checks();
     endtask
 
     // ----------------------------------------------------------------------
