@@ -6,7 +6,8 @@
 # A register without a reset is never cleared, so a path from it is no
 # crossing, because it changes only on its own clock edges (FIFO storage).
 # As a destination it is judged with the reset domain of the registers that
-# gate its write, and one with no write enable as never cleared.
+# gate its write. One with no write enable, such as a pointer copy, is
+# judged as cleared only where every register that its data reads is.
 
 import argparse
 import fnmatch
@@ -454,6 +455,17 @@ def write_gate(netlist, name, index):
     return gate
 
 
+# Scenarios that clear every register behind a bit, none if it has none
+def shared_domain(paths, bit):
+    everything = (1 << len(SCENARIOS)) - 1
+    mask = everything
+    found = paths.sources(bit, everything)
+    for each in found:
+        _, name, index = paths.source(each)
+        mask &= paths.domains.flop_cleared(name, index)
+    return mask if found else 0
+
+
 def destinations(netlist, domains, paths):
     """Each sampled pin bit with the scenarios that clear its register"""
     clocked = {}
@@ -468,8 +480,11 @@ def destinations(netlist, domains, paths):
             mask = domains.flop_cleared(name, index)
             if not FLOPS[cell["type"]]:
                 mask = 0
-                for bit in write_gate(netlist, name, index):
+                gate = write_gate(netlist, name, index)
+                for bit in gate:
                     mask |= paths.reach(bit)
+                if not gate and len(pins["D"]) == width:
+                    mask = shared_domain(paths, pins["D"][index])
             q_label = (netlist.flop_name(name), netlist.flop_name(name))
             for pin in FLOP_DATA:
                 if pin not in pins:

@@ -509,8 +509,9 @@ only through ``async_fifo``, with Gray pointers, and through ``sync_bit``.
 released through a two-stage synchronizer in their own domain. Both sides of
 each ``async_fifo`` are cleared when either reset is asserted. The side in the
 other clock domain is cleared on its own clock edges, after a two-stage
-synchronizer, and the words held in a FIFO are cleared only while both resets
-are asserted. In ``test_mode`` the synchronizers are bypassed.
+synchronizer. The words held in a FIFO have no reset, and a word is read only
+while the FIFO shows it valid. In ``test_mode`` the synchronizers are
+bypassed.
 
 A reset of one domain alone has the effects below.
 
@@ -523,9 +524,9 @@ rst_core_n      The core units, the memories' contents and both FIFOs are
                 accepted completes with SLVERR, read data 0, except an R
                 beat or B response already valid when the reset is
                 asserted, which stays unchanged until the host takes it, as
-                AXI4 requires. No new transaction
-                is accepted until the core is ready. Each receive port
-                drops beats up to the first ``tlast``.
+                AXI4 requires. No new transaction is accepted until the
+                core is ready. Each receive port drops beats up to the
+                first ``tlast``.
 rst_host_n      The host bridge and both FIFOs are cleared, and so are the
                 requests that ``host_port`` holds. Core traffic, link memory
                 and time continue. Responses to transactions lost in the

@@ -9,7 +9,6 @@ module async_fifo #(
     input  logic             wr_clk,
     input  logic             wr_rst_n,
     input  logic             wr_clear,
-    input  logic             store_rst_n,
     input  logic             wr_valid,
     output logic             wr_ready,
     input  logic [WIDTH-1:0] wr_data,
@@ -34,7 +33,7 @@ module async_fifo #(
     logic [PTR_BITS-1:0]  wr_gray;
     logic [PTR_BITS-1:0]  wr_gray_meta;
     logic [PTR_BITS-1:0]  wr_gray_sync;
-    logic [ADDR_BITS-1:0] wr_addr;
+    logic [ADDR_BITS-1:0] wr_slot;
     logic                 wr_push;
 
     logic [PTR_BITS-1:0]  rd_bin;
@@ -51,7 +50,6 @@ module async_fifo #(
     // Full when the write pointer leads the read pointer by DEPTH
     assign wr_ready    = (wr_gray != (rd_gray_sync ^ FULL_FLIP)) && !wr_clear;
     assign wr_push     = wr_valid & wr_ready;
-    assign wr_addr     = wr_bin[ADDR_BITS-1:0];
     assign wr_bin_next = wr_bin + PTR_BITS'(wr_push);
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -67,15 +65,18 @@ module async_fifo #(
         end
     end
 
-    // Words are cleared only when both sides are reset, so a reset of the
-    // write side alone never changes a word that the read side may take.
-    always_ff @(posedge wr_clk or negedge store_rst_n) begin
-        if (!store_rst_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                storage[i] <= '0;
-            end
-        end else if (wr_push) begin
-            storage[wr_addr] <= wr_data;
+    // The word select is a copy of the pointer without reset, so a write
+    // side reset next to a clock edge can disturb only the word being
+    // written, never one that the read side may take. A reset lasts more
+    // than one clock, so the copy is back at word 0 before the next push.
+    always_ff @(posedge wr_clk) begin
+        wr_slot <= wr_clear ? '0 : wr_bin_next[ADDR_BITS-1:0];
+    end
+
+    // Words have no reset: rd_data shows a word only while rd_valid is high
+    always_ff @(posedge wr_clk) begin
+        if (wr_push) begin
+            storage[wr_slot] <= wr_data;
         end
     end
 

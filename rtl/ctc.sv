@@ -78,12 +78,6 @@ module ctc #(
 
     logic core_rst_n;
     logic host_rst_n;
-    logic store_rst_n;
-    logic store_core_rst_n;
-    logic store_host_rst_n;
-
-    // FIFO words are cleared only while both resets are asserted
-    assign store_rst_n = rst_core_n | rst_host_n;
 
     reset_sync u_core_reset (
         .clk        (clk_core),
@@ -97,20 +91,6 @@ module ctc #(
         .rst_n      (rst_host_n),
         .test_mode  (test_mode),
         .rst_sync_n (host_rst_n)
-    );
-
-    reset_sync u_fifo_core_reset (
-        .clk        (clk_core),
-        .rst_n      (store_rst_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (store_core_rst_n)
-    );
-
-    reset_sync u_fifo_host_reset (
-        .clk        (clk_host),
-        .rst_n      (store_rst_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (store_host_rst_n)
     );
 
     // A host reset reaches the core side only through this synchronizer
@@ -660,7 +640,6 @@ module ctc #(
         .wr_clk      (clk_host),
         .wr_rst_n    (host_rst_n),
         .wr_clear    (!host_ready_sync),
-        .store_rst_n (store_host_rst_n),
         .wr_valid    (hreq_wr_valid),
         .wr_ready    (hreq_wr_ready),
         .wr_data     (hreq_wr_data),
@@ -679,7 +658,6 @@ module ctc #(
         .wr_clk      (clk_core),
         .wr_rst_n    (core_rst_n),
         .wr_clear    (core_clear),
-        .store_rst_n (store_core_rst_n),
         .wr_valid    (hrsp_wr_valid),
         .wr_ready    (hrsp_wr_ready),
         .wr_data     (hrsp_wr_data),

@@ -68,9 +68,9 @@ reason = "scan flip-flops and chains are inserted by the layout flow after place
 # Each reset clears at once only the registers of its own clock, and is
 # released there through a two-stage synchroniser. The other clock's FIFO
 # side and host_port are cleared on their own clock edges, after a two-stage
-# synchroniser of rst_host_n or core_ready. FIFO words are cleared only
-# while both resets are asserted. In shift mode test_mode bypasses the
-# synchronisers; that mode shifts scan chains only.
+# synchroniser of rst_host_n or core_ready. FIFO words have no reset. In
+# shift mode test_mode bypasses the synchronisers; that mode shifts scan
+# chains only.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_host_n"]
