@@ -370,10 +370,14 @@ slot is due when t reaches its start. When a due slot is reached and no
 frame is being sent, the frame starts if t is below start + window, and the
 slot is skipped otherwise. The first beat is valid within 6 cycles of the
 cycle in which t first reaches the start, when no earlier frame is in
-progress. A slot that falls due while a frame is being sent is checked
-against its window when that frame ends. At each cycle start the walk
-returns to entry 0, and a frame in progress completes. No frame is sent
-before the first cycle start.
+progress, plus one cycle for each slot ahead of it that is skipped after t
+reaches the start. A slot that falls due while a frame is being sent is
+checked against its window when that frame ends. If it is the next slot to
+send, its first beat is valid within 5 cycles of the cycle in which the last
+beat of the earlier frame is taken, plus one cycle for each slot ahead of it
+that is skipped after that beat. At each cycle start the walk returns to entry 0,
+and a frame in progress completes. No frame is sent before the first cycle
+start.
 
 A transmit frame has the layout below. The frame is
 5 + ceil(rx_bits / 32) + ceil(rwr_words / 2) beats long.
@@ -768,9 +772,11 @@ the first beat to lie 27 ns after t, which is three clocks at an increment of
     start + window - (t + 27) >= L
 
 The compare is at or above, so a frame that fills its window exactly is sent.
-A slot whose frame does not fit is skipped at once, and the next slot is
-checked against the same frame. The first beat is still valid within 6 cycles
-of the cycle in which t first reaches the start.
+A slot whose frame does not fit is skipped, and the next slot is checked
+against the same frame. A window shorter than L + 27 ns never fits, so its
+slot is skipped as soon as the walk reaches it, before it falls due and also
+while a frame is sent. The first beat is valid within the latencies of
+section 5.3.
 
 At the nominal increment of 8.695652 ns three clocks take 26 or 27 ns, so the
 compare refuses a frame at most 1 ns early, and the servo's largest

@@ -56,23 +56,23 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit [31:0] word;
 --- a/rtl/tx_scheduler.sv
 +++ b/rtl/tx_scheduler.sv
-@@ -48,6 +48,7 @@
+@@ -53,6 +53,7 @@
      logic start_frame;
      logic skip_slot;
      logic beat_ready;
 +    logic frame_fits;
  
-     // ----------------------------------------------------------------------
-     // Slot walk
-@@ -158,7 +159,6 @@
+     // Lowest set bit of a 64-bit map and whether there is one, as a tree of
+     // pairs
+@@ -255,7 +256,6 @@
      logic [25:0] remaining_next;
      logic        late;
      logic [25:0] remaining;
 -    logic        window_open;
      logic        slot_due;
  
-     assign remaining_next = {1'b0, next_end[0]} - {1'b0, cycle_time_ns[24:0]};
-@@ -174,8 +174,7 @@
+     assign window_from    = next_due ? cycle_time_ns[24:0] : {1'b0, next_start[0]};
+@@ -272,8 +272,7 @@
          end
      end
  
@@ -82,18 +82,18 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
  
      // ----------------------------------------------------------------------
      // Frame start and the transmit copy
-@@ -195,8 +194,8 @@
-     logic [13:0] frame_rx_offset;
-     logic [13:0] frame_rwr_offset;
+@@ -295,8 +294,8 @@
  
+     // A refused slot is skipped as soon as it is current, also before it is
+     // due and while a frame is sent, so that skips do not hold up the walk.
 -    assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
--    assign skip_slot   = slot_due && !window_open;
+-    assign skip_slot   = slot_valid[0] && !window_open && !flush && ready;
 +    assign start_frame = slot_due && frame_fits && (gather_state == GATHER_READ) && primed && beat_ready;
-+    assign skip_slot   = slot_due && !frame_fits;
++    assign skip_slot   = slot_valid[0] && !frame_fits && !flush && ready;
  
      // The gather reads the first words while it waits for the slot, so that
      // the five header beats cover the read latency and frame_active is high
-@@ -295,6 +294,33 @@
+@@ -395,6 +394,33 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  

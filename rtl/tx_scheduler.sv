@@ -15,6 +15,11 @@ module tx_scheduler (
     input  logic         cycle_valid,
     input  logic [31:0]  cycle_time_ns,
 
+    input  logic         cfg_valid,
+    input  logic         cfg_ready,
+    input  logic [5:0]   cfg_index,
+    input  logic [23:0]  cfg_window,
+
     output logic         st_req,
     input  logic         st_gnt,
     output logic [5:0]   st_index,
@@ -41,7 +46,7 @@ module tx_scheduler (
     input  logic         m_tready
 );
 
-    localparam int QUEUE = 3;
+    localparam int QUEUE = 5;
 
     logic frame_busy;
     logic frame_end;
@@ -49,16 +54,67 @@ module tx_scheduler (
     logic skip_slot;
     logic beat_ready;
 
+    // Lowest set bit of a 64-bit map and whether there is one, as a tree of
+    // pairs
+    function automatic logic [6:0] lowest(input logic [63:0] bits);
+        logic [63:0]      found;
+        logic [63:0][5:0] position;
+        found    = bits;
+        position = '0;
+        for (int level = 0; level < 6; level++) begin
+            for (int i = 0; i < (32 >> level); i++) begin
+                position[i] = found[2 * i] ? position[2 * i] : (position[2 * i + 1] | 6'(1 << level));
+                found[i]    = found[2 * i] || found[2 * i + 1];
+            end
+        end
+        return {found[0], position[0]};
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Used entries
+    // ----------------------------------------------------------------------
+
+    // The map follows every granted write of the slot table, and reset
+    // matches the memory clear.
+    logic [63:0] used;
+    logic [63:0] used_next;
+
+    always_comb begin
+        used_next = used;
+        if (cfg_valid && cfg_ready) begin
+            used_next[cfg_index] = cfg_window != 24'd0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            used <= '0;
+        end else begin
+            used <= used_next;
+        end
+    end
+
     // ----------------------------------------------------------------------
     // Slot walk
     // ----------------------------------------------------------------------
 
-    logic [6:0] walk_index;
-    logic [2:0] fetch_pipe;
-    logic [2:0] occupancy;
-    logic       fetch;
-    logic       arrival_used;
-    logic       flush;
+    // The entry to ask for next is found a cycle ahead and registered, so
+    // that the slot table request leaves from registers. The first used
+    // entry is kept ready for the swap in the same way.
+    logic [5:0]  first_entry;
+    logic        first_valid;
+    logic [5:0]  walk_entry;
+    logic        walk_valid;
+    logic [5:0]  candidate;
+    logic        candidate_valid;
+    logic [63:0] beyond;
+    logic [6:0]  used_lowest;
+    logic [6:0]  beyond_lowest;
+    logic [2:0]  fetch_pipe;
+    logic [3:0]  occupancy;
+    logic        fetch;
+    logic        arrival_used;
+    logic        flush;
 
     // Each entry is kept as its start and the end of its window
     logic [QUEUE-1:0]       slot_valid;
@@ -66,30 +122,57 @@ module tx_scheduler (
     logic [QUEUE-1:0][24:0] slot_end;
     logic [24:0]            fetched_end;
 
-    assign flush     = cycle_begin || !cycle_valid;
-    assign occupancy = 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(slot_valid[2])
-                     + 3'(fetch_pipe[0]) + 3'(fetch_pipe[1]) + 3'(fetch_pipe[2]);
+    assign flush = cycle_begin || !cycle_valid;
 
-    // Entry 0 is asked for in the cycle of the swap itself
-    assign st_req   = ready && cycle_valid && (cycle_begin || (!walk_index[6] && (occupancy < 3'(QUEUE))));
-    assign st_index = cycle_begin ? 6'd0 : walk_index[5:0];
+    always_comb begin
+        occupancy = 4'(fetch_pipe[0]) + 4'(fetch_pipe[1]) + 4'(fetch_pipe[2]);
+        for (int i = 0; i < QUEUE; i++) begin
+            occupancy = occupancy + 4'(slot_valid[i]);
+        end
+    end
+
+    // The first used entry is asked for in the cycle of the swap itself
+    assign candidate       = cycle_begin ? first_entry : walk_entry;
+    assign candidate_valid = cycle_begin ? first_valid : walk_valid;
+
+    assign st_req   = ready && cycle_valid && candidate_valid && (cycle_begin || (occupancy < 4'(QUEUE)));
+    assign st_index = candidate;
     assign fetch    = st_req && st_gnt;
 
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            beyond[i] = used[i] && (6'(i) > candidate);
+        end
+    end
+
+    assign used_lowest   = lowest(used_next);
+    assign beyond_lowest = lowest(beyond);
+
+    // An entry cleared while its read is under way still arrives, so the
+    // window is tested again.
     assign arrival_used = fetch_pipe[2] && (st_rdata[47:24] != 24'd0);
     assign fetched_end  = {1'b0, st_rdata[23:0]} + {1'b0, st_rdata[47:24]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            walk_index <= 7'd0;
-            fetch_pipe <= 3'd0;
+            first_entry <= 6'd0;
+            first_valid <= 1'b0;
+            walk_entry  <= 6'd0;
+            walk_valid  <= 1'b0;
+            fetch_pipe  <= 3'd0;
         end else begin
+            {first_valid, first_entry} <= used_lowest;
+
+            if (fetch) begin
+                {walk_valid, walk_entry} <= beyond_lowest;
+            end else if (cycle_begin) begin
+                walk_entry <= first_entry;
+                walk_valid <= first_valid;
+            end
+
             if (cycle_begin) begin
-                walk_index <= {6'd0, fetch};
                 fetch_pipe <= {2'd0, fetch};
             end else begin
-                if (fetch) begin
-                    walk_index <= walk_index + 7'd1;
-                end
                 fetch_pipe <= {fetch_pipe[1:0], fetch};
             end
         end
@@ -99,34 +182,45 @@ module tx_scheduler (
     logic [QUEUE-1:0]       next_valid;
     logic [QUEUE-1:0][23:0] next_start;
     logic [QUEUE-1:0][24:0] next_end;
+    logic                   next_due;
+    logic                   due_held;
+    logic                   due_shifted;
+    logic                   due_fetched;
     logic                   consume;
+    logic                   place;
 
     assign consume = start_frame || skip_slot;
+
+    // Each entry that can be current next is tested against t beside the
+    // queue muxes, so that the test is not in series with consume.
+    assign due_held    = cycle_time_ns >= {8'd0, slot_start[0]};
+    assign due_shifted = cycle_time_ns >= {8'd0, slot_start[1]};
+    assign due_fetched = cycle_time_ns >= {8'd0, st_rdata[23:0]};
 
     always_comb begin
         next_valid = slot_valid;
         next_start = slot_start;
         next_end   = slot_end;
+        next_due   = due_held;
 
         if (consume) begin
             next_valid = {1'b0, slot_valid[QUEUE-1:1]};
             next_start = {24'd0, slot_start[QUEUE-1:1]};
             next_end   = {25'd0, slot_end[QUEUE-1:1]};
+            next_due   = due_shifted;
         end
 
-        if (arrival_used) begin
-            if (!next_valid[0]) begin
-                next_valid[0] = 1'b1;
-                next_start[0] = st_rdata[23:0];
-                next_end[0]   = fetched_end;
-            end else if (!next_valid[1]) begin
-                next_valid[1] = 1'b1;
-                next_start[1] = st_rdata[23:0];
-                next_end[1]   = fetched_end;
-            end else begin
-                next_valid[2] = 1'b1;
-                next_start[2] = st_rdata[23:0];
-                next_end[2]   = fetched_end;
+        if (arrival_used && !next_valid[0]) begin
+            next_due = due_fetched;
+        end
+
+        place = arrival_used;
+        for (int i = 0; i < QUEUE; i++) begin
+            if (place && !next_valid[i]) begin
+                next_valid[i] = 1'b1;
+                next_start[i] = st_rdata[23:0];
+                next_end[i]   = fetched_end;
+                place         = 1'b0;
             end
         end
 
@@ -153,7 +247,10 @@ module tx_scheduler (
 
     // Registered against the entry that is current in the next cycle. The
     // remaining window is kept whole so that a guard band needs only one
-    // more compare.
+    // more compare. Until the slot is due it is counted from the start, so
+    // that it holds the whole window and a slot can be refused before it
+    // falls due.
+    logic [24:0] window_from;
     logic        due;
     logic [25:0] remaining_next;
     logic        late;
@@ -161,7 +258,8 @@ module tx_scheduler (
     logic        window_open;
     logic        slot_due;
 
-    assign remaining_next = {1'b0, next_end[0]} - {1'b0, cycle_time_ns[24:0]};
+    assign window_from    = next_due ? cycle_time_ns[24:0] : {1'b0, next_start[0]};
+    assign remaining_next = {1'b0, next_end[0]} - {1'b0, window_from};
     assign late           = cycle_time_ns[31:25] != 7'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +267,7 @@ module tx_scheduler (
             due       <= 1'b0;
             remaining <= 26'd0;
         end else begin
-            due       <= cycle_time_ns >= {8'd0, next_start[0]};
+            due       <= next_due;
             remaining <= {remaining_next[25] || late, remaining_next[24:0]};
         end
     end
@@ -195,8 +293,10 @@ module tx_scheduler (
     logic [13:0] frame_rx_offset;
     logic [13:0] frame_rwr_offset;
 
+    // A refused slot is skipped as soon as it is current, also before it is
+    // due and while a frame is sent, so that skips do not hold up the walk.
     assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
-    assign skip_slot   = slot_due && !window_open;
+    assign skip_slot   = slot_valid[0] && !window_open && !flush && ready;
 
     // The gather reads the first words while it waits for the slot, so that
     // the five header beats cover the read latency and frame_active is high
