@@ -110,7 +110,25 @@ puts $file "set_driving_cell $abc_driver"
 puts $file "set_load $abc_load_pf"
 close $file
 
-abc -script $abc_script -liberty $cell_lib {*}$dont_use -constr $constraints -D $abc_period_ps
+# ABC sizes and buffers with the wire-load model that the Liberty picks by
+# design area, which steps from 50k to 100k at 317,520 um2 and then adds
+# about 37,000 buffers. A run-time copy pins the 50k model, so that the
+# mapping does not jump with a small change of area. The floorplan removes
+# ABC's buffers, and the layout flow buffers from placement.
+set abc_lib $build_dir/abc_cells.lib
+set file [open $cell_lib]
+set text [read $file]
+close $file
+set pinned [regsub {default_wire_load_selection\s*:\s*"[^"]*"\s*;} $text {}]
+set pinned [regsub {default_wire_load\s*:\s*"[^"]*"\s*;} $pinned {default_wire_load : "50k" ;}]
+if {$pinned eq $text || [string first {default_wire_load : "50k" ;} $pinned] < 0} {
+    error "synth: the wire-load model of $cell_lib could not be pinned"
+}
+set file [open $abc_lib w]
+puts -nonewline $file $pinned
+close $file
+
+abc -script $abc_script -liberty $abc_lib {*}$dont_use -constr $constraints -D $abc_period_ps
 setundef -zero
 splitnets
 opt_clean -purge
