@@ -608,7 +608,10 @@ Scheduler  9 (30), 10 (144), both of 526
 The flow is Yosys and OpenROAD Tcl, one script per stage with a database
 after each, driven by make. Synthesis maps with an ABC script of delay
 mapping, buffering and sizing and keeps every register's name, and the
-floorplan removes the synthesis buffers before sizing the core. Every stage
+floorplan removes the synthesis buffers before sizing the core. ABC is given
+a run-time copy of the slow Liberty that pins the 50k wire-load model,
+because the model that the Liberty picks by area steps to 100k at
+317,520 um2, where ABC then adds about 37,000 buffers. Every stage
 runs on eight threads pinned to eight cores. The stages and their run times
 are listed below, up to placement from run place-1, the tree from run
 route-4 and after it from run route-5. The repair stage ``eco`` gives the
