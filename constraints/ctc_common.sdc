@@ -165,6 +165,19 @@ set_false_path -hold \
     -to [get_cells u_host_bridge.u_ready_sync.meta_reg]
 
 # --------------------------------------------------------------------------
+# Host running, clk_host to clk_core
+# --------------------------------------------------------------------------
+
+# Level signal into the core side's synchronizer of the host reset.
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [get_cells host_running_reg] \
+    -to [get_cells u_host_up_sync.meta_reg]
+# The synchronizer samples an unrelated edge, so hold does not apply.
+set_false_path -hold \
+    -from [get_cells host_running_reg] \
+    -to [get_cells u_host_up_sync.meta_reg]
+
+# --------------------------------------------------------------------------
 # Macro outputs
 # --------------------------------------------------------------------------
 

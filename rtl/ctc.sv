@@ -94,12 +94,21 @@ module ctc #(
     );
 
     // A host reset reaches the core side only through this synchronizer
+    logic host_running;
     logic host_up;
+
+    always_ff @(posedge clk_host or negedge host_rst_n) begin
+        if (!host_rst_n) begin
+            host_running <= 1'b0;
+        end else begin
+            host_running <= 1'b1;
+        end
+    end
 
     sync_bit u_host_up_sync (
         .clk   (clk_core),
         .rst_n (core_rst_n),
-        .d     (rst_host_n),
+        .d     (host_running),
         .q     (host_up)
     );
 

@@ -68,7 +68,7 @@ reason = "scan flip-flops and chains are inserted by the layout flow after place
 # Each reset clears at once only the registers of its own clock, and is
 # released there through a two-stage synchroniser. The other clock's FIFO
 # side and host_port are cleared on their own clock edges, after a two-stage
-# synchroniser of rst_host_n or core_ready. FIFO words have no reset. In
+# synchroniser of host_running or core_ready. FIFO words have no reset. In
 # shift mode test_mode bypasses the synchronisers; that mode shifts scan
 # chains only.
 [[crossing]]
@@ -81,9 +81,9 @@ reason = "asynchronous resets, each asserted at once only in its own clock domai
 # two-stage synchroniser (sync_bit)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_ready_reg", "u_request_fifo.rd_gray[*]_reg", "u_request_fifo.wr_gray[*]_reg",
+from   = ["core_ready_reg", "host_running_reg", "u_request_fifo.rd_gray[*]_reg", "u_request_fifo.wr_gray[*]_reg",
           "u_response_fifo.rd_gray[*]_reg", "u_response_fifo.wr_gray[*]_reg"]
-reason = "Gray-coded FIFO pointers, one bit changing per word; ready is a level that rises once after reset"
+reason = "Gray-coded FIFO pointers, one bit changing per word; core ready and host running are levels that rise once after their resets"
 
 # FIFO words are read only where the synchronised write pointer shows them
 # written, and stay held until the synchronised read pointer frees them
