@@ -394,6 +394,7 @@ package ctc_bench_pkg;
         frame_item   rx_item_last [2];
         int          rx_frames [2];
         longint      rx_last_beat [2];
+        longint      rx_taken [2];
 
         // Transmit stream and slots
         bit          tx_ready;
@@ -472,6 +473,7 @@ package ctc_bench_pkg;
             for (int port = 0; port < 2; port++) begin
                 rx_queue[port].delete();
                 rx_frames[port] = 0;
+                rx_taken[port]  = 0;
             end
             tx_stall_percent = 0;
             bready_percent   = 0;
@@ -1045,6 +1047,7 @@ package ctc_bench_pkg;
             beat           = rx_beat[port];
             rx_valid[port] = 1'b0;
             rx_wait[port]  = 0;
+            rx_taken[port]++;
             if (beat == 0) begin
                 frame.cycle      = cycle;
                 frame.first_edge = core_edges;

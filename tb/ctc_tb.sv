@@ -670,8 +670,224 @@ module ctc_tb;
             end
         end
         refresh_cases();
+        head_cases();
         finish_checks();
         require(env.words_checked >= 4 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Station areas read back whole
+    // ----------------------------------------------------------------------
+
+    // Both areas of an entry in the front copy, RY bits first, at most 512 bits
+    task automatic read_areas(bit [63:0] entry, output bit [511:0] bits);
+        host_txn txn;
+        int      first;
+        int      length;
+        int      words;
+        int      position;
+        int      address;
+        bits     = '0;
+        position = 0;
+        for (int area = 0; area < 2; area++) begin
+            first  = (area == 0) ? entry_ry_offset(entry) : entry_rww_offset(entry);
+            length = (area == 0) ? entry_ry_bits(entry) : 16 * entry_rww_words(entry);
+            if (length == 0) begin
+                continue;
+            end
+            words = (first % 64 + length + 63) / 64;
+            txn   = env.read(16'(MAP_LINK + 8 * (first / 64)), 2 * words - 1, 3'd2, BURST_INCR, 4'hD);
+            host_wait(txn);
+            if (txn.rdata.size() != 2 * words) begin
+                env.fail($sformatf("front copy from bit %0d not read", first));
+                continue;
+            end
+            for (int index = 0; index < length; index++) begin
+                address         = first % 64 + index;
+                bits[position]  = txn.rdata[address / 32][address % 32];
+                position++;
+            end
+        end
+    endtask
+
+    // The areas that a good segment writes, in the order of read_areas
+    function automatic bit [511:0] segment_areas(frame_item item);
+        bit [511:0] bits;
+        bit [31:0]  word;
+        int         position;
+        bits     = '0;
+        position = 0;
+        for (int index = 0; index < item.ry_bits; index++) begin
+            word            = item.payload[index / 32];
+            bits[position]  = word[index % 32];
+            position++;
+        end
+        for (int index = 0; index < 16 * item.rww_words; index++) begin
+            word            = item.payload[ceil_div(item.ry_bits, 32) + index / 32];
+            bits[position]  = word[index % 32];
+            position++;
+        end
+        return bits;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // One station at both port heads
+    // ----------------------------------------------------------------------
+
+    // Stations 7 and 8 take 12 beats a segment. One port carries two
+    // segments of station 7, the other one of station 8 and one of station 7.
+    // A frame of unused station 9 follows on each port, longer than the
+    // port's FIFOs, so a port whose lookups have stopped stops taking beats.
+    bit [63:0] head_entry [2];
+
+    task automatic head_setup();
+        config_record_t records [$];
+        head_entry[0] = station_entry(40000, 189, 40300, 9);
+        head_entry[1] = station_entry(41000, 189, 41300, 9);
+        add_record(records, REC_OFFSET, 7, head_entry[0]);
+        add_record(records, REC_OFFSET, 8, head_entry[1]);
+        add_record(records, REC_TIMING, 0, timing_value(20000, 15700));
+        send_config(0, records, "heads");
+        wait_cycle(env.cycle + 1);
+    endtask
+
+    function automatic rx_frame head_frame(string label, int first);
+        rx_frame   frame;
+        bit [63:0] seed;
+        seed  = case_seed(first);
+        frame = new(label, seed);
+        frame.header(FRAME_CYCLIC, 2);
+        frame.segment(first, 189, 9);
+        frame.segment(7, 189, 9);
+        return frame;
+    endfunction
+
+    function automatic rx_frame tail_frame(string label);
+        rx_frame   frame;
+        bit [63:0] seed;
+        seed  = case_seed(9);
+        frame = new(label, seed);
+        frame.header(FRAME_CYCLIC, 1);
+        frame.segment(9, 0, 48);
+        return frame;
+    endfunction
+
+    // The second segment headers of both frames are held and then offered
+    // the given number of cycles after the last beat of the first station 7
+    // segment, so that both reach their port heads as it drains. The given
+    // port carries station 7 twice. Returns 1 when both ports stopped.
+    task automatic head_trial(int port, int port_delay, int other_delay, output bit stopped);
+        rx_frame    frames [2];
+        rx_frame    tails [2];
+        bit [511:0] image;
+        bit [511:0] neighbour;
+        bit [511:0] expected [2];
+        bit [31:0]  flags;
+        bit [1:0]   response;
+        longint     taken;
+        int         quiet;
+        string      label;
+        label            = $sformatf("heads.p%0d.d%0d.d%0d", port, port_delay, other_delay);
+        frames[port]     = head_frame($sformatf("%s.p%0d", label, port), 7);
+        frames[1 - port] = head_frame($sformatf("%s.p%0d", label, 1 - port), 8);
+        tails[0]         = tail_frame({label, ".t0"});
+        tails[1]         = tail_frame({label, ".t1"});
+        frames[0].hold_beat = 16;
+        frames[1].hold_beat = 16;
+        if (env.closed || env.cycle_ns() > 2000) begin
+            wait_cycle(env.cycle + 1);
+        end
+        wait_t(1500);
+        @(posedge clk_core);
+        env.rx_queue[1 - port].push_back(frames[1 - port]);
+        env.rx_queue[1 - port].push_back(tails[1 - port]);
+        core_cycles(20);
+        env.rx_queue[port].push_back(frames[port]);
+        env.rx_queue[port].push_back(tails[port]);
+        quiet = 0;
+        while ((env.rx_cur[port] != frames[port] || env.rx_beat[port] < 16) && quiet < 1000) begin
+            @(posedge clk_core);
+            quiet++;
+        end
+        require(quiet < 1000, $sformatf("%s: the first station 7 segment was not taken", label));
+        fork
+            begin
+                core_cycles(port_delay);
+                frames[port].released = 1'b1;
+            end
+            begin
+                core_cycles(other_delay);
+                frames[1 - port].released = 1'b1;
+            end
+        join_none
+
+        // Both ports must keep taking beats
+        stopped = 1'b0;
+        taken   = env.rx_taken[0] + env.rx_taken[1];
+        quiet   = 0;
+        while (!tails[0].done || !tails[1].done) begin
+            @(posedge clk_core);
+            quiet = (env.rx_taken[0] + env.rx_taken[1] == taken) ? quiet + 1 : 0;
+            taken = env.rx_taken[0] + env.rx_taken[1];
+            if (quiet >= 1000) begin
+                env.fail($sformatf("%s: both ports took no beat for 1000 cycles with a segment of station 7 at each port head", label));
+                stopped = 1'b1;
+                return;
+            end
+        end
+
+        // The segment looked up last decides station 7, so the model leaves it
+        // and its flag to the check below
+        env.model.mark_station(env.model.back, 7);
+        env.flag_free[env.cycle + 1] = 64'h80;
+        wait_cycle(env.cycle + 1);
+        wait_t(300);
+
+        // Station 8 goes through the model's compare
+        read_areas(head_entry[0], image);
+        read_areas(head_entry[1], neighbour);
+        read32(REG_REFRESHED_LO, flags, response);
+        expected[0] = segment_areas(frames[0].items[1]);
+        expected[1] = segment_areas(frames[1].items[1]);
+        require(expected[0] != expected[1] && segment_areas(frames[port].items[0]) != expected[port], $sformatf("%s: station 7 segments carry the same payload", label));
+        if (image != expected[0] && image != expected[1]) begin
+            env.fail($sformatf("%s: station 7 holds neither second segment whole, so the three segments were not applied one after another", label));
+        end
+        if (response != RESP_OKAY || flags[8:7] != 2'b11) begin
+            env.fail($sformatf("%s: refreshed flags of stations 8 and 7 read %0d%0d, expected 11", label, flags[8], flags[7]));
+        end
+    endtask
+
+    // Either port carries station 7 twice, and the two held headers are
+    // swept over the cycles around the drain of the first station 7 segment
+    task automatic head_cases();
+        int failures;
+        int stops;
+        int trials;
+        bit stopped;
+        failures = env.failures;
+        stops    = 0;
+        trials   = 0;
+        head_setup();
+        for (int port = 0; port < 2; port++) begin
+            for (int other_delay = 1; other_delay <= 5; other_delay++) begin
+                for (int port_delay = other_delay; port_delay <= other_delay + 1; port_delay++) begin
+                    head_trial(port, port_delay, other_delay, stopped);
+                    trials++;
+
+                    // Only a core reset ends the stop
+                    if (stopped) begin
+                        stops++;
+                        core_reset_pulse(3);
+                        clear_port_queues();
+                        wait_ready();
+                        flush_ports();
+                        head_setup();
+                    end
+                end
+            end
+        end
+        env.note($sformatf("station 7 at both port heads: both ports stopped in %0d of %0d trials, %0d failures", stops, trials, env.failures - failures));
     endtask
 
     // ----------------------------------------------------------------------
@@ -1107,6 +1323,116 @@ module ctc_tb;
         require(env.starts_checked == starts, "cycle start after the period was set to 0");
         finish_checks();
         require(env.words_checked >= 4 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Runs: transmit copies across swaps
+    // ----------------------------------------------------------------------
+
+    // Both 256-beat halves of the transmit copy
+    task automatic read_tx_copy(bit wait_done);
+        host_txn txn;
+        txn = env.read(MAP_TX, 255, 3'd2, BURST_INCR, 4'h1);
+        txn = env.read(MAP_TX + 16'h400, 255, 3'd2, BURST_INCR, 4'h2);
+        if (wait_done) begin
+            host_wait(txn);
+        end
+    endtask
+
+    // A core reset, then the records ahead of the first cycle start
+    task automatic restart_transmit(config_record_t records [$], string label);
+        host_drain();
+        env.tx_stall_percent = 0;
+        core_reset_pulse(3);
+        clear_port_queues();
+        wait_ready();
+        flush_ports();
+        send_config(0, records, label);
+        wait_cycle(1);
+    endtask
+
+    // The host rewrites the whole copy in cycle n, and the MAC holds the
+    // frame of slot 1 from just before it falls due in cycle n across the
+    // given number of swaps. It takes the rest early cycles before the next
+    // swap. The copy is read in cycle n + 1 and again after that swap.
+    task automatic held_frame_round(int swaps, int early);
+        int    first;
+        int    sent;
+        int    failures;
+        string label;
+        label    = $sformatf("held across %0d swaps, released %0d cycles early", swaps, early);
+        failures = env.failures;
+        wait_cycle(env.cycle + 1);
+        first = env.cycle;
+        sent  = env.tx_frames_by_cycle.exists(first) ? env.tx_frames_by_cycle[first] : 0;
+        wait_t(4000);
+        write_tx_random(0, 128);
+        write_tx_random(128, 128);
+        wait_t(44000);
+        env.tx_stall_percent = 100;
+        wait_cycle(first + 1);
+        require(env.tx_in_frame && env.tx_cycle == first, $sformatf("%s: slot 1 frame of cycle %0d not held across its swap", label, first));
+        wait_t(4000);
+        read_tx_copy(1'b0);
+        wait_cycle(first + swaps);
+        wait_t(45000 - longint'(real'(early) * core_period));
+        env.tx_stall_percent = 0;
+        wait_cycle(first + swaps + 1);
+        require(env.tx_frames_by_cycle.exists(first) && env.tx_frames_by_cycle[first] == sent + 2, $sformatf("%s: held frame of cycle %0d not ended before swap %0d", label, first, first + swaps + 1));
+        wait_t(4000);
+        read_tx_copy(1'b1);
+        wait_cycle(first + swaps + 2);
+        env.note($sformatf("transmit copy %s: %0d failures", label, env.failures - failures));
+    endtask
+
+    // Case A holds a 7-beat frame across one swap and then across two. Case
+    // B has a period of 56,686 ns, whose last cycle in each second lasts
+    // 2,274 ns (261 clocks), and a MAC that takes a 37-beat frame at 3 beats
+    // in 5, so the copy after that cycle's swap cannot end within the cycle.
+    // The model checks every frame against the copy of its cycle, and every
+    // read against the last value written.
+    task automatic test_copy_swaps();
+        config_record_t records [$];
+        longint         last;
+        int             failures;
+        transmit_records(records, 9, 32, 2, 12800, 16000);
+        add_record(records, REC_SLOT, 0, slot_entry(1000, 2000));
+        add_record(records, REC_SLOT, 1, slot_entry(44300, 700));
+        add_record(records, REC_TIMING, 0, timing_value(45000, 20000));
+        restart_transmit(records, "held");
+        held_frame_round(1, 200);
+        held_frame_round(1, 60);
+        held_frame_round(2, 100);
+
+        // Case B from a step to 25 us before cycle m - 1, two cycles before the short one
+        failures = env.failures;
+        records.delete();
+        transmit_records(records, 9, 472, 33, 6273, 15280);
+        add_record(records, REC_SLOT, 0, slot_entry(0, 2274));
+        add_record(records, REC_TIMING, 0, timing_value(56686, 20000));
+        restart_transmit(records, "short");
+        last = NS_PER_SEC - NS_PER_SEC % 56686;
+        env.set_master(last - 2 * 56686 - 25000);
+        sync_from_master(480);
+        wait_steps(env.steps_seen + 1);
+        env.tx_stall_percent = 40;
+        for (int number = 0; number < 2; number++) begin
+            wait_cycle(env.cycle + 1);
+            wait_t(3000);
+            write_tx_random(0, 128);
+            write_tx_random(128, 128);
+        end
+        wait_cycle(env.cycle + 1);
+        require(env.last_boundary == last, $sformatf("short cycle opened at %0d, expected %0d", env.last_boundary, last));
+        wait_cycle(env.cycle + 1);
+        wait_t(3000);
+        read_tx_copy(1'b1);
+        wait_cycle(env.cycle + 1);
+        wait_t(3000);
+        read_tx_copy(1'b1);
+        env.tx_stall_percent = 0;
+        finish_checks();
+        env.note($sformatf("transmit copy after a cycle of 261 clocks: %0d failures", env.failures - failures));
     endtask
 
     // Slot timing and format, data written once, frames across the boundary, reads after a swap
@@ -1950,6 +2276,148 @@ module ctc_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Entry records behind segments of their station
+    // ----------------------------------------------------------------------
+
+    // Old and new entries of stations 5 and 6. A segment under the old entry
+    // fails under the new one, whose RY count is one higher.
+    bit [63:0] record_entry [2][2];
+
+    task automatic send_entry(int station, bit [63:0] entry, string label);
+        config_record_t records [$];
+        add_record(records, REC_OFFSET, station, entry);
+        send_config(0, records, label);
+    endtask
+
+    // The segment read back in the cycle after its own: written whole at the
+    // old entry's place, its flag set and no segment error counted
+    task automatic record_check(string label, int station, frame_item item);
+        bit [511:0] image;
+        bit [511:0] moved;
+        bit [31:0]  flags;
+        bit [1:0]   response;
+
+        // The new entry's place goes through the model's compare
+        read_areas(record_entry[station - 5][0], image);
+        read_areas(record_entry[station - 5][1], moved);
+        read32(REG_REFRESHED_LO, flags, response);
+        if (image != segment_areas(item)) begin
+            env.fail($sformatf("%s: station %0d segment taken before the entry record on its port was not written at the old entry's place", label, station));
+        end
+        if (response != RESP_OKAY || !flags[station]) begin
+            env.fail($sformatf("%s: refreshed flag of station %0d clear after a good segment under the entry in force at its arrival", label, station));
+        end
+        expect_reg(REG_ERRORS, {16'(env.model.rejects), 16'(env.model.segment_errors)}, '1, $sformatf("%s: segment errors after a good segment under the entry in force at its arrival", label));
+    endtask
+
+    // Twelve segments of one payload beat each on port 0 leave the station 5
+    // segment behind them in the port's descriptor FIFO when the record that
+    // moves station 5 arrives straight after its frame
+    task automatic record_lag();
+        config_record_t records [$];
+        rx_frame        frames [$];
+        rx_frame        cyclic;
+        bit [63:0]      seed;
+        seed   = case_seed(5);
+        cyclic = new("lag.cyclic", seed);
+        cyclic.header(FRAME_CYCLIC, 13);
+        for (int station = 10; station <= 21; station++) begin
+            cyclic.segment(station, 20, 0);
+        end
+        cyclic.segment(5, 100, 2);
+        add_record(records, REC_OFFSET, 5, record_entry[0][1]);
+        env.config_frames(records, "lag.record", frames);
+        wait_cycle(env.cycle + 1);
+        wait_t(1000);
+        env.rx_queue[0].push_back(cyclic);
+        env.rx_queue[0].push_back(frames[0]);
+        wait_ports();
+        wait_cycle(env.cycle + 1);
+        wait_t(300);
+        record_check("lag", 5, cyclic.items[12]);
+    endtask
+
+    // Port 1's segment of station 6 is looked up and then held by its MAC for
+    // 300 cycles, so port 0's segment of station 6 waits at its lookup while
+    // the record behind it arrives
+    task automatic record_wait(int offset);
+        config_record_t records [$];
+        rx_frame        frames [$];
+        rx_frame        held;
+        rx_frame        waiting;
+        frame_item      item;
+        bit [63:0]      seed;
+        int             errors;
+        string          label;
+        label = $sformatf("wait.o%0d", offset);
+        send_entry(6, record_entry[1][0], {label, ".old"});
+        seed  = case_seed(61);
+        held  = new({label, ".p1"}, seed);
+        held.header(FRAME_CYCLIC, 1);
+        held.segment(6, 256, 8);
+        held.hold_beat = 7;
+        seed    = case_seed(60);
+        waiting = new({label, ".p0"}, seed);
+        waiting.header(FRAME_CYCLIC, 1);
+        waiting.segment(6, 256, 8);
+        waiting.hold_beat = 0;
+        add_record(records, REC_OFFSET, 6, record_entry[1][1]);
+        env.config_frames(records, {label, ".record"}, frames);
+        wait_cycle(env.cycle + 1);
+        wait_t(1000);
+        errors = env.model.segment_errors;
+        @(posedge clk_core);
+        env.rx_queue[1].push_back(held);
+        env.rx_queue[0].push_back(waiting);
+        env.rx_queue[0].push_back(frames[0]);
+        fork
+            begin
+                core_cycles(offset);
+                waiting.released = 1'b1;
+            end
+            begin
+                core_cycles(307);
+                held.released = 1'b1;
+            end
+        join
+        wait_ports();
+        require(waiting.last_edge < held.last_edge, $sformatf("%s: port 0's segment was not taken while port 1's segment was held", label));
+
+        // Port 1's segment was looked up before the record and keeps the old
+        // entry, and port 0's waits for it. The model applies each at its last
+        // beat, the held one after the record, so the outcome is set here.
+        item                        = waiting.items[0];
+        env.model.entries[6]        = record_entry[1][0];
+        env.model.segment_good(item);
+        env.model.entries[6]        = record_entry[1][1];
+        env.model.segment_errors    = errors;
+        env.errors_put();
+        wait_cycle(env.cycle + 1);
+        wait_t(300);
+        record_check(label, 6, item);
+    endtask
+
+    task automatic record_cases();
+        config_record_t records [$];
+        int             failures;
+        failures = env.failures;
+        record_entry[0][0] = station_entry(1000, 100, 1200, 2);
+        record_entry[0][1] = station_entry(30000, 101, 30200, 2);
+        record_entry[1][0] = station_entry(3000, 256, 3300, 8);
+        record_entry[1][1] = station_entry(34000, 257, 34300, 8);
+        for (int station = 0; station < STATIONS; station++) begin
+            add_record(records, REC_OFFSET, station, (station >= 10 && station <= 21) ? station_entry(20000 + 64 * station, 20, 0, 0) : 64'h0);
+        end
+        add_record(records, REC_OFFSET, 5, record_entry[0][0]);
+        send_config(0, records, "records");
+        record_lag();
+        for (int offset = 12; offset <= 20; offset += 4) begin
+            record_wait(offset);
+        end
+        env.note($sformatf("entry records behind segments of their station: 4 cycles, %0d failures", env.failures - failures));
+    endtask
+
+    // ----------------------------------------------------------------------
     // Runs: frames and host bursts
     // ----------------------------------------------------------------------
 
@@ -2105,6 +2573,7 @@ module ctc_tb;
         expect_reg(REG_ERRORS, {16'(env.model.rejects), 16'(env.model.segment_errors)}, '1, "segment errors and rejects");
         require(env.model.bad_frames[0] == 2 && env.model.bad_frames[1] == 1, "model bad frame counts");
         require(env.model.segment_errors == 15 && env.model.rejects == 1, $sformatf("model counts %0d segment errors and %0d rejects", env.model.segment_errors, env.model.rejects));
+        record_cases();
         finish_checks();
         require(env.words_checked >= 3 * 2048, $sformatf("only %0d front words checked", env.words_checked));
     endtask
@@ -2445,6 +2914,12 @@ module ctc_tb;
             "limits": test_limits();
             default: env.fail($sformatf("unknown test %s", test_name));
         endcase
+
+        // The transmit copy cases start from a core reset, after all the
+        // other cases of the transmit run
+        if (test_name == "transmit") begin
+            test_copy_swaps();
+        end
         verdict();
         $finish;
     end
