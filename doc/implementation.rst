@@ -386,7 +386,7 @@ Layer   Adjustment
 Metal2  0.65
 Metal3  0.5
 Metal4  0.15
-Metal5  0.15
+Metal5  0.10
 ======  ==========
 
 Signals use Metal2 to Metal5 and reach the Metal1 pins by vias. Vertical
@@ -402,7 +402,9 @@ estimates take that value. Sign-off times the slow corner with 12% more and
 the fast corner with 12% less wire capacitance than nominal, at nominal
 resistance, and the estimates of each corner are scaled the same way.
 Antennas are then repaired on the global routes. The flow stops on any
-overflow.
+overflow. Metal5 held back 0.15 until run route-6, whose first global route
+ended with one Metal5 track too many in one gcell at (1,390, 410) um, among
+the link memory's read data nets south of the receive banks.
 
 The reroute after hold repair and the antenna jumpers can still lengthen a
 detour after repair has run. In run route-4 a host read net grew to 0.40 pF

@@ -55,7 +55,7 @@ set cap_margin   20
 # --------------------------------------------------------------------------
 
 # Capacity held back in global routing, most on the crowded lower layers
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
 set antenna_cell      sg13g2_antennanp
 set antenna_rounds    5
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
