@@ -217,6 +217,7 @@ Request FIFO words      u_request_fifo.storage registers   clk_core
 Response FIFO pointers  clk_core, clk_host                 first synchronizer stages
 Response FIFO words     u_response_fifo.storage registers  clk_host
 Core ready              core_ready register                u_ready_sync first stage
+Host running            host_running register              u_host_up_sync first stage
 Resets                  rst_core_n, rst_host_n             every endpoint
 ======================  =================================  =========================
 

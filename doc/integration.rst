@@ -195,7 +195,9 @@ rst_host_n  north       clk_host  30.0 ns          120 ns
 
 After ``rst_core_n`` is released the block writes every SRAM to zero in 512
 clk_core cycles, and it takes no MAC beat and no host transaction until
-then. The constraints bound the delay from each reset pin to every
+then. A reset of one domain reaches the other only through a two-stage
+synchronizer, so the other domain's side of the FIFOs is cleared on its own
+clock edges. The constraints bound the delay from each reset pin to every
 endpoint by 8.695 ns and leave it no hold relation to either clock.
 
 ``test_mode`` and ``scan_en`` are static. Both are low in the functional

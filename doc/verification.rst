@@ -162,15 +162,19 @@ Run               Covers                                          Section       
                   their start, 6-cycle bound, frame format, data
                   written once and sent in later cycles, frames
                   crossing the boundary, reads and read-modify-
-                  writes just after the swap
+                  writes just after the swap, slot 63 behind 63
+                  unused entries at starts of 0 to 400 ns, and
+                  slots 15 and 31 at 100 ns
 ``time``          step by 1.8 x 10^9 s, lock, second rollover at  6.1 to 6.4          R6
                   the largest increment with a carry through 16
                   bits of seconds after a 16 us last cycle of a
                   48 us period, a 60 us step in a 125 us cycle
                   near its boundary, the smallest increment, a
-                  70 us step back over the last boundary, and
-                  servo Syncs inside the clamps with gains of
-                  mixed bits
+                  70 us step back over the last boundary, servo
+                  Syncs inside the clamps with gains of mixed
+                  bits, and last cycles of a second of 1 to
+                  35 ns, two boundaries crossed in one cycle
+                  included
 ``unused``        minimum resets from power-up, a core reset in   3.5, 4.1, 7.2, 7.3  R7
                   mid-traffic with transfers in flight and an
                   access in its first host cycle, memories zero
@@ -509,6 +513,19 @@ simulator clears every variable, so power-up from an unknown state is left
 to the gate simulation, which runs every run of the bench from three
 random starts and from all ones, and to the four-state check of section
 3.2. A random point of the RTL runs is a state reached by seeded traffic.
+
+No simulation without delays shows a reset of one domain that changes what
+a register of the other domain samples between that domain's clock edges.
+``make reset-check``, which CI runs, reads the flattened RTL and lists every
+register that takes, through logic, a register that a reset clears while
+that reset leaves the first one alone. Only the first stage of a
+synchronizer may take such a register, and only by a wire. A register
+without a reset is judged by the registers that gate its write, or without
+a write enable by the registers that its data reads. On the RTL before the
+reset mend the check lists 102 registers (51,113 bit pairs), the host
+bridge's registers behind the FIFOs' host sides and the memories' request
+registers behind ``host_port`` among them. It passes on the current RTL
+with 14 synchronizer inputs allowed.
 
 2.7 Revisions
 -------------
