@@ -98,7 +98,7 @@ Debian's packages.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs: the function checks with coverage and mutants beside the flow through placement, the placed-design check and `signoff run --early` |
+| `make ci` | what CI runs: the function checks with coverage and mutants beside the flow through placement, the placed-design check and `signoff run --early`, and the reset-crossing check |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make function` | the same with coverage and mutants |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement in build/flow/base |
@@ -112,6 +112,7 @@ Debian's packages.
 | `make formal` | the SBY proofs and runs on surviving mutants, outside CI |
 | `make antenna-rounds-test` | two forced antenna rounds on a copy of the base's repair stage |
 | `make clock-check`, `utilization-check`, `gds-check`, `scan-check`, `xcheck` | the own checks one by one |
+| `make reset-check` | register paths between the reset domains in the flattened RTL, which CI runs |
 | `make eco` | the repair stage on the routed database and its GDS |
 | `make model` | the Murphi model checks, outside CI |
 
@@ -123,7 +124,7 @@ The test command of CI is `make ci`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `ctc` |
 | `tb/`, `model/` | top-level testbench and its reference model; `model/murphi/` holds the Murphi models |
-| `checks/` | scan-shift and four-state simulations of the final netlist |
+| `checks/` | scan-shift and four-state simulations of the final netlist, and the reset-crossing check of the RTL |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO patch tool, the scan stitcher of written ECO scripts, and the make rules |
 | `eco/` | the RTL, model and bench patches of the two ECOs, applied in order to a copy, and ECO 2's gate-level change script on eco1's routed database |
