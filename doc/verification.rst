@@ -163,18 +163,25 @@ Run               Covers                                          Section       
                   written once and sent in later cycles, frames
                   crossing the boundary, reads and read-modify-
                   writes just after the swap, slot 63 behind 63
-                  unused entries at starts of 0 to 400 ns, and
-                  slots 15 and 31 at 100 ns
-``time``          step by 1.8 x 10^9 s, lock, second rollover at  6.1 to 6.4          R6
+                  unused entries at starts of 0 to 400 ns, slots
+                  15 and 31 at 100 ns, two cycles with every
+                  slot entry used, each sending exactly one
+                  frame in index order, host writes of the whole
+                  transmit copy with a frame that the MAC holds
+                  across one or two swaps, and the same before a
+                  2,274 ns last cycle of a second
+``time``          step by 1.8 x 10^9 s, lock, second rollover at  5.3, 6.1 to 6.4     R6
                   the largest increment with a carry through 16
                   bits of seconds after a 16 us last cycle of a
                   48 us period, a 60 us step in a 125 us cycle
                   near its boundary, the smallest increment, a
                   70 us step back over the last boundary, servo
                   Syncs inside the clamps with gains of mixed
-                  bits, and last cycles of a second of 1 to
-                  35 ns, two boundaries crossed in one cycle
-                  included
+                  bits, last cycles of a second of 1 to 35 ns,
+                  two boundaries crossed in one cycle included,
+                  and a period of 10^9 - 1 ns at exactly 9 ns a
+                  cycle with a slot of a 1 ns window on a value
+                  of t after its last two boundaries
 ``unused``        minimum resets from power-up, a core reset in   3.5, 4.1, 7.2, 7.3  R7
                   mid-traffic with transfers in flight and an
                   access in its first host cycle, memories zero
@@ -183,8 +190,9 @@ Run               Covers                                          Section       
 ``resets``        a host reset in mid-traffic, a 32-step sweep    7.2, 7.3            R7
                   of a host reset and another of a core reset
                   over a read and a write, each followed by a
-                  read of other data, write bursts whose data
-                  arrives only after the memory clear, both
+                  read of other data, a host reset in test_mode
+                  over a waiting B response, write bursts whose
+                  data arrives only after the memory clear, both
                   resets together and overlapping, then cases
                   C7 to C11 of the model-checking record, each
                   reset at every cycle of a two-word transfer
@@ -260,44 +268,56 @@ The bench settles the points below where the specification is silent.
    may apply in either order, so no run sends records for one entry or one
    register on both ports at once.
 
-2.3 Logic without an effect at the ports
-----------------------------------------
+2.3 Survivors of the mutation check
+-----------------------------------
 
-The mutation check of sign-off draws seven changes that no run catches. Six
-survive the runs, and mutant 108 is set aside by the check's own rule
-without a proof. None of them changes a port behaviour that the
-specification defines, so no run was added for them. Four are settled by a
-proof on the smallest unit that holds them, and the other three remain
-listed misses, each with the reason below.
+The mutation check of sign-off draws ten changes that the runs of the
+previous bench did not catch. Three of them now fail a run that was added
+for them. None of the other seven changes a port behaviour that the
+specification defines. Four are settled by a proof on the smallest unit
+that holds them, and the other three remain listed misses, each with the
+reason below.
 
 The table below gives each change and how it is answered.
 
 ======  ======================================  ================================================
 Mutant  Change                                  Answer
 ======  ======================================  ================================================
-108     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
+7       ``time_cycle`` counts t from the        Caught by ``time``, task
+        earlier of two boundaries crossed in    ``slot_after_double_crossing``. With a period of
+        one cycle (``!boundary_sec_gt`` stuck   10^9 - 1 ns and local time at exactly 9 ns a
+        at 1 in ``base_ns``)                    cycle, both boundaries at the end of a second
+                                                fall in one cycle, and t counts from the later
+                                                one (Pingyao-CTC Block Specification, sections
+                                                5.3 and 6.3). Slot 0 starts on a value that t
+                                                takes and has a 1 ns window. The change makes
+                                                t 1 ns larger, so the slot is skipped.
+26      ``rst_n`` of the host reset             Caught by ``resets``, task
+        synchronizer stuck at 1 in its          ``test_mode_host_reset``. With ``test_mode``
+        ``test_mode`` bypass                    high and ``scan_en`` low, a host reset must drop
+                                                a waiting B response and the ready outputs at
+                                                once (Pingyao-CTC Block Specification, section
+                                                7.2). Under the change they stay high.
+108     the walk's compare of entry 45 stuck    Caught by ``transmit``, task
+        at 1 in ``tx_scheduler``, so entry 45   ``all_slots_used``. With every entry used, the
+        always counts as beyond the candidate   walk fetches entry 45 again without end, so
+                                                slot 45 sends a second frame and slots 46 to 63
+                                                send none.
+8       bit 0 of the candidate stuck at 0 in    Proved equivalent. For an even entry i, i is
+        the walk's compare of entry 32 in       above the candidate exactly when it is above
+        ``tx_scheduler``                        the candidate with bit 0 cleared, so the walk
+                                                is unchanged. The same change on entry 33 makes
+                                                the walk fetch that entry twice.
+111     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
         in every cycle of TARGET_WRAP, not      in DIVIDE, ROUND_DOWN and ROUND_UP, and the last
         only in the last one                    cycle of TARGET_WRAP clears it in both designs.
-15      ``served_one`` of ``config_loader``     Proved equivalent whenever the two ports do not
+16      ``served_one`` of ``config_loader``     Proved equivalent whenever the two ports do not
         stuck at 0, so port 1 wins when both    offer a record in the same cycle. In that case
         ports offer a record                    the order, and the cycle in which the later
                                                 record is taken, are free (Pingyao-CTC Block
                                                 Specification, section 3.4, and Pingyao-CTC
                                                 Interface, section 3.2). Listed miss for that
                                                 case.
-17      ``meta`` of the FIFOs' core-side reset  Proved equivalent on the host path, which holds
-        synchronizer not reset, so it is set    the bridge, both FIFOs, ``host_port`` and their
-        at every clk_core edge                  reset synchronizers, with two clocks. The core
-                                                side of both FIFOs and ``host_port`` leave
-                                                reset one clk_core cycle early and idle, because
-                                                the bridge aborts until several clk_host cycles
-                                                after the host side leaves reset. The proof
-                                                assumes that every clk_host period holds a
-                                                clk_core rising edge, which the periods of
-                                                Pingyao-CTC Block Specification, section 7.1,
-                                                give at any phase, and that test_mode is static
-                                                (Pingyao-CTC Interface, section 2.1). Without
-                                                the clock rule the outputs differ at step 21.
 27      ``w_bursts[1]`` of ``host_bridge``      Proved equivalent under the AXI4 rules that
         stuck at 0 in ``busy``                  write data follows the write addresses in order
                                                 and that ``s_axi_wlast`` marks the last beat of
@@ -307,27 +327,29 @@ Mutant  Change                                  Answer
                                                 ``write_busy`` keeps the abort. Without the rule
                                                 on ``s_axi_wlast`` the outputs differ at step
                                                 13.
-103     ``active_valid`` stuck at 0 in          Listed miss. After a core reset the abort can
+105     ``active_valid`` stuck at 0 in          Listed miss. After a core reset the abort can
         ``busy`` of the write burst sequencer   end as soon as the last beat of an aborted write
-                                                burst is issued, without waiting for its
-                                                response, so new transfers are accepted at
-                                                least two host cycles earlier, and as long
-                                                before as the host holds ``s_axi_bready`` low.
-                                                The specification gives no cycle for the first
-                                                transfer accepted once the core is ready. At the
-                                                ports of ``host_bridge`` the change also sends a
-                                                beat of an aborted burst to the core when
-                                                ``req_ready`` was low as the abort began (task
-                                                bad of ``host_bridge.sby``). In the chip the
-                                                request FIFO takes every request while it is
-                                                reset, so that case is not reached.
-104     ``held[1]`` of ``host_port`` stuck at   Listed miss. ``host_port`` keeps one request in
+                                                burst is issued, before that beat leaves the
+                                                bridge's queue of outstanding beats, so new
+                                                transfers are accepted at least two host cycles
+                                                earlier, and as long before as the host holds
+                                                ``s_axi_bready`` low. The specification gives no
+                                                cycle for the first transfer accepted once the
+                                                core is ready. At the ports of ``host_bridge``,
+                                                where ``core_ready`` can rise again two host
+                                                cycles after it fell, the abort also ends with
+                                                beats of an aborted burst still held (task bad
+                                                of ``host_bridge.sby``). In the chip
+                                                ``core_ready`` stays low through the memory
+                                                clear of 512 clk_core cycles, so that case is
+                                                not reached.
+106     ``held[1]`` of ``host_port`` stuck at   Listed miss. ``host_port`` keeps one request in
         1                                       flight instead of three, so it takes a request
                                                 at most every third clk_core cycle and the host
                                                 read bandwidth is lower. The specification gives
                                                 no figure for it. ``host_port.sby`` shows the
                                                 second of two requests refused at step 2.
-92      ``kill`` stuck at 0 in the update       Listed miss. The held last word of edge pair 2
+93      ``kill`` stuck at 0 in the update       Listed miss. The held last word of edge pair 2
         enable of ``g_pair[2].u_last`` in       takes a write that a swap outside copy-forward
         ``refresh_engine``                      killed. Every segment in a context is stale
                                                 after that swap and writes nothing more, the
@@ -345,20 +367,17 @@ Mutant  Change                                  Answer
 ======  ======================================  ================================================
 
 Every proof is made on a miter of the original unit and a copy that
-``formal/mutate.sh`` derives from the frozen RTL, and starts from reset with
-every input free except the rules named in the table. Each asserts that all
+``formal/mutate.sh`` derives from the RTL, and starts from reset with every
+input free except the rules named in the table. Each asserts that all
 outputs of the two copies are equal in every cycle. Proofs by k-induction
 also assert that every register of the two copies is equal, except those
-named below, together with the facts that make this inductive. For mutant
-108 these are the one-hot state and the remainder wherever it is read. For
-mutant 27 a model of the AXI4 host counts the bursts still waiting for data
-and the beats received, and relates them to the write burst sequencer and
-the data queue. For mutant 17 the stage sources of ``host_port`` may hold
-their reset value in the original while the changed copy runs idle, and
-while the original's core side is in reset both FIFOs are empty and the
-bridge is aborting. The host path of ``formal/host_crossing.sv`` holds the
-instances and nets of ``ctc`` between the AXI4 ports and the memory ports of
-``host_port``, with ``core_ready`` and the memory data free.
+named below, together with the facts that make this inductive. For mutant 8
+every register is included, and depth 1 suffices because the changed
+compare agrees with the original for every input. For mutant 111 the
+exceptions are the one-hot state and the remainder, which must agree
+wherever it is read. For mutant 27 a model of the AXI4 host counts the
+bursts still waiting for data and the beats received, and relates them to
+the write burst sequencer and the data queue.
 
 ``make formal`` runs each proof together with a bad input, which must fail,
 and each listed miss that a BMC shows at the ports of its unit, which must
@@ -368,49 +387,42 @@ The results below come from one run of the target on seven cores of its own.
 =============================  ================================  ===========================  ========
 File and task                  Design                            Engine and result            Time (s)
 =============================  ================================  ===========================  ========
-``time_cycle.sby`` proof       mutant 108                        smtbmc yices, k-induction    2
-                                                                 of depth 3, pass
-``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC,           48
-                               division                          ``rx_close`` differs at
-                                                                 step 43, fail
-``config_loader.sby`` proof    mutant 15, ports never offer a    abc pdr, pass                4
+``tx_scheduler.sby`` proof     mutant 8                          smtbmc yices, k-induction    53
+                                                                 of depth 1, pass
+``tx_scheduler.sby`` bad       the same change on entry 33       smtbmc yices, BMC,           2
+                                                                 ``st_index`` differs at
+                                                                 step 3, fail
+``config_loader.sby`` proof    mutant 16, ports never offer a    abc pdr, pass                6
                                record in the same cycle
-``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     1
+``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     2
                                arbiter picks                     fail
-``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    2
+``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    6
                                                                  of depth 2, pass
-``host_bridge.sby`` bad        mutant 103                        smtbmc yices, BMC, outputs   1
-                                                                 differ at step 10, fail
-``host_bridge.sby`` free       mutant 27 without the rule on     smtbmc yices, BMC, outputs   74
+``host_bridge.sby`` bad        mutant 105                        smtbmc yices, BMC,           3
+                                                                 ``s_axi_awready`` and
+                                                                 ``s_axi_arready`` differ at
+                                                                 step 10, fail
+``host_bridge.sby`` free       mutant 27 without the rule on     smtbmc yices, BMC, outputs   100
                                ``s_axi_wlast``                   differ at step 13, fail
-``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    <1
-                               for data while the bridge aborts  8, pass
+``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    1
+                               for data while the bridge aborts  9, pass
                                with the core up
-``host_crossing.sby`` proof    mutant 17, a clk_core edge in     smtbmc yices, two clocks,    102
-                               every clk_host period             k-induction of depth 3,
-                                                                 pass
-``host_crossing.sby`` bad      the same change on the FIFOs'     smtbmc yices, two clocks,    3
-                               host-side synchronizer            BMC, outputs differ at
-                                                                 step 12, fail
-``host_crossing.sby`` free     mutant 17 without the clock rule  smtbmc yices, two clocks,    118
-                                                                 BMC, outputs differ at
-                                                                 step 21, fail
-``host_crossing.sby`` reach    mutant 17, the changed core side  smtbmc yices, two clocks,    5
-                               leaves reset first, a request     cover, steps 3 and 17,
-                               reaches ``lm_req`` after a core   pass
-                               reset
-``host_port.sby`` changed      mutant 104                        smtbmc yices, BMC,           <1
+``time_cycle.sby`` proof       mutant 111                        smtbmc yices, k-induction    4
+                                                                 of depth 3, pass
+``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC, ``swap``  160
+                               division                          and ``cycle_start`` differ
+                                                                 at step 43, fail
+``host_port.sby`` changed      mutant 106                        smtbmc yices, BMC,           <1
                                                                  ``req_ready`` differs at
                                                                  step 2, fail
-``refresh_engine.sby``         mutant 92                         abc bmc3, ready outputs      43
+``refresh_engine.sby``         mutant 93                         abc bmc3, ready outputs      87
 changed                                                          differ at step 11, fail
 =============================  ================================  ===========================  ========
 
-Only ``host_bridge.sby`` and ``host_crossing.sby`` have the tasks free and
-reach. Task free drops the rule that the proof assumes and must fail, which
-shows that the rule is needed. Task reach covers the states in which the
-change acts, which shows that the proof is not vacuous. The whole target
-took 292 s.
+Only ``host_bridge.sby`` has the tasks free and reach. Task free drops the
+rule that the proof assumes and must fail, which shows that the rule is
+needed. Task reach covers the states in which the change acts, which shows
+that the proof is not vacuous. The whole target took 411 s.
 
 2.4 Results
 -----------
@@ -504,6 +516,10 @@ clocks                   handshake. ``resets``,                     handshake. `
                          falling edge from the handshake to past    falling edge from the handshake to past
                          the response, 18 for a two-word read (C7)  the response, 16 for a two-word read and
                          and 19 for a two-word write (added)        18 for a two-word write (added)
+Asserted in test_mode,   none                                       ``resets``, ``test_mode_host_reset``: a
+with scan_en low                                                    waiting B response and the ready outputs
+                                                                    low at once and at three host edges, then
+                                                                    a read after leaving test_mode (added)
 =======================  =========================================  =========================================
 
 A sweep measures an undisturbed transfer first and fails unless its first

@@ -5,7 +5,6 @@
 module host_bridge_miter (
     input logic        clk,
     input logic        rst_n,
-    input logic        fifo_rst_n,
     input logic        core_ready,
     input logic [3:0]  s_axi_awid,
     input logic [15:0] s_axi_awaddr,
@@ -30,11 +29,12 @@ module host_bridge_miter (
     input logic [65:0] rsp_data
 );
 
-    localparam int OUT_BITS = 1 + 1 + 4 + 2 + 1 + 1 + 4 + 32 + 2 + 1 + 1 + 1 + 86 + 1;
+    localparam int OUT_BITS = 1 + 1 + 1 + 4 + 2 + 1 + 1 + 4 + 32 + 2 + 1 + 1 + 1 + 86 + 1;
 
     logic [OUT_BITS-1:0] outputs [2];
 
     for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+        logic        ready_sync;
         logic        s_axi_awready;
         logic        s_axi_wready;
         logic [3:0]  s_axi_bid;
@@ -56,7 +56,7 @@ module host_bridge_miter (
             `MUTANT unit (.*);
         end
 
-        assign outputs[copy] = {s_axi_awready, s_axi_wready, s_axi_bid, s_axi_bresp, s_axi_bvalid,
+        assign outputs[copy] = {ready_sync, s_axi_awready, s_axi_wready, s_axi_bid, s_axi_bresp, s_axi_bvalid,
                                 s_axi_arready, s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast,
                                 s_axi_rvalid, req_valid, req_data, rsp_ready};
     end
@@ -70,7 +70,7 @@ module host_bridge_miter (
 
     always_comb begin
         if (!started) begin
-            assume (!rst_n && !fifo_rst_n);
+            assume (!rst_n);
         end
     end
 

@@ -5,6 +5,7 @@
 module host_port_miter (
     input logic        clk,
     input logic        rst_n,
+    input logic        clear,
     input logic        req_valid,
     input logic [85:0] req_data,
     input logic        rsp_ready,

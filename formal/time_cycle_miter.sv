@@ -85,9 +85,12 @@ module time_cycle_miter (
             assert (original.close_point_sec == changed.close_point_sec);
             assert (original.close_point_ns == changed.close_point_ns);
             assert (original.last_ns == changed.last_ns);
+            assert (original.cycle_time == changed.cycle_time);
             assert (original.load_q == changed.load_q);
             assert (original.ready_q == changed.ready_q);
             assert (original.armed == changed.armed);
+            assert (original.boundary_armed == changed.boundary_armed);
+            assert (original.skip == changed.skip);
             assert (original.boundary_sec_gt == changed.boundary_sec_gt);
             assert (original.boundary_sec_eq == changed.boundary_sec_eq);
             assert (original.boundary_ns_ge == changed.boundary_ns_ge);

@@ -17,6 +17,7 @@ module ctc_tb;
     logic        clk_host   = 1'b0;
     logic        rst_core_n = 1'b0;
     logic        rst_host_n = 1'b0;
+    logic        test_mode  = 1'b0;
     real         core_period = 8.695;
     real         host_period = 10.0;
 
@@ -116,7 +117,7 @@ module ctc_tb;
         .clk_host       (clk_host),
         .rst_host_n     (rst_host_n),
         .scan_en        (1'b0),
-        .test_mode      (1'b0),
+        .test_mode      (test_mode),
         .scan_in        (16'h0000),
         .scan_out       (scan_out),
         .rx0_tdata      (core_pins.rx_tdata[0]),
@@ -1489,6 +1490,7 @@ module ctc_tb;
         require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
         slots_behind_unused();
+        all_slots_used();
     endtask
 
     // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
@@ -1517,6 +1519,30 @@ module ctc_tb;
             wait_cycle(number);
             wait_t(2000);
             require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("slot %0d at %0d ns behind unused entries: cycle %0d sent %0d frames, expected 1", slot[trial], start[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
+        end
+        finish_checks();
+    endtask
+
+    // Every slot entry used, starts 300 ns apart in index order, windows of
+    // 200 ns and a frame of 5 beats each. A walk that fetches an entry twice
+    // or returns to an earlier one sends a second frame or stops short.
+    task automatic all_slots_used();
+        config_record_t records [$];
+        int             number;
+        env.tx_stall_percent = 0;
+        wait_cycle(env.cycle + 1);
+        wait_t(2000);
+        add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
+        add_record(records, REC_SEGMENT, 0, segment_value(9, 0, 0, 16300, 8000));
+        for (int index = 0; index < SLOTS; index++) begin
+            add_record(records, REC_SLOT, index, slot_entry(1000 + 300 * index, 200));
+        end
+        send_config(0, records, "all_slots");
+        number = env.cycle + 1;
+        wait_cycle(number + 1);
+        wait_t(21000);
+        for (int count = number; count <= number + 1; count++) begin
+            require(env.tx_frames_by_cycle.exists(count) && env.tx_frames_by_cycle[count] == SLOTS, $sformatf("every slot used: cycle %0d sent %0d frames, expected %0d", count, env.tx_frames_by_cycle.exists(count) ? env.tx_frames_by_cycle[count] : 0, SLOTS));
         end
         finish_checks();
     endtask
@@ -1645,6 +1671,7 @@ module ctc_tb;
         require(env.tx_frames_checked > frames_before, "no transmit frame after the steps");
         require(env.words_checked >= 2 * 2048, $sformatf("only %0d front words checked", env.words_checked));
         short_last_cycles();
+        slot_after_double_crossing();
     endtask
 
     // Periods of 10^9 - r ns leave a last cycle of r ns in every second, and
@@ -1669,6 +1696,47 @@ module ctc_tb;
             wait_local(second_end + 1000);
             require(env.last_boundary == second_end, $sformatf("period %0d ns, last cycle %0d ns: the cycle after it opened at %0d, expected %0d", period[trial], NS_PER_SEC % period[trial], env.last_boundary, second_end));
         end
+        finish_checks();
+    endtask
+
+    // A period of 10^9 - 1 ns at exactly 9 ns a cycle crosses the last two
+    // boundaries of a second in one cycle, and t then counts from the later
+    // one. Slot 0 starts on a value that t takes and has a 1 ns window, so it
+    // is sent only if t is exact. The step is taken again if a sample would
+    // land on 10^9 - 1 ns, which would cross the two boundaries in turn.
+    task automatic slot_after_double_crossing();
+        config_record_t records [$];
+        longint         second_end;
+        int             residue;
+        int             start;
+        int             number;
+        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
+        add_record(records, REC_TIMING, 0, timing_value(int'(NS_PER_SEC - 1), MIN_CLOSE_NS));
+        add_record(records, REC_SLOT, 0, 64'h0);
+        send_config(1, records, "double");
+        for (int attempt = 0; attempt < 3; attempt++) begin
+            second_end = (env.local_ns / NS_PER_SEC + 2) * NS_PER_SEC;
+            env.set_master(second_end - 60000 + 4 * attempt);
+            sync_from_master(480);
+            wait_steps(env.steps_seen + 1);
+            core_cycles(20);
+            if (env.local_ns % 9 != (second_end - 1) % 9) begin
+                break;
+            end
+        end
+        require(env.local_ns % 9 != (second_end - 1) % 9, "local time still meets 10^9 - 1 ns after three steps");
+
+        // t in the next cycle takes the values residue + 9k
+        residue = int'((env.local_ns - second_end) % 9 + 9) % 9;
+        start   = residue + 9 * 333;
+        records.delete();
+        add_record(records, REC_SLOT, 0, slot_entry(start, 1));
+        send_config(1, records, "double_slot");
+        number = env.cycle + 1;
+        wait_cycle(number);
+        require(env.last_boundary == second_end, $sformatf("the cycle after two boundaries in one cycle opened at %0d, expected %0d", env.last_boundary, second_end));
+        wait_t(start + 2000);
+        require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("slot at t=%0d ns with a 1 ns window after two boundaries in one cycle: %0d frames sent", start, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
         finish_checks();
     endtask
 
@@ -1849,6 +1917,7 @@ module ctc_tb;
         env.note($sformatf("%0d of 32 swept transfers were lost in the host reset", lost));
         require(lost >= 6, $sformatf("only %0d swept transfers were in flight at the host reset", lost));
         require(env.starts_checked >= starts + 2, "cycle starts stopped during host resets");
+        test_mode_host_reset();
 
         // The core sweep runs without traffic
         traffic_on = 1'b0;
@@ -1942,6 +2011,54 @@ module ctc_tb;
         reset_cases(sparse);
         finish_checks();
         require(env.words_checked >= 2 * 2048, $sformatf("only %0d front words checked", env.words_checked));
+    endtask
+
+    // In test_mode the host reset bypasses its synchronizer, and a B
+    // response left waiting by the host must drop with the ready outputs
+    // while rst_host_n is low. scan_en stays low and both clocks run.
+    task automatic test_mode_host_reset();
+        host_txn   txn;
+        host_txn   first;
+        bit [31:0] data_list [$];
+        bit [3:0]  strobe_list [$];
+        realtime   limit;
+        @(negedge clk_host);
+        test_mode = 1'b1;
+        env.bready_percent = 100;
+        data_list.push_back(env.random());
+        strobe_list.push_back(4'hF);
+        txn   = env.write(MAP_TX + 16'h7F8, 0, 3'd2, BURST_INCR, 4'hB, data_list, strobe_list);
+        limit = $realtime + 20000.0;
+        while (!s_axi_bvalid && $realtime < limit) begin
+            @(posedge clk_host);
+        end
+        require(s_axi_bvalid, "no write response waiting in test_mode");
+
+        // Asserted between edges, and checked before the next edge and at each edge
+        #(0.3 * host_period);
+        rst_host_n = 1'b0;
+        env.host_reset_assert();
+        #1.0;
+        for (int edge_count = 0; edge_count <= 3; edge_count++) begin
+            if (edge_count > 0) begin
+                @(posedge clk_host);
+                #0.1;
+            end
+            require(!s_axi_bvalid && !s_axi_rvalid && !s_axi_awready && !s_axi_wready && !s_axi_arready, $sformatf("test_mode host reset, host edge %0d: bvalid %0b rvalid %0b awready %0b wready %0b arready %0b", edge_count, s_axi_bvalid, s_axi_rvalid, s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+        @(negedge clk_host);
+        rst_host_n = 1'b1;
+        env.host_reset_release();
+        env.bready_percent = 0;
+
+        // Out of test_mode once the synchronizer holds the release
+        host_cycles(4);
+        @(negedge clk_host);
+        test_mode = 1'b0;
+        host_cycles(2);
+        first = env.read(MAP_TX + 16'h100, 3, 3'd2, BURST_INCR, 4'h7);
+        host_wait(first);
+        require(first.done && !first.lost && first.rdata.size() == 4, "first read after the host reset in test_mode");
     endtask
 
     // ----------------------------------------------------------------------
