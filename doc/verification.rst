@@ -180,8 +180,8 @@ Run               Covers                                          Section       
                   bits, last cycles of a second of 1 to 35 ns,
                   two boundaries crossed in one cycle included,
                   and a period of 10^9 - 1 ns at exactly 9 ns a
-                  cycle with a slot of a 1 ns window on a value
-                  of t after its last two boundaries
+                  cycle with slots on values of t after its last
+                  two boundaries whose windows leave no margin
 ``unused``        minimum resets from power-up, a core reset in   3.5, 4.1, 7.2, 7.3  R7
                   mid-traffic with transfers in flight and an
                   access in its first host cycle, memories zero
@@ -291,7 +291,10 @@ Mutant  Change                                  Answer
                                                 one (Pingyao-CTC Block Specification, sections
                                                 5.3 and 6.3). Slot 0 starts on a value that t
                                                 takes and has a 1 ns window. The change makes
-                                                t 1 ns larger, so the slot is skipped.
+                                                t 1 ns larger, so the slot is skipped. Slot 1
+                                                does the same for the guard band of revision
+                                                eco2, with a window of the frame's wire time
+                                                plus 27 ns.
 26      ``rst_n`` of the host reset             Caught by ``resets``, task
         synchronizer stuck at 1 in its          ``test_mode_host_reset``. With ``test_mode``
         ``test_mode`` bypass                    high and ``scan_en`` low, a host reset must drop
