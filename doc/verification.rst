@@ -147,7 +147,11 @@ Run               Covers                                          Section       
                   words across the ports, a 12,000-bit first
                   area, an area that wraps past bit 65,535,
                   random stalls on either port, then cases C1
-                  to C6 of the model-checking record
+                  to C6 of the model-checking record, and 20
+                  trials with a segment of one station at both
+                  port heads, released 1 to 6 cycles after the
+                  first such segment drains, under a watchdog
+                  on both ports
 ``copy_forward``  odd stations missing, then even ones, then      4.4                 R2, R4
                   every station missing while the host reads the
                   front copy at full rate, with an overrun count
@@ -202,7 +206,10 @@ Run               Covers                                          Section       
                   count, stations refreshed again on the same
                   and on the other port, configuration frames
                   between cyclic frames and on both ports at
-                  once, a cut record
+                  once, a cut record, and an entry record behind
+                  a segment of its station on the same port,
+                  after twelve other segments or while the
+                  segment waits for the other port's
 ``host``          INCR, WRAP and FIXED bursts, narrow and         Interface 3         none
                   unaligned transfers, strobes, refused bursts,
                   DECERR, bursts leaving a region, write data
