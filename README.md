@@ -139,6 +139,6 @@ The test command of CI is `make ci`.
 - eco2's repair stage leaves setup repair out: below its margin of 0.1 ns it sized and swapped pins on eco1's paths, and the routes of the swapped pins left one of them at -0.001 ns in a trial (run eco2-4). eco1's inherited paths therefore stay where the patch leaves them, the worst at +0.065 ns (u_offset_table.u_sram.din[59], +0.079 ns in eco1).
 - eco/guard_band_cells.tcl names eco1's start and skip gates by their instance names in its routed database. It checks by query that both read one net whose cone is the 26 remaining-window registers, and fails otherwise, but an eco1 rebuilt with other names would need the names changed.
 - eco2's scan stitching moves 21 registers between neighbouring chains to keep the clk_core chains at 527, so 68 scan links differ from eco1's; the scan check and sign-off pass on them.
-- Mutants 92, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 15, 17, 27 and 108 are proved equivalent (Verification Plan, section 2.3).
+- Mutants 93, 105 and 106 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 8, 16, 27 and 111 are proved equivalent, 16 only when the two ports do not offer a record in the same cycle (Verification Plan, section 2.3).
 - The cell count, 42,565 against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
