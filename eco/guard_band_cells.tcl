@@ -12,17 +12,10 @@
 #
 # and gives the start and skip gates of the slot compare frame_fits in
 # place of the window test. Every input is found on eco1's database by the
-# names of its registers; each cell is placed beside the logic that it
-# serves and sized for its load, so that no buffer is added.
-#
-# Floorplan: the frame registers stand above the offset-table SRAM, the
-# remaining-window registers below the slot-table SRAM, and the start and
-# skip gates below the offset-table SRAM's east end. The wire time is built
-# beside the frame registers, the eleven wire-time registers at the south
-# mouth of the channel between the two SRAMs, and the compare beside the
-# remaining-window registers. The eleven register inputs are the only long
-# nets; they run through the channel and are driven by cells of size 2 where
-# the kit has one.
+# names of its registers, and the window test by its structure: the nets
+# that leave the logic fed by the remaining-window registers alone. Each
+# cell is placed at the centre of the cells that drive it and sized for its
+# load, so that only the long register inputs need a buffer.
 #
 # Structure, from section 10.1 (L = 32 x max(n + 3, 18) ns for n beats):
 #   - A'' = rx_bits[11:5] + (rx_bits[4:0] != 0) + 8, an incrementer whose
@@ -110,11 +103,47 @@ proc gb_cone_registers {net} {
 # New cells
 # --------------------------------------------------------------------------
 
-# A gate of PART named NAME at X Y (um), with PINS a list of input pin and
-# net pairs; returns its new output net
-proc gb_gate {part name master x y pins {output Y}} {
+# Centre (um) of the cells that drive NETS
+proc gb_driver_centre {nets} {
+    set xs {}
+    set ys {}
+    foreach net $nets {
+        set driver [eco_net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [gb_place [$driver getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        fail "guard band: no placed driver among [llength $nets] nets"
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Centre (um) of INSTS
+proc gb_centre {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [gb_place $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A gate of PART named NAME, with PINS a list of input pin and net pairs,
+# placed at the centre of its drivers, or at AT (um) when given; returns its
+# new output net
+proc gb_gate {part name master pins {output Y} {at {}}} {
     global gb_prefix gb_parts
     set cell ${gb_prefix}_$name
+    if {![llength $at]} {
+        set at [gb_driver_centre [dict values $pins]]
+    }
+    lassign $at x y
     eco_make_cell $cell $master [gb_um $x] [gb_um $y]
     foreach {pin net} $pins {
         eco_connect $cell $pin $net
@@ -171,60 +200,168 @@ for {set bit 0} {$bit < 26} {incr bit} {
     set window($bit) [gb_reg "u_scheduler.remaining\\\[$bit\\\]"]
 }
 
-# Complements from the registers' second outputs, for frame registers that
-# drive seven or eight loads already
-set rx2_low [gb_reg "u_scheduler.frame_rx_bits\\\[2\\\]" Q_N]
-set rx9_low [gb_reg "u_scheduler.frame_rx_bits\\\[9\\\]" Q_N]
 
-# frame_rx_bits[5] stands below the offset-table SRAM. The routed database
-# carries its complement above the SRAM through an inverter and a buffer
-# (section 5.3's beat count reads it there), so the wire time takes that.
-set rx5_low [gb_follow [gb_follow $rx(5) sg13g2_inv_1] sg13g2_buf_8]
-
-# The start and skip gates of the slot compare read the window test
-# (remaining != 0, remaining[25] clear) on pin A, from one net whose cone
-# reads the remaining-window registers alone.
-set start_gate _054516_
-set skip_gate  _055742_
-set window_open [eco_pin_net $start_gate A]
-if {[eco_pin_net $skip_gate A] ne $window_open} {
-    fail "guard band: the start and skip gates read different nets"
+# The window test (remaining != 0, remaining[25] clear) is the AND of the
+# nets that leave the logic fed by the remaining-window registers alone.
+# Each gate that reads them must read all of them on inputs of one AND, so
+# that frame_fits can take their place on those pins.
+set window_registers {}
+set window_nets {}
+foreach inst [[block] getInsts] {
+    if {[string match "u_scheduler.remaining*_reg" [$inst getName]]} {
+        lappend window_registers $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set window_nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
 }
-set window_cone [gb_cone_registers $window_open]
+if {[llength $window_registers] != 26} {
+    fail "guard band: [llength $window_registers] remaining-window registers, not 26"
+}
+
+# Logic whose inputs all come from those registers, found forward
+proc gb_only_window {inst} {
+    global window_nets
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $window_nets [[$iterm getNet] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+set todo [dict values $window_nets]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [string match "sg13g2_*df*" $master] || $master eq "sg13g2_antennanp"} {
+            continue
+        }
+        if {![gb_only_window $inst]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $window_nets [[$output getNet] getName]]} {
+                dict set window_nets [[$output getNet] getName] [$output getNet]
+                lappend todo [$output getNet]
+            }
+        }
+    }
+}
+
+# The nets that leave it, and the gates that read them
+set window_gates {}
+set window_outputs {}
+dict for {name net} $window_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [string match "sg13g2_*df*" $master] || $master eq "sg13g2_antennanp"} {
+            continue
+        }
+        if {![gb_only_window $inst]} {
+            dict set window_gates [$inst getName] $inst
+            dict set window_outputs $name $net
+        }
+    }
+}
+if {[dict size $window_gates] != 2} {
+    fail "guard band: the window test is read by [dict size $window_gates] gates ([join [dict keys $window_gates] {, }]), not the start and skip gates"
+}
+set window_reads {}
+dict for {gate inst} $window_gates {
+    set read {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $window_outputs [[$iterm getNet] getName]]} {
+            lappend read [[$iterm getNet] getName] [[$iterm getMTerm] getName]
+        }
+    }
+    dict set window_reads $gate $read
+}
+
+# The gate that reads the most of them takes the window test as an AND of
+# those nets. The other reads the same nets, or one net that a two-input
+# NAND or AND forms from them, that is the window test closed or open.
+set and_gate {}
+dict for {gate read} $window_reads {
+    if {$and_gate eq {} || [llength $read] > [llength [dict get $window_reads $and_gate]]} {
+        set and_gate $gate
+    }
+}
+if {![regexp {^sg13g2_n?and[234]_[0-9]+$} [[[dict get $window_gates $and_gate] getMaster] getName]]} {
+    fail "guard band: window gate $and_gate is a [[[dict get $window_gates $and_gate] getMaster] getName], not an AND of its inputs"
+}
+set factors [lsort [dict keys [dict get $window_reads $and_gate]]]
+if {$factors ne [lsort [dict keys $window_outputs]] && [llength $factors] + 1 != [dict size $window_outputs]} {
+    fail "guard band: window gate $and_gate reads [join $factors {, }] of [join [dict keys $window_outputs] {, }]"
+}
+set window_pins {}
+dict for {gate read} $window_reads {
+    set names [lsort [dict keys $read]]
+    if {$names eq $factors} {
+        foreach {net pin} $read {
+            lappend window_pins $gate $pin open
+        }
+        continue
+    }
+    if {[llength $names] != 1} {
+        fail "guard band: window gate $gate reads [join $names {, }]"
+    }
+    set single [dict get $window_outputs [lindex $names 0]]
+    set driver [[eco_net_driver $single] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    if {[lsort $inputs] ne $factors} {
+        fail "guard band: [$single getName] is formed from [join $inputs {, }], not from the window test's nets"
+    }
+    switch -glob -- [[$driver getMaster] getName] {
+        sg13g2_nand2_* { set polarity closed }
+        sg13g2_and2_*  { set polarity open }
+        default {
+            fail "guard band: [$single getName] comes from a [[$driver getMaster] getName], not a NAND or AND"
+        }
+    }
+    lappend window_pins $gate [dict get $read [lindex $names 0]] $polarity
+}
+
+set window_cone [gb_cone_registers [lindex [dict values $window_outputs] 0]]
+foreach net [dict values $window_outputs] {
+    foreach register [gb_cone_registers $net] {
+        lappend window_cone $register
+    }
+}
+set window_cone [lsort -unique $window_cone]
 if {[llength $window_cone] != 26 || [llength [lsearch -all -not $window_cone "u_scheduler.remaining*"]]} {
-    fail "guard band: the window net reads [join $window_cone {, }]"
-}
-if {[eco_scan_loads $window_open] != 2} {
-    fail "guard band: the window net has [eco_scan_loads $window_open] loads, not the start and skip gates alone"
+    fail "guard band: the window test reads [join $window_cone {, }]"
 }
 
 # --------------------------------------------------------------------------
-# Wire time, beside the frame registers (x 915 to 1,165 um, y 1,040 to
-# 1,135 um)
+# Wire time, beside the frame registers
 # --------------------------------------------------------------------------
 
-# Receive bits rounded up to beats, plus 8: c1 = rx_bits[4:0] != 0.
-# rx_bits[2] drives eight loads already, so its complement serves.
-set low4 [gb_gate wire rx_low4 sg13g2_or4_1 1150 1115 [list A $rx(0) B $rx(1) C $rx(3) D $rx(4)] X]
-set c1   [gb_gate wire rx_low  sg13g2_nand2b_1 1150 1110 [list A_N $low4 B $rx2_low]]
+# Receive bits rounded up to beats, plus 8: c1 = rx_bits[4:0] != 0
+set low4 [gb_gate wire rx_low4 sg13g2_or4_1 [list A $rx(0) B $rx(1) C $rx(3) D $rx(4)] X]
+set c1   [gb_gate wire rx_low  sg13g2_or2_1 [list A $low4 B $rx(2)] X]
 
-# Incrementer on rx_bits[11:5]; bit 0 reads the complement of rx_bits[5]
-set sum_a(0) [gb_gate wire inc_s0 sg13g2_xnor2_1 1140 1095 [list A $rx5_low B $c1]]
-set carry    [gb_gate wire inc_c1 sg13g2_nor2b_1 1135 1095 [list A $rx5_low B_N $c1]]
-foreach bit {1 2 3 4 5 6} x {1080 1040 1000 980 1000 1100} y {1085 1085 1080 1075 1065 1065} {
+# Incrementer on rx_bits[11:5]
+set sum_a(0) [gb_gate wire inc_s0 sg13g2_xor2_1 [list A $rx(5) B $c1] X]
+set carry    [gb_gate wire inc_c1 sg13g2_and2_1 [list A $rx(5) B $c1] X]
+foreach bit {1 2 3 4 5 6} {
     set a $rx([expr {$bit + 5}])
     if {$bit == 3} {
         # The 8 of the wire time: sum a ^ c ^ 1, carry a | c
-        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xnor2_1 $x $y [list A $a B $carry]]
-        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_or2_1 $x [expr {$y - 4}] [list A $a B $carry] X]
-    } elseif {$bit == 4} {
-        # rx_bits[9] drives seven loads: the carry reads its complement
-        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xor2_1 $x $y [list A $a B $carry] X]
-        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_nor2b_1 $x [expr {$y - 4}] \
-            [list A $rx9_low B_N $carry]]
+        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xnor2_1 [list A $a B $carry]]
+        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_or2_1 [list A $a B $carry] X]
     } else {
-        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xor2_1 $x $y [list A $a B $carry] X]
-        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_and2_1 $x [expr {$y - 4}] [list A $a B $carry] X]
+        set sum_a($bit) [gb_gate wire inc_s$bit sg13g2_xor2_1 [list A $a B $carry] X]
+        set carry [gb_gate wire inc_c[expr {$bit + 1}] sg13g2_and2_1 [list A $a B $carry] X]
     }
 }
 set sum_a(7) $carry
@@ -234,35 +371,35 @@ set sum_a(7) $carry
 # the incrementer's bit where the two bits agree, so that each frame
 # register drives one more load), half adders on bits 8 and 9
 set carry $rwr(0)
-foreach bit {0 1 2 3 4 5 6 7} x {1060 1040 1020 990 970 960 980 1020} y {1060 1058 1056 1054 1052 1050 1048 1046} {
+foreach bit {0 1 2 3 4 5 6 7} {
     set b $rwr([expr {$bit + 1}])
-    set propagate [gb_gate wire add_p$bit sg13g2_xor2_1 $x $y [list A $sum_a($bit) B $b] X]
-    set total($bit) [gb_gate wire add_s$bit sg13g2_xor2_1 [expr {$x + 6}] $y [list A $propagate B $carry] X]
-    set carry [gb_gate wire add_c[expr {$bit + 1}] sg13g2_mux2_1 [expr {$x + 3}] [expr {$y - 4}] \
+    set propagate [gb_gate wire add_p$bit sg13g2_xor2_1 [list A $sum_a($bit) B $b] X]
+    set total($bit) [gb_gate wire add_s$bit sg13g2_xor2_1 [list A $propagate B $carry] X]
+    set carry [gb_gate wire add_c[expr {$bit + 1}] sg13g2_mux2_1 \
         [list A0 $sum_a($bit) A1 $carry S $propagate] X]
 }
-set total(8) [gb_gate wire add_s8 sg13g2_xor2_1 1080 1046 [list A $rwr(9) B $carry] X]
-set carry    [gb_gate wire add_c9 sg13g2_and2_1 1080 1042 [list A $rwr(9) B $carry] X]
-set total(9) [gb_gate wire add_s9 sg13g2_xor2_1 1110 1046 [list A $rwr(10) B $carry] X]
-set total(10) [gb_gate wire add_c10 sg13g2_and2_2 1110 1042 [list A $rwr(10) B $carry] X]
+set total(8) [gb_gate wire add_s8 sg13g2_xor2_1 [list A $rwr(9) B $carry] X]
+set carry    [gb_gate wire add_c9 sg13g2_and2_1 [list A $rwr(9) B $carry] X]
+set total(9) [gb_gate wire add_s9 sg13g2_xor2_1 [list A $rwr(10) B $carry] X]
+set total(10) [gb_gate wire add_c10 sg13g2_and2_2 [list A $rwr(10) B $carry] X]
 
 # The minimum of 18 beats: S < 18 holds only with S[10:5] clear, so
 # bits 10 to 5 of wire_beats are those of S
-set high_a [gb_gate wire min_h1 sg13g2_nor3_1 1120 1050 [list A $total(10) B $total(9) C $total(8)]]
-set high_b [gb_gate wire min_h2 sg13g2_nor3_1 1100 1050 [list A $total(7) B $total(6) C $total(5)]]
-set low3   [gb_gate wire min_l3 sg13g2_nor3_1 1080 1050 [list A $total(3) B $total(2) C $total(1)]]
-set low    [gb_gate wire min_l4 sg13g2_nand2b_1 1090 1050 [list A_N $low3 B $total(4)]]
-set short  [gb_gate wire min_lt sg13g2_and3_1 1110 1050 [list A $high_a B $high_b C $low] X]
-set beats(0) [gb_gate wire min_w0 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(0)]]
-set beats(1) [gb_gate wire min_w1 sg13g2_or2_2   1150 1045 [list A $total(1) B $short] X]
-set beats(2) [gb_gate wire min_w2 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(2)]]
-set beats(3) [gb_gate wire min_w3 sg13g2_nor2b_2 1150 1045 [list A $short B_N $total(3)]]
-set beats(4) [gb_gate wire min_w4 sg13g2_or2_2   1150 1045 [list A $total(4) B $short] X]
+set high_a [gb_gate wire min_h1 sg13g2_nor3_1 [list A $total(10) B $total(9) C $total(8)]]
+set high_b [gb_gate wire min_h2 sg13g2_nor3_1 [list A $total(7) B $total(6) C $total(5)]]
+set low3   [gb_gate wire min_l3 sg13g2_nor3_1 [list A $total(3) B $total(2) C $total(1)]]
+set low    [gb_gate wire min_l4 sg13g2_nand2b_1 [list A_N $low3 B $total(4)]]
+set short  [gb_gate wire min_lt sg13g2_and3_1 [list A $high_a B $high_b C $low] X]
+set beats(0) [gb_gate wire min_w0 sg13g2_nor2b_2 [list A $short B_N $total(0)]]
+set beats(1) [gb_gate wire min_w1 sg13g2_or2_2 [list A $total(1) B $short] X]
+set beats(2) [gb_gate wire min_w2 sg13g2_nor2b_2 [list A $short B_N $total(2)]]
+set beats(3) [gb_gate wire min_w3 sg13g2_nor2b_2 [list A $short B_N $total(3)]]
+set beats(4) [gb_gate wire min_w4 sg13g2_or2_2 [list A $total(4) B $short] X]
 # S[9:5] come from xor2 cells, which the kit has only at size 1: a buffer
-# of size 2 drives each to its register, about 1,000 um away, where the
-# xor2 alone would pass 2.2 ns of slew at the slow corner
+# of size 2 drives each across the SRAM row to its register, where the
+# xor2 alone would pass the slew limit at the slow corner
 foreach bit {5 6 7 8 9} {
-    set beats($bit) [gb_gate drive drive_s$bit sg13g2_buf_2 1160 1040 [list A $total($bit)] X]
+    set beats($bit) [gb_gate drive drive_s$bit sg13g2_buf_2 [list A $total($bit)] X]
 }
 set beats(10) $total(10)
 
@@ -278,10 +415,11 @@ foreach inst [[block] getInsts] {
 }
 set resets [gb_register_nets RESET_B "u_scheduler.*"]
 set new_registers {}
+lassign [gb_centre $window_registers] window_x window_y
 for {set bit 0} {$bit < 11} {incr bit} {
     set name "u_scheduler.wire_beats\\\[$bit\\\]_reg"
-    set x [expr {1985 + 16 * ($bit % 4)}]
-    set y [expr {812 - 10 * ($bit / 4)}]
+    set x [expr {$window_x - 24 + 16 * ($bit % 4)}]
+    set y [expr {$window_y - 12 - 8 * ($bit / 4)}]
     eco_make_cell $name sg13g2_sdfrbp_1 [gb_um $x] [gb_um $y]
     eco_connect $name D $beats($bit)
     eco_connect $name CLK [gb_nearest_net $leaves $x $y]
@@ -292,64 +430,68 @@ for {set bit 0} {$bit < 11} {incr bit} {
 }
 
 # --------------------------------------------------------------------------
-# Compare, beside the remaining-window registers (x 1,767 to 2,020 um,
-# y 822 to 864 um)
+# Compare, beside the remaining-window registers
 # --------------------------------------------------------------------------
 
 # remaining[4:0] >= 27 (low_short: below 27), and remaining[24:16] == 0
-set low_or    [gb_gate compare low_or sg13g2_a21o_1 1950 835 [list A1 $window(1) A2 $window(0) B1 $window(2)] X]
-set low_short [gb_gate compare low_short sg13g2_nand3_1 1945 835 [list A $window(4) B $window(3) C $low_or]]
-set high_1    [gb_gate compare high_1 sg13g2_nor3_1 1890 812 [list A $window(16) B $window(17) C $window(18)]]
-set high_2    [gb_gate compare high_2 sg13g2_nor3_1 1890 812 [list A $window(19) B $window(20) C $window(21)]]
-set high_3    [gb_gate compare high_3 sg13g2_nor3_1 1890 812 [list A $window(22) B $window(23) C $window(24)]]
-set high_zero [gb_gate compare high_zero sg13g2_and3_1 1880 815 [list A $high_1 B $high_2 C $high_3] X]
+set low_or    [gb_gate compare low_or sg13g2_a21o_1 [list A1 $window(1) A2 $window(0) B1 $window(2)] X]
+set low_short [gb_gate compare low_short sg13g2_nand3_1 [list A $window(4) B $window(3) C $low_or]]
+set high_1    [gb_gate compare high_1 sg13g2_nor3_1 [list A $window(16) B $window(17) C $window(18)]]
+set high_2    [gb_gate compare high_2 sg13g2_nor3_1 [list A $window(19) B $window(20) C $window(21)]]
+set high_3    [gb_gate compare high_3 sg13g2_nor3_1 [list A $window(22) B $window(23) C $window(24)]]
+set high_zero [gb_gate compare high_zero sg13g2_and3_1 [list A $high_1 B $high_2 C $high_3] X]
 
 # The tree gives "not greater" (NG) of remaining[15:5] against wire_beats
 # and "equal" (E) of groups of bits. Where bit k of a group is the highest
 # that differs, the group is not greater exactly when wire_beats[k] is 1.
 for {set bit 0} {$bit < 11} {incr bit} {
     set h($bit) $window([expr {$bit + 5}])
-    set differ($bit) [gb_gate compare differ$bit sg13g2_xor2_1 1900 823 [list A $h($bit) B $wire_beats($bit)] X]
+    set differ($bit) [gb_gate compare differ$bit sg13g2_xor2_1 [list A $h($bit) B $wire_beats($bit)] X]
 }
 foreach pair {0 1 2 3 4} {
     set high_bit [expr {2 * $pair + 1}]
     set low_bit  [expr {2 * $pair}]
-    set low_ng   [gb_gate compare ng$low_bit sg13g2_nand2b_1 1890 823 [list A_N $wire_beats($low_bit) B $h($low_bit)]]
-    set pair_ng($pair) [gb_gate compare pair_ng$pair sg13g2_mux2_1 1890 819 \
+    set low_ng   [gb_gate compare ng$low_bit sg13g2_nand2b_1 [list A_N $wire_beats($low_bit) B $h($low_bit)]]
+    set pair_ng($pair) [gb_gate compare pair_ng$pair sg13g2_mux2_1 \
         [list A0 $low_ng A1 $wire_beats($high_bit) S $differ($high_bit)] X]
 }
 foreach pair {0 1 2 3} {
-    set pair_e($pair) [gb_gate compare pair_e$pair sg13g2_nor2_1 1890 819 \
+    set pair_e($pair) [gb_gate compare pair_e$pair sg13g2_nor2_1 \
         [list A $differ([expr {2 * $pair + 1}]) B $differ([expr {2 * $pair}])]]
 }
-set quad_ne0 [gb_gate compare quad_ne0 sg13g2_nand2_1 1885 819 [list A $pair_e(1) B $pair_e(0)]]
-set quad_ne1 [gb_gate compare quad_ne1 sg13g2_nand2_1 1885 819 [list A $pair_e(3) B $pair_e(2)]]
-set top_ne   [gb_gate compare top_ne sg13g2_or3_1 1885 819 [list A $differ(8) B $differ(9) C $differ(10)] X]
+set quad_ne0 [gb_gate compare quad_ne0 sg13g2_nand2_1 [list A $pair_e(1) B $pair_e(0)]]
+set quad_ne1 [gb_gate compare quad_ne1 sg13g2_nand2_1 [list A $pair_e(3) B $pair_e(2)]]
+set top_ne   [gb_gate compare top_ne sg13g2_or3_1 [list A $differ(8) B $differ(9) C $differ(10)] X]
 
 # A group over the group below it: NG = E_high ? NG_low : NG_high
-set quad_ng0 [gb_gate compare quad_ng0 sg13g2_mux2_1 1880 819 [list A0 $pair_ng(1) A1 $pair_ng(0) S $pair_e(1)] X]
-set quad_ng1 [gb_gate compare quad_ng1 sg13g2_mux2_1 1880 819 [list A0 $pair_ng(3) A1 $pair_ng(2) S $pair_e(3)] X]
-set top_ng   [gb_gate compare top_ng sg13g2_mux2_1 1880 819 [list A0 $pair_ng(4) A1 $wire_beats(10) S $differ(10)] X]
-set octet_ng [gb_gate compare octet_ng sg13g2_mux2_1 1875 819 [list A0 $quad_ng0 A1 $quad_ng1 S $quad_ne1] X]
-set all_ng   [gb_gate compare all_ng sg13g2_mux2_1 1870 821 [list A0 $octet_ng A1 $top_ng S $top_ne] X]
-set all_e    [gb_gate compare all_e sg13g2_nor3_1 1870 821 [list A $top_ne B $quad_ne1 C $quad_ne0]]
+set quad_ng0 [gb_gate compare quad_ng0 sg13g2_mux2_1 [list A0 $pair_ng(1) A1 $pair_ng(0) S $pair_e(1)] X]
+set quad_ng1 [gb_gate compare quad_ng1 sg13g2_mux2_1 [list A0 $pair_ng(3) A1 $pair_ng(2) S $pair_e(3)] X]
+set top_ng   [gb_gate compare top_ng sg13g2_mux2_1 [list A0 $pair_ng(4) A1 $wire_beats(10) S $differ(10)] X]
+set octet_ng [gb_gate compare octet_ng sg13g2_mux2_1 [list A0 $quad_ng0 A1 $quad_ng1 S $quad_ne1] X]
+set all_ng   [gb_gate compare all_ng sg13g2_mux2_1 [list A0 $octet_ng A1 $top_ng S $top_ne] X]
+set all_e    [gb_gate compare all_e sg13g2_nor3_1 [list A $top_ne B $quad_ne1 C $quad_ne0]]
 
-# The mux of size 2 drives the 500 um to the start and skip gates, beside
+# The mux of size 2 drives the way to the start and skip gates, beside
 # which frame_fits = !remaining[25] && !(remaining[24:16] == 0 && not
 # greater) is formed
-set not_greater [gb_gate compare not_greater sg13g2_mux2_2 1860 823 [list A0 $all_ng A1 $low_short S $all_e] X]
-set frame_fits  [gb_gate compare frame_fits sg13g2_a21oi_1 1420 918 \
-    [list A1 $high_zero A2 $not_greater B1 $window(25)]]
+set not_greater [gb_gate compare not_greater sg13g2_mux2_2 [list A0 $all_ng A1 $low_short S $all_e] X]
+set frame_fits  [gb_gate compare frame_fits sg13g2_a21oi_1 \
+    [list A1 $high_zero A2 $not_greater B1 $window(25)] Y [gb_centre [dict values $window_gates]]]
 
-eco_disconnect $start_gate A
-eco_disconnect $skip_gate A
-eco_connect $start_gate A $frame_fits
-eco_connect $skip_gate A $frame_fits
+# The window test closed, where a gate read it so
+if {[lsearch -exact $window_pins closed] >= 0} {
+    set frame_short [gb_gate compare frame_short sg13g2_a21o_1 \
+        [list A1 $high_zero A2 $not_greater B1 $window(25)] X [gb_centre [dict values $window_gates]]]
+}
+foreach {gate pin polarity} $window_pins {
+    eco_disconnect $gate $pin
+    eco_connect $gate $pin [expr {$polarity eq "open" ? $frame_fits : $frame_short}]
+}
 
 # The window test has no load left: its gates are removed, up to the
 # registers and to nets that still have loads
 set removed_cells {}
-set todo [list $window_open]
+set todo [dict values $window_outputs]
 while {[llength $todo]} {
     set todo [lassign $todo net]
     if {[eco_scan_loads $net] > 0 || [llength [$net getBTerms]] > 0} {
@@ -393,7 +535,7 @@ eco_scan_stitch $new_registers $patch_dir $reports/${eco_stage}_scan.txt
 # --------------------------------------------------------------------------
 
 # No routed net that the patch reads passes the fanout limit of 8
-set read_nets [list $rx5_low $rx2_low $rx9_low]
+set read_nets {}
 foreach name {rx rwr window wire_beats} {
     foreach {bit net} [array get $name] {
         lappend read_nets $net
