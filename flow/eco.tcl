@@ -103,18 +103,28 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Only new and resized cells move while legalizing
+# Only new and resized cells move while legalizing. A register that the
+# floorplan fixed at a macro pin (FIRM) may move too once it is resized,
+# because the larger cell overlaps its neighbour where it stands.
 set held {}
+set firm {}
 set resized 0
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $places $name] || $status ni {PLACED FIRM}} {
         continue
     }
     if {[lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+        if {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     } else {
+        if {$status eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend firm $inst
+        }
         incr resized
     }
 }
@@ -128,6 +138,9 @@ puts "FLOW ECO $added cells added, $resized resized"
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+    $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
