@@ -23,11 +23,12 @@ proc net_pins {} {
     return $pins
 }
 
-# Master, location and orientation of every placed cell
+# Master, location and orientation of every placed cell, the registers
+# fixed at macro pins included
 proc cell_places {} {
     set places [dict create]
     foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
             dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         }
     }
@@ -48,7 +49,7 @@ proc changed_cell_boxes {places} {
     set boxes {}
     foreach inst [[block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ([dict exists $places $name] &&
+        if {[$inst getPlacementStatus] ni {PLACED FIRM} || ([dict exists $places $name] &&
                 [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
             continue
         }
