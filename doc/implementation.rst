@@ -403,7 +403,7 @@ estimates take that value. Sign-off times the slow corner with 12% more and
 the fast corner with 12% less wire capacitance than nominal, at nominal
 resistance, and the estimates of each corner are scaled the same way.
 Antennas are then repaired on the global routes. The flow stops on any
-overflow. Metal5 held back 0.15 until run route-6, whose first global route
+overflow. Metal5 held back 0.15 until run signoff-8, whose first global route
 ended with one Metal5 track too many in one gcell at (1,390, 410) um, among
 the link memory's read data nets south of the receive banks.
 
@@ -464,7 +464,9 @@ fill and repairs in three steps:
    freed as after the tree.
 
 Cells that the repair leaves alone are locked while the new and resized ones
-are legalized into the gaps of the removed fill. The nets whose pins changed
+are legalized into the gaps of the removed fill. A register fixed at a macro
+pin that the first step upsizes is legalized with them, because the larger
+cell overlapped its neighbour in run signoff-8. The nets whose pins changed
 are then routed with every other wire held. Each other routed net is made
 special for the time of routing, with its shapes copied as special wires,
 and its own wire is attached again afterwards, so that it comes back
