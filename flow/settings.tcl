@@ -77,7 +77,7 @@ set pass_buffer   {sg13g2_buf_1 A X}
 # Floorplan
 # --------------------------------------------------------------------------
 
-set start_utilization 0.46
+set start_utilization 0.47
 set die_aspect        1.5
 set core_margin       17.5
 set site_name         CoreSite
