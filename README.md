@@ -11,25 +11,45 @@ macros.
 
 ![Routed layout, run route-5](runs/route-5.png)
 
-## Status and Release 1.1
+## Status
 
-Release 1.1 is `ctc-base` and `ctc-eco2` at commit 2783ee3, as `make
-signoff` built them from a fresh clone with an empty build folder in run
-eco2-4. Both are signed off:
+The RTL at this commit mends seven faults of release 1.1: a host write lost
+when the transmit copy's copy is unfinished at a swap, a receive livelock
+with one station at both port heads, a configuration record that overtook
+an earlier segment of its port, resets of one domain that cleared the other
+domain's FIFO side between its clock edges, slots that the guard band
+skipped slowly, a slow walk over unused slot entries, and late cycle starts
+after a very short last cycle of a second. The bench has a test for each
+that fails on release 1.1's RTL, and `make reset-check` stands for the
+reset fault. The bench, coverage and mutant checks pass on it (`make ci`).
 
-- `ctc-base`: SIGNOFF PASS, every own check passes, `--release` passes. Its
-  layout is byte-identical to that of release 1.0.
-- `ctc-eco2`: SIGNOFF PASS with 112 cells added against at most 150, every
-  own check passes, `--release` passes. ECO 2 is now a written gate-level
-  change script on eco1's routed database (eco/guard_band_cells.tcl;
-  implementation, section 13.6) in place of the patch tool's 260 cells. Its
-  RTL, model and bench are those of release 1.0.
-- `ctc-eco1`, the revision between them, is as in release 1.0 and stays
-  SIGNOFF OPEN on the ECO size goal (407 cells added).
+No revision of this RTL is signed off yet. Its layout is run signoff-8:
+
+- The first base layout met timing (setup +0.261 ns, hold +0.060 ns at
+  sign-off) and passed 25 check groups of `signoff run`, but its die of
+  3,707,500 um2 broke the die-area goal of 3,655,000 um2, and DRC, LVS and
+  IR drop were not judged (no GDS was built, and the IR feed points were
+  those of the old grid). The floorplan now starts at 47% utilization,
+  which gives a die of 3,633,757 um2, and the feed points are written
+  again. That second base layout was still running at this commit.
+- ECO 1's patch stage stops on the new base: the patch tool refutes
+  u_host_port.held[1:0], u_host_port.s1_valid and
+  u_offset_table.u_sram.mem_enable even as plain copies of eco1's logic
+  (runs/signoff-8.rst). ECO 2 is built on eco1's database, so neither ECO
+  revision has a layout of this RTL.
+
+Release 1.1 (`ctc-base` and `ctc-eco2` at commit 2783ee3, run eco2-4)
+stays the last signed-off release and buildable from its commit, with the
+seven faults above. ECO 2's change script of release 1.1, which names
+eco1's start and skip gates by their instance names in that layout, runs at
+that commit; eco/guard_band_cells.tcl now finds them by structure. The
+figures below are those of release 1.1 unless a row names run signoff-8.
 
 Release 1.0 (`ctc-base` and `ctc-eco2` at commit 7e7d31e, run signoff-7)
 stays buildable from its commit; its eco2 layout is superseded. The RTL of
 the base is frozen at commit 67a36bf (runs/freeze.rst).
+
+The table below gives release 1.1's revisions.
 
 | Revision | Content | State | Runs |
 |---|---|---|---|
@@ -38,33 +58,36 @@ the base is frozen at commit 67a36bf (runs/freeze.rst).
 | `eco2` | eco1 and the transmit guard band (specification, section 10) | **SIGNOFF PASS**, own checks pass, `--release` passes; 112 cells added; hand-off views built | eco2-4 |
 
 The base's figures below come from runs signoff-7, clean-2 and signoff-6
-on commit 67a36bf's RTL, unless a row says otherwise. Its layout and
-figures are the same in all three and in run eco2-4.
+on commit 67a36bf's RTL, release 1.1's, unless a row says otherwise. Its
+layout and figures are the same in all three and in run eco2-4. The last
+column gives the mended RTL's first base layout (run signoff-8, commits
+99a2d31 to 76a01a5, at 46% starting utilization), whose `signoff run`
+failed on the die-area goal and did not judge DRC, LVS and IR drop.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Refresh of 64 stations and 8 KB, even split | at most 1,400 cycles | 1,181 | signoff-6, run `workload` |
-| Refresh with all stations on one port | reported | 2,179 | signoff-6, run `one_port` |
-| Bench runs | all pass, under 40 s | 12 of 12 pass | signoff-6 |
-| Line and branch coverage | at least 90% | 99.29%, 99.05% | signoff-6 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-6 |
-| Setup, both modes, slow corner | WNS 0 | +0.070 ns | signoff-6 |
-| Hold, both modes, fast corner | WNS 0 | +0.045 ns | signoff-6 |
-| Slew and capacitance | Liberty limits | none over | signoff-6 |
-| clk_core insertion and skew, every corner and mode | 2.7 ns, 0.6 ns | slow 2.448/0.563, typical 1.635/0.431, fast 1.178/0.346 ns | signoff-6 (own check) |
-| Static IR drop, each rail | 3% | VDD 0.11%, VSS 0.09% | signoff-6 |
-| DRC and LVS by the kit's decks | clean | clean | signoff-6 |
-| Power, workload at typical corner | reported | 69.7 mW | signoff-6 |
-| Router markers, antennas | 0 | 0, 0 | clean-2 |
-| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-7 (own check) |
-| Four-state reset | no unknown output | 21 outputs known after reset | signoff-6 (own check) |
-| Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-6 |
-| Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-2 |
-| TopMetal2 shapes | none | none | signoff-6 (own check) |
-| Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 |
+| Target | Limit | Measured | Run | signoff-8, first base layout |
+|---|---|---|---|---|
+| Refresh of 64 stations and 8 KB, even split | at most 1,400 cycles | 1,181 | signoff-6, run `workload` | 1,181 |
+| Refresh with all stations on one port | reported | 2,179 | signoff-6, run `one_port` | 2,179 |
+| Bench runs | all pass, under 40 s | 12 of 12 pass | signoff-6 | 12 of 12 pass |
+| Line and branch coverage | at least 90% | 99.29%, 99.05% | signoff-6 | 99.32%, 99.20% |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-6 | 27 of 30, 16 of 20 |
+| Setup, both modes, slow corner | WNS 0 | +0.070 ns | signoff-6 | +0.261 ns |
+| Hold, both modes, fast corner | WNS 0 | +0.045 ns | signoff-6 | +0.060 ns |
+| Slew and capacitance | Liberty limits | none over | signoff-6 | none over |
+| clk_core insertion and skew, every corner and mode | 2.7 ns, 0.6 ns | slow 2.448/0.563, typical 1.635/0.431, fast 1.178/0.346 ns | signoff-6 (own check) | slow 2.317/0.491, typical 1.535/0.366, fast 1.098/0.292 ns (own check passes) |
+| Static IR drop, each rail | 3% | VDD 0.11%, VSS 0.09% | signoff-6 | not judged (feed points of the old grid) |
+| DRC and LVS by the kit's decks | clean | clean | signoff-6 | not judged (no GDS built) |
+| Power, workload at typical corner | reported | 69.7 mW | signoff-6 | 72.1 mW |
+| Router markers, antennas | 0 | 0, 0 | clean-2 | 0, 0 |
+| Scan | 16 chains, balanced by clock | 14 of 525 or 526 flops on clk_core, 2 of 304 on clk_host; shift simulation passes | signoff-7 (own check) | own check not run |
+| Four-state reset | no unknown output | 21 outputs known after reset | signoff-6 (own check) | own check not run |
+| Utilization | starting, final at most 70% | 46.0%, 55.8% | signoff-6 | 46.0%, 56.0% |
+| Die area | at most 3,655,000 um2 | 3,654,566 um2 (2,340.96 x 1,561.14 um) | clean-2 | **3,707,530 um2** (fails; 3,633,757 at 47%) |
+| TopMetal2 shapes | none | none | signoff-6 (own check) | own check not run |
+| Cells | about 31,000 (estimate) | 42,565 without synthesis buffers | synth-1 | 44,531 without synthesis buffers |
 
-The table below gives the figures of the two ECO revisions from run
-eco2-4. eco1's are those of run signoff-7, whose layout it repeats.
+The table below gives the figures of release 1.1's two ECO revisions from
+run eco2-4. eco1's are those of run signoff-7, whose layout it repeats.
 
 | Target | Limit | eco1 | eco2 |
 |---|---|---|---|
@@ -135,10 +158,13 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- `ctc-eco1` is not signed off: the ECO size goal (signoff/pending) is open, with 407 cells added against at most 150 (run signoff-7). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. The written-script method that met the goal for eco2 (run eco2-4) has not been tried on eco1, whose layout stays that of release 1.0.
-- eco2's repair stage leaves setup repair out: below its margin of 0.1 ns it sized and swapped pins on eco1's paths, and the routes of the swapped pins left one of them at -0.001 ns in a trial (run eco2-4). eco1's inherited paths therefore stay where the patch leaves them, the worst at +0.065 ns (u_offset_table.u_sram.din[59], +0.079 ns in eco1).
-- eco/guard_band_cells.tcl names eco1's start and skip gates by their instance names in its routed database. It checks by query that both read one net whose cone is the 26 remaining-window registers, and fails otherwise, but an eco1 rebuilt with other names would need the names changed.
-- eco2's scan stitching moves 21 registers between neighbouring chains to keep the clk_core chains at 527, so 68 scan links differ from eco1's; the scan check and sign-off pass on them.
+- No layout of the mended RTL is signed off yet (run signoff-8). The second base layout, at 47% starting utilization, was running at this commit, and its `signoff run` and own checks are still to come.
+- ECO 1's patch stage stops on the mended base: the patch tool (flow/eco_patch.py) refutes u_host_port.held[1:0], u_host_port.s1_valid and u_offset_table.u_sram.mem_enable even as plain copies of eco1's logic, with a counterexample in which core_ready is set while the link memory's clearing registers are set too, a state that the design never reaches. The cause is not found yet, so neither ECO revision has a layout of this RTL.
+- `ctc-eco1` of release 1.1 is not signed off: the ECO size goal (signoff/pending) is open, with 407 cells added against at most 150 (run signoff-7). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. The written-script method that met the goal for eco2 (run eco2-4) has not been tried on eco1.
+- eco/guard_band_cells.tcl finds the window test by structure and takes one of the two shapes seen so far; on the first base layout of run signoff-8 it added 113 cells and removed 18. It has not run on an eco1 database of the mended RTL.
+- In release 1.1, eco2's repair stage leaves setup repair out: below its margin of 0.1 ns it sized and swapped pins on eco1's paths, and the routes of the swapped pins left one of them at -0.001 ns in a trial (run eco2-4).
+- The 6-cycle slot latency of specification 5.3 holds when no slot ahead is skipped after it falls due; each such skip adds one cycle (3 + k cycles measured for k slots skipped at one start). A serial walk cannot skip several due slots in one cycle, and the guard band skips a slot whose window can never hold the frame before it falls due.
+- The reset mend relies on a margin of one clk_core cycle: the core side's clear reaches rd_valid through two synchronizer stages, the host side's pointer reset through three. The reset pins are bounded to 8.695 ns, so the margin holds unless the two reset paths differ by a whole cycle.
 - Mutants 93, 105 and 106 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 8, 16, 27 and 111 are proved equivalent, 16 only when the two ports do not offer a record in the same cycle (Verification Plan, section 2.3).
-- The cell count, 42,565 against an estimate of 31,000.
+- The cell count, 44,531 without synthesis buffers against an estimate of 31,000.
 - The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
