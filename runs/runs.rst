@@ -45,4 +45,5 @@ signoff-7   7e7d31e      sign-off   +0.021    0.000     +0.034     0         0  
 eco1-3      7e7d31e      patch                                                                ECO 1 RTL variants: 318 cells at best
 eco2-3      7e7d31e      patch                                                                scan-enable source: 6 fewer; eco2 202 at best
 eco2-4      2783ee3      sign-off   +0.065    0.000     +0.036     0         0    1,964,751   ECO 2 written script, 112 cells; empty folder
+signoff-8   99a2d31      sign-off   +0.261    0.000     +0.060     0         0    1,994,678   mended RTL, first base: die area over goal
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
