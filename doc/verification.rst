@@ -437,21 +437,20 @@ that the proof is not vacuous. The whole target took 411 s.
 2.4 Results
 -----------
 
-Run signoff-6 (commit 6e4ad6a, ``signoff run`` of the whole base) gave the
-bench figures below.
+The ``signoff run`` of the base in run signoff-8 (mended RTL, bench of
+commit 76a01a5) gave the figures below.
 
 =========================  ================================================
 Figure                     Value
 =========================  ================================================
 Runs passed                12 of 12
-Simulation time            9.2 s
+Simulation time            9.7 s
 refresh_cycles             1,181
 one_port_refresh_cycles    2,179
-Lines covered              99.29% (1,670 of 1,682)
-Branches covered           99.05% (833 of 841)
+Lines covered              99.32%
+Branches covered           99.20%
 Mutants caught, all        27 of 30 (1 proved equivalent by sign-off)
-Mutants caught, control    17 of 20 (3 proved equivalent by sign-off, 1 set
-                           aside)
+Mutants caught, control    16 of 20 (3 proved equivalent by sign-off)
 =========================  ================================================
 
 2.5 Guards on Class Handles
@@ -559,7 +558,9 @@ with 14 synchronizer inputs allowed.
 The bench of each ECO revision is the base's with that revision's cases
 (specification, sections 9 and 10), applied to the patched copy in the
 same twelve runs. The table below gives the figures of run function-3 on
-the netlists of run clean-2.
+the netlists of run clean-2, on release 1.1's RTL. On the mended RTL the
+benches of both revisions pass all twelve runs; their coverage and mutants
+are not yet measured, because neither revision has a layout of it.
 
 =========================  ==========================  ==========================
 Figure                     eco1                        eco2
@@ -572,11 +573,10 @@ Mutants caught, all        27 of 30                    27 of 30
 Mutants caught, control    16 of 20                    16 of 20
 =========================  ==========================  ==========================
 
-The RTL of both revisions is unchanged since. In run eco2-4, the sign-off
-of eco2's written patch gave the same coverage and mutant figures on its
-RTL, and the gate simulation of its new netlist passed all 24 items.
+In run eco2-4, the sign-off of eco2's written patch gave the same coverage
+and mutant figures on release 1.1's RTL, and the gate simulation of its new
+netlist passed all 24 items.
 
-The survivors are those of section 2.3 under the draw's new numbers.
 Mutant 28 of the revisions holds the offset table's host grant on
 (``~eng_we`` stuck at 1 in ``host_grant & ~eng_we``), so a host request is
 granted in a cycle in which the walk writes an entry. The ``copy_forward``
@@ -628,7 +628,9 @@ On the final netlist of run route-4 the checks gave the results below, and
 on the repair stage's netlist of run route-5 both passed again in run
 signoff-5 with the same figures. The failing inputs were shown on the
 netlist of run signoff-1, which has the same chains, and the balance
-failure on eco2's netlist of run clean-2.
+failure on eco2's netlist of run clean-2. These netlists are of release
+1.1's RTL; neither check has run on a netlist of the mended RTL yet (run
+signoff-8).
 
 =====================  ==============================================  ========
 Check                  Result                                          Time (s)
