@@ -20,7 +20,9 @@ and scan on the south edge. ``clk_core`` enters at the southeast corner.
 The figures below come from the repair stage of run route-5 at commit
 6861e2f, which run signoff-5 judged with SIGNOFF PASS. Pin positions are
 read from that database and are pin centres in block coordinates, with the
-origin at the southwest corner of the die.
+origin at the southwest corner of the die. They are those of release 1.1.
+The mended RTL's floorplan gives a die of 2,333.28 x 1,557.36 um, and its
+views will be given here once its layout is signed off.
 
 2 Pins
 ======
