@@ -231,15 +231,23 @@ proc gb_only_window {inst} {
     }
     return 1
 }
-set todo [dict values $window_nets]
-while {[llength $todo]} {
-    set todo [lassign $todo net]
+# Gates that read NET, registers and antenna diodes left out
+proc gb_gate_loads {net} {
+    set gates {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || [string match "sg13g2_*df*" $master] || $master eq "sg13g2_antennanp"} {
-            continue
+        if {[$iterm isInputSignal] && ![string match "sg13g2_*df*" $master] && $master ne "sg13g2_antennanp"} {
+            lappend gates $inst
         }
+    }
+    return $gates
+}
+
+set todo [dict values $window_nets]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach inst [gb_gate_loads $net] {
         if {![gb_only_window $inst]} {
             continue
         }
@@ -256,12 +264,7 @@ while {[llength $todo]} {
 set window_gates {}
 set window_outputs {}
 dict for {name net} $window_nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || [string match "sg13g2_*df*" $master] || $master eq "sg13g2_antennanp"} {
-            continue
-        }
+    foreach inst [gb_gate_loads $net] {
         if {![gb_only_window $inst]} {
             dict set window_gates [$inst getName] $inst
             dict set window_outputs $name $net
