@@ -52,7 +52,9 @@ rounds with none (2, 1 and 0 violations). ``signoff run`` then gave::
 - ir: a VSS feed point at (2,330.2, 52.5) um lay on no wire, because
   signoff/ctc.power.toml still held the feed points of release 1.1's grid.
 
-Every other group passed, among them equiv, crossings (5 of 5), slack (39
+runs/signoff-8.png is the repair stage's layout, streamed from its DEF
+outside the flow. Every other group passed, among them equiv, crossings
+(5 of 5), slack (39
 of 39), electrical, gatesim (24 of 24), coverage and mutants. The own
 clock check passed at every corner: slow 2.317 ns of insertion and
 0.491 ns of skew over 7,540 register and 8 macro clock pins. The other own
