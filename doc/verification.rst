@@ -116,8 +116,11 @@ Slot window edge                    40 ns         walk decision latency for a
                                                   slot reached as a frame ends.
                                                   None for a slot that falls
                                                   due with the stream idle
-Frame after the frame before it     16 cycles     not bounded by the
-                                                  specification
+Frame after the frame before it     16 cycles     looser than the 5 cycles and
+                                                  one a skipped slot of
+                                                  specification 5.3, because
+                                                  the bench does not count the
+                                                  slots skipped after a frame
 Transfer accepted after core reset  6 host and 3  reset reaches the bridge
                                     core cycles   through a synchronizer
 ==================================  ============  ==============================
