@@ -164,6 +164,7 @@ The test command of CI is `make ci`.
 - eco/guard_band_cells.tcl finds the window test by structure and takes one of the two shapes seen so far; on the first base layout of run signoff-8 it added 113 cells and removed 18. It has not run on an eco1 database of the mended RTL.
 - In release 1.1, eco2's repair stage leaves setup repair out: below its margin of 0.1 ns it sized and swapped pins on eco1's paths, and the routes of the swapped pins left one of them at -0.001 ns in a trial (run eco2-4).
 - The 6-cycle slot latency of specification 5.3 holds when no slot ahead is skipped after it falls due; each such skip adds one cycle (3 + k cycles measured for k slots skipped at one start). A serial walk cannot skip several due slots in one cycle, and the guard band skips a slot whose window can never hold the frame before it falls due.
+- The bench holds a frame that follows another to 16 cycles after it, looser than the 5 cycles and one a skipped slot of specification 5.3, because it does not count the slots skipped after a frame (Verification Plan, section 1.3).
 - The reset mend relies on a margin of one clk_core cycle: the core side's clear reaches rd_valid through two synchronizer stages, the host side's pointer reset through three. The reset pins are bounded to 8.695 ns, so the margin holds unless the two reset paths differ by a whole cycle.
 - Mutants 93, 105 and 106 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 8, 16, 27 and 111 are proved equivalent, 16 only when the two ports do not offer a record in the same cycle (Verification Plan, section 2.3).
 - The cell count, 44,531 without synthesis buffers against an estimate of 31,000.
