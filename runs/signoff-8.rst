@@ -113,8 +113,11 @@ core_ready together with a memory's clearing register, or a request FIFO
 pointer with core_ready and u_host_up_sync, which are states that the
 design does not reach. The patch tool's plain copies are taken from the
 unit-by-unit netlist and proved against the flat one, so they cannot be
-proved here. Which step of the flat synthesis uses that relation is not
-found yet. ECO 2 is built on eco1's database, so neither ECO revision was
+proved here. Among the signals that both netlists name, the request
+FIFO's output is the first to differ under the counterexample, in which
+the unit netlist shows a request valid (hreq_rd_valid) whose word 0 has
+bits 82 to 84 set. Which step of the flat synthesis makes the difference is
+not found yet. ECO 2 is built on eco1's database, so neither ECO revision was
 laid out.
 
 6 Result
