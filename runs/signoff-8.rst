@@ -93,7 +93,8 @@ floorplan was pulled into the clone while ``make signoff-checks`` was
 still in its loop of own checks, and ``make utilization-check`` then
 began to rebuild the placement with seven threads in the same build folder
 as the second layout. Both were stopped, and the second layout was started
-again from global placement.
+again from global placement at commit f919101, whose flow is that of
+59a3960.
 
 5 ECO 1 Patch
 =============
