@@ -121,11 +121,29 @@ bits 82 to 84 set. Which step of the flat synthesis makes the difference is
 not found yet. ECO 2 is built on eco1's database, so neither ECO revision was
 laid out.
 
-6 Result
+6 Second Base Layout
+====================
+
+The second layout, at 47% starting utilization, reached the figures below
+by the time this record was last written; detailed routing was still
+running.
+
+==================================  ==============  =============  ========
+Stage                               Setup WNS (ns)  Hold WNS (ns)  Time (s)
+==================================  ==============  =============  ========
+Placement, ideal clocks             +0.090          -0.270
+Clock tree, after repair            +0.161          +0.059         137
+Global route, after repair          +0.105          +0.100         1,571
+==================================  ==============  =============  ========
+
+Global routing ended with no overflow, and the design area after it was
+1,988,239 um2 (57%).
+
+7 Result
 ========
 
 The mended RTL meets timing at the first layout with more slack than
 release 1.1 (+0.261 against +0.070 ns of setup) and passes every check of
 sign-off that could judge it but the die-area goal, which the 47%
 floorplan answers. No revision of the mended RTL is signed off in this
-run.
+run yet.
