@@ -124,9 +124,8 @@ laid out.
 6 Second Base Layout
 ====================
 
-The second layout, at 47% starting utilization, reached the figures below
-by the time this record was last written; detailed routing was still
-running.
+The second layout, at 47% starting utilization and commit f919101, took
+80 minutes from global placement to GDS. Its figures are given below.
 
 ==================================  ==============  =============  ========
 Stage                               Setup WNS (ns)  Hold WNS (ns)  Time (s)
@@ -134,10 +133,22 @@ Stage                               Setup WNS (ns)  Hold WNS (ns)  Time (s)
 Placement, ideal clocks             +0.090          -0.270
 Clock tree, after repair            +0.161          +0.059         137
 Global route, after repair          +0.105          +0.100         1,571
+Detailed route                                                     1,991
+Final, extracted by corner          +0.269          +0.001         162
+Repair stage, extracted by corner   +0.269          +0.030         286
 ==================================  ==============  =============  ========
 
-Global routing ended with no overflow, and the design area after it was
-1,988,239 um2 (57%).
+Global routing ended with no overflow, detailed routing with no marker and
+the antenna rounds with none (2 and 0 violations). ``make signoff-checks
+REVISION=base`` on all fifteen cores passed every group that had ended when
+this record was written, lvs, ir, equiv, slack, gatesim and mutants among
+them, but electrical::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_host/X 16 (at most 8)
+
+The clk_host tree (612 sinks, an H-tree) has a root buffer with 16 loads
+in this placement; the clock tree stage splits only leaves over the limit.
+DRC and the own checks had not ended.
 
 7 Result
 ========

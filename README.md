@@ -31,7 +31,12 @@ No revision of this RTL is signed off yet. Its layout is run signoff-8:
   IR drop were not judged (no GDS was built, and the IR feed points were
   those of the old grid). The floorplan now starts at 47% utilization,
   which gives a die of 3,633,757 um2, and the feed points are written
-  again. That second base layout was still running at this commit.
+  again. The second base layout, at commit f919101, ended at setup
+  +0.269 ns and hold +0.030 ns in the flow. Its `signoff run` passed every
+  group that had ended at this commit (LVS, IR, equiv, slack, gatesim,
+  mutants among them) but electrical: the clk_host tree's root buffer
+  clkbuf_0_clk_host drives 16 loads against the fanout limit of 8. DRC and
+  the own checks had not ended.
 - ECO 1's patch stage stops on the new base: the patch tool refutes
   u_host_port.held[1:0], u_host_port.s1_valid and
   u_offset_table.u_sram.mem_enable even as plain copies of eco1's logic
@@ -158,7 +163,7 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- No layout of the mended RTL is signed off yet (run signoff-8). The second base layout, at 47% starting utilization, was running at this commit, and its `signoff run` and own checks are still to come.
+- No layout of the mended RTL is signed off yet (run signoff-8). The second base layout fails the fanout limit at the clk_host tree's root buffer (16 loads against 8), which the clock tree stage does not split; its DRC and own checks had not ended at this commit.
 - ECO 1's patch stage stops on the mended base: the patch tool (flow/eco_patch.py) refutes u_host_port.held[1:0], u_host_port.s1_valid and u_offset_table.u_sram.mem_enable even as plain copies of eco1's logic, with a counterexample in which core_ready is set while the link memory's clearing registers are set too, a state that the design never reaches. The cause is not found yet, so neither ECO revision has a layout of this RTL.
 - `ctc-eco1` of release 1.1 is not signed off: the ECO size goal (signoff/pending) is open, with 407 cells added against at most 150 (run signoff-7). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (run eco1-2), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. The written-script method that met the goal for eco2 (run eco2-4) has not been tried on eco1.
 - eco/guard_band_cells.tcl finds the window test by structure and takes one of the two shapes seen so far; on the first base layout of run signoff-8 it added 113 cells and removed 18. It has not run on an eco1 database of the mended RTL.
