@@ -46,4 +46,5 @@ eco1-3      7e7d31e      patch                                                  
 eco2-3      7e7d31e      patch                                                                scan-enable source: 6 fewer; eco2 202 at best
 eco2-4      2783ee3      sign-off   +0.065    0.000     +0.036     0         0    1,964,751   ECO 2 written script, 112 cells; empty folder
 signoff-8   99a2d31      sign-off   +0.261    0.000     +0.060     0         0    1,994,678   mended RTL, first base: die area over goal
+signoff-8   f919101      sign-off   +0.269    0.000     +0.030     0         0    1,988,598   47% floorplan: clk_host root fanout 16 of 8
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================
