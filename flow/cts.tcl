@@ -176,6 +176,95 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # --------------------------------------------------------------------------
+# Split of wide tree nets
+# --------------------------------------------------------------------------
+
+# The tree builder clusters the leaves to the fanout limit, but where the
+# H-tree's segments are shorter than the buffer distance it leaves the
+# branch points unbuffered, so one buffer drives every leaf buffer of a
+# small tree (clk_host's root drove 16). Such a net's loads are halved
+# across their wider extent until each part is within the limit, and each
+# part gets a buffer of the driver's own type at its loads' centre. Every
+# load of the net passes one more buffer, so the branches stay balanced.
+proc split_loads {loads} {
+    if {[llength $loads] <= $::cts_cluster_size} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [iterm_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [iterm_center $iterm] $axis] [[$iterm getInst] getName] $iterm]
+    }
+    # lsort is stable, so equal coordinates keep the order of their names
+    set sorted {}
+    foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+        lappend sorted [lindex $item 2]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+set split_index 0
+set wide_nets {}
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [net_loads $net]] <= $cts_cluster_size} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+        continue
+    }
+    lappend wide_nets [list [$net getName] $net $driver]
+}
+foreach entry [lsort -index 0 $wide_nets] {
+    lassign $entry name net driver
+    set master [$driver getMaster]
+    set half_width [expr {[$master getWidth] / 2}]
+    set parts [split_loads [net_loads $net]]
+    if {[llength $parts] > $cts_cluster_size} {
+        fail "clock net $name has [llength [net_loads $net]] loads, more than one split level serves"
+    }
+    foreach part $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+            lassign [iterm_center $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create [block] $master "clock_split_buf_$split_index"]
+        $buffer setLocation [expr {$sum_x / [llength $part] - $half_width}] [expr {$sum_y / [llength $part]}]
+        $buffer setPlacementStatus PLACED
+        set part_net [odb::dbNet_create [block] "clock_split_$split_index"]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $part_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        puts [format "FLOW CLOCK SPLIT %-28s clock_split_buf_%d drives %d of %d loads" $name $split_index \
+            [llength $part] [llength [concat {*}$parts]]]
+        incr split_index
+    }
+}
+puts "FLOW CLOCK SPLIT [llength $wide_nets] nets split by $split_index buffers"
+
+# --------------------------------------------------------------------------
 # Macro leaves
 # --------------------------------------------------------------------------
 
