@@ -543,12 +543,19 @@ class Patch:
         self.prove_merged()
 
     def merge_by_simulation(self):
-        base, new = self.base, self.new
+        base, new, target = self.base, self.new, self.target
         itself = self.keys.value("itself")
+        target_value, target_support = simulate(target, self.keys) if (base.flops & target.flops) - new.flops else ({}, {})
         for _ in range(6):
             index = {}
             for name in sorted(base.flops & new.flops):
                 index.setdefault(self.own_state(new, self.new_value, self.new_support, name, itself), name)
+            # Of two equal registers, flat synthesis can keep one name and
+            # unit synthesis the other (the top bits of a binary and a Gray
+            # count): a routed register that the new netlist lacks is
+            # matched by its logic in the flat synthesis of the new RTL
+            for name in sorted((base.flops & target.flops) - new.flops):
+                index.setdefault(self.own_state(target, target_value, target_support, name, itself), name)
             merged = 0
             for name in sorted(new.flops - base.flops - set(new.alias) - new.constant - self.bans.merged):
                 if all(self.own_state(new, self.new_value, self.new_support, name, level)[0] == 0
@@ -578,6 +585,7 @@ class Patch:
                 return
             aig = Aig()
             cones = Cones(aig, NetlistView(new), self.functions)
+            flat = Cones(aig, NetlistView(self.target), self.functions)
             pairs, claims = [], []
             for name in sorted(new.constant):
                 state, _, _ = cones.register(name, "const:0")
@@ -585,7 +593,14 @@ class Patch:
                 claims.append(name)
             for name, other in sorted(new.alias.items()):
                 state, reset, root = cones.register(name, "Q:" + other)
-                other_state, other_reset, other_root = cones.register(other, "Q:" + other)
+                # A register kept only under the routed name is held to the
+                # flat synthesis of the new RTL, which keeps that name too
+                if other in new.flops:
+                    other_state, other_reset, other_root = cones.register(other, "Q:" + other)
+                elif other in self.target.flops:
+                    other_state, other_reset, other_root = flat.register(other, "Q:" + other)
+                else:
+                    other_state, other_reset, other_root = 0, 1, None
                 pairs.append((state, other_state) if root == other_root else (0, 1))
                 pairs.append((reset, other_reset))
                 claims += [name, name]
@@ -814,12 +829,26 @@ class Patch:
                     changed.append(name)
                 elif name not in new.alias:
                     added.append(name)
+        # A routed register that the new netlist keeps under another name
+        # (see merge_by_simulation) changes where its new twin does
+        renamed = {}
+        for name, other in sorted(new.alias.items()):
+            if other in new.flops or other not in base.flops or name not in reference.flops:
+                continue
+            old = self.flop_state(reference, self.reference_value, name)
+            now = self.flop_state(new, self.compare_value, name)
+            if ("reg", other) in self.bans.changed or old[:3] != now[:3] or \
+                    self.flop_support(reference, self.reference_support, name, self.reference_value) != \
+                    self.flop_support(new, self.compare_support, name, self.compare_value):
+                renamed[other] = name
         removed = sorted(reference.flops - new.flops)
-        self.log.append(f"registers: {len(added)} new, {len(changed)} changed, {len(removed)} gone")
+        self.log.append(f"registers: {len(added)} new, {len(changed) + len(renamed)} changed, {len(removed)} gone")
         for name in added:
             self.log.append(f"new register {name}")
         for name in changed:
             self.log.append(f"changed register {name}")
+        for name, source in renamed.items():
+            self.log.append(f"changed register {name}, built from {source}")
         for name in removed:
             self.log.append(f"register not in the new netlist {name}")
         if removed:
@@ -856,7 +885,7 @@ class Patch:
             self.exact_mode = self.mode_of(("reg", name))
             self.wire_flop(name, self.new_flops[name]["anchor"], new_register=True)
             self.exact_mode = 0
-        self.patched_ends = {("reg", name) for name in added + changed} | \
+        self.patched_ends = {("reg", name) for name in added + changed + list(renamed)} | \
             {("pin", name, pin, index) for name, pin, index, _ in pins}
 
         # Shared nets of the routed netlist given a new function, where one
@@ -878,6 +907,9 @@ class Patch:
         for name in changed:
             self.exact_mode = self.mode_of(("reg", name))
             self.wire_flop(name, self.flop_place(name), new_register=False)
+        for name, source in renamed.items():
+            self.exact_mode = self.mode_of(("reg", name))
+            self.wire_flop(name, self.flop_place(name), new_register=False, source=source)
         for name, pin, index, bit in pins:
             self.exact_mode = self.mode_of(("pin", name, pin, index))
             self.rewire(("base_pin", name, pin, index), bit, self.flop_place(name))
@@ -991,10 +1023,13 @@ class Patch:
                 break
         return points
 
-    def wire_flop(self, name, anchor, new_register):
+    def wire_flop(self, name, anchor, new_register, source=None):
+        """Wire register NAME from the logic of the new netlist's register
+        SOURCE, which is NAME itself unless the new netlist renamed it."""
         new = self.new
-        root, enable, gates = clock_of(new, self.new_value, new.pin(name, "CLK"))
-        data = new.pin(name, "D")
+        source = source or name
+        root, enable, gates = clock_of(new, self.new_value, new.pin(source, "CLK"))
+        data = new.pin(source, "D")
         if new_register:
             gated = self.new_flops[name]["gated"]
         else:
@@ -1022,11 +1057,11 @@ class Patch:
                     self.disconnects.append(target)
             self.connects.append((target, net))
         if new_register:
-            self.connects.append((("new", name, "RESET_B"), self.realize(new.pin(name, "RESET_B"), anchor)))
+            self.connects.append((("new", name, "RESET_B"), self.realize(new.pin(source, "RESET_B"), anchor)))
         else:
             old = self.base_value.get(self.base.pin(name, "RESET_B"))
-            if old != self.new_value.get(new.pin(name, "RESET_B")):
-                self.rewire(("base_pin", name, "RESET_B", 0), new.pin(name, "RESET_B"), anchor)
+            if old != self.new_value.get(new.pin(source, "RESET_B")):
+                self.rewire(("base_pin", name, "RESET_B", 0), new.pin(source, "RESET_B"), anchor)
 
     def rewire(self, target, bit, anchor):
         before = len(self.cells)
