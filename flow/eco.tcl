@@ -56,6 +56,141 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 remove_fillers
 set before [net_pins]
 
+# --------------------------------------------------------------------------
+# Port registers far from the mean clock arrival
+# --------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, and sign-off
+# holds each register on a port path to within 0.5 ns of that mean at every
+# corner. The tree builder balances leaves only roughly, so a port register
+# can sit on a late leaf: in run signoff-9, u_engine.flags[3]_reg, the last
+# register of a scan chain and so the source of scan_out[8], had its clock
+# at 2.459 ns against a mean of 1.947 ns at the slow corner. Each register
+# on a port path more than port_skew_margin from the mean at some corner
+# moves to the nearest leaf of its clock whose registers all lie within
+# leaf_skew_margin of the mean and that has room below the fanout limit.
+# Only the base's repair stage does this: an ECO keeps the tree.
+set port_skew_margin 0.40e-9
+set leaf_skew_margin 0.20e-9
+set leaf_reach       150.0
+
+proc port_register_moves {} {
+    global port_skew_margin leaf_skew_margin leaf_reach cts_cluster_size
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set means [dict create]
+    dict for {clock pins} $latencies {
+        set sums {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend sums $corner $time
+            }
+        }
+        dict for {corner values} $sums {
+            dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni {clk_core clk_host}} {
+            lappend inputs $port
+        }
+    }
+    set outputs [all_outputs]
+
+    # Registers by leaf net, and each one's worst distance from its mean
+    set off [dict create]
+    set clock_of [dict create]
+    dict for {clock pins} $latencies {
+        dict for {pin corners} $pins {
+            set name [[sta::sta_to_db_inst [$pin instance]] getName]
+            set worst 0.0
+            dict for {corner time} $corners {
+                set worst [expr {max($worst, abs($time - [dict get $means $clock $corner]))}]
+            }
+            dict set off $name $worst
+            dict set clock_of $name $clock
+        }
+    }
+    set leaves {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[dict exists $off [[$iterm getInst] getName]]} {
+                lappend sinks [[$iterm getInst] getName]
+            } else {
+                incr other
+            }
+        }
+        if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]] || $other
+                || ![llength $sinks] || [llength $sinks] >= $cts_cluster_size} {
+            continue
+        }
+        set good 1
+        foreach sink $sinks {
+            if {[dict get $off $sink] > $leaf_skew_margin} {
+                set good 0
+            }
+        }
+        if {$good} {
+            set box [$driver getBBox]
+            lappend leaves [list $net [dict get $clock_of [lindex $sinks 0]] [microns [$box xMin]] [microns [$box yMin]] \
+                [llength $sinks]]
+        }
+    }
+
+    set moves 0
+    foreach name [lsort [dict keys $off]] {
+        if {[dict get $off $name] <= $port_skew_margin} {
+            continue
+        }
+        set inst [[block] findInst $name]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        set on_port [llength [find_timing_paths -from $inputs -to [get_pins $name/*] -path_delay max]]
+        incr on_port [llength [find_timing_paths -from [get_pins $name/CLK] -to $outputs -path_delay max]]
+        if {!$on_port} {
+            continue
+        }
+        set x [microns [[$inst getBBox] xMin]]
+        set y [microns [[$inst getBBox] yMin]]
+        set best ""
+        set best_distance $leaf_reach
+        foreach leaf $leaves {
+            lassign $leaf net clock leaf_x leaf_y count
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$clock eq [dict get $clock_of $name] && $count < $cts_cluster_size && $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            fail "port register $name is [format %.3f [expr {[dict get $off $name] * 1e9}]] ns from the mean clock arrival and finds no leaf within $leaf_reach um"
+        }
+        set old [[$clock_pin getNet] getName]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 0]
+        set leaves [lreplace $leaves [lsearch -exact $leaves $best] [lsearch -exact $leaves $best] \
+            [lreplace $best 4 4 [expr {[lindex $best 4] + 1}]]]
+        puts [format "FLOW ECO port register %s, %.3f ns from the mean, moves from %s to %s (%.1f um)" $name \
+            [expr {[dict get $off $name] * 1e9}] $old [[lindex $best 0] getName] $best_distance]
+        incr moves
+    }
+    return $moves
+}
+
+if {$eco_stage eq "6_1_eco"} {
+    puts "FLOW ECO [port_register_moves] port registers moved to a leaf near the mean clock arrival"
+}
+
 # Drivers of nets over the slew or capacitance limit, or within 3% of it,
 # take the strongest cell of their kind up to a drive of 8. The margin
 # covers the small step from this extraction to sign-off's, where in run
