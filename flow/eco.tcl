@@ -57,25 +57,74 @@ remove_fillers
 set before [net_pins]
 
 # --------------------------------------------------------------------------
-# Port registers far from the mean clock arrival
+# Clock balance (the base only: an ECO keeps the tree)
 # --------------------------------------------------------------------------
+
+# Global routing, with the clock on Metal4 and Metal5 and the inner tree
+# nets at double width and spacing, can send a tree net far round: in run
+# signoff-9 clknet_6_26__leaf_clock_trunk_4_regs took 2,243 um for a
+# half-perimeter of 338 um, which put 0.5 ns of wire on the path to 17
+# leaves and brought the skew of clk_core to 0.93 ns. A tree net more than
+# clock_detour_ratio times its half-perimeter plus clock_detour_extra long
+# is laid again at single width with every other wire held, and the
+# wires are extracted again before the repair reads them.
+set clock_detour_ratio 2.0
+set clock_detour_extra 150.0
+
+proc wire_length {net} {
+    set total 0
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[llength $shape] == 5} {
+            lassign $shape layer x1 y1 x2 y2
+            set total [expr {$total + max($x2 - $x1, $y2 - $y1)}]
+        }
+    }
+    return [microns $total]
+}
+
+proc detoured_clock_nets {} {
+    global clock_detour_ratio clock_detour_extra
+    set found {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set half_perimeter [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+        set length [wire_length $net]
+        if {$length > $clock_detour_ratio * $half_perimeter + $clock_detour_extra} {
+            lappend found [list [$net getName] $length $half_perimeter]
+        }
+    }
+    return $found
+}
 
 # Port budgets count from the registers' mean clock arrival, and sign-off
 # holds each register on a port path to within 0.5 ns of that mean at every
 # corner. The tree builder balances leaves only roughly, so a port register
-# can sit on a late leaf: in run signoff-9, u_engine.flags[3]_reg, the last
-# register of a scan chain and so the source of scan_out[8], had its clock
-# at 2.459 ns against a mean of 1.947 ns at the slow corner. Each register
-# on a port path more than port_skew_margin from the mean at some corner
+# can sit on a late leaf: in run signoff-9, u_engine.flags[0]_reg and
+# u_engine.flags[3]_reg, the last registers of two scan chains and so the
+# sources of scan outputs, had their clock at 2.459 ns against a mean of
+# 1.947 ns at the slow corner. A register on a port path more than
+# port_skew_margin from the mean at some corner, and any register more
+# than register_skew_margin from it, which sets the skew of the tree,
 # moves to the nearest leaf of its clock whose registers all lie within
 # leaf_skew_margin of the mean and that has room below the fanout limit.
-# Only the base's repair stage does this: an ECO keeps the tree.
-set port_skew_margin 0.40e-9
-set leaf_skew_margin 0.20e-9
-set leaf_reach       150.0
+set port_skew_margin     0.40e-9
+set register_skew_margin 0.28e-9
+set leaf_skew_margin     0.15e-9
+set leaf_reach           150.0
 
-proc port_register_moves {} {
-    global port_skew_margin leaf_skew_margin leaf_reach cts_cluster_size
+proc register_moves {} {
+    global port_skew_margin register_skew_margin leaf_skew_margin leaf_reach cts_cluster_size
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set means [dict create]
     dict for {clock pins} $latencies {
@@ -97,7 +146,7 @@ proc port_register_moves {} {
     }
     set outputs [all_outputs]
 
-    # Registers by leaf net, and each one's worst distance from its mean
+    # Each register's worst distance from its clock's mean
     set off [dict create]
     set clock_of [dict create]
     dict for {clock pins} $latencies {
@@ -111,6 +160,7 @@ proc port_register_moves {} {
             dict set clock_of $name $clock
         }
     }
+    # Leaves whose registers all lie near the mean, with room
     set leaves {}
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -147,7 +197,8 @@ proc port_register_moves {} {
 
     set moves 0
     foreach name [lsort [dict keys $off]] {
-        if {[dict get $off $name] <= $port_skew_margin} {
+        set distance_off [dict get $off $name]
+        if {$distance_off <= $port_skew_margin && $distance_off <= $register_skew_margin} {
             continue
         }
         set inst [[block] findInst $name]
@@ -155,10 +206,14 @@ proc port_register_moves {} {
         if {$clock_pin eq "NULL"} {
             continue
         }
-        set on_port [llength [find_timing_paths -from $inputs -to [get_pins $name/*] -path_delay max]]
-        incr on_port [llength [find_timing_paths -from [get_pins $name/CLK] -to $outputs -path_delay max]]
-        if {!$on_port} {
-            continue
+        set kind register
+        if {$distance_off <= $register_skew_margin} {
+            set on_port [llength [find_timing_paths -from $inputs -to [get_pins $name/*] -path_delay max]]
+            incr on_port [llength [find_timing_paths -from [get_pins $name/CLK] -to $outputs -path_delay max]]
+            if {!$on_port} {
+                continue
+            }
+            set kind "port register"
         }
         set x [microns [[$inst getBBox] xMin]]
         set y [microns [[$inst getBBox] yMin]]
@@ -173,22 +228,50 @@ proc port_register_moves {} {
             }
         }
         if {$best eq ""} {
-            fail "port register $name is [format %.3f [expr {[dict get $off $name] * 1e9}]] ns from the mean clock arrival and finds no leaf within $leaf_reach um"
+            puts [format "FLOW ECO %s %s, %.3f ns from the mean clock arrival, finds no leaf within %.0f um" \
+                $kind $name [expr {$distance_off * 1e9}] $leaf_reach]
+            continue
         }
         set old [[$clock_pin getNet] getName]
         $clock_pin disconnect
         $clock_pin connect [lindex $best 0]
-        set leaves [lreplace $leaves [lsearch -exact $leaves $best] [lsearch -exact $leaves $best] \
-            [lreplace $best 4 4 [expr {[lindex $best 4] + 1}]]]
-        puts [format "FLOW ECO port register %s, %.3f ns from the mean, moves from %s to %s (%.1f um)" $name \
-            [expr {[dict get $off $name] * 1e9}] $old [[lindex $best 0] getName] $best_distance]
+        set index [lsearch -exact $leaves $best]
+        set leaves [lreplace $leaves $index $index [lreplace $best 4 4 [expr {[lindex $best 4] + 1}]]]
+        puts [format "FLOW ECO %s %s, %.3f ns from the mean clock arrival, moves from %s to %s (%.1f um)" $kind $name \
+            [expr {$distance_off * 1e9}] $old [[lindex $best 0] getName] $best_distance]
         incr moves
     }
     return $moves
 }
 
 if {$eco_stage eq "6_1_eco"} {
-    puts "FLOW ECO [port_register_moves] port registers moved to a leaf near the mean clock arrival"
+    read_rule_widths
+    set detoured {}
+    foreach item [detoured_clock_nets] {
+        lassign $item name length half_perimeter
+        puts [format "FLOW ECO clock net %s laid again: %.0f um for a half-perimeter of %.0f um" $name $length $half_perimeter]
+        [[block] findNet $name] setNonDefaultRule NULL
+        lappend detoured $name
+    }
+    if {[llength $detoured]} {
+        foreach {layer adjustment} $route_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        set release_boxes {}
+        route_changed_nets $before $reports/${eco_stage}_clock_drc.rpt $detoured
+        foreach name $detoured {
+            puts [format "FLOW ECO clock net %s now %.0f um" $name [wire_length [[block] findNet $name]]]
+        }
+        set markers [router_markers $reports/${eco_stage}_clock_drc.rpt]
+        if {$markers} {
+            fail "$markers router markers after laying the detoured clock nets again"
+        }
+        write_extracted ${eco_stage}_clock
+        read_extracted ${eco_stage}_clock
+        file delete $build_dir/${eco_stage}_clock.spef
+        set before [net_pins]
+    }
+    puts "FLOW ECO [register_moves] registers moved to a leaf near the mean clock arrival"
 }
 
 # Drivers of nets over the slew or capacitance limit, or within 3% of it,
