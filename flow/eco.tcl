@@ -60,53 +60,8 @@ set before [net_pins]
 # Clock balance (the base only: an ECO keeps the tree)
 # --------------------------------------------------------------------------
 
-# Global routing, with the clock on Metal4 and Metal5 and the inner tree
-# nets at double width and spacing, can send a tree net far round: in run
-# signoff-9 clknet_6_26__leaf_clock_trunk_4_regs took 2,243 um for a
-# half-perimeter of 338 um, which put 0.5 ns of wire on the path to 17
-# leaves and brought the skew of clk_core to 0.93 ns. A tree net more than
-# clock_detour_ratio times its half-perimeter plus clock_detour_extra long
-# is laid again at single width with every other wire held, and the
-# wires are extracted again before the repair reads them.
-set clock_detour_ratio 2.0
-set clock_detour_extra 150.0
-
-proc wire_length {net} {
-    set total 0
-    foreach shape [wire_shapes [$net getWire]] {
-        if {[llength $shape] == 5} {
-            lassign $shape layer x1 y1 x2 y2
-            set total [expr {$total + max($x2 - $x1, $y2 - $y1)}]
-        }
-    }
-    return [microns $total]
-}
-
-proc detoured_clock_nets {} {
-    global clock_detour_ratio clock_detour_extra
-    set found {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [llength [$net getITerms]] < 2} {
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set xs [lsort -integer $xs]
-        set ys [lsort -integer $ys]
-        set half_perimeter [microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-        set length [wire_length $net]
-        if {$length > $clock_detour_ratio * $half_perimeter + $clock_detour_extra} {
-            lappend found [list [$net getName] $length $half_perimeter]
-        }
-    }
-    return $found
-}
-
+# The final stage lays again the tree nets that global routing sent far
+# round (final.tcl), so that the wires read here are those of the tree.
 # Port budgets count from the registers' mean clock arrival, and sign-off
 # holds each register on a port path to within 0.5 ns of that mean at every
 # corner. The tree builder balances leaves only roughly, so a port register
@@ -245,32 +200,6 @@ proc register_moves {} {
 }
 
 if {$eco_stage eq "6_1_eco"} {
-    read_rule_widths
-    set detoured {}
-    foreach item [detoured_clock_nets] {
-        lassign $item name length half_perimeter
-        puts [format "FLOW ECO clock net %s laid again: %.0f um for a half-perimeter of %.0f um" $name $length $half_perimeter]
-        [[block] findNet $name] setNonDefaultRule NULL
-        lappend detoured $name
-    }
-    if {[llength $detoured]} {
-        foreach {layer adjustment} $route_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        set release_boxes {}
-        route_changed_nets $before $reports/${eco_stage}_clock_drc.rpt $detoured
-        foreach name $detoured {
-            puts [format "FLOW ECO clock net %s now %.0f um" $name [wire_length [[block] findNet $name]]]
-        }
-        set markers [router_markers $reports/${eco_stage}_clock_drc.rpt]
-        if {$markers} {
-            fail "$markers router markers after laying the detoured clock nets again"
-        }
-        write_extracted ${eco_stage}_clock
-        read_extracted ${eco_stage}_clock
-        file delete $build_dir/${eco_stage}_clock.spef
-        set before [net_pins]
-    }
     puts "FLOW ECO [register_moves] registers moved to a leaf near the mean clock arrival"
 }
 

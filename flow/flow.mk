@@ -170,7 +170,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(STAMPS)/5_2_route $(FLOW_BUILD)/5_1_grt.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
 $(STAMPS)/6_final: $(STAMPS)/5_2_route flow-always
-	$(call stamp,flow/final.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
+	$(call stamp,flow/final.tcl flow/eco_route.tcl $(FLOW_ROUTE) $(FLOW_CONSTRAINTS),$(FLOW_SDC))
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef &: $(STAMPS)/6_final $(FLOW_BUILD)/5_2_route.odb
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
