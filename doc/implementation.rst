@@ -279,6 +279,16 @@ Distance between buffers  400 um
 Dummy loads               none
 ========================  ===========================
 
+Where the H-tree's segments are shorter than the buffer distance, the tree
+builder leaves its branch points unbuffered, so one buffer can drive every
+leaf buffer of a small tree: clk_host's root buffer drove 16 in the second
+base layout of run signoff-8. After the tree is built, each tree net whose
+buffer drives more than the fanout limit is halved across its loads' wider
+extent until every part is within the limit, and each part takes a buffer of
+the driver's type at its loads' centre. Every load of the net passes one
+more buffer, so the branches stay balanced. In run signoff-9 this split
+clk_host's root net into two nets of eight loads.
+
 The tree builder would give the eight SRAMs a tree of their own, balanced
 only roughly against the registers. Their clock pins are therefore taken off
 the clock before the tree is built, and each then joins the leaf that drives
@@ -445,12 +455,33 @@ warning. Each cell then takes the kit's layout, and the flow stops on a cell
 without one, other than the SRAMs' empty bit cell placeholders. Pins are
 drawn on datatype 2 of their metal and labelled on datatype 25.
 
+Global routing keeps the clock on Metal4 and Metal5 and the inner tree
+nets at double width and spacing, and it can send a tree net far round. In
+the first layout of run signoff-9, clknet_6_26__leaf_clock_trunk_4_regs took
+2,243 um for a half-perimeter of 338 um, which put 0.5 ns of wire on the
+way to 17 leaves and brought the skew of clk_core to 0.93 ns. Before fill,
+the final stage therefore lays again, at single width and with every other
+wire held (section 11.3), each tree net longer than twice its
+half-perimeter plus 150 um. In run signoff-9 that took eight nets, the one
+above to 855 um, and the stage fails on any router marker it leaves.
+
 11.3 Repair on the Routed Database
 -----------------------------------
 
 The stage ``6_1_eco`` reads the final database and its nominal SPEF at both
 corners' scales, so that it times the wires as sign-off will. It removes the
-fill and repairs in three steps:
+fill. In the base, registers far from their clock's mean arrival then move
+to another leaf. Port budgets count from the registers' mean clock arrival,
+and sign-off holds each register on a port path within 0.5 ns of that mean
+at every corner; the specification holds the whole tree's skew to 0.6 ns.
+A register on a port path more than 0.40 ns from the mean at some corner,
+and any register more than 0.28 ns from it, takes the nearest leaf of its
+clock within 150 um whose registers all lie within 0.15 ns of the mean and
+that has room below the fanout limit; one with no such leaf is reported and
+stays. In run signoff-9 the scan chain ends u_engine.flags[0] and [3], the
+sources of two scan outputs, had their clock at 0.511 ns after the mean
+before the move. An ECO revision keeps the base's tree, so its repair
+stage moves none. The stage then repairs in three steps:
 
 1. Every driver at 97% of its slew or capacitance limit at the slow corner
    or above takes the strongest cell of its kind up to a drive of 8, and a
