@@ -9,20 +9,23 @@ Pingyao-CTC Integration Notes
 1 Design
 ========
 
-Pingyao-CTC is delivered as one hard block, ``ctc``, of 2,340.96 x
-1,561.14 um in IHP SG13G2. It holds its standard cells and eight SRAM
+Pingyao-CTC is delivered as one hard block, ``ctc``, of 2,333.28 x
+1,557.36 um in IHP SG13G2. It holds its standard cells and eight SRAM
 macros in one flat level and draws on Metal1 to TopMetal1, so the chip can
 route its TopMetal2 grid over the whole block. The MAC streams and PTP time
 connect on the west edge, the host AXI4 port, its clock and reset and
 ``cycle_start`` at the west end of the north edge, and the core reset, test
 and scan on the south edge. ``clk_core`` enters at the southeast corner.
 
-The figures below come from the repair stage of run route-5 at commit
-6861e2f, which run signoff-5 judged with SIGNOFF PASS. Pin positions are
-read from that database and are pin centres in block coordinates, with the
-origin at the southwest corner of the die. They are those of release 1.1.
-The mended RTL's floorplan gives a die of 2,333.28 x 1,557.36 um, and its
-views will be given here once its layout is signed off.
+The die and pin figures of sections 1 and 2 come from the repair stage of
+run signoff-9 at commit 9ea5998, which holds the base revision of the
+mended RTL. Run signoff-9's sign-off of that stage is recorded in the run
+record signoff-9. Pin positions are read from that database and are pin
+centres in block coordinates, with the origin at the southwest corner of
+the die. The figures of sections 3 to 9 are still those of release 1.1,
+whose layout is the repair stage of run route-5 at commit 6861e2f, judged
+by run signoff-5 with SIGNOFF PASS. They will be replaced once the mended
+RTL's views are written.
 
 2 Pins
 ======
@@ -34,13 +37,19 @@ Every signal pin is a 0.20 x 0.80 um shape at the die edge, on Metal3 on
 the west edge and on Metal2 on the north and south edges. The east edge
 carries no pin. The edges are summarized below.
 
-=====  ======  ====  ==========================  ===========
+=====  ======  ====  ==========================  ==============
 Edge   Layer   Pins  Span (um)                   Pitch (um)
-=====  ======  ====  ==========================  ===========
-West   Metal3  302   y = 41.16 to 1,519.98       about 4.92
-North  Metal2  161   x = 39.84 to 651.84         3.84
-South  Metal2  36    x = 69.12 to 2,320.80       about 63
-=====  ======  ====  ==========================  ===========
+=====  ======  ====  ==========================  ==============
+West   Metal3  302   y = 41.16 to 1,516.20       4.62 or 5.04
+North  Metal2  161   x = 39.84 to 644.16         3.36 or 3.84
+South  Metal2  36    x = 69.12 to 2,313.12       62.40 or 62.88
+=====  ======  ====  ==========================  ==============
+
+Each pin centre lies on a routing track of its layer. The horizontal
+Metal3 tracks are 0.42 um apart and the vertical Metal2 tracks 0.48 um,
+and neighbouring pins are therefore one of the two pitches apart. The
+exception is ``clk_core``, which is placed 108.96 um east of
+``scan_out[15]``.
 
 Buses run from bit 0 upward, from south to north on the west edge and from
 west to east on the north and south edges.
@@ -54,26 +63,26 @@ Pingyao-CTC Interface, section 2.2, as listed below from south to north.
 ==================  ===  =====  ======================
 Port                Dir  Width  Span, y (um)
 ==================  ===  =====  ======================
-rx0_tdata           in   32     41.16 to 193.62
-rx0_tuser           in   2      198.66 to 203.28
-rx0_tlast           in   1      208.32
-rx0_tvalid          in   1      213.36
-rx0_tready          out  1      217.98
-rx1_tdata           in   32     223.02 to 375.48
-rx1_tuser           in   2      380.10 to 385.14
-rx1_tlast           in   1      390.18
-rx1_tvalid          in   1      394.80
-rx1_tready          out  1      399.84
-ptp_sync_valid      in   1      404.88
-ptp_offset_ns       in   32     409.92 to 561.96
-ptp_offset_sec      in   48     567.00 to 797.58
-ptp_delay_ns        in   32     802.62 to 955.08
-ptp_time_ns         out  32     959.70 to 1,112.16
-ptp_time_sec        out  48     1,117.20 to 1,347.78
-tx_tdata            out  32     1,352.82 to 1,504.86
-tx_tlast            out  1      1,509.90
-tx_tvalid           out  1      1,514.94
-tx_tready           in   1      1,519.98
+rx0_tdata           in   32     41.16 to 193.20
+rx0_tuser           in   2      198.24 to 202.86
+rx0_tlast           in   1      207.90
+rx0_tvalid          in   1      212.94
+rx0_tready          out  1      217.56
+rx1_tdata           in   32     222.60 to 374.64
+rx1_tuser           in   2      379.26 to 384.30
+rx1_tlast           in   1      389.34
+rx1_tvalid          in   1      393.96
+rx1_tready          out  1      399.00
+ptp_sync_valid      in   1      404.04
+ptp_offset_ns       in   32     408.66 to 560.70
+ptp_offset_sec      in   48     565.74 to 795.90
+ptp_delay_ns        in   32     800.52 to 952.56
+ptp_time_ns         out  32     957.60 to 1,109.22
+ptp_time_sec        out  48     1,114.26 to 1,344.42
+tx_tdata            out  32     1,349.46 to 1,501.50
+tx_tlast            out  1      1,506.12
+tx_tvalid           out  1      1,511.16
+tx_tready           in   1      1,516.20
 ==================  ===  =====  ======================
 
 2.3 North Edge
@@ -86,38 +95,38 @@ west to east.
 ==================  ===  =====  ======================
 Port                Dir  Width  Span, x (um)
 ==================  ===  =====  ======================
-s_axi_awid          in   4      39.84 to 51.36
-s_axi_awaddr        in   16     55.20 to 112.32
-s_axi_awlen         in   8      116.16 to 143.04
-s_axi_awsize        in   3      146.88 to 154.56
-s_axi_awburst       in   2      158.40 to 162.24
-s_axi_awvalid       in   1      166.08
-s_axi_awready       out  1      169.92
-s_axi_wdata         in   32     173.76 to 292.32
-s_axi_wstrb         in   4      296.16 to 307.68
-s_axi_wlast         in   1      311.52
-s_axi_wvalid        in   1      315.36
-s_axi_wready        out  1      319.20
-s_axi_bid           out  4      323.04 to 334.56
-s_axi_bresp         out  2      338.40 to 342.24
-s_axi_bvalid        out  1      346.08
-s_axi_bready        in   1      349.44
-s_axi_arid          in   4      353.28 to 364.80
-s_axi_araddr        in   16     368.64 to 426.24
-s_axi_arlen         in   8      430.08 to 456.96
-s_axi_arsize        in   3      460.80 to 468.48
-s_axi_arburst       in   2      472.32 to 476.16
-s_axi_arvalid       in   1      480.00
-s_axi_arready       out  1      483.84
-s_axi_rid           out  4      487.68 to 498.72
-s_axi_rdata         out  32     502.56 to 621.60
-s_axi_rresp         out  2      625.44 to 629.28
-s_axi_rlast         out  1      632.64
-s_axi_rvalid        out  1      636.48
-s_axi_rready        in   1      640.32
-clk_host            in   1      644.16
-rst_host_n          in   1      648.00
-cycle_start         out  1      651.84
+s_axi_awid          in   4      39.84 to 50.88
+s_axi_awaddr        in   16     54.72 to 111.36
+s_axi_awlen         in   8      115.20 to 141.60
+s_axi_awsize        in   3      145.44 to 153.12
+s_axi_awburst       in   2      156.96 to 160.80
+s_axi_awvalid       in   1      164.16
+s_axi_awready       out  1      168.00
+s_axi_wdata         in   32     171.84 to 288.96
+s_axi_wstrb         in   4      292.80 to 304.32
+s_axi_wlast         in   1      308.16
+s_axi_wvalid        in   1      312.00
+s_axi_wready        out  1      315.36
+s_axi_bid           out  4      319.20 to 330.72
+s_axi_bresp         out  2      334.56 to 338.40
+s_axi_bvalid        out  1      342.24
+s_axi_bready        in   1      345.60
+s_axi_arid          in   4      349.44 to 360.96
+s_axi_araddr        in   16     364.80 to 421.44
+s_axi_arlen         in   8      425.28 to 451.68
+s_axi_arsize        in   3      455.52 to 462.72
+s_axi_arburst       in   2      466.56 to 470.40
+s_axi_arvalid       in   1      474.24
+s_axi_arready       out  1      478.08
+s_axi_rid           out  4      481.92 to 492.96
+s_axi_rdata         out  32     496.80 to 613.92
+s_axi_rresp         out  2      617.76 to 621.60
+s_axi_rlast         out  1      625.44
+s_axi_rvalid        out  1      629.28
+s_axi_rready        in   1      633.12
+clk_host            in   1      636.96
+rst_host_n          in   1      640.80
+cycle_start         out  1      644.16
 ==================  ===  =====  ======================
 
 2.4 South Edge
@@ -130,11 +139,11 @@ listed below from west to east.
 Port                Dir  Width  Span, x (um)
 ==================  ===  =====  ======================
 rst_core_n          in   1      69.12
-test_mode           in   1      132.48
-scan_en             in   1      195.36
-scan_in             in   16     258.24 to 1,203.36
-scan_out            out  16     1,266.72 to 2,211.84
-clk_core            in   1      2,320.80
+test_mode           in   1      132.00
+scan_en             in   1      194.88
+scan_in             in   16     257.76 to 1,199.52
+scan_out            out  16     1,262.40 to 2,204.16
+clk_core            in   1      2,313.12
 ==================  ===  =====  ======================
 
 3 Clocks
