@@ -288,7 +288,21 @@ def hierarchical(name):
     return f"\\{name[1:]} " if name.startswith("\\") else name
 
 
-def write_include(path, chains):
+def reset_known(netlist, flop):
+    """A flop whose reset pin is tied high has no reset value."""
+    net = netlist.pins[flop].get("RESET_B")
+    while net is not None and net in netlist.drivers:
+        driver, _ = netlist.drivers[net]
+        cell = netlist.cells[driver]
+        if cell.startswith("sg13g2_tiehi"):
+            return False
+        if not BUFFER_CELL.match(cell):
+            return True
+        net = netlist.pins[driver].get("A")
+    return net is not None
+
+
+def write_include(path, chains, netlist):
     lines = []
     lines.append(f"localparam int CHAIN_COUNT = {CHAIN_COUNT};")
     lines.append(f"localparam int LONGEST_CHAIN = {max(len(members) for members, _ in chains)};")
@@ -307,6 +321,18 @@ def write_include(path, chains):
         lines.append(f"        {chain:2d}: return 1'b{int(clock == 'clk_host')};")
     lines.append("        default: return 1'b0;")
     lines.append("    endcase")
+    lines.append("endfunction")
+    lines.append("")
+    # Bit k holds the k-th flop from the chain's end, set where it resets
+    lines.append("function automatic bit chain_reset_known(input int chain, input int from_end);")
+    lines.append("    logic [LONGEST_CHAIN-1:0] known;")
+    lines.append("    case (chain)")
+    for chain, (members, _) in enumerate(chains):
+        bits = "".join("1" if reset_known(netlist, flop) else "0" for flop in members)
+        lines.append(f"        {chain:2d}: known = {len(members)}'b{bits};")
+    lines.append("        default: known = '0;")
+    lines.append("    endcase")
+    lines.append("    return known[from_end];")
     lines.append("endfunction")
     lines.append("")
     lines.append("task automatic break_chain(input int chain);")
@@ -385,7 +411,9 @@ def main():
     if unbalanced:
         print(f"scan trace: FAIL, the chains on {', '.join(unbalanced)} differ by more than {MAX_SPREAD} flop")
         return 1
-    write_include(arguments.include, chains)
+    unknown = sum(1 for members, _ in chains for flop in members if not reset_known(netlist, flop))
+    print(f"scan trace: {unknown} flops on chains have no reset value")
+    write_include(arguments.include, chains, netlist)
     print(f"scan trace: PASS, {CHAIN_COUNT} chains traced")
     return 0
 

@@ -122,8 +122,34 @@ module scan_tb;
     int          first_error [CHAIN_COUNT];
     int          finished = 0;
 
-    // Before shift k the chain output holds bit k - length, or the reset
-    // value of its last flop while k is below the length.
+    // Rising edges between the reset release and the first compare of each
+    // clock, which have already shifted scan_in's zeros into the chains
+    int          pre_shifts  [2] = '{0, 0};
+    bit          comparing   [2] = '{1'b0, 1'b0};
+
+    always @(posedge clk_core) begin
+        if (rst_core_n && !comparing[0]) begin
+            pre_shifts[0] = pre_shifts[0] + 1;
+        end
+    end
+
+    always @(posedge clk_host) begin
+        if (rst_host_n && !comparing[1]) begin
+            pre_shifts[1] = pre_shifts[1] + 1;
+        end
+    end
+
+    // Before shift k the chain output holds bit k - length, or while k is
+    // below the length the reset value of the flop that stood k plus the
+    // early shifts from the end. A flop without a reset (FIFO words) holds
+    // no known value until the pattern reaches it.
+    function automatic bit known_before_fill(input int chain, input int bit_index);
+        int from_end;
+
+        from_end = bit_index + pre_shifts[chain_on_host(chain)];
+        return (from_end >= chain_length(chain)) || chain_reset_known(chain, from_end);
+    endfunction
+
     task automatic shift_chain(input int chain);
         int  bit_index;
         int  length;
@@ -133,7 +159,7 @@ module scan_tb;
         bit_index = shifted[chain];
         length    = chain_length(chain);
         expected  = (bit_index < length) ? 1'b0 : sent[chain][bit_index - length];
-        if (scan_out[chain] !== expected) begin
+        if ((bit_index >= length || known_before_fill(chain, bit_index)) && scan_out[chain] !== expected) begin
             if (errors[chain] == 0) begin
                 first_error[chain] = bit_index;
             end
@@ -151,6 +177,7 @@ module scan_tb;
     endtask
 
     task automatic shift_domain(input bit host);
+        comparing[host] = 1'b1;
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
             if (chain_on_host(chain) == host && shifted[chain] < SHIFT_BITS) begin
                 shift_chain(chain);
