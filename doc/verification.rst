@@ -610,7 +610,12 @@ that the base's stitching gives. With test_mode and scan_en at
 1, both clocks at 25 MHz and clk_host 13 ns behind clk_core, every chain then
 shifts three times the longest chain's length of its own pseudo-random
 pattern, and every bit at scan_out[i] is compared: zeros from reset for the
-chain's length, then the pattern. ``BREAK_CHAIN=N`` forces the SCD of the
+chain's length, then the pattern. The FIFO words have no reset
+(specification, section 7.2), so a flop without a reset value, found by its
+tied reset pin, is not compared until the pattern has passed it. The bench
+counts the rising edges between the reset release and its first compare,
+which have already shifted zeros in, to find the flop behind each early
+bit. ``BREAK_CHAIN=N`` forces the SCD of the
 middle flop of chain N to 0 to show the check failing.
 
 3.2 Four-state Reset

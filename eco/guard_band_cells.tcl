@@ -537,17 +537,39 @@ eco_scan_stitch $new_registers $patch_dir $reports/${eco_stage}_scan.txt
 # Loads and report
 # --------------------------------------------------------------------------
 
-# No routed net that the patch reads passes the fanout limit of 8
+# No routed net that the patch reads passes the fanout limit of 8. A
+# register net that the new gates take past it hands them to a buffer of
+# its own at their centre (u_scheduler.frame_rx_bits[3] reached 9 loads on
+# the eco1 database of run signoff-9).
 set read_nets {}
 foreach name {rx rwr window wire_beats} {
     foreach {bit net} [array get $name] {
         lappend read_nets $net
     }
 }
+set tap 0
 foreach net $read_nets {
-    if {[eco_scan_loads $net] > 8} {
+    if {[eco_scan_loads $net] <= 8} {
+        continue
+    }
+    set moved {}
+    set insts {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match "${gb_prefix}_*" [[$iterm getInst] getName]]} {
+            lappend moved $iterm
+            lappend insts [$iterm getInst]
+        }
+    }
+    if {![llength $moved] || [eco_scan_loads $net] - [llength $moved] + 1 > 8} {
         fail "guard band: [$net getName] drives [eco_scan_loads $net] loads"
     }
+    set output [gb_gate tap tap_$tap sg13g2_buf_2 [list A $net] X [gb_centre $insts]]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "GUARD BAND: [$net getName] hands [llength $moved] new loads to ${gb_prefix}_tap_$tap"
+    incr tap
 }
 
 set added 0
