@@ -538,9 +538,10 @@ eco_scan_stitch $new_registers $patch_dir $reports/${eco_stage}_scan.txt
 # --------------------------------------------------------------------------
 
 # No routed net that the patch reads passes the fanout limit of 8. A
-# register net that the new gates take past it hands them to a buffer of
-# its own at their centre (u_scheduler.frame_rx_bits[3] reached 9 loads on
-# the eco1 database of run signoff-9).
+# register net that the new gates take past it hands them, and as many of
+# its nearest old loads as it must, to a buffer of its own at their centre
+# (u_scheduler.frame_rx_bits[3] reached 9 loads on the eco1 database of run
+# signoff-9).
 set read_nets {}
 foreach name {rx rwr window wire_beats} {
     foreach {bit net} [array get $name] {
@@ -560,15 +561,36 @@ foreach net $read_nets {
             lappend insts [$iterm getInst]
         }
     }
-    if {![llength $moved] || [eco_scan_loads $net] - [llength $moved] + 1 > 8} {
+    if {![llength $moved]} {
         fail "guard band: [$net getName] drives [eco_scan_loads $net] loads"
     }
-    set output [gb_gate tap tap_$tap sg13g2_buf_2 [list A $net] X [gb_centre $insts]]
+    # Where the register net was full before, its nearest old loads go too
+    set centre [gb_centre $insts]
+    set old {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && $iterm ni $moved && [[$inst getMaster] getName] ne "sg13g2_antennanp"
+                && [[$iterm getMTerm] getName] ne "SCD"} {
+            lassign [gb_place $inst] x y
+            lappend old [list [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] $iterm $inst]
+        }
+    }
+    foreach item [lsort -real -index 0 $old] {
+        if {[eco_scan_loads $net] - [llength $moved] + 1 <= 8} {
+            break
+        }
+        lappend moved [lindex $item 1]
+        lappend insts [lindex $item 2]
+    }
+    if {[eco_scan_loads $net] - [llength $moved] + 1 > 8 || [llength $moved] > 8} {
+        fail "guard band: [$net getName] drives [eco_scan_loads $net] loads"
+    }
+    set output [gb_gate tap tap_$tap sg13g2_buf_2 [list A $net] X $centre]
     foreach iterm $moved {
         $iterm disconnect
         $iterm connect $output
     }
-    puts "GUARD BAND: [$net getName] hands [llength $moved] new loads to ${gb_prefix}_tap_$tap"
+    puts "GUARD BAND: [$net getName] hands [llength $moved] loads to ${gb_prefix}_tap_$tap"
     incr tap
 }
 
