@@ -19,6 +19,12 @@ ECO_CELLS_eco2   := eco/guard_band_cells.tcl
 # 66 ps worse (run eco2-4). Hold repair stays.
 ECO_SETUP_REPAIR_eco2 := 0
 
+# ECO 1's patch adds ten levels of logic to the host hold-off paths, and the
+# reroute after sizing took 0.35 ns from them in run signoff-9, so its
+# repair sizes to a margin of 0.30 ns and may buffer.
+ECO_SETUP_MARGIN_eco1  := 0.30
+ECO_SETUP_BUFFERS_eco1 := 1
+
 
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
 
@@ -26,7 +32,9 @@ ECO_PATCHES    := $(ECO_PATCHES_$(REVISION))
 ECO_BEFORE     := $(ECO_BEFORE_$(REVISION))
 ECO_CELLS      := $(ECO_CELLS_$(REVISION))
 ECO_CELL_FILES := $(if $(ECO_CELLS),$(ECO_CELLS) flow/eco_scan.tcl flow/eco_scan.py)
-ECO_REPAIR_SET := $(if $(ECO_SETUP_REPAIR_$(REVISION)),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR_$(REVISION)))
+ECO_REPAIR_SET := $(if $(ECO_SETUP_REPAIR_$(REVISION)),ECO_SETUP_REPAIR=$(ECO_SETUP_REPAIR_$(REVISION))) \
+                  $(if $(ECO_SETUP_MARGIN_$(REVISION)),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(REVISION))) \
+                  $(if $(ECO_SETUP_BUFFERS_$(REVISION)),ECO_SETUP_BUFFERS=$(ECO_SETUP_BUFFERS_$(REVISION)))
 BEFORE_BUILD   := $(BUILD)/flow/$(ECO_BEFORE)
 BEFORE_STAGE   := $(if $(filter base,$(ECO_BEFORE)),6_1_eco,7_2_eco)
 ECO_START_DB   := $(BEFORE_BUILD)/$(BEFORE_STAGE).odb
