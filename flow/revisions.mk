@@ -21,9 +21,10 @@ ECO_SETUP_REPAIR_eco2 := 0
 
 # ECO 1's patch adds ten levels of logic to the host hold-off paths, and the
 # reroute after sizing took 0.35 ns from them in run signoff-9, so its
-# repair sizes to a margin of 0.30 ns and may buffer.
-ECO_SETUP_MARGIN_eco1  := 0.30
-ECO_SETUP_BUFFERS_eco1 := 1
+# repair sizes to a margin of 0.40 ns. With buffers allowed, repair_timing
+# stopped on the routed database (RSZ-0074, no tree from the global routes
+# of net _006133_).
+ECO_SETUP_MARGIN_eco1  := 0.40
 
 
 ifneq ($(filter $(REVISION),$(ECO_REVISIONS)),)
