@@ -842,7 +842,11 @@ so is an SRAM input or a clock-gate enable. A port that would change stops
 the patch, since pins are frozen. New registers that are constant, equal to
 each other or equal to a routed one, with each register's own output set to
 one value so that hold loops compare, are merged as flat synthesis would
-merge them.
+merge them. Of two equal registers, flat and unit synthesis can keep
+different names (the top bits of a FIFO's binary and Gray read counts). A
+routed register that the new unit netlist lacks is therefore matched by its
+logic in the flat synthesis of the new RTL and proved against it, and it is
+rebuilt from its twin where the twin changes.
 
 The new function of each changed endpoint is built in the routed netlist in
 order of cost:
@@ -1029,6 +1033,22 @@ come from two-input gates (run eco2-4, section 3). The revision's repair
 stage leaves setup repair out, since the written patch meets setup and the
 repair's pin swaps on eco1's paths below its margin left one of them at
 -0.001 ns once routed.
+
+Run signoff-9 built both revisions on the base of the RTL mended for
+release 1.1's seven faults. The patch tool first refuted eco1's host
+hold-off copies, because the routed netlist keeps the top bit of each FIFO's
+read count as rd_gray[2] where the unit netlist keeps it as rd_bin[2]
+(section 13.2 now matches such a register by its logic in the flat
+synthesis). The proved patch added 464 cells and removed 111. The repair
+stage of a revision now first gives each driver slower than 0.5 ns whose
+pin has less slack than the margin the strongest cell of its kind, on the
+extracted wires, and then sizes to a margin of 0.40 ns in eco1, because
+inside the incremental global route repair_timing read the long detailed
+routes of the hold-off paths short (+0.160 ns read, -0.306 ns extracted).
+eco1 then ended at +0.007 ns of setup and +0.053 ns of hold in the flow.
+ECO 2's written script added 114 cells on eco1's database. One register
+net, u_scheduler.frame_rx_bits[3], already had 8 loads, so the script gives
+its new loads and its nearest old one a buffer of their own.
 
 13.6 ECO 2 as a Written Change Script
 -------------------------------------
