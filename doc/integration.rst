@@ -22,10 +22,11 @@ run signoff-9 at commit 9ea5998, which holds the base revision of the
 mended RTL. Run signoff-9's sign-off of that stage is recorded in the run
 record signoff-9. Pin positions are read from that database and are pin
 centres in block coordinates, with the origin at the southwest corner of
-the die. The figures of sections 3 to 9 are still those of release 1.1,
-whose layout is the repair stage of run route-5 at commit 6861e2f, judged
-by run signoff-5 with SIGNOFF PASS. They will be replaced once the mended
-RTL's views are written.
+the die. The clock and power figures of sections 3 and 6 and the
+revisions of section 9 come from run signoff-9 as well. The clock tree
+paths of section 3 and the port budgets of section 5 are those of release
+1.1's timing models (the repair stage of run route-5 at commit 6861e2f),
+because the views of run signoff-9 are not written yet.
 
 2 Pins
 ======
@@ -156,28 +157,29 @@ scan shift.
 Clock     Period    Pin          Entry
 ========  ========  ===========  =================================
 clk_core  8.695 ns  south edge   20.16 um from the southeast corner
-clk_host  10.0 ns   north edge   x = 644.16 um
+clk_host  10.0 ns   north edge   x = 636.96 um
 ========  ========  ===========  =================================
 
 clk_core runs from its pin on a trunk of sg13g2_buf_16 cells west along the
 south band and north up the spine between the macro columns to the tree,
-which reaches 7,358 registers and the eight SRAM clock pins. The chip
+which reaches 7,540 registers and the eight SRAM clock pins. The chip
 should drive the pin from the southeast, with no long route along the
-block's south edge. clk_host reaches the 608 host registers in the west
+block's south edge. clk_host reaches the 612 host registers in the west
 strip. The insertion delay and skew of clk_core, measured with the
-constraints' 5% late derate at every corner in both modes, are given
-below. The modes give the same figures.
+constraints' 5% late derate at every corner in both modes on the base of
+run signoff-9, are given below. The modes give the same figures.
 
 ==============  =========  ========  ========  ======
 Figure          slow       typical   fast      Limit
 ==============  =========  ========  ========  ======
-Insertion       2.448 ns   1.635 ns  1.178 ns  2.7 ns
-Skew            0.563 ns   0.431 ns  0.346 ns  0.6 ns
+Insertion       2.385 ns   1.585 ns  1.130 ns  2.7 ns
+Skew            0.498 ns   0.372 ns  0.296 ns  0.6 ns
 ==============  =========  ========  ========  ======
 
 The timing models give each clock pin's clock tree path, which the chip's
-clock tree balances against. The figures of the rising edge are given
-below.
+clock tree balances against. The figures of the rising edge below are
+those of release 1.1's models (run route-5), since the views of run
+signoff-9 are not written yet.
 
 ========  =======  =============  =============  =============
 Clock     Path     slow (ns)      typical (ns)   fast (ns)
@@ -244,7 +246,7 @@ Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns, with derates of
 =======
 
 The block's supply pins are vertical TopMetal1 straps, listed below. They
-run from y = 2.4 to 1,558.74 um, and the ring's verticals on the same layer
+run from y = 2.4 to 1,554.96 um, and the ring's verticals on the same layer
 belong to the pins as well. The block draws no shape on TopMetal2.
 
 ======  ===========  ==========  ==========  =============================
@@ -252,16 +254,16 @@ Net     Shape        Width (um)  Pitch (um)  Left edges, x (um)
 ======  ===========  ==========  ==========  =============================
 VDD     30 straps    2.2         75.6        68.06 to 2,260.46
 VSS     31 straps    2.2         75.6        30.26 to 2,298.26
-VDD     ring         5.0                     1.26 and 2,334.70
-VSS     ring         5.0                     8.26 and 2,327.70
+VDD     ring         5.0                     1.26 and 2,327.02
+VSS     ring         5.0                     8.26 and 2,320.02
 ======  ===========  ==========  ==========  =============================
 
 The chip's TopMetal2 grid feeds the straps from above. Sign-off assumed
 horizontal TopMetal2 lines 2.2 um wide, one net every 75.6 um from 13.6 um
 above the block's origin and VDD and VSS 37.8 um apart, joined to every
 strap of the same net that they cross (672 points on VDD and 660 on VSS).
-With that feed the static IR drop was 0.11% on VDD and 0.09% on VSS, and
-the workload drew 69.67 mW at the typical corner. A coarser chip grid
+With that feed the static IR drop of the base of run signoff-9 was 0.12%,
+and the workload drew 71.4 mW at the typical corner. A coarser chip grid
 must be judged again.
 
 7 Layers

@@ -440,19 +440,19 @@ that the proof is not vacuous. The whole target took 411 s.
 2.4 Results
 -----------
 
-The ``signoff run`` of the base in run signoff-8 (mended RTL, bench of
-commit 76a01a5) gave the figures below.
+The ``signoff run`` of the base in run signoff-9 (the signed-off layout of
+the mended RTL) gave the figures below.
 
 =========================  ================================================
 Figure                     Value
 =========================  ================================================
 Runs passed                12 of 12
-Simulation time            9.7 s
+Simulation time            6.3 s
 refresh_cycles             1,181
 one_port_refresh_cycles    2,179
-Lines covered              99.32%
-Branches covered           99.20%
-Mutants caught, all        27 of 30 (1 proved equivalent by sign-off)
+Lines covered              99.32% (1,752 of 1,764)
+Branches covered           99.20% (864 of 871)
+Mutants caught, all        28 of 30 (2 proved equivalent by sign-off)
 Mutants caught, control    16 of 20 (3 proved equivalent by sign-off)
 =========================  ================================================
 
@@ -637,8 +637,8 @@ on the repair stage's netlist of run route-5 both passed again in run
 signoff-5 with the same figures. The failing inputs were shown on the
 netlist of run signoff-1, which has the same chains, and the balance
 failure on eco2's netlist of run clean-2. These netlists are of release
-1.1's RTL; neither check has run on a netlist of the mended RTL yet (run
-signoff-8).
+1.1's RTL. The table after it gives the results on the base netlist of run
+signoff-9, of the mended RTL.
 
 =====================  ==============================================  ========
 Check                  Result                                          Time (s)
@@ -653,3 +653,23 @@ xcheck                 21 outputs known for 800 clk_core and 700       12
                        pass
 xcheck, no reset       21 of 21 outputs unknown, fail
 =====================  ==============================================  ========
+
+On the base netlist of run signoff-9 the checks gave the results below.
+
+=====================  ==============================================
+Check                  Result
+=====================  ==============================================
+scan-check             16 chains of 538, 539 and 306 flops, 1,617
+                       bits each, 8,152 flops on chains, 484 of them
+                       without a reset value, pass
+scan-check, break 12   549 bits wrong from shift 540, fail
+xcheck                 **fail**: scan_out[13:0] and scan_out[15:14]
+                       unknown after reset; the other 19 outputs known
+=====================  ==============================================
+
+The xcheck failure is a miss of the netlist, and it stays listed. In
+functional mode each scan output carries the last flop of its chain, where
+the RTL ties the scan outputs low. Chain 14 ends on a request FIFO word,
+which has no reset, and the clk_core chains end on registers that load
+SRAM or FIFO data, which is unknown until written. A scan output gated by
+test_mode at scan insertion would give the RTL's zeros.
