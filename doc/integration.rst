@@ -332,7 +332,8 @@ functional mode.
 
 Two ECO revisions follow the base on its routed database, applied in order.
 Neither moves a pin, changes the outline, the power straps or the clock
-entry, or adds a port, so sections 2 to 7 hold for both. Their function is
+entry, or adds a port, so sections 2 to 7 hold for both (run signoff-9,
+frozen check). Their function is
 given in the Pingyao-CTC Block Specification, sections 9 and 10, and the
 host's view of the hold timeout in the Pingyao-CTC Interface, section 3.3.
 
@@ -341,9 +342,9 @@ The table below lists the revisions and the database of each.
 ============  ===================================  ==============================  ==========
 Revision      Function                             Database                        Run
 ============  ===================================  ==============================  ==========
-ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     eco2-4
-ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     eco2-4
-ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     eco2-4
+ctc-base      the frozen RTL                       ``build/flow/base/6_1_eco``     signoff-9
+ctc-eco1      hold timeout                         ``build/flow/eco1/7_2_eco``     signoff-9
+ctc-eco2      hold timeout and transmit guard      ``build/flow/eco2/7_2_eco``     signoff-9
               band
 ============  ===================================  ==============================  ==========
 
@@ -367,15 +368,15 @@ New registers              9: ``u_config.timeout_limit[3:0]``,     11 more: ``u_
                            ``u_engine.issue_clear[1:0]``,
                            ``u_engine.u_lookup.cfg_seen``,
                            ``u_offset_table.u_sram.walk_masked``
-Scan                       16 chains; clk_core chains of 526 or    clk_core chains of 527 flip-flops
-                           527 flip-flops (base 525 or 526)
+Scan                       16 chains; clk_core chains of 539 or    clk_core chains of 540 flip-flops
+                           540 flip-flops (base 538 or 539)
 =========================  ======================================  ======================================
 
 The revision handed off with the base is ctc-eco2. ``make revision-views
 REVISION=eco2`` builds its views in the same form as section 8, from its
 repair stage. Its timing at the ports differs from the base's only by the
 patches' cells and resizes near the scheduler and the offset table, so the
-port budgets of section 5 are unchanged. ctc-eco2 adds 112 cells to
-ctc-eco1 and meets the ECO size goal of the requirements (at most 150
-cells added); ctc-eco1 adds 407 to the base and does not, as listed with
-the sign-off results in the README.
+port budgets of section 5 are unchanged. ctc-eco2 adds 114 cells to
+ctc-eco1 in run signoff-9 and meets the ECO size goal of the requirements
+(at most 150 cells added); ctc-eco1 adds 465 to the base and does not, as
+listed with the sign-off results in the README.

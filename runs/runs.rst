@@ -47,4 +47,8 @@ eco2-3      7e7d31e      patch                                                  
 eco2-4      2783ee3      sign-off   +0.065    0.000     +0.036     0         0    1,964,751   ECO 2 written script, 112 cells; empty folder
 signoff-8   99a2d31      sign-off   +0.261    0.000     +0.060     0         0    1,994,678   mended RTL, first base: die area over goal
 signoff-8   f919101      sign-off   +0.269    0.000     +0.030     0         0    1,988,598   47% floorplan: clk_host root fanout 16 of 8
+signoff-9   a61ce76      repair     +0.182    0.000     +0.033     0         0    1,990,672   tree split; skew 0.93 ns, port skew 0.511
+signoff-9   9ea5998      sign-off   +0.166    0.000     +0.043     0         0    1,990,362   SIGNOFF PASS; xcheck fails on scan outputs
+signoff-9   e293239      sign-off   +0.007    0.000     +0.053     0         0    1,996,351   eco1 SIGNOFF OPEN: 465 cells added
+signoff-9   e293239      sign-off   +0.004    0.000     +0.054     0         0    1,998,289   eco2 SIGNOFF PASS: 114 cells added
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

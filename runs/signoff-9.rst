@@ -212,3 +212,64 @@ less slack than the margin the strongest cell of its kind, on the
 extracted wires; that took 47 cells, _080191_ from sg13g2_inv_1 to
 sg13g2_inv_8 among them. The stage then ended at setup +0.007 ns and hold
 +0.053 ns.
+
+7 ECO Sign-off
+==============
+
+ECO 2's written script found u_scheduler.frame_rx_bits[3] at 8 loads on
+eco1's database, one more than its new gates left room for, so the script
+now hands the new loads and the register's nearest old load to a buffer of
+their own (commits 7a063a8 and b930312)::
+
+    GUARD BAND: u_scheduler.frame_rx_bits\[3\] hands 2 loads to eco2_tap_0
+    GUARD BAND: 114 cells added, 18 removed
+
+Both revisions were built at commit e293239 and judged by ``signoff run``
+with ``--record`` at seven threads, eco1 on cores 0 to 6 and eco2 on cores
+8 to 14. The verdicts were::
+
+    SIGNOFF OPEN ctc-eco1 (not signed off): 29 passed; open: goals; not
+    applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ctc-eco2: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+The figures are given below.
+
+=============================  ========================  ========================
+Figure                         eco1                      eco2
+=============================  ========================  ========================
+Cells added, removed           465, 111 (goal 150)       114, 18
+Cells resized, moved           56, 21                    0, 0
+Setup, slow corner             +0.007 ns                 +0.004 ns
+Hold, fast corner              +0.053 ns                 +0.054 ns
+Port skew, worst               0.246 ns                  0.247 ns
+Static IR drop                 0.12%                     0.12%
+Power, workload, typical       71.6 mW                   71.7 mW
+Coverage, lines and branches   99.22%, 99.10%            99.22%, 99.10%
+Mutants, all and control       28 of 30, 16 of 20        27 of 30, 16 of 20
+Utilization                    57.2%                     57.2%
+=============================  ========================  ========================
+
+Equivalence, the frozen pins, outline, clock tree and TopMetal1, DRC and
+LVS passed in both. The own checks gave the same results in both
+revisions: clock (slow insertion 2.384 ns and skew 0.497 ns in eco1,
+0.496 ns in eco2), utilization, GDS and scan pass (clk_core chains of 539
+or 540 flops in eco1 and 540 in eco2), and the four-state check fails on
+the scan outputs as in the base (section 4).
+
+8 What Did Not Run
+==================
+
+The revisions were built by ``make signoff-layout`` and judged by the
+``signoff run`` command line of ``make signoff-checks`` and the own checks'
+make targets, in three clones, because the flow changed during the run
+and a clone cannot take a new commit while a make runs in it. ``make
+signoff`` end to end in one empty build folder was not run at the final
+commit. ``make views`` and ``make release`` were not run.
+
+9 Result
+========
+
+The base and eco2 of the mended RTL are signed off with SIGNOFF PASS, and
+eco1 is open on the ECO size goal alone. The four-state check fails on all
+three netlists, so no release of this RTL is declared.

@@ -31,16 +31,16 @@ ctc-eco1,timed_endpoints,50018
 ctc-eco1,wire_length_um,4.77866e+06
 ctc-eco2,bench_one_port_refresh_cycles,2179
 ctc-eco2,bench_refresh_cycles,1181
-ctc-eco2,cell_area_um2,1.077e+06
-ctc-eco2,core_area_um2,3.51197e+06
-ctc-eco2,die_area_um2,3.65457e+06
-ctc-eco2,excepted_endpoints,17730
-ctc-eco2,exceptions,20
-ctc-eco2,hold_slack_ns,0.036118
+ctc-eco2,cell_area_um2,1.11054e+06
+ctc-eco2,core_area_um2,3.49158e+06
+ctc-eco2,die_area_um2,3.63376e+06
+ctc-eco2,excepted_endpoints,17136
+ctc-eco2,exceptions,22
+ctc-eco2,hold_slack_ns,0.05352
 ctc-eco2,max_delays_ns,8.695
 ctc-eco2,period_ns,8.695
-ctc-eco2,power_mw,69.9059
-ctc-eco2,setup_slack_ns,0.064787
-ctc-eco2,synth_cells,56337
-ctc-eco2,timed_endpoints,49933
-ctc-eco2,wire_length_um,4.78212e+06
+ctc-eco2,power_mw,71.7104
+ctc-eco2,setup_slack_ns,0.004276
+ctc-eco2,synth_cells,57674
+ctc-eco2,timed_endpoints,50084
+ctc-eco2,wire_length_um,4.79197e+06
