@@ -56,44 +56,76 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit [31:0] word;
 --- a/rtl/tx_scheduler.sv
 +++ b/rtl/tx_scheduler.sv
-@@ -53,6 +53,7 @@
+@@ -41,6 +41,8 @@
      logic start_frame;
      logic skip_slot;
      logic beat_ready;
 +    logic frame_fits;
++    logic [10:0] wire_beats;
  
      // Lowest set bit of a 64-bit map and whether there is one, as a tree of
      // pairs
-@@ -255,7 +256,6 @@
-     logic [25:0] remaining_next;
+@@ -110,6 +112,8 @@
+     // entry at once. The map is judged on the t of the clock before, which
+     // is registered to keep the fanout off the time unit. In the cycle of
+     // the swap that t is the old cycle's, so the map is not used there.
++    // With the guard band an entry is open while its end lies beyond
++    // t + 27 + L - 1, the last t at which its frame still fits.
+     logic [25:0] judge;
+     logic [63:0] open_map;
+     logic [63:0] ahead;
+@@ -122,6 +126,7 @@
      logic        late;
+     logic        flush;
+     logic        consume;
++    logic [25:0] guard_end;
+     logic        stage_valid;
+     logic [5:0]  stage_index;
+ 
+@@ -133,10 +138,12 @@
+         if (!rst_n) begin
+             judge <= 26'd0;
+         end else begin
+-            judge <= {late, cycle_time_ns[24:0]};
++            judge <= {late || guard_end[25], guard_end[24:0]};
+         end
+     end
+ 
++    assign guard_end = {1'b0, cycle_time_ns[24:0]} + {10'd0, wire_beats, 5'd26};
++
+     always_comb begin
+         for (int i = 0; i < 64; i++) begin
+             open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
+@@ -185,7 +192,6 @@
+     logic [25:0] remaining_next;
+     logic        due;
      logic [25:0] remaining;
 -    logic        window_open;
      logic        slot_due;
  
-     assign window_from    = next_due ? cycle_time_ns[24:0] : {1'b0, next_start[0]};
-@@ -272,8 +272,7 @@
+     assign current_start  = entry_start[current];
+@@ -208,8 +214,7 @@
          end
      end
  
 -    assign window_open = !remaining[25] && (remaining[24:0] != 25'd0);
--    assign slot_due    = slot_valid[0] && due && !frame_busy && !flush && ready;
-+    assign slot_due = slot_valid[0] && due && !frame_busy && !flush && ready;
+-    assign slot_due    = stage_valid && due && !frame_busy && !flush && ready;
++    assign slot_due = stage_valid && due && !frame_busy && !flush && ready;
  
      // ----------------------------------------------------------------------
      // Frame start and the transmit copy
-@@ -295,8 +294,8 @@
+@@ -231,8 +236,8 @@
  
      // A refused slot is skipped as soon as it is current, also before it is
      // due and while a frame is sent, so that skips do not hold up the walk.
 -    assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
--    assign skip_slot   = slot_valid[0] && !window_open && !flush && ready;
+-    assign skip_slot   = stage_valid && !window_open && !flush && ready;
 +    assign start_frame = slot_due && frame_fits && (gather_state == GATHER_READ) && primed && beat_ready;
-+    assign skip_slot   = slot_valid[0] && !frame_fits && !flush && ready;
++    assign skip_slot   = stage_valid && !frame_fits && !flush && ready;
  
      // The gather reads the first words while it waits for the slot, so that
      // the five header beats cover the read latency and frame_active is high
-@@ -395,6 +394,33 @@
+@@ -331,6 +336,32 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  
@@ -105,7 +137,6 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +    // beats more for FCS and preamble. It is registered to keep the sum off
 +    // the start path.
 +    logic [10:0] payload_beats;
-+    logic [10:0] wire_beats;
 +
 +    assign payload_beats = rx_beats + rwr_beats;
 +
@@ -137,7 +168,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int          tx_frames_by_cycle [int];
          int          starts_checked;
          int          steps_seen;
-@@ -447,6 +448,7 @@
+@@ -448,6 +449,7 @@
              registers_checked = 0;
              tx_frames_checked = 0;
              tx_crossing_frames = 0;
@@ -145,7 +176,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              starts_checked   = 0;
              steps_seen       = 0;
              rollovers        = 0;
-@@ -1210,13 +1212,15 @@
+@@ -1213,13 +1215,15 @@
          endfunction
  
          function bit slot_closed(int slot);
@@ -162,7 +193,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit     recent;
              slot = next_slot(slot_ptr);
              while (slot >= 0 && slot_closed(slot)) begin
-@@ -1240,6 +1244,16 @@
+@@ -1243,6 +1247,16 @@
                  end else if (core_edges - prev_end_edge > 16) begin
                      fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
                  end
@@ -179,7 +210,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                  slot_ptr = slot + 1;
              end
              skipped_slot = -1;
-@@ -1266,7 +1280,7 @@
+@@ -1269,7 +1283,7 @@
                      end
                      slot_ptr = slot + 1;
                  end else if (core_edges > deadline) begin
@@ -190,7 +221,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                      slot_ptr = slot + 1;
 --- a/tb/ctc_tb.sv
 +++ b/tb/ctc_tb.sv
-@@ -1118,16 +1118,16 @@
+@@ -1445,16 +1445,16 @@
          bit [1:0]       response;
          bring_up();
          transmit_records(records, 9, 250, 199, 16300, 8000);
@@ -214,7 +245,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          add_record(records, REC_TIMING, 0, timing_value(40000, 15700));
          send_config(0, records, "config");
          env.tx_stall_percent = 20;
-@@ -1143,8 +1143,9 @@
+@@ -1470,8 +1470,9 @@
              if (number == 2) begin
                  write32(MAP_TX + 8, 32'h0000_0010, 4'hF);
              end
@@ -226,7 +257,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1165,6 +1166,15 @@
+@@ -1492,6 +1493,15 @@
          require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
          require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
          slots_behind_unused();
@@ -242,7 +273,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      endtask
  
      // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
-@@ -2051,7 +2061,7 @@
+@@ -2645,7 +2655,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -251,7 +282,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2081,7 +2091,7 @@
+@@ -2675,7 +2685,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -260,7 +291,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -2315,6 +2325,7 @@
+@@ -2910,6 +2920,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -268,7 +299,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -2328,19 +2339,22 @@
+@@ -2923,19 +2934,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -293,7 +324,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -2670,6 +2684,185 @@
+@@ -3265,6 +3279,185 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -479,7 +510,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -2703,6 +2896,8 @@
+@@ -3298,6 +3491,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();

@@ -3,8 +3,8 @@ in the offset table, timeout limit record, area clear at the limit.
 Apply with patch -p1 in the repository root.
 
 diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
---- base/model/ctc_model_pkg.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/model/ctc_model_pkg.sv	2026-12-26 12:38:30.258516933 +0000
+--- base/model/ctc_model_pkg.sv
++++ eco1/model/ctc_model_pkg.sv
 @@ -176,6 +176,14 @@
          return int'(entry[54:44]);
      endfunction
@@ -98,10 +98,9 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
                      end
                  end
              end
-diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
---- base/rtl/ctc.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/ctc.sv	2026-12-26 12:38:30.258775011 +0000
-@@ -350,6 +350,7 @@
+--- base/rtl/ctc.sv
++++ eco1/rtl/ctc.sv
+@@ -356,6 +356,7 @@
      logic        ot_eng_gnt;
      logic        ot_eng_we;
      logic [5:0]  ot_eng_index;
@@ -109,7 +108,7 @@ diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
      logic [63:0] ot_eng_wdata;
      logic [63:0] ot_eng_rdata;
      logic        ot_host_req;
-@@ -358,23 +359,24 @@
+@@ -364,23 +365,24 @@
      logic [63:0] ot_host_rdata;
  
      offset_table u_offset_table (
@@ -150,8 +149,8 @@ diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
 +        .host_rdata      (ot_host_rdata)
      );
  
-     logic        st_sch_req;
-@@ -434,6 +436,8 @@
+     logic        st_host_req;
+@@ -432,6 +434,8 @@
          .scan_en         (scan_en),
          .swap            (swap),
          .close           (rx_close),
@@ -160,7 +159,7 @@ diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
          .desc0_valid     (desc0_valid),
          .desc0_ready     (desc0_ready),
          .desc0_station   (desc0_station),
-@@ -460,6 +464,7 @@
+@@ -458,6 +462,7 @@
          .ot_gnt          (ot_eng_gnt),
          .ot_we           (ot_eng_we),
          .ot_index        (ot_eng_index),
@@ -168,9 +167,8 @@ diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
          .ot_wdata        (ot_eng_wdata),
          .ot_rdata        (ot_eng_rdata),
          .even_req        (even_req),
-diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
---- base/rtl/offset_table.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/offset_table.sv	2026-12-26 12:38:30.258931330 +0000
+--- base/rtl/offset_table.sv
++++ eco1/rtl/offset_table.sv
 @@ -14,8 +14,9 @@
  
      input  logic        eng_req,
@@ -253,9 +251,8 @@ diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
      assign eng_rdata  = mem_rdata;
      assign host_rdata = mem_rdata;
  
-diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
---- base/rtl/refresh_edge.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/refresh_edge.sv	2026-12-26 12:38:30.259006730 +0000
+--- base/rtl/refresh_edge.sv
++++ eco1/rtl/refresh_edge.sv
 @@ -24,7 +24,9 @@
      output logic        outstanding,
      output logic        ready,
@@ -267,9 +264,8 @@ diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
  );
  
      logic fresh;
-diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
---- base/rtl/refresh_engine.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/refresh_engine.sv	2026-12-26 12:38:30.259111228 +0000
+--- base/rtl/refresh_engine.sv
++++ eco1/rtl/refresh_engine.sv
 @@ -13,6 +13,8 @@
      // verilator lint_on UNUSEDSIGNAL
      input  logic        swap,
@@ -369,9 +365,8 @@ diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
      assign select_base  = ~merge_mask;
      assign merge_result = (select_new & merge_new) | (select_base & merge_base);
  
-diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
---- base/rtl/refresh_lookup.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/refresh_lookup.sv	2026-12-26 12:38:30.259279471 +0000
+--- base/rtl/refresh_lookup.sv
++++ eco1/rtl/refresh_lookup.sv
 @@ -8,6 +8,8 @@
      input  logic        swap,
      input  logic        cf_mode,
@@ -459,7 +454,7 @@ diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
              found_stale     <= tag_stale[2] | swap;
              found_station   <= desc_station;
              found_ry_used   <= table_cf ? (entry_ry_bits != 12'd0) : (desc_ry_bits != 12'd0);
-@@ -294,7 +341,7 @@
+@@ -296,7 +343,7 @@
          end
      end
  
@@ -468,7 +463,7 @@ diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              cf_station <= '0;
-@@ -306,9 +353,11 @@
+@@ -308,9 +355,11 @@
              if (found_valid & found_cf) begin
                  cf_station <= cf_station + 7'd1;
                  cf_wait    <= 1'b0;
@@ -481,9 +476,8 @@ diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
                  cf_station <= cf_station + 7'd1;
              end
          end
-diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
---- base/rtl/sram_1p.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/rtl/sram_1p.sv	2026-12-26 12:38:30.259418209 +0000
+--- base/rtl/sram_1p.sv
++++ eco1/rtl/sram_1p.sv
 @@ -3,8 +3,9 @@
  // ==========================================================================
  
@@ -646,9 +640,8 @@ diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
              .A_BIST_CLK  (1'b0),
              .A_BIST_EN   (1'b0),
              .A_BIST_MEN  (1'b0),
-diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
---- base/rtl/sram_request.sv	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/rtl/sram_request.sv	2026-12-26 12:38:30.259491784 +0000
+--- base/rtl/sram_request.sv
++++ eco1/rtl/sram_request.sv
 @@ -0,0 +1,44 @@
 +// ==========================================================================
 +// sram_request.sv : next values of the SRAM request registers
@@ -694,10 +687,9 @@ diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
 +    assign next_din = write ? wdata : din;
 +
 +endmodule
-diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
---- base/tb/ctc_tb.sv	2026-12-26 12:37:49.000000000 +0000
-+++ eco1/tb/ctc_tb.sv	2026-12-26 12:40:25.686003203 +0000
-@@ -922,7 +922,8 @@
+--- base/tb/ctc_tb.sv
++++ eco1/tb/ctc_tb.sv
+@@ -1152,7 +1152,8 @@
          env.note($sformatf("C6 first word before its edge read: 2 cycles, %0d failures", env.failures - failures));
      endtask
  
@@ -707,7 +699,7 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
      task automatic test_copy_forward();
          station_layout  layout;
          config_record_t records [$];
-@@ -961,6 +962,7 @@
+@@ -1191,6 +1192,7 @@
          expect_reg(REG_REFRESHED_LO, 0, '1, "no station refreshed in cycle 4");
          finish_checks();
          require(env.words_checked >= 4 * 2048, $sformatf("only %0d front words checked", env.words_checked));
@@ -715,7 +707,7 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
      endtask
  
      // ----------------------------------------------------------------------
-@@ -2334,6 +2336,270 @@
+@@ -2999,6 +3001,270 @@
      endtask
  
      // ----------------------------------------------------------------------

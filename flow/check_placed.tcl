@@ -323,7 +323,8 @@ proc buffered_loads {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            set gate [string match "scan_out_gate_*" [$inst getName]]
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || ($gate && [[$iterm getMTerm] getName] eq "A")} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend frontier [$output getNet]

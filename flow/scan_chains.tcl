@@ -106,6 +106,8 @@ proc stitch_scan_chains {} {
     }
 
     set scan_enable [[[block] findBTerm scan_en] getNet]
+    set test_mode [[[block] findBTerm test_mode] getNet]
+    set scan_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
     dict for {clock registers} $domains {
         set ordered [location_order $registers [database_units $scan_band]]
         set chains [dict get $chain_ports $clock]
@@ -144,12 +146,22 @@ proc stitch_scan_chains {} {
                 set net [output_net $inst]
             }
 
-            # The output port leaves its tie for the chain's last register
+            # The output port leaves its tie for the chain's last register,
+            # through an AND with test_mode, so that the port stays low in
+            # functional mode as the RTL ties it
             set old [$output getNet]
             if {$old ne "NULL"} {
                 $output disconnect
                 remove_dangling $old
             }
+            set gate [odb::dbInst_create [block] $scan_gate_master "scan_out_gate_$chain"]
+            lassign [[lindex $members end] getLocation] x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            [$gate findITerm A] connect $net
+            [$gate findITerm B] connect $test_mode
+            set net [odb::dbNet_create [block] "scan_out_$chain"]
+            [$gate findITerm X] connect $net
             $output connect $net
             puts [format "FLOW CHAIN %2d %-8s %4d registers" $chain $clock [llength $members]]
         }

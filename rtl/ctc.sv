@@ -383,10 +383,6 @@ module ctc #(
         .host_rdata (ot_host_rdata)
     );
 
-    logic        st_sch_req;
-    logic        st_sch_gnt;
-    logic [5:0]  st_sch_index;
-    logic [63:0] st_sch_rdata;
     logic        st_host_req;
     logic        st_host_gnt;
     logic [5:0]  st_host_index;
@@ -400,10 +396,6 @@ module ctc #(
         .cfg_ready  (st_cfg_ready),
         .cfg_index  (st_cfg_index),
         .cfg_data   (st_cfg_data),
-        .sch_req    (st_sch_req),
-        .sch_gnt    (st_sch_gnt),
-        .sch_index  (st_sch_index),
-        .sch_rdata  (st_sch_rdata),
         .host_req   (st_host_req),
         .host_gnt   (st_host_gnt),
         .host_index (st_host_index),
@@ -565,11 +557,8 @@ module ctc #(
         .cfg_valid     (st_cfg_valid),
         .cfg_ready     (st_cfg_ready),
         .cfg_index     (st_cfg_index),
+        .cfg_start     (st_cfg_data[23:0]),
         .cfg_window    (st_cfg_data[47:24]),
-        .st_req        (st_sch_req),
-        .st_gnt        (st_sch_gnt),
-        .st_index      (st_sch_index),
-        .st_rdata      (st_sch_rdata),
         .tx_header     (tx_header),
         .tx_station    (tx_station),
         .tx_rx_bits    (tx_rx_bits),

@@ -5,10 +5,7 @@
 module tx_scheduler (
     input  logic         clk,
     input  logic         rst_n,
-    // Scan is stitched by the flow, so scan_en has no load in the RTL
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic         scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic         ready,
 
     input  logic         cycle_begin,
@@ -18,15 +15,8 @@ module tx_scheduler (
     input  logic         cfg_valid,
     input  logic         cfg_ready,
     input  logic [5:0]   cfg_index,
+    input  logic [23:0]  cfg_start,
     input  logic [23:0]  cfg_window,
-
-    output logic         st_req,
-    input  logic         st_gnt,
-    output logic [5:0]   st_index,
-    // Bits 63:48 of a slot entry are reserved
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [63:0]  st_rdata,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic [127:0] tx_header,
     input  logic [5:0]   tx_station,
@@ -45,8 +35,6 @@ module tx_scheduler (
     output logic         m_tvalid,
     input  logic         m_tready
 );
-
-    localparam int QUEUE = 5;
 
     logic frame_busy;
     logic frame_end;
@@ -71,26 +59,45 @@ module tx_scheduler (
     endfunction
 
     // ----------------------------------------------------------------------
-    // Used entries
+    // Slot entries
     // ----------------------------------------------------------------------
 
-    // The map follows every granted write of the slot table, and reset
-    // matches the memory clear.
+    // Every granted write of the slot table is kept here as the entry's
+    // start and window end, so that all entries are judged against t in
+    // each cycle. Reset matches the memory clear.
     logic [63:0] used;
-    logic [63:0] used_next;
+    logic [24:0] write_end;
+    logic [23:0] entry_start [64];
+    logic [24:0] entry_end   [64];
 
-    always_comb begin
-        used_next = used;
-        if (cfg_valid && cfg_ready) begin
-            used_next[cfg_index] = cfg_window != 24'd0;
-        end
-    end
+    assign write_end = {1'b0, cfg_start} + {1'b0, cfg_window};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             used <= '0;
-        end else begin
-            used <= used_next;
+        end else if (cfg_valid && cfg_ready) begin
+            used[cfg_index] <= cfg_window != 24'd0;
+        end
+    end
+
+    for (genvar index = 0; index < 64; index++) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  (cfg_valid && cfg_ready && (cfg_index == 6'(index))),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_start[index] <= 24'd0;
+                entry_end[index]   <= 25'd0;
+            end else begin
+                entry_start[index] <= cfg_start;
+                entry_end[index]   <= write_end;
+            end
         end
     end
 
@@ -98,146 +105,67 @@ module tx_scheduler (
     // Slot walk
     // ----------------------------------------------------------------------
 
-    // The entry to ask for next is found a cycle ahead and registered, so
-    // that the slot table request leaves from registers. The first used
-    // entry is kept ready for the swap in the same way.
-    logic [5:0]  first_entry;
-    logic        first_valid;
-    logic [5:0]  walk_entry;
-    logic        walk_valid;
-    logic [5:0]  candidate;
-    logic        candidate_valid;
-    logic [63:0] beyond;
-    logic [6:0]  used_lowest;
-    logic [6:0]  beyond_lowest;
-    logic [2:0]  fetch_pipe;
-    logic [3:0]  occupancy;
-    logic        fetch;
-    logic        arrival_used;
+    // An entry whose window has closed stays closed until the cycle start,
+    // because t only grows within a cycle, so the walk passes every closed
+    // entry at once. The map is judged on the t of the clock before, which
+    // is registered to keep the fanout off the time unit. In the cycle of
+    // the swap that t is the old cycle's, so the map is not used there.
+    logic [25:0] judge;
+    logic [63:0] open_map;
+    logic [63:0] ahead;
+    logic [63:0] ahead_next;
+    logic [63:0] above_stage;
+    logic [63:0] candidates;
+    logic [6:0]  candidate_lowest;
+    logic [5:0]  current;
+    logic        current_valid;
+    logic        late;
     logic        flush;
+    logic        consume;
+    logic        stage_valid;
+    logic [5:0]  stage_index;
 
-    // Each entry is kept as its start and the end of its window
-    logic [QUEUE-1:0]       slot_valid;
-    logic [QUEUE-1:0][23:0] slot_start;
-    logic [QUEUE-1:0][24:0] slot_end;
-    logic [24:0]            fetched_end;
+    assign flush   = cycle_begin || !cycle_valid;
+    assign consume = start_frame || skip_slot;
+    assign late    = cycle_time_ns[31:25] != 7'd0;
 
-    assign flush = cycle_begin || !cycle_valid;
-
-    always_comb begin
-        occupancy = 4'(fetch_pipe[0]) + 4'(fetch_pipe[1]) + 4'(fetch_pipe[2]);
-        for (int i = 0; i < QUEUE; i++) begin
-            occupancy = occupancy + 4'(slot_valid[i]);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judge <= 26'd0;
+        end else begin
+            judge <= {late, cycle_time_ns[24:0]};
         end
     end
-
-    // The first used entry is asked for in the cycle of the swap itself
-    assign candidate       = cycle_begin ? first_entry : walk_entry;
-    assign candidate_valid = cycle_begin ? first_valid : walk_valid;
-
-    assign st_req   = ready && cycle_valid && candidate_valid && (cycle_begin || (occupancy < 4'(QUEUE)));
-    assign st_index = candidate;
-    assign fetch    = st_req && st_gnt;
 
     always_comb begin
         for (int i = 0; i < 64; i++) begin
-            beyond[i] = used[i] && (6'(i) > candidate);
+            open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
+            above_stage[i] = 6'(i) > stage_index;
         end
     end
 
-    assign used_lowest   = lowest(used_next);
-    assign beyond_lowest = lowest(beyond);
-
-    // An entry cleared while its read is under way still arrives, so the
-    // window is tested again.
-    assign arrival_used = fetch_pipe[2] && (st_rdata[47:24] != 24'd0);
-    assign fetched_end  = {1'b0, st_rdata[23:0]} + {1'b0, st_rdata[47:24]};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            first_entry <= 6'd0;
-            first_valid <= 1'b0;
-            walk_entry  <= 6'd0;
-            walk_valid  <= 1'b0;
-            fetch_pipe  <= 3'd0;
-        end else begin
-            {first_valid, first_entry} <= used_lowest;
-
-            if (fetch) begin
-                {walk_valid, walk_entry} <= beyond_lowest;
-            end else if (cycle_begin) begin
-                walk_entry <= first_entry;
-                walk_valid <= first_valid;
-            end
-
-            if (cycle_begin) begin
-                fetch_pipe <= {2'd0, fetch};
-            end else begin
-                fetch_pipe <= {fetch_pipe[1:0], fetch};
-            end
-        end
-    end
-
-    // Queue of used entries, the current slot first
-    logic [QUEUE-1:0]       next_valid;
-    logic [QUEUE-1:0][23:0] next_start;
-    logic [QUEUE-1:0][24:0] next_end;
-    logic                   next_due;
-    logic                   due_held;
-    logic                   due_shifted;
-    logic                   due_fetched;
-    logic                   consume;
-    logic                   place;
-
-    assign consume = start_frame || skip_slot;
-
-    // Each entry that can be current next is tested against t beside the
-    // queue muxes, so that the test is not in series with consume.
-    assign due_held    = cycle_time_ns >= {8'd0, slot_start[0]};
-    assign due_shifted = cycle_time_ns >= {8'd0, slot_start[1]};
-    assign due_fetched = cycle_time_ns >= {8'd0, st_rdata[23:0]};
-
+    // The walk moves past the entry decided on, and starts again at the swap
     always_comb begin
-        next_valid = slot_valid;
-        next_start = slot_start;
-        next_end   = slot_end;
-        next_due   = due_held;
-
-        if (consume) begin
-            next_valid = {1'b0, slot_valid[QUEUE-1:1]};
-            next_start = {24'd0, slot_start[QUEUE-1:1]};
-            next_end   = {25'd0, slot_end[QUEUE-1:1]};
-            next_due   = due_shifted;
-        end
-
-        if (arrival_used && !next_valid[0]) begin
-            next_due = due_fetched;
-        end
-
-        place = arrival_used;
-        for (int i = 0; i < QUEUE; i++) begin
-            if (place && !next_valid[i]) begin
-                next_valid[i] = 1'b1;
-                next_start[i] = st_rdata[23:0];
-                next_end[i]   = fetched_end;
-                place         = 1'b0;
-            end
-        end
-
+        ahead_next = ahead;
         if (flush) begin
-            next_valid = '0;
+            ahead_next = '1;
+        end else if (consume) begin
+            ahead_next = above_stage;
         end
     end
 
+    assign candidates       = (cycle_begin ? used : open_map) & ahead_next;
+    assign candidate_lowest = lowest(candidates);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_valid <= '0;
-            slot_start <= '0;
-            slot_end   <= '0;
+            ahead         <= '1;
+            current       <= 6'd0;
+            current_valid <= 1'b0;
         end else begin
-            slot_valid <= next_valid;
-            slot_start <= next_start;
-            slot_end   <= next_end;
+            ahead         <= ahead_next;
+            current       <= candidate_lowest[5:0];
+            current_valid <= candidate_lowest[6] && ready && cycle_valid;
         end
     end
 
@@ -245,35 +173,43 @@ module tx_scheduler (
     // Slot compare
     // ----------------------------------------------------------------------
 
-    // Registered against the entry that is current in the next cycle. The
+    // Registered for the current entry and decided in the next cycle. The
     // remaining window is kept whole so that a guard band needs only one
     // more compare. Until the slot is due it is counted from the start, so
     // that it holds the whole window and a slot can be refused before it
     // falls due.
+    logic [23:0] current_start;
+    logic [24:0] current_end;
+    logic        due_next;
     logic [24:0] window_from;
-    logic        due;
     logic [25:0] remaining_next;
-    logic        late;
+    logic        due;
     logic [25:0] remaining;
     logic        window_open;
     logic        slot_due;
 
-    assign window_from    = next_due ? cycle_time_ns[24:0] : {1'b0, next_start[0]};
-    assign remaining_next = {1'b0, next_end[0]} - {1'b0, window_from};
-    assign late           = cycle_time_ns[31:25] != 7'd0;
+    assign current_start  = entry_start[current];
+    assign current_end    = entry_end[current];
+    assign due_next       = cycle_time_ns >= {8'd0, current_start};
+    assign window_from    = due_next ? cycle_time_ns[24:0] : {1'b0, current_start};
+    assign remaining_next = {1'b0, current_end} - {1'b0, window_from};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            due       <= 1'b0;
-            remaining <= 26'd0;
+            stage_valid <= 1'b0;
+            stage_index <= 6'd0;
+            due         <= 1'b0;
+            remaining   <= 26'd0;
         end else begin
-            due       <= next_due;
-            remaining <= {remaining_next[25] || late, remaining_next[24:0]};
+            stage_valid <= current_valid && !flush && !(consume && (current == stage_index));
+            stage_index <= current;
+            due         <= due_next;
+            remaining   <= {remaining_next[25] || late, remaining_next[24:0]};
         end
     end
 
     assign window_open = !remaining[25] && (remaining[24:0] != 25'd0);
-    assign slot_due    = slot_valid[0] && due && !frame_busy && !flush && ready;
+    assign slot_due    = stage_valid && due && !frame_busy && !flush && ready;
 
     // ----------------------------------------------------------------------
     // Frame start and the transmit copy
@@ -296,7 +232,7 @@ module tx_scheduler (
     // A refused slot is skipped as soon as it is current, also before it is
     // due and while a frame is sent, so that skips do not hold up the walk.
     assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
-    assign skip_slot   = slot_valid[0] && !window_open && !flush && ready;
+    assign skip_slot   = stage_valid && !window_open && !flush && ready;
 
     // The gather reads the first words while it waits for the slot, so that
     // the five header beats cover the read latency and frame_active is high
