@@ -367,16 +367,15 @@ cycle is used from the next cycle start. In the cycle of the write the walk
 may use the old or the new value. Let t be local time in ns less the last
 boundary crossed (section 6.3). A slot is due when t reaches its start. When a
 due slot is reached and no frame is being sent, the frame starts if t is below
-start + window, and the slot is skipped otherwise. The first beat is valid
-within 6 cycles of the cycle in which t first reaches the start, when no
-earlier frame is in progress, plus one cycle for each slot ahead of it that is
-skipped after t reaches the start. A slot that falls due while a frame is
-being sent is checked against its window when that frame ends. If it is the
-next slot to send, its first beat is valid within 5 cycles of the cycle in
-which the last beat of the earlier frame is taken, plus one cycle for each
-slot ahead of it that is skipped after that beat. At each cycle start the walk
-returns to entry 0, and a frame in progress completes. No frame is sent before
-the first cycle start.
+start + window, and the slot is skipped otherwise. Slots whose windows have
+closed are skipped at once, however many lie ahead, so they cost no cycle. The
+first beat is valid within 6 cycles of the cycle in which t first reaches the
+start, when no earlier frame is in progress. A slot that falls due while a
+frame is being sent is checked against its window when that frame ends. If it
+is the next slot to send, its first beat is valid within 5 cycles of the cycle
+in which the last beat of the earlier frame is taken. At each cycle start the
+walk returns to entry 0, and a frame in progress completes. No frame is sent
+before the first cycle start.
 
 A transmit frame has the layout below. The frame is
 5 + ceil(rx_bits / 32) + ceil(rwr_words / 2) beats long.
@@ -770,11 +769,12 @@ an increment of 9 ns, and the frame starts if
     start + window - (t + 27) >= L
 
 The compare is at or above, so a frame that fills its window exactly is sent.
-A slot whose frame does not fit is skipped, and the next slot is checked
-against the same frame. A window shorter than L + 27 ns never fits, so its
-slot is skipped as soon as the walk reaches it, before it falls due and also
-while a frame is sent. The first beat is valid within the latencies of section
-5.3.
+A slot whose frame does not fit is skipped at once, and the next slot is
+checked against the same frame. A window shorter than L + 27 ns never fits, so
+its slot is skipped as soon as the walk reaches it, before it falls due and
+also while a frame is sent. The first beat is still valid within 6 cycles of
+the cycle in which t first reaches the start, and within 5 cycles of the last
+beat of an earlier frame, as in section 5.3.
 
 At the nominal increment of 8.695652 ns three clocks take 26 or 27 ns, so the
 compare refuses a frame at most 1 ns early, and the servo's largest

@@ -56,33 +56,27 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit [31:0] word;
 --- a/rtl/tx_scheduler.sv
 +++ b/rtl/tx_scheduler.sv
-@@ -41,6 +41,8 @@
-     logic start_frame;
-     logic skip_slot;
-     logic beat_ready;
-+    logic frame_fits;
-+    logic [10:0] wire_beats;
- 
-     // Lowest set bit of a 64-bit map and whether there is one, as a tree of
-     // pairs
-@@ -110,6 +112,8 @@
+@@ -109,7 +109,9 @@
      // entry at once. The map is judged on the t of the clock before, which
-     // is registered to keep the fanout off the time unit. In the cycle of
-     // the swap that t is the old cycle's, so the map is not used there.
-+    // With the guard band an entry is open while its end lies beyond
-+    // t + 27 + L - 1, the last t at which its frame still fits.
+     // is registered to keep the fanout off the time unit, and which is the
+     // t that the slot compare below was formed on. In the cycle of the swap
+-    // that t is the old cycle's, so the map is not used there.
++    // that t is the old cycle's, so the map is not used there. With the
++    // guard band an entry is open while t + 27 + L - 1 lies before its end,
++    // so that a window shorter than L + 27 ns closes before it falls due.
      logic [25:0] judge;
      logic [63:0] open_map;
      logic [63:0] ahead;
-@@ -122,6 +126,7 @@
+@@ -121,6 +123,8 @@
      logic        late;
      logic        flush;
-     logic        consume;
-+    logic [25:0] guard_end;
-     logic        stage_valid;
      logic [5:0]  stage_index;
++    logic [10:0] wire_beats;
++    logic [25:0] guard_end;
  
-@@ -133,10 +138,12 @@
+     assign flush = cycle_begin || !cycle_valid;
+     assign late  = cycle_time_ns[31:25] != 7'd0;
+@@ -129,10 +133,12 @@
          if (!rst_n) begin
              judge <= 26'd0;
          end else begin
@@ -96,36 +90,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      always_comb begin
          for (int i = 0; i < 64; i++) begin
              open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
-@@ -185,7 +192,6 @@
-     logic [25:0] remaining_next;
-     logic        due;
-     logic [25:0] remaining;
--    logic        window_open;
-     logic        slot_due;
- 
-     assign current_start  = entry_start[current];
-@@ -208,8 +214,7 @@
-         end
-     end
- 
--    assign window_open = !remaining[25] && (remaining[24:0] != 25'd0);
--    assign slot_due    = stage_valid && due && !frame_busy && !flush && ready;
-+    assign slot_due = stage_valid && due && !frame_busy && !flush && ready;
- 
-     // ----------------------------------------------------------------------
-     // Frame start and the transmit copy
-@@ -231,8 +236,8 @@
- 
-     // A refused slot is skipped as soon as it is current, also before it is
-     // due and while a frame is sent, so that skips do not hold up the walk.
--    assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
--    assign skip_slot   = stage_valid && !window_open && !flush && ready;
-+    assign start_frame = slot_due && frame_fits && (gather_state == GATHER_READ) && primed && beat_ready;
-+    assign skip_slot   = stage_valid && !frame_fits && !flush && ready;
- 
-     // The gather reads the first words while it waits for the slot, so that
-     // the five header beats cover the read latency and frame_active is high
-@@ -331,6 +336,32 @@
+@@ -304,6 +310,29 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  
@@ -135,7 +100,9 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +
 +    // Wire time in 32 ns beats, with the frame padded to 15 beats and 3
 +    // beats more for FCS and preamble. It is registered to keep the sum off
-+    // the start path.
++    // the compare. The lead of 27 ns covers the three clocks from the t of
++    // the compare to the first beat, exact at a 9 ns increment, and is under
++    // one beat, so it fills the low bits of the bound.
 +    logic [10:0] payload_beats;
 +
 +    assign payload_beats = rx_beats + rwr_beats;
@@ -149,11 +116,6 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +            wire_beats <= payload_beats + 11'd8;
 +        end
 +    end
-+
-+    // The bound adds 27 ns for the three clocks from the sample of remaining
-+    // to the first beat, exact at a 9 ns increment. It is under one beat, so
-+    // it fills the low bits.
-+    assign frame_fits = !remaining[25] && (remaining[24:0] >= {9'd0, wire_beats, 5'd27});
 +
      logic        beat_valid;
      logic [31:0] beat_data;

@@ -39,7 +39,6 @@ module tx_scheduler (
     logic frame_busy;
     logic frame_end;
     logic start_frame;
-    logic skip_slot;
     logic beat_ready;
 
     // Lowest set bit of a 64-bit map and whether there is one, as a tree of
@@ -108,12 +107,12 @@ module tx_scheduler (
     // An entry whose window has closed stays closed until the cycle start,
     // because t only grows within a cycle, so the walk passes every closed
     // entry at once. The map is judged on the t of the clock before, which
-    // is registered to keep the fanout off the time unit. In the cycle of
-    // the swap that t is the old cycle's, so the map is not used there.
+    // is registered to keep the fanout off the time unit, and which is the
+    // t that the slot compare below was formed on. In the cycle of the swap
+    // that t is the old cycle's, so the map is not used there.
     logic [25:0] judge;
     logic [63:0] open_map;
     logic [63:0] ahead;
-    logic [63:0] ahead_next;
     logic [63:0] above_stage;
     logic [63:0] candidates;
     logic [6:0]  candidate_lowest;
@@ -121,13 +120,10 @@ module tx_scheduler (
     logic        current_valid;
     logic        late;
     logic        flush;
-    logic        consume;
-    logic        stage_valid;
     logic [5:0]  stage_index;
 
-    assign flush   = cycle_begin || !cycle_valid;
-    assign consume = start_frame || skip_slot;
-    assign late    = cycle_time_ns[31:25] != 7'd0;
+    assign flush = cycle_begin || !cycle_valid;
+    assign late  = cycle_time_ns[31:25] != 7'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -144,26 +140,22 @@ module tx_scheduler (
         end
     end
 
-    // The walk moves past the entry decided on, and starts again at the swap
-    always_comb begin
-        ahead_next = ahead;
-        if (flush) begin
-            ahead_next = '1;
-        end else if (consume) begin
-            ahead_next = above_stage;
-        end
-    end
-
-    assign candidates       = (cycle_begin ? used : open_map) & ahead_next;
+    assign candidates       = cycle_begin ? used : (open_map & ahead);
     assign candidate_lowest = lowest(candidates);
 
+    // The walk moves past a slot that starts its frame one clock late, which
+    // the frame covers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahead         <= '1;
             current       <= 6'd0;
             current_valid <= 1'b0;
         end else begin
-            ahead         <= ahead_next;
+            if (flush) begin
+                ahead <= '1;
+            end else if (start_frame) begin
+                ahead <= above_stage;
+            end
             current       <= candidate_lowest[5:0];
             current_valid <= candidate_lowest[6] && ready && cycle_valid;
         end
@@ -173,42 +165,26 @@ module tx_scheduler (
     // Slot compare
     // ----------------------------------------------------------------------
 
-    // Registered for the current entry and decided in the next cycle. The
-    // remaining window is kept whole so that a guard band needs only one
-    // more compare. Until the slot is due it is counted from the start, so
-    // that it holds the whole window and a slot can be refused before it
-    // falls due.
-    logic [23:0] current_start;
-    logic [24:0] current_end;
-    logic        due_next;
-    logic [24:0] window_from;
-    logic [25:0] remaining_next;
-    logic        due;
-    logic [25:0] remaining;
-    logic        window_open;
-    logic        slot_due;
-
-    assign current_start  = entry_start[current];
-    assign current_end    = entry_end[current];
-    assign due_next       = cycle_time_ns >= {8'd0, current_start};
-    assign window_from    = due_next ? cycle_time_ns[24:0] : {1'b0, current_start};
-    assign remaining_next = {1'b0, current_end} - {1'b0, window_from};
+    // Due is registered for the current entry and decided on in the next
+    // cycle, against the map on the same t
+    logic stage_valid;
+    logic due;
+    logic window_open;
+    logic slot_due;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
             stage_index <= 6'd0;
             due         <= 1'b0;
-            remaining   <= 26'd0;
         end else begin
-            stage_valid <= current_valid && !flush && !(consume && (current == stage_index));
+            stage_valid <= current_valid && !flush && !start_frame;
             stage_index <= current;
-            due         <= due_next;
-            remaining   <= {remaining_next[25] || late, remaining_next[24:0]};
+            due         <= cycle_time_ns >= {8'd0, entry_start[current]};
         end
     end
 
-    assign window_open = !remaining[25] && (remaining[24:0] != 25'd0);
+    assign window_open = open_map[stage_index];
     assign slot_due    = stage_valid && due && !frame_busy && !flush && ready;
 
     // ----------------------------------------------------------------------
@@ -229,10 +205,7 @@ module tx_scheduler (
     logic [13:0] frame_rx_offset;
     logic [13:0] frame_rwr_offset;
 
-    // A refused slot is skipped as soon as it is current, also before it is
-    // due and while a frame is sent, so that skips do not hold up the walk.
     assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
-    assign skip_slot   = stage_valid && !window_open && !flush && ready;
 
     // The gather reads the first words while it waits for the slot, so that
     // the five header beats cover the read latency and frame_active is high
