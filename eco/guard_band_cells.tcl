@@ -8,14 +8,13 @@
 # guard_band.patch writes it in tx_scheduler:
 #
 #   wire_beats <= max(rx_beats + rwr_beats, 10) + 8        (every clock)
-#   frame_fits  = !remaining[25] && remaining[24:0] >= {wire_beats, 5'd27}
+#   judge      <= t + {wire_beats, 5'd26}                   (was t)
 #
-# and gives the start and skip gates of the slot compare frame_fits in
-# place of the window test. Every input is found on eco1's database by the
-# names of its registers, and the window test by its structure: the nets
-# that leave the logic fed by the remaining-window registers alone. Each
-# cell is placed at the centre of the cells that drive it and sized for its
-# load, so that only the long register inputs need a buffer.
+# so that the slot walk's open map holds an entry open while t + 27 + L - 1
+# lies before its window end. Every input is found on eco1's database by
+# the names of its registers. Each cell is placed at the centre of the
+# cells that drive it, or beside the map's time registers, and sized for
+# its load, so that only the long register inputs need a buffer.
 #
 # Structure, from section 10.1 (L = 32 x max(n + 3, 18) ns for n beats):
 #   - A'' = rx_bits[11:5] + (rx_bits[4:0] != 0) + 8, an incrementer whose
@@ -23,9 +22,9 @@
 #   - S = A'' + rwr_words[10:1] + rwr_words[0], a ripple adder (S = P + 8
 #     for the payload beats P);
 #   - wire_beats = S, or 18 where S < 18; only bits 4 to 0 can differ;
-#   - the compare: remaining[24:5] + (remaining[4:0] >= 27) > wire_beats,
-#     with bits 24 to 16 of the window a zero test, and bits 15 to 5
-#     against wire_beats in a mux tree of depth five.
+#   - the time: t[4:0] + 26 as constant stages, full adders with
+#     wire_beats on bits 15 to 5, an incrementer on bits 24 to 16, and the
+#     carry out joins the late flag in bit 25.
 
 source flow/eco_scan.tcl
 
@@ -197,152 +196,9 @@ for {set bit 0} {$bit < 11} {incr bit} {
     set rwr($bit) [gb_reg "u_scheduler.frame_rwr_words\\\[$bit\\\]"]
 }
 for {set bit 0} {$bit < 26} {incr bit} {
-    set window($bit) [gb_reg "u_scheduler.remaining\\\[$bit\\\]"]
-}
-
-
-# The window test (remaining != 0, remaining[25] clear) is the AND of the
-# nets that leave the logic fed by the remaining-window registers alone.
-# Each gate that reads them must read all of them on inputs of one AND, so
-# that frame_fits can take their place on those pins.
-set window_registers {}
-set window_nets {}
-foreach inst [[block] getInsts] {
-    if {[string match "u_scheduler.remaining*_reg" [$inst getName]]} {
-        lappend window_registers $inst
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                dict set window_nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    }
-}
-if {[llength $window_registers] != 26} {
-    fail "guard band: [llength $window_registers] remaining-window registers, not 26"
-}
-
-# Logic whose inputs all come from those registers, found forward
-proc gb_only_window {inst} {
-    global window_nets
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $window_nets [[$iterm getNet] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-# Gates that read NET, registers and antenna diodes left out
-proc gb_gate_loads {net} {
-    set gates {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && ![string match "sg13g2_*df*" $master] && $master ne "sg13g2_antennanp"} {
-            lappend gates $inst
-        }
-    }
-    return $gates
-}
-
-set todo [dict values $window_nets]
-while {[llength $todo]} {
-    set todo [lassign $todo net]
-    foreach inst [gb_gate_loads $net] {
-        if {![gb_only_window $inst]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $window_nets [[$output getNet] getName]]} {
-                dict set window_nets [[$output getNet] getName] [$output getNet]
-                lappend todo [$output getNet]
-            }
-        }
-    }
-}
-
-# The nets that leave it, and the gates that read them
-set window_gates {}
-set window_outputs {}
-dict for {name net} $window_nets {
-    foreach inst [gb_gate_loads $net] {
-        if {![gb_only_window $inst]} {
-            dict set window_gates [$inst getName] $inst
-            dict set window_outputs $name $net
-        }
-    }
-}
-if {[dict size $window_gates] != 2} {
-    fail "guard band: the window test is read by [dict size $window_gates] gates ([join [dict keys $window_gates] {, }]), not the start and skip gates"
-}
-set window_reads {}
-dict for {gate inst} $window_gates {
-    set read {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $window_outputs [[$iterm getNet] getName]]} {
-            lappend read [[$iterm getNet] getName] [[$iterm getMTerm] getName]
-        }
-    }
-    dict set window_reads $gate $read
-}
-
-# The gate that reads the most of them takes the window test as an AND of
-# those nets. The other reads the same nets, or one net that a two-input
-# NAND or AND forms from them, that is the window test closed or open.
-set and_gate {}
-dict for {gate read} $window_reads {
-    if {$and_gate eq {} || [llength $read] > [llength [dict get $window_reads $and_gate]]} {
-        set and_gate $gate
-    }
-}
-if {![regexp {^sg13g2_n?and[234]_[0-9]+$} [[[dict get $window_gates $and_gate] getMaster] getName]]} {
-    fail "guard band: window gate $and_gate is a [[[dict get $window_gates $and_gate] getMaster] getName], not an AND of its inputs"
-}
-set factors [lsort [dict keys [dict get $window_reads $and_gate]]]
-if {$factors ne [lsort [dict keys $window_outputs]] && [llength $factors] + 1 != [dict size $window_outputs]} {
-    fail "guard band: window gate $and_gate reads [join $factors {, }] of [join [dict keys $window_outputs] {, }]"
-}
-set window_pins {}
-dict for {gate read} $window_reads {
-    set names [lsort [dict keys $read]]
-    if {$names eq $factors} {
-        foreach {net pin} $read {
-            lappend window_pins $gate $pin open
-        }
-        continue
-    }
-    if {[llength $names] != 1} {
-        fail "guard band: window gate $gate reads [join $names {, }]"
-    }
-    set single [dict get $window_outputs [lindex $names 0]]
-    set driver [[eco_net_driver $single] getInst]
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [[$iterm getNet] getName]
-        }
-    }
-    if {[lsort $inputs] ne $factors} {
-        fail "guard band: [$single getName] is formed from [join $inputs {, }], not from the window test's nets"
-    }
-    switch -glob -- [[$driver getMaster] getName] {
-        sg13g2_nand2_* { set polarity closed }
-        sg13g2_and2_*  { set polarity open }
-        default {
-            fail "guard band: [$single getName] comes from a [[$driver getMaster] getName], not a NAND or AND"
-        }
-    }
-    lappend window_pins $gate [dict get $read [lindex $names 0]] $polarity
-}
-
-set window_cone [gb_cone_registers [lindex [dict values $window_outputs] 0]]
-foreach net [dict values $window_outputs] {
-    foreach register [gb_cone_registers $net] {
-        lappend window_cone $register
-    }
-}
-set window_cone [lsort -unique $window_cone]
-if {[llength $window_cone] != 26 || [llength [lsearch -all -not $window_cone "u_scheduler.remaining*"]]} {
-    fail "guard band: the window test reads [join $window_cone {, }]"
+    set judge_reg($bit) "u_scheduler.judge\\\[$bit\\\]_reg"
+    set time($bit) [eco_pin_net $judge_reg($bit) D]
+    lappend judge_insts [[block] findInst $judge_reg($bit)]
 }
 
 # --------------------------------------------------------------------------
@@ -407,7 +263,7 @@ foreach bit {5 6 7 8 9} {
 set beats(10) $total(10)
 
 # --------------------------------------------------------------------------
-# Wire-time registers, beside the compare
+# Wire-time registers, beside the time registers
 # --------------------------------------------------------------------------
 
 set leaves  {}
@@ -418,11 +274,11 @@ foreach inst [[block] getInsts] {
 }
 set resets [gb_register_nets RESET_B "u_scheduler.*"]
 set new_registers {}
-lassign [gb_centre $window_registers] window_x window_y
+lassign [gb_centre $judge_insts] judge_x judge_y
 for {set bit 0} {$bit < 11} {incr bit} {
     set name "u_scheduler.wire_beats\\\[$bit\\\]_reg"
-    set x [expr {$window_x - 24 + 16 * ($bit % 4)}]
-    set y [expr {$window_y - 12 - 8 * ($bit / 4)}]
+    set x [expr {$judge_x - 24 + 16 * ($bit % 4)}]
+    set y [expr {$judge_y - 12 - 8 * ($bit / 4)}]
     eco_make_cell $name sg13g2_sdfrbp_1 [gb_um $x] [gb_um $y]
     eco_connect $name D $beats($bit)
     eco_connect $name CLK [gb_nearest_net $leaves $x $y]
@@ -433,99 +289,38 @@ for {set bit 0} {$bit < 11} {incr bit} {
 }
 
 # --------------------------------------------------------------------------
-# Compare, beside the remaining-window registers
+# Time of the open map, beside the time registers
 # --------------------------------------------------------------------------
 
-# remaining[4:0] >= 27 (low_short: below 27), and remaining[24:16] == 0
-set low_or    [gb_gate compare low_or sg13g2_a21o_1 [list A1 $window(1) A2 $window(0) B1 $window(2)] X]
-set low_short [gb_gate compare low_short sg13g2_nand3_1 [list A $window(4) B $window(3) C $low_or]]
-set high_1    [gb_gate compare high_1 sg13g2_nor3_1 [list A $window(16) B $window(17) C $window(18)]]
-set high_2    [gb_gate compare high_2 sg13g2_nor3_1 [list A $window(19) B $window(20) C $window(21)]]
-set high_3    [gb_gate compare high_3 sg13g2_nor3_1 [list A $window(22) B $window(23) C $window(24)]]
-set high_zero [gb_gate compare high_zero sg13g2_and3_1 [list A $high_1 B $high_2 C $high_3] X]
-
-# The tree gives "not greater" (NG) of remaining[15:5] against wire_beats
-# and "equal" (E) of groups of bits. Where bit k of a group is the highest
-# that differs, the group is not greater exactly when wire_beats[k] is 1.
-for {set bit 0} {$bit < 11} {incr bit} {
-    set h($bit) $window([expr {$bit + 5}])
-    set differ($bit) [gb_gate compare differ$bit sg13g2_xor2_1 [list A $h($bit) B $wire_beats($bit)] X]
-}
-foreach pair {0 1 2 3 4} {
-    set high_bit [expr {2 * $pair + 1}]
-    set low_bit  [expr {2 * $pair}]
-    set low_ng   [gb_gate compare ng$low_bit sg13g2_nand2b_1 [list A_N $wire_beats($low_bit) B $h($low_bit)]]
-    set pair_ng($pair) [gb_gate compare pair_ng$pair sg13g2_mux2_1 \
-        [list A0 $low_ng A1 $wire_beats($high_bit) S $differ($high_bit)] X]
-}
-foreach pair {0 1 2 3} {
-    set pair_e($pair) [gb_gate compare pair_e$pair sg13g2_nor2_1 \
-        [list A $differ([expr {2 * $pair + 1}]) B $differ([expr {2 * $pair}])]]
-}
-set quad_ne0 [gb_gate compare quad_ne0 sg13g2_nand2_1 [list A $pair_e(1) B $pair_e(0)]]
-set quad_ne1 [gb_gate compare quad_ne1 sg13g2_nand2_1 [list A $pair_e(3) B $pair_e(2)]]
-set top_ne   [gb_gate compare top_ne sg13g2_or3_1 [list A $differ(8) B $differ(9) C $differ(10)] X]
-
-# A group over the group below it: NG = E_high ? NG_low : NG_high
-set quad_ng0 [gb_gate compare quad_ng0 sg13g2_mux2_1 [list A0 $pair_ng(1) A1 $pair_ng(0) S $pair_e(1)] X]
-set quad_ng1 [gb_gate compare quad_ng1 sg13g2_mux2_1 [list A0 $pair_ng(3) A1 $pair_ng(2) S $pair_e(3)] X]
-set top_ng   [gb_gate compare top_ng sg13g2_mux2_1 [list A0 $pair_ng(4) A1 $wire_beats(10) S $differ(10)] X]
-set octet_ng [gb_gate compare octet_ng sg13g2_mux2_1 [list A0 $quad_ng0 A1 $quad_ng1 S $quad_ne1] X]
-set all_ng   [gb_gate compare all_ng sg13g2_mux2_1 [list A0 $octet_ng A1 $top_ng S $top_ne] X]
-set all_e    [gb_gate compare all_e sg13g2_nor3_1 [list A $top_ne B $quad_ne1 C $quad_ne0]]
-
-# The mux of size 2 drives the way to the start and skip gates, beside
-# which frame_fits = !remaining[25] && !(remaining[24:16] == 0 && not
-# greater) is formed
-set not_greater [gb_gate compare not_greater sg13g2_mux2_2 [list A0 $all_ng A1 $low_short S $all_e] X]
-set frame_fits  [gb_gate compare frame_fits sg13g2_a21oi_1 \
-    [list A1 $high_zero A2 $not_greater B1 $window(25)] Y [gb_centre [dict values $window_gates]]]
-
-# The window test closed, where a gate read it so
-if {[lsearch -exact $window_pins closed] >= 0} {
-    set frame_short [gb_gate compare frame_short sg13g2_a21o_1 \
-        [list A1 $high_zero A2 $not_greater B1 $window(25)] X [gb_centre [dict values $window_gates]]]
-}
-foreach {gate pin polarity} $window_pins {
-    eco_disconnect $gate $pin
-    eco_connect $gate $pin [expr {$polarity eq "open" ? $frame_fits : $frame_short}]
+# t + {wire_beats, 5'd26}: bit 0 keeps t, bits 1 to 4 add the constant 26
+set at [list $judge_x $judge_y]
+set sum(1) [gb_gate time s1 sg13g2_inv_1 [list A $time(1)] Y $at]
+set sum(2) [gb_gate time s2 sg13g2_xor2_1 [list A $time(2) B $time(1)] X $at]
+set carry  [gb_gate time c3 sg13g2_and2_1 [list A $time(2) B $time(1)] X $at]
+foreach bit {3 4} {
+    set sum($bit) [gb_gate time s$bit sg13g2_xnor2_1 [list A $time($bit) B $carry] Y $at]
+    set carry [gb_gate time c[expr {$bit + 1}] sg13g2_or2_1 [list A $time($bit) B $carry] X $at]
 }
 
-# The window test has no load left: its gates are removed, up to the
-# registers and to nets that still have loads
+# Full adders with wire_beats: propagate, sum, and a mux for the carry
+for {set bit 5} {$bit < 16} {incr bit} {
+    set propagate [gb_gate time p$bit sg13g2_xor2_1 [list A $time($bit) B $wire_beats([expr {$bit - 5}])] X $at]
+    set sum($bit) [gb_gate time s$bit sg13g2_xor2_1 [list A $propagate B $carry] X $at]
+    set carry [gb_gate time c[expr {$bit + 1}] sg13g2_mux2_1 [list A0 $time($bit) A1 $carry S $propagate] X $at]
+}
+
+# The carry up the high bits, and out into the late flag
+for {set bit 16} {$bit < 25} {incr bit} {
+    set sum($bit) [gb_gate time s$bit sg13g2_xor2_1 [list A $time($bit) B $carry] X $at]
+    set carry [gb_gate time c[expr {$bit + 1}] sg13g2_and2_1 [list A $time($bit) B $carry] X $at]
+}
+set sum(25) [gb_gate time s25 sg13g2_or2_1 [list A $time(25) B $carry] X $at]
+
+for {set bit 1} {$bit < 26} {incr bit} {
+    eco_disconnect $judge_reg($bit) D
+    eco_connect $judge_reg($bit) D $sum($bit)
+}
 set removed_cells {}
-set todo [dict values $window_outputs]
-while {[llength $todo]} {
-    set todo [lassign $todo net]
-    if {[eco_scan_loads $net] > 0 || [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set driver [eco_net_driver $net]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set inst [$driver getInst]
-    if {[string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
-        continue
-    }
-    # Antenna diodes on the dead net go with it
-    foreach iterm [$net getITerms] {
-        set diode [$iterm getInst]
-        if {[[$diode getMaster] getName] eq "sg13g2_antennanp"} {
-            lappend removed_cells [$diode getName]
-            eco_remove_cell [$diode getName]
-        }
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
-        }
-    }
-    lappend removed_cells [$inst getName]
-    eco_remove_cell [$inst getName]
-    lappend todo {*}$inputs
-}
 
 # --------------------------------------------------------------------------
 # Scan: the new registers join the chains, which stay balanced
@@ -540,10 +335,9 @@ eco_scan_stitch $new_registers $patch_dir $reports/${eco_stage}_scan.txt
 # No routed net that the patch reads passes the fanout limit of 8. A
 # register net that the new gates take past it hands them, and as many of
 # its nearest old loads as it must, to a buffer of its own at their centre
-# (u_scheduler.frame_rx_bits[3] reached 9 loads on the eco1 database of run
-# signoff-9).
+# (u_scheduler.frame_rx_bits[3] reached 9 loads on an eco1 database).
 set read_nets {}
-foreach name {rx rwr window wire_beats} {
+foreach name {rx rwr time wire_beats} {
     foreach {bit net} [array get $name] {
         lappend read_nets $net
     }
