@@ -1180,7 +1180,9 @@ package ctc_bench_pkg;
 
         // The walk waits on this slot with the stream idle when the last frame
         // and every slot before it lie at least 16 cycles back, and the cycle
-        // start at least 40
+        // start at least 40. A slot before it that falls due in the same cycle
+        // with its window already closed is skipped at once and costs the
+        // walk no cycle.
         function bit walk_waiting(int slot);
             if (tx_in_frame || core_edges < start_edge + 40) begin
                 return 1'b0;
@@ -1189,11 +1191,15 @@ package ctc_bench_pkg;
                 return 1'b0;
             end
             for (int index = 0; index < slot; index++) begin
-                if (slot_window(model.slots[index]) != 0 && (slot_due[index] < 0 || core_edges < slot_due[index] + 16)) begin
+                if (slot_window(model.slots[index]) != 0 && (slot_due[index] < 0 || core_edges < slot_due[index] + 16) && !skipped_at_once(index)) begin
                     return 1'b0;
                 end
             end
             return 1'b1;
+        endfunction
+
+        function bit skipped_at_once(int slot);
+            return slot_due[slot] == core_edges && slot_quiet[slot] && slot_closed(slot);
         endfunction
 
         // Such a slot is decided on the t at which it fell due, so its window

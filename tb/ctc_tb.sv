@@ -1490,6 +1490,7 @@ module ctc_tb;
         require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
         slots_behind_unused();
+        slots_behind_closed();
     endtask
 
     // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
@@ -1547,6 +1548,125 @@ module ctc_tb;
         wait_t(21000);
         for (int count = number; count <= number + 1; count++) begin
             require(env.tx_frames_by_cycle.exists(count) && env.tx_frames_by_cycle[count] == SLOTS, $sformatf("every slot used: cycle %0d sent %0d frames, expected %0d", count, env.tx_frames_by_cycle.exists(count) ? env.tx_frames_by_cycle[count] : 0, SLOTS));
+        end
+        finish_checks();
+    endtask
+
+    // Cycles from the one in which t first reaches start to the first
+    // transmit beat, with the pins sampled as the bench samples them
+    task automatic beat_after_start(longint start, string label, output int cycles);
+        longint reached;
+        longint t;
+        reached = -1;
+        cycles  = -1;
+        wait_t(start - 300);
+        for (int count = 0; count < 1000; count++) begin
+            @(posedge clk_core);
+            t = longint'(ptp_time_sec) * NS_PER_SEC + longint'(ptp_time_ns) - env.last_boundary;
+            if (reached < 0 && t >= start) begin
+                reached = count;
+            end
+            if (tx_tvalid) begin
+                require(reached >= 0, $sformatf("%s: transmit beat at t=%0d ns, before the start of %0d ns", label, t, start));
+                cycles = (reached >= 0) ? count - int'(reached) : -1;
+                break;
+            end
+        end
+    endtask
+
+    // Cycles from the one in which the last beat of a frame is taken to the
+    // first beat of the next frame
+    task automatic beat_after_frame(longint start, output int cycles);
+        int last;
+        last   = -1;
+        cycles = -1;
+        wait_t(start - 300);
+        for (int count = 0; count < 2000; count++) begin
+            @(posedge clk_core);
+            if (last >= 0 && tx_tvalid) begin
+                cycles = count - last;
+                break;
+            end
+            if (last < 0 && tx_tvalid && core_pins.tx_tready && tx_tlast) begin
+                last = count;
+            end
+        end
+    endtask
+
+    // Slot K behind K slots of the same start whose 1 ns windows have closed
+    // when t first reaches that start, then slot K + 1 behind K slots that
+    // fall due and close while the 40-beat frame of slot 0 is sent. Skipped
+    // slots cost no cycle, so the bounds of 6 and 5 cycles hold for every K.
+    // Local time moves by exactly 9 ns a cycle and the period is a multiple
+    // of 9, so t first reaches each start 4 ns past it.
+    task automatic slots_behind_closed();
+        config_record_t records [$];
+        int             closed [7];
+        int             behind [4];
+        int             phase;
+        int             start;
+        int             number;
+        int             cycles;
+        closed = '{0, 1, 4, 8, 16, 32, 63};
+        behind = '{0, 4, 16, 62};
+        env.tx_stall_percent = 0;
+        wait_cycle(env.cycle + 1);
+        wait_t(20000);
+        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
+        send_config(0, records, "closed_increment");
+        core_cycles(20);
+        phase = int'(env.local_ns % 9);
+        start = 9 * 1111 + (phase + 5) % 9;
+
+        // Closed slots due with the walk idle
+        for (int trial = 0; trial < 7; trial++) begin
+            records.delete();
+            add_record(records, REC_TIMING, 0, timing_value(45000, 15700));
+            add_record(records, REC_SEGMENT, 0, segment_value(9, 0, 70, 16300, 8000));
+            for (int index = 0; index < SLOTS; index++) begin
+                if (index < closed[trial]) begin
+                    add_record(records, REC_SLOT, index, slot_entry(start, 1));
+                end else if (index == closed[trial]) begin
+                    add_record(records, REC_SLOT, index, slot_entry(start, 3000));
+                end else begin
+                    add_record(records, REC_SLOT, index, 64'h0);
+                end
+            end
+            send_config(0, records, $sformatf("closed%0d", closed[trial]));
+            number = env.cycle + 1;
+            wait_cycle(number);
+            beat_after_start(start, $sformatf("slot %0d behind %0d closed slots", closed[trial], closed[trial]), cycles);
+            $display("FIGURE slot_behind_closed_%0d %0d", closed[trial], cycles);
+            require(cycles >= 0 && cycles <= SLOT_BOUND, $sformatf("slot %0d behind %0d closed slots: first beat %0d cycles after t reached its start, bound %0d", closed[trial], closed[trial], cycles, SLOT_BOUND));
+            wait_t(20000);
+            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("slot %0d behind %0d closed slots: cycle %0d sent %0d frames, expected 1", closed[trial], closed[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
+        end
+
+        // Slots that fall due during the frame of slot 0 and close 45 ns
+        // before its last beat can be taken at the earliest, so the walk
+        // finds them closed only late in the frame
+        for (int trial = 0; trial < 4; trial++) begin
+            records.delete();
+            add_record(records, REC_TIMING, 0, timing_value(45000, 15700));
+            for (int index = 0; index < SLOTS; index++) begin
+                if (index == 0) begin
+                    add_record(records, REC_SLOT, index, slot_entry(start, 3000));
+                end else if (index <= behind[trial]) begin
+                    add_record(records, REC_SLOT, index, slot_entry(start + 90, 220));
+                end else if (index == behind[trial] + 1) begin
+                    add_record(records, REC_SLOT, index, slot_entry(start + 90, 3000));
+                end else begin
+                    add_record(records, REC_SLOT, index, 64'h0);
+                end
+            end
+            send_config(0, records, $sformatf("after_frame%0d", behind[trial]));
+            number = env.cycle + 1;
+            wait_cycle(number);
+            beat_after_frame(start, cycles);
+            $display("FIGURE slot_after_frame_closed_%0d %0d", behind[trial], cycles);
+            require(cycles >= 0 && cycles <= 5, $sformatf("slot %0d behind %0d slots closed during the frame of slot 0: first beat %0d cycles after its last beat, bound 5", behind[trial] + 1, behind[trial], cycles));
+            wait_t(20000);
+            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 2, $sformatf("slot %0d behind %0d slots closed during the frame of slot 0: cycle %0d sent %0d frames, expected 2", behind[trial] + 1, behind[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
         end
         finish_checks();
     endtask
