@@ -138,7 +138,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              starts_checked   = 0;
              steps_seen       = 0;
              rollovers        = 0;
-@@ -1213,13 +1215,15 @@
+@@ -1219,13 +1221,15 @@
          endfunction
  
          function bit slot_closed(int slot);
@@ -155,7 +155,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit     recent;
              slot = next_slot(slot_ptr);
              while (slot >= 0 && slot_closed(slot)) begin
-@@ -1243,6 +1247,16 @@
+@@ -1249,6 +1253,16 @@
                  end else if (core_edges - prev_end_edge > 16) begin
                      fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
                  end
@@ -172,7 +172,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                  slot_ptr = slot + 1;
              end
              skipped_slot = -1;
-@@ -1269,7 +1283,7 @@
+@@ -1275,7 +1289,7 @@
                      end
                      slot_ptr = slot + 1;
                  end else if (core_edges > deadline) begin
@@ -219,10 +219,10 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1492,6 +1493,15 @@
-         require(env.tx_crossing_frames >= 4, $sformatf("only %0d frames crossed a boundary", env.tx_crossing_frames));
+@@ -1493,6 +1494,15 @@
          require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
          slots_behind_unused();
+         slots_behind_closed();
 +
 +        // The guard band runs go on from here, because the bench has at most
 +        // twelve runs
@@ -235,7 +235,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      endtask
  
      // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
-@@ -2645,7 +2655,7 @@
+@@ -2765,7 +2775,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -244,7 +244,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2675,7 +2685,7 @@
+@@ -2795,7 +2805,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -253,7 +253,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -2910,6 +2920,7 @@
+@@ -3030,6 +3040,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -261,7 +261,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -2923,19 +2934,22 @@
+@@ -3043,19 +3054,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -286,7 +286,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -3265,6 +3279,185 @@
+@@ -3385,6 +3399,185 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -472,7 +472,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -3298,6 +3491,8 @@
+@@ -3418,6 +3611,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();

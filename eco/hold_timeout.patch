@@ -707,7 +707,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
      endtask
  
      // ----------------------------------------------------------------------
-@@ -2999,6 +3001,270 @@
+@@ -3119,6 +3121,270 @@
      endtask
  
      // ----------------------------------------------------------------------
