@@ -219,7 +219,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1493,6 +1494,15 @@
+@@ -1493,6 +1494,16 @@
          require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
          slots_behind_unused();
          slots_behind_closed();
@@ -230,12 +230,13 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +            test_guard_band(1'b0);
 +            test_guard_rollover(1'b0);
 +            guard_skips();
++            guard_due_skips();
 +            finish_checks();
 +        end
      endtask
  
      // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
-@@ -2765,7 +2775,7 @@
+@@ -2765,7 +2776,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -244,7 +245,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2795,7 +2805,7 @@
+@@ -2795,7 +2806,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -253,7 +254,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -3030,6 +3040,7 @@
+@@ -3030,6 +3041,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -261,7 +262,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -3043,19 +3054,22 @@
+@@ -3043,19 +3055,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -286,7 +287,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -3385,6 +3399,185 @@
+@@ -3385,6 +3400,243 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -468,11 +469,69 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +        end
 +    endtask
 +
++    // Slots 0 to k - 1 have windows of exactly the lead and the wire time,
++    // so they fit only if judged at t equal to their start, and t first
++    // reaches that start 4 ns past it. They fall due and must be refused in
++    // the same cycle, and slot k at the same start must still start within
++    // 6 cycles. Slot k has a wide window, or one that fits only up to 40 ns
++    // past the start.
++    task automatic guard_due_skips();
++        config_record_t records [$];
++        int             skips [9];
++        bit             tight [9];
++        int             wire_ns;
++        int             phase;
++        int             start;
++        int             window;
++        int             number;
++        int             cycles;
++        string          form;
++        string          label;
++        string          figure;
++        skips   = '{0, 1, 4, 8, 16, 63, 4, 8, 16};
++        tight   = '{0, 0, 0, 0, 0, 0, 1, 1, 1};
++        wire_ns = 8 * (60 + 12);
++        env.tx_stall_percent = 0;
++        wait_t(20000);
++        records.delete();
++        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
++        send_config(0, records, "due_skips_increment");
++        core_cycles(20);
++        phase = int'(env.cycle_ns() % 9);
++        start = 9 * 1111 + (phase + 5) % 9;
++
++        for (int trial = 0; trial < 9; trial++) begin
++            form   = "";
++            if (tight[trial]) begin
++                form = "tight_";
++            end
++            label  = $sformatf("slot %0d behind %0d slots refused when due, %0d ns window", skips[trial], skips[trial], tight[trial] ? LEAD_NS + wire_ns + 40 : LEAD_NS + wire_ns + 3000);
++            figure = {"guard_due_skips_", form, $sformatf("%0d", skips[trial])};
++            wait_t(20000);
++            records.delete();
++            add_record(records, REC_TIMING, 0, timing_value(45000, 15700));
++            transmit_records(records, 4, 32, 2, 0, 100);
++            for (int slot = 0; slot < SLOTS; slot++) begin
++                window = (slot < skips[trial]) ? LEAD_NS + wire_ns : (slot > skips[trial]) ? 0 : tight[trial] ? LEAD_NS + wire_ns + 40 : LEAD_NS + wire_ns + 3000;
++                add_record(records, REC_SLOT, slot, (window == 0) ? 64'h0 : slot_entry(start, window));
++            end
++            send_config(0, records, figure);
++            require(env.model.tx_wire_ns() == wire_ns, $sformatf("%s: wire time %0d ns, expected %0d ns", label, env.model.tx_wire_ns(), wire_ns));
++            number = env.cycle + 1;
++            wait_cycle(number);
++            beat_after_start(start, label, cycles);
++            $display("FIGURE %s %0d", figure, cycles);
++            require(cycles >= 0 && cycles <= SLOT_BOUND, $sformatf("%s: first beat %0d cycles after t reached its start, bound %0d", label, cycles, SLOT_BOUND));
++            wait_t(20000);
++            require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 1, $sformatf("%s: cycle %0d sent %0d frames, expected 1", label, number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
++        end
++    endtask
++
 +    // ----------------------------------------------------------------------
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -3418,6 +3611,8 @@
+@@ -3418,6 +3670,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();
