@@ -371,7 +371,10 @@ size a few of them to sg13g2_sdfrbp_2. Clock gates keep SCE on scan_en from
 the RTL. After global placement the flops are stitched into 16 chains by
 location, in a serpentine through 200 um bands, balanced within each clock
 domain. A chain that would end on a synchronizer's first stage ends on
-another register instead. scan_en, which has a load at every flop, is freed
+another register instead. Each chain's last flop reaches its scan_out port
+through an sg13g2_and2_1 with test_mode, so that the port is low in the
+functional mode, as the RTL ties it, and a flop without a reset value or one
+that loads SRAM data cannot make it unknown. scan_en, which has a load at every flop, is freed
 from its case analysis while ports are buffered and design rules repaired, so
 that it gets a buffer tree within the fanout limit of 8. In run place-1 the
 chains are as follows.

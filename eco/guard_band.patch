@@ -90,7 +90,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      always_comb begin
          for (int i = 0; i < 64; i++) begin
              open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
-@@ -304,6 +310,29 @@
+@@ -315,6 +321,29 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  

@@ -28,9 +28,8 @@ set endpoint_groups {
     1 offset    "Offset table A_WEN A_MEN A_ADDR" macro {u_offset_table.u_sram.g_macro.u_macro} {A_WEN A_MEN A_ADDR*}
     1 offset    "Offset table din registers"    reg   {u_offset_table.u_sram.din*} {}
     1 offset    "Offset table enable, row"      reg   {u_offset_table.u_sram.write_enable_reg u_offset_table.u_sram.mem_enable_reg u_offset_table.u_sram.row*} {}
-    2 scheduler "Scheduler slot_start"          reg   {u_scheduler.slot_start*} {}
-    2 scheduler "Scheduler slot_end"            reg   {u_scheduler.slot_end*} {}
-    2 scheduler "Scheduler due, remaining"      reg   {u_scheduler.due_reg u_scheduler.remaining*} {}
+    2 scheduler "Scheduler open-map time"       reg   {u_scheduler.judge*} {}
+    2 scheduler "Scheduler frame registers"     reg   {u_scheduler.frame_rx_bits* u_scheduler.frame_rwr_words*} {}
 }
 
 proc matching_instances {patterns} {

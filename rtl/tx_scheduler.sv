@@ -165,12 +165,23 @@ module tx_scheduler (
     // Slot compare
     // ----------------------------------------------------------------------
 
-    // Due is registered for the current entry and decided on in the next
-    // cycle, against the map on the same t
-    logic stage_valid;
-    logic due;
-    logic window_open;
-    logic slot_due;
+    // Every entry is tested for due beside its start, so that only one bit
+    // of each leaves it. Due is registered for the current entry and
+    // decided on in the next cycle, against the map on the same t.
+    logic [63:0] due_map;
+    logic        time_high;
+    logic        stage_valid;
+    logic        due;
+    logic        window_open;
+    logic        slot_due;
+
+    assign time_high = cycle_time_ns[31:24] != 8'd0;
+
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            due_map[i] = time_high || (cycle_time_ns[23:0] >= entry_start[i]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -180,7 +191,7 @@ module tx_scheduler (
         end else begin
             stage_valid <= current_valid && !flush && !start_frame;
             stage_index <= current;
-            due         <= cycle_time_ns >= {8'd0, entry_start[current]};
+            due         <= due_map[current];
         end
     end
 
