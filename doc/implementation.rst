@@ -1062,11 +1062,15 @@ other signal after a refuted substitution, it placed the compare midway
 between its two input groups and buffered every new net over 400 um, and it
 spread the new registers over far scan chains. eco/guard_band_cells.tcl
 therefore builds ECO 2 as a gate-level change script on eco1's routed
-database, with eco/guard_band.patch's RTL unchanged. Its inputs are found by
-the names of the frame, remaining-window and start registers, and it fails
-where a query finds other than it expects (the start and skip gates not
-reading one window net, that net reading other than the 26 remaining-window
-registers, or a read net passing eight loads).
+database, with eco/guard_band.patch's RTL unchanged. In the base, the slot
+walk's open map compares every entry's window end with a register of t,
+and the decided entry's window test is that entry's bit of the map. The
+guard band adds the lead and the wire time less 1 ns to the data of that
+register, so that the map holds an entry open while t + 27 + L - 1 lies
+before its end, and no other gate changes. The script finds its inputs by
+the names of the frame and time registers and fails where a query finds
+other than it expects (a missing register, or a read net passing eight
+loads).
 
 The wire time follows section 10.1 as L = 32 x max(n + 3, 18) ns for a
 frame of n = 5 + P beats, so that the register holds
@@ -1085,21 +1089,12 @@ Minimum of 18       10     S < 18 (5), and bits 4 to 0 forced (5); S < 18
                            holds only with S[10:5] clear
 ==================  =====  ================================================
 
-The eleven registers stand beside the compare, below the slot-table SRAM,
-so that only their data inputs, which have over 0.4 ns of slack, run from
-above the SRAM row to below it (about 1,000 um). Those nets are driven by cells
-of size 2, and bits 5 to 9, whose xor2 has no larger size in the kit, by a
-sg13g2_buf_2 each, since the xor2 alone would pass 2.2 ns of slew there.
-
-The compare follows from remaining >= 32 x wire_beats + 27: bits 24 to 16
-of the window are a zero test, bits 4 to 0 a test of 27 or more, and bits
-15 to 5 are compared with wire_beats in a tree of two-input muxes. Each
-pair of bits gives "not greater" from the higher bit's difference, groups
-combine as NG = E_high ? NG_low : NG_high, and the equal terms come from
-nor and nand gates, five mux levels in all (42 cells). A mux of size 2
-drives the 500 um to the start and skip gates, beside which an a21oi forms
-frame_fits with remaining[25]. The window test's 13 gates then drive
-nothing and are removed.
+The eleven registers stand beside the time registers. The sum with t
+takes bits 4 to 0 as constant stages for the 26 (7 cells), full adders with
+wire_beats on bits 15 to 5 (33 cells, a mux for each carry), an
+incrementer on bits 24 to 16 (18 cells), and an OR of the carry out with
+the late flag in bit 25. Bit 0 keeps its data. This form of the script has
+not yet run on a routed database.
 
 A new register takes its clock from the nearest leaf of the register tree
 with fewer than eight sinks, its reset from the nearest scheduler register

@@ -116,11 +116,12 @@ Slot window edge                    40 ns         walk decision latency for a
                                                   slot reached as a frame ends.
                                                   None for a slot that falls
                                                   due with the stream idle
-Frame after the frame before it     16 cycles     looser than the 5 cycles and
-                                                  one a skipped slot of
+Frame after the frame before it     16 cycles     looser than the 5 cycles of
                                                   specification 5.3, because
                                                   the bench does not count the
-                                                  slots skipped after a frame
+                                                  slots skipped after a frame.
+                                                  Run transmit measures the 5
+                                                  cycles behind closed slots
 Transfer accepted after core reset  6 host and 3  reset reaches the bridge
                                     core cycles   through a synchronizer
 ==================================  ============  ==============================
@@ -173,7 +174,11 @@ Run               Covers                                          Section       
                   unused entries at starts of 0 to 400 ns, slots
                   15 and 31 at 100 ns, two cycles with every
                   slot entry used, each sending exactly one
-                  frame in index order, host writes of the whole
+                  frame in index order, slots behind 0 to 63
+                  closed slots at one start (at most 6 cycles)
+                  and behind 0 to 62 slots closed during a
+                  frame (at most 5 cycles after its last beat),
+                  host writes of the whole
                   transmit copy with a frame that the MAC holds
                   across one or two swaps, and the same before a
                   2,274 ns last cycle of a second
