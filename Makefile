@@ -146,7 +146,7 @@ model:
 # fail), each listed miss runs its mutant (expected to fail), and sby returns
 # non-zero when a task ends otherwise or undecided
 FORMAL_BUILD  ?= $(BUILD)/formal
-FORMAL_PROOFS := tx_scheduler config_loader host_bridge time_cycle
+FORMAL_PROOFS := config_loader host_bridge time_cycle
 FORMAL_MISSES := host_port refresh_engine
 
 formal:

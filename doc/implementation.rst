@@ -21,33 +21,34 @@ refresh width of 64 on eight threads. The clock tree and routing figures come
 from runs route-1 to route-3, ``make gds`` on a later RTL with 7,358
 clk_core registers, as each section names. They are those of the RTL of
 release 1.1; the outline of section 2 is that of the current RTL, whose
-layout (run signoff-8) is not yet signed off.
+layout (run signoff-10) stops at global routing.
 
 2 Outline
 =========
 
 The core is sized from the synthesized netlist at a starting utilization of
-47%, counting standard cells without the synthesis buffers and the macros. The
-die is the core plus a margin that holds the power ring, rounded up to the
-site grid (37 sites across, 5 rows up). With core height h, margins m_x and
-m_y and a die aspect of 1.5, the core area A fixes h through
+54.5%, counting standard cells without the synthesis buffers and the macros.
+The die is the core plus a margin that holds the power ring, rounded up to
+the site grid (37 sites across, 5 rows up). With core height h, margins m_x
+and m_y and a die aspect of 1.5, the core area A fixes h through
 (1.5 h + 3 m_y - 2 m_x) h = A. The table below gives the resulting sizes
-for the RTL of run signoff-8. The starting utilization was 46% until then,
-which gave a die of 3,707,500 um2 for this RTL, over the die-area goal of
+for the RTL of run signoff-10. The slot walk's entry registers raised the
+standard-cell area from 750,871 um2 (run signoff-8) to 1,001,073 um2, and at
+the former 47% the die would be 4,124,000 um2, over the die-area goal of
 3,655,000 um2 that the limits took up at RTL freeze.
 
 ==========================================  ======================
 Item                                        Value
 ==========================================  ======================
-Standard cells, buffers removed             750,871 um2
+Standard cells, buffers removed             1,001,073 um2
 Macros (4 x 512x64, 2 x 256x64, 2 x 64x64)  887,749 um2
-Core                                        2,297.76 x 1,519.56 um
-Core area                                   3.492 mm2
-Starting utilization, cells and macros      46.9%
+Core                                        2,291.04 x 1,515.78 um
+Core area                                   3.473 mm2
+Starting utilization, cells and macros      54.4%
 Margin, x and y                             17.76 and 18.90 um
-Die                                         2,333.28 x 1,557.36 um
-Die area                                    3.634 mm2
-Die aspect                                  1.4982
+Die                                         2,326.56 x 1,553.58 um
+Die area                                    3.614 mm2
+Die aspect                                  1.4975
 ==========================================  ======================
 
 The netlist is larger than the first estimate (0.63 mm2 of cells), so the west

@@ -316,17 +316,7 @@ Mutant  Change                                  Answer
                                                 a waiting B response and the ready outputs at
                                                 once (Pingyao-CTC Block Specification, section
                                                 7.2). Under the change they stay high.
-108     the walk's compare of entry 45 stuck    Caught by ``transmit``, task
-        at 1 in ``tx_scheduler``, so entry 45   ``all_slots_used``. With every entry used, the
-        always counts as beyond the candidate   walk fetches entry 45 again without end, so
-                                                slot 45 sends a second frame and slots 46 to 63
-                                                send none.
-8       bit 0 of the candidate stuck at 0 in    Proved equivalent. For an even entry i, i is
-        the walk's compare of entry 32 in       above the candidate exactly when it is above
-        ``tx_scheduler``                        the candidate with bit 0 cleared, so the walk
-                                                is unchanged. The same change on entry 33 makes
-                                                the walk fetch that entry twice.
-111     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
+109     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
         in every cycle of TARGET_WRAP, not      in DIVIDE, ROUND_DOWN and ROUND_UP, and the last
         only in the last one                    cycle of TARGET_WRAP clears it in both designs.
 16      ``served_one`` of ``config_loader``     Proved equivalent whenever the two ports do not
@@ -345,7 +335,7 @@ Mutant  Change                                  Answer
                                                 ``write_busy`` keeps the abort. Without the rule
                                                 on ``s_axi_wlast`` the outputs differ at step
                                                 13.
-105     ``active_valid`` stuck at 0 in          Listed miss. After a core reset the abort can
+103     ``active_valid`` stuck at 0 in          Listed miss. After a core reset the abort can
         ``busy`` of the write burst sequencer   end as soon as the last beat of an aborted write
                                                 burst is issued, before that beat leaves the
                                                 bridge's queue of outstanding beats, so new
@@ -361,13 +351,13 @@ Mutant  Change                                  Answer
                                                 ``core_ready`` stays low through the memory
                                                 clear of 512 clk_core cycles, so that case is
                                                 not reached.
-106     ``held[1]`` of ``host_port`` stuck at   Listed miss. ``host_port`` keeps one request in
+104     ``held[1]`` of ``host_port`` stuck at   Listed miss. ``host_port`` keeps one request in
         1                                       flight instead of three, so it takes a request
                                                 at most every third clk_core cycle and the host
                                                 read bandwidth is lower. The specification gives
                                                 no figure for it. ``host_port.sby`` shows the
                                                 second of two requests refused at step 2.
-93      ``kill`` stuck at 0 in the update       Listed miss. The held last word of edge pair 2
+91      ``kill`` stuck at 0 in the update       Listed miss. The held last word of edge pair 2
         enable of ``g_pair[2].u_last`` in       takes a write that a swap outside copy-forward
         ``refresh_engine``                      killed. Every segment in a context is stale
                                                 after that swap and writes nothing more, the
@@ -389,9 +379,7 @@ Every proof is made on a miter of the original unit and a copy that
 input free except the rules named in the table. Each asserts that all
 outputs of the two copies are equal in every cycle. Proofs by k-induction
 also assert that every register of the two copies is equal, except those
-named below, together with the facts that make this inductive. For mutant 8
-every register is included, and depth 1 suffices because the changed
-compare agrees with the original for every input. For mutant 111 the
+named below, together with the facts that make this inductive. For mutant 109 the
 exceptions are the one-hot state and the remainder, which must agree
 wherever it is read. For mutant 27 a model of the AXI4 host counts the
 bursts still waiting for data and the beats received, and relates them to
@@ -405,18 +393,13 @@ The results below come from one run of the target on seven cores of its own.
 =============================  ================================  ===========================  ========
 File and task                  Design                            Engine and result            Time (s)
 =============================  ================================  ===========================  ========
-``tx_scheduler.sby`` proof     mutant 8                          smtbmc yices, k-induction    53
-                                                                 of depth 1, pass
-``tx_scheduler.sby`` bad       the same change on entry 33       smtbmc yices, BMC,           2
-                                                                 ``st_index`` differs at
-                                                                 step 3, fail
 ``config_loader.sby`` proof    mutant 16, ports never offer a    abc pdr, pass                6
                                record in the same cycle
 ``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     2
                                arbiter picks                     fail
 ``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    6
                                                                  of depth 2, pass
-``host_bridge.sby`` bad        mutant 105                        smtbmc yices, BMC,           3
+``host_bridge.sby`` bad        mutant 103                        smtbmc yices, BMC,           3
                                                                  ``s_axi_awready`` and
                                                                  ``s_axi_arready`` differ at
                                                                  step 10, fail
@@ -425,15 +408,15 @@ File and task                  Design                            Engine and resu
 ``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    1
                                for data while the bridge aborts  9, pass
                                with the core up
-``time_cycle.sby`` proof       mutant 111                        smtbmc yices, k-induction    4
+``time_cycle.sby`` proof       mutant 109                        smtbmc yices, k-induction    4
                                                                  of depth 3, pass
 ``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC, ``swap``  160
                                division                          and ``cycle_start`` differ
                                                                  at step 43, fail
-``host_port.sby`` changed      mutant 106                        smtbmc yices, BMC,           <1
+``host_port.sby`` changed      mutant 104                        smtbmc yices, BMC,           <1
                                                                  ``req_ready`` differs at
                                                                  step 2, fail
-``refresh_engine.sby``         mutant 93                         abc bmc3, ready outputs      87
+``refresh_engine.sby``         mutant 91                         abc bmc3, ready outputs      87
 changed                                                          differ at step 11, fail
 =============================  ================================  ===========================  ========
 

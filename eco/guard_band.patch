@@ -219,10 +219,10 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1493,6 +1494,16 @@
-         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
+@@ -1494,6 +1495,16 @@
          slots_behind_unused();
          slots_behind_closed();
+         slot_through_other_records();
 +
 +        // The guard band runs go on from here, because the bench has at most
 +        // twelve runs
@@ -236,7 +236,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      endtask
  
      // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
-@@ -2765,7 +2776,7 @@
+@@ -2842,7 +2853,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -245,7 +245,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2795,7 +2806,7 @@
+@@ -2872,7 +2883,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -254,7 +254,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -3030,6 +3041,7 @@
+@@ -3107,6 +3118,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -262,7 +262,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -3043,19 +3055,22 @@
+@@ -3120,19 +3132,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -287,7 +287,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -3385,6 +3400,243 @@
+@@ -3462,6 +3477,243 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -531,7 +531,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -3418,6 +3670,8 @@
+@@ -3495,6 +3747,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();

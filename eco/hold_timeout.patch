@@ -707,7 +707,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
      endtask
  
      // ----------------------------------------------------------------------
-@@ -3119,6 +3121,270 @@
+@@ -3196,6 +3198,270 @@
      endtask
  
      // ----------------------------------------------------------------------

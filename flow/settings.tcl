@@ -77,7 +77,9 @@ set pass_buffer   {sg13g2_buf_1 A X}
 # Floorplan
 # --------------------------------------------------------------------------
 
-set start_utilization 0.47
+# The slot walk's entry registers raised the cell area by a third, so the
+# core is sized at 54.5% to keep the die within its area goal
+set start_utilization 0.545
 set die_aspect        1.5
 set core_margin       17.5
 set site_name         CoreSite

@@ -36,10 +36,6 @@ mutate() {
 # Survivors of the mutation check
 # --------------------------------------------------------------------------
 
-# 8: bit 0 of the candidate left out of the compare of entry 32
-mutate tx_scheduler.sv tx_scheduler tx_scheduler_m8 \
-    '$text =~ s/\(6'"'"'\(i\) > candidate\);/(6'"'"'(i) > ((i == 32) ? {candidate[5:1], 1'"'"'b0} : candidate));/g'
-
 # 16: served_one stuck at 0
 mutate config_loader.sv config_loader config_loader_m16 \
     '$text =~ s/\(!rec0_valid \| !served_one\)/(!rec0_valid | 1'"'"'b1)/g'
@@ -48,36 +44,32 @@ mutate config_loader.sv config_loader config_loader_m16 \
 mutate host_bridge.sv host_bridge host_bridge_m27 \
     '$text =~ s/\|\| \(w_bursts != 2'"'"'d0\);/|| ({1'"'"'b0, w_bursts[0]} != 2'"'"'d0);/g'
 
-# 111: remainder cleared in every cycle of TARGET_WRAP
-mutate time_cycle.sv time_cycle time_cycle_m111 \
+# 109: remainder cleared in every cycle of TARGET_WRAP
+mutate time_cycle.sv time_cycle time_cycle_m109 \
     '$text =~ s/(work_sec <= sec_step;\n)(\s+end else begin\n\s+dividend  <= work\[29:0\];)/$1                    remainder <= 32'"'"'d0;\n$2/g'
 
 # --------------------------------------------------------------------------
 # Listed misses, each a change that the unit's ports show
 # --------------------------------------------------------------------------
 
-# 93: kill left out of the update enable of the last word of edge pair 2
-mutate refresh_engine.sv refresh_engine refresh_engine_m93 \
+# 91: kill left out of the update enable of the last word of edge pair 2
+mutate refresh_engine.sv refresh_engine refresh_engine_m91 \
     '$text =~ s/(refresh_edge u_last \(\n(?:.*\n)*?\s+\.merge_valid  \()merge_write & ~kill\)/$1(p == 2) ? merge_write : (merge_write \& ~kill))/g'
 
-# 105: the write burst sequencer busy without its active burst
-mutate host_burst.sv host_burst host_burst_m105 \
+# 103: the write burst sequencer busy without its active burst
+mutate host_burst.sv host_burst host_burst_m103 \
     '$text =~ s/assign busy = active_valid \|\| skid_valid;/assign busy = 1'"'"'b0 || skid_valid;/g'
-mutate host_bridge.sv host_bridge host_bridge_m105 \
-    '$text =~ s/host_burst( #\(\n\s+\.PAIR \(1'"'"'b0\)\n\s+\) u_write_burst)/host_burst_m105$1/g'
+mutate host_bridge.sv host_bridge host_bridge_m103 \
+    '$text =~ s/host_burst( #\(\n\s+\.PAIR \(1'"'"'b0\)\n\s+\) u_write_burst)/host_burst_m103$1/g'
 
-# 106: bit 1 of the request count of host_port read as 1
-mutate host_port.sv host_port host_port_m106 \
+# 104: bit 1 of the request count of host_port read as 1
+mutate host_port.sv host_port host_port_m104 \
     '(($text =~ s/(logic \[1:0\] held;\n)/$1    logic [1:0] held_q;\n\n    assign held = {1'"'"'b1, held_q[0]};\n/g) == 1
       && ($text =~ s/(\n\s+)held <= /$1held_q <= /g) == 4) ? 1 : 0'
 
 # --------------------------------------------------------------------------
 # Bad inputs, each a change that the ports do show
 # --------------------------------------------------------------------------
-
-# the same change on the compare of entry 33, an odd entry
-mutate tx_scheduler.sv tx_scheduler tx_scheduler_bad \
-    '$text =~ s/\(6'"'"'\(i\) > candidate\);/(6'"'"'(i) > ((i == 33) ? {candidate[5:1], 1'"'"'b0} : candidate));/g'
 
 # port 0 ready whatever the arbiter picks
 mutate config_loader.sv config_loader config_loader_bad \

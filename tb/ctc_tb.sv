@@ -1491,6 +1491,7 @@ module ctc_tb;
         require(env.tx_frames_checked >= 30, $sformatf("only %0d transmit frames checked", env.tx_frames_checked));
         slots_behind_unused();
         slots_behind_closed();
+        slot_through_other_records();
     endtask
 
     // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
@@ -1669,6 +1670,82 @@ module ctc_tb;
             require(env.tx_frames_by_cycle.exists(number) && env.tx_frames_by_cycle[number] == 2, $sformatf("slot %0d behind %0d slots closed during the frame of slot 0: cycle %0d sent %0d frames, expected 2", behind[trial] + 1, behind[trial], number, env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0));
         end
         finish_checks();
+    endtask
+
+    // Slot 58 alone in the table, while records of every other type with
+    // index 58 arrive after its frame, one type in each cycle. Each record
+    // follows a rewrite of slot 58 with its own value. Only a slot record may
+    // change the scheduler's copy of the entry, so the frame must keep its
+    // time. The other records either carry the values in force or are
+    // refused, and the offset entry of station 58 is cleared at the end.
+    // Their bits 23:0 and 47:24 read as a start and window that send the
+    // frame early, late or never.
+    task automatic slot_through_other_records();
+        config_record_t records [$];
+        config_record_t others [$];
+        string          name [10];
+        string          label;
+        int             start;
+        int             number;
+        int             cycles;
+        int             sent;
+        int             failures;
+        failures = env.failures;
+        start    = 9000;
+
+        // Records pushed one by one, because Verilator 5.046 gives 0 for
+        // every function call after the first in an array pattern
+        add_record(others, REC_OFFSET, 58, station_entry(3000, 256, 1000, 4));
+        add_record(others, REC_TIMING, 58, timing_value(45000, 15700));
+        add_record(others, REC_TIMING, 58, timing_value(5000, 100));
+        add_record(others, REC_SERVO, 58, servo_value(0, 0, 0));
+        add_record(others, REC_INCREMENT, 58, 64'h0900_0000);
+        add_record(others, REC_HEADER0, 58, 64'h0302_0100_1E1D_C0DE);
+        add_record(others, REC_HEADER1, 58, 64'h0000_0F89_0B0A_0504 | (64'(FRAME_CYCLIC) << 48) | (64'd1 << 56));
+        add_record(others, REC_SEGMENT, 58, segment_value(9, 0, 70, 16300, 8000));
+        add_record(others, REC_TIMEOUT, 58, 64'h0);
+        add_record(others, 8'h20, 58, slot_entry(1000, 500));
+        name = '{"offset entry", "cycle timing", "refused cycle timing", "servo", "increment", "transmit header 0", "transmit header 1",
+                 "transmit segment", "hold timeout", "unknown type"};
+        env.tx_stall_percent = 0;
+        wait_cycle(env.cycle + 1);
+        wait_t(20000);
+        add_record(records, REC_TIMING, 0, timing_value(45000, 15700));
+        add_record(records, REC_SEGMENT, 0, segment_value(9, 0, 70, 16300, 8000));
+        for (int index = 0; index < SLOTS; index++) begin
+            add_record(records, REC_SLOT, index, (index == 58) ? slot_entry(start, 3000) : 64'h0);
+        end
+        send_config(0, records, "slot58");
+        wait_cycle(env.cycle + 1);
+
+        // Trial k checks the cycle after the record of trial k - 1
+        for (int trial = 0; trial <= 10; trial++) begin
+            number = env.cycle;
+            label  = (trial == 0) ? "slot 58 before other records" : $sformatf("slot 58 after the %s record with index 58", name[trial - 1]);
+            beat_after_start(start, label, cycles);
+            if (cycles < 0) begin
+                env.fail($sformatf("%s: no first beat in cycle %0d from t=%0d ns to 1000 cycles after its start of %0d ns", label, number, start - 300, start));
+            end else begin
+                require(cycles <= SLOT_BOUND, $sformatf("%s: first beat %0d cycles after t reached its start of %0d ns, bound %0d", label, cycles, start, SLOT_BOUND));
+            end
+            wait_t(start + 2000);
+            if (trial < 10) begin
+                records.delete();
+                add_record(records, REC_SLOT, 58, slot_entry(start, 3000));
+                records.push_back(others[trial]);
+                send_config(0, records, $sformatf("other58_%0d", trial));
+            end
+            wait_cycle(number + 1);
+            sent = env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0;
+            require(sent == 1, $sformatf("%s: cycle %0d sent %0d frames, expected 1", label, number, sent));
+        end
+
+        // Station 58 unused again
+        records.delete();
+        add_record(records, REC_OFFSET, 58, 64'h0);
+        send_config(0, records, "offset58_clear");
+        finish_checks();
+        env.note($sformatf("slot 58 through records of other types with index 58: %0d failures", env.failures - failures));
     endtask
 
     task automatic sync_from_master(longint delay);
