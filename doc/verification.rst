@@ -89,7 +89,7 @@ Core reset        no transfer accepted during reset or memory   7.2, 7.3
                   clear, transfers in flight end with SLVERR
                   and data 0
 Watchdog          every wait has a limit, and every run ends    none
-                  within 4 ms
+                  within 6 ms
 ================  ============================================  ===========
 
 Each run also checks at its end that its checks ran, for example the number

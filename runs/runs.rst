@@ -51,4 +51,6 @@ signoff-9   a61ce76      repair     +0.182    0.000     +0.033     0         0  
 signoff-9   9ea5998      sign-off   +0.166    0.000     +0.043     0         0    1,990,362   SIGNOFF PASS; xcheck fails on scan outputs
 signoff-9   e293239      sign-off   +0.007    0.000     +0.053     0         0    1,996,351   eco1 SIGNOFF OPEN: 465 cells added
 signoff-9   e293239      sign-off   +0.004    0.000     +0.054     0         0    1,998,289   eco2 SIGNOFF PASS: 114 cells added
+signoff-10  5ba263a      glob. rte  +0.056              +0.053     6,992          2,145,618   walk registers, 47%: die over goal
+signoff-10  4e68b0d      glob. rte  -0.139              +0.034     open           2,173,353   due map, 54.5%: overflow not cleared
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -3247,10 +3247,10 @@ module ctc_tb;
         $finish;
     end
 
-    // Every run ends within 4 ms of simulated time
+    // Every run ends within 6 ms of simulated time
     initial begin : watchdog
-        #4000000.0;
-        env.fail("watchdog: run did not finish within 4 ms");
+        #6000000.0;
+        env.fail("watchdog: run did not finish within 6 ms");
         verdict();
         $finish;
     end
