@@ -286,12 +286,11 @@ The bench settles the points below where the specification is silent.
 2.3 Survivors of the mutation check
 -----------------------------------
 
-The mutation check of sign-off draws ten changes that the runs of the
-previous bench did not catch. Three of them now fail a run that was added
-for them. None of the other seven changes a port behaviour that the
-specification defines. Four are settled by a proof on the smallest unit
-that holds them, and the other three remain listed misses, each with the
-reason below.
+The mutation check of sign-off draws nine changes that the runs of earlier
+benches did not catch. Three of them now fail a run that was added for
+them. None of the other six changes a port behaviour that the specification
+defines. Three are settled by a proof on the smallest unit that holds them,
+and the other three remain listed misses, each with the reason below.
 
 The table below gives each change and how it is answered.
 
@@ -316,6 +315,13 @@ Mutant  Change                                  Answer
                                                 a waiting B response and the ready outputs at
                                                 once (Pingyao-CTC Block Specification, section
                                                 7.2). Under the change they stay high.
+100     the write enable of slot entry 58's     Caught by ``transmit``, task
+        registers in ``tx_scheduler``           ``slot_through_other_records``. Slot 58 is
+        without ``cfg_valid && cfg_ready``,     sent in every cycle while records of every
+        so the entry takes any record with      other type with index 58 are applied. Under the
+        index 58                                change the walk's copy of the entry takes
+                                                their values, and the frame goes early or is
+                                                not sent.
 109     ``time_cycle`` clears the remainder     Proved equivalent. The remainder is read only
         in every cycle of TARGET_WRAP, not      in DIVIDE, ROUND_DOWN and ROUND_UP, and the last
         only in the last one                    cycle of TARGET_WRAP clears it in both designs.
@@ -428,20 +434,20 @@ that the proof is not vacuous. The whole target took 411 s.
 2.4 Results
 -----------
 
-The ``signoff run`` of the base in run signoff-9 (the signed-off layout of
-the mended RTL) gave the figures below.
+``make function`` on the RTL of this release, whose layout is open (run
+signoff-10), gave the figures below.
 
 =========================  ================================================
 Figure                     Value
 =========================  ================================================
-Runs passed                12 of 12
-Simulation time            6.3 s
+Runs passed                16 of 16 items
+Simulation time            12.9 s
 refresh_cycles             1,181
 one_port_refresh_cycles    2,179
-Lines covered              99.32% (1,752 of 1,764)
-Branches covered           99.20% (864 of 871)
-Mutants caught, all        28 of 30 (2 proved equivalent by sign-off)
-Mutants caught, control    16 of 20 (3 proved equivalent by sign-off)
+Lines covered              99.31% (1,725 of 1,737)
+Branches covered           99.18% (851 of 858)
+Mutants caught, all        28 of 30 (1 proved equivalent by sign-off)
+Mutants caught, control    16 of 20 (2 proved equivalent by sign-off)
 =========================  ================================================
 
 2.5 Guards on Class Handles

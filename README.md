@@ -71,8 +71,8 @@ e5806c1).
 | Slot behind 1 to 63 closed slots, cycles after its start | at most 6 | 5 | 3 + k for k slots |
 | Slot behind 0 to 62 slots closed during a frame, cycles after its last beat | at most 5 | 5 | up to 57 |
 | Bench runs | all pass, under 40 s | 16 of 16 items pass | 16 of 16 items pass |
-| Line and branch coverage | at least 90% | LINES, BRANCHES | 99.32%, 99.20% |
-| Mutants caught | 26 of 30, 14 of 20 | MUTALL, MUTCTL | 28 of 30, 16 of 20 |
+| Line and branch coverage | at least 90% | 99.31%, 99.18% | 99.32%, 99.20% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
 | Standard cells, buffers out | reported | 1,001,073 um2 | 750,871 um2 |
 | Die area | at most 3,655,000 um2 | 3,614,494 um2 (floorplan) | 3,633,757 um2 |
 | Starting utilization | final at most 70% | 54.4% | 47% |
