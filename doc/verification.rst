@@ -401,35 +401,35 @@ File and task                  Design                            Engine and resu
 =============================  ================================  ===========================  ========
 ``config_loader.sby`` proof    mutant 16, ports never offer a    abc pdr, pass                6
                                record in the same cycle
-``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     2
+``config_loader.sby`` bad      port 0 ready whatever the         abc pdr, outputs differ,     1
                                arbiter picks                     fail
-``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    6
+``host_bridge.sby`` proof      mutant 27, AXI4 write data rules  smtbmc yices, k-induction    5
                                                                  of depth 2, pass
-``host_bridge.sby`` bad        mutant 103                        smtbmc yices, BMC,           3
+``host_bridge.sby`` bad        mutant 103                        smtbmc yices, BMC,           2
                                                                  ``s_axi_awready`` and
                                                                  ``s_axi_arready`` differ at
                                                                  step 10, fail
-``host_bridge.sby`` free       mutant 27 without the rule on     smtbmc yices, BMC, outputs   100
+``host_bridge.sby`` free       mutant 27 without the rule on     smtbmc yices, BMC, outputs   66
                                ``s_axi_wlast``                   differ at step 13, fail
-``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    1
+``host_bridge.sby`` reach      mutant 27, two write bursts wait  smtbmc yices, cover, step    0
                                for data while the bridge aborts  9, pass
                                with the core up
-``time_cycle.sby`` proof       mutant 109                        smtbmc yices, k-induction    4
+``time_cycle.sby`` proof       mutant 109                        smtbmc yices, k-induction    3
                                                                  of depth 3, pass
-``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC, ``swap``  160
+``time_cycle.sby`` bad         remainder set to 1 before a       smtbmc yices, BMC, ``swap``  103
                                division                          and ``cycle_start`` differ
                                                                  at step 43, fail
 ``host_port.sby`` changed      mutant 104                        smtbmc yices, BMC,           <1
                                                                  ``req_ready`` differs at
                                                                  step 2, fail
-``refresh_engine.sby``         mutant 91                         abc bmc3, ready outputs      87
+``refresh_engine.sby``         mutant 91                         abc bmc3, ready outputs      54
 changed                                                          differ at step 11, fail
 =============================  ================================  ===========================  ========
 
 Only ``host_bridge.sby`` has the tasks free and reach. Task free drops the
 rule that the proof assumes and must fail, which shows that the rule is
 needed. Task reach covers the states in which the change acts, which shows
-that the proof is not vacuous. The whole target took 411 s.
+that the proof is not vacuous. The whole target took 232 s.
 
 2.4 Results
 -----------
