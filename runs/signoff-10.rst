@@ -102,3 +102,12 @@ own checks of the final netlists (the four-state check with the scan output
 gates among them) and both ECO revisions were not run. The next layout
 needs either a walk with fewer registers or more room in the channels
 within the same die.
+
+To size the first of these, a copy of the RTL without the start registers
+and the due compare (not a working walk) was synthesized at commit 44d15ec.
+Its standard cells came to 868,691 um2, so the starts and their compare
+take 132,382 um2 and the window ends with the open map 117,820 um2. A walk
+that takes due from the table's order of start (specification 5.3) with a
+short queue of starts read ahead would keep about 870,000 to 900,000 um2,
+a starting utilization near 51% in the present die. It has not been
+written.
