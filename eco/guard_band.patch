@@ -56,27 +56,27 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit [31:0] word;
 --- a/rtl/tx_scheduler.sv
 +++ b/rtl/tx_scheduler.sv
-@@ -109,7 +109,9 @@
-     // entry at once. The map is judged on the t of the clock before, which
-     // is registered to keep the fanout off the time unit, and which is the
-     // t that the slot compare below was formed on. In the cycle of the swap
--    // that t is the old cycle's, so the map is not used there.
-+    // that t is the old cycle's, so the map is not used there. With the
-+    // guard band an entry is open while t + 27 + L - 1 lies before its end,
-+    // so that a window shorter than L + 27 ns closes before it falls due.
+@@ -308,7 +308,9 @@
+     // first open entry ahead is the current slot, and it starts a frame when
+     // it is due on that same t, so the walk passes every closed entry at
+     // once and never decides on an older map. In the cycle of the swap that
+-    // t is the old cycle's, so nothing starts there.
++    // t is the old cycle's, so nothing starts there. With the guard band an
++    // entry is open while t + 27 + L - 1 lies before its end, so that a
++    // window shorter than L + 27 ns closes before it falls due.
      logic [25:0] judge;
      logic [63:0] open_map;
      logic [63:0] ahead;
-@@ -121,6 +123,8 @@
+@@ -316,6 +318,8 @@
+     logic [63:0] blocked;
      logic        late;
-     logic        flush;
-     logic [5:0]  stage_index;
+     logic        slot_live;
 +    logic [10:0] wire_beats;
 +    logic [25:0] guard_end;
  
-     assign flush = cycle_begin || !cycle_valid;
-     assign late  = cycle_time_ns[31:25] != 7'd0;
-@@ -129,10 +133,12 @@
+     assign late = cycle_time_ns[31:25] != 7'd0;
+ 
+@@ -323,10 +327,12 @@
          if (!rst_n) begin
              judge <= 26'd0;
          end else begin
@@ -89,8 +89,8 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
 +
      always_comb begin
          for (int i = 0; i < 64; i++) begin
-             open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
-@@ -315,6 +321,29 @@
+             open_map[i] = used[i] && ({1'b0, entry_end[i]} > judge);
+@@ -479,6 +485,29 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  

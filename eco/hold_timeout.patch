@@ -98,6 +98,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
                      end
                  end
              end
+diff -ruN base/rtl/ctc.sv eco1/rtl/ctc.sv
 --- base/rtl/ctc.sv
 +++ eco1/rtl/ctc.sv
 @@ -356,6 +356,7 @@
@@ -149,8 +150,8 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
 +        .host_rdata      (ot_host_rdata)
      );
  
-     logic        st_host_req;
-@@ -432,6 +434,8 @@
+     logic        st_sch_req;
+@@ -443,6 +445,8 @@
          .scan_en         (scan_en),
          .swap            (swap),
          .close           (rx_close),
@@ -159,7 +160,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
          .desc0_valid     (desc0_valid),
          .desc0_ready     (desc0_ready),
          .desc0_station   (desc0_station),
-@@ -458,6 +462,7 @@
+@@ -469,6 +473,7 @@
          .ot_gnt          (ot_eng_gnt),
          .ot_we           (ot_eng_we),
          .ot_index        (ot_eng_index),
@@ -167,6 +168,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
          .ot_wdata        (ot_eng_wdata),
          .ot_rdata        (ot_eng_rdata),
          .even_req        (even_req),
+diff -ruN base/rtl/offset_table.sv eco1/rtl/offset_table.sv
 --- base/rtl/offset_table.sv
 +++ eco1/rtl/offset_table.sv
 @@ -14,8 +14,9 @@
@@ -251,6 +253,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
      assign eng_rdata  = mem_rdata;
      assign host_rdata = mem_rdata;
  
+diff -ruN base/rtl/refresh_edge.sv eco1/rtl/refresh_edge.sv
 --- base/rtl/refresh_edge.sv
 +++ eco1/rtl/refresh_edge.sv
 @@ -24,7 +24,9 @@
@@ -264,6 +267,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
  );
  
      logic fresh;
+diff -ruN base/rtl/refresh_engine.sv eco1/rtl/refresh_engine.sv
 --- base/rtl/refresh_engine.sv
 +++ eco1/rtl/refresh_engine.sv
 @@ -13,6 +13,8 @@
@@ -365,6 +369,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
      assign select_base  = ~merge_mask;
      assign merge_result = (select_new & merge_new) | (select_base & merge_base);
  
+diff -ruN base/rtl/refresh_lookup.sv eco1/rtl/refresh_lookup.sv
 --- base/rtl/refresh_lookup.sv
 +++ eco1/rtl/refresh_lookup.sv
 @@ -8,6 +8,8 @@
@@ -476,6 +481,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
                  cf_station <= cf_station + 7'd1;
              end
          end
+diff -ruN base/rtl/sram_1p.sv eco1/rtl/sram_1p.sv
 --- base/rtl/sram_1p.sv
 +++ eco1/rtl/sram_1p.sv
 @@ -3,8 +3,9 @@
@@ -640,6 +646,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
              .A_BIST_CLK  (1'b0),
              .A_BIST_EN   (1'b0),
              .A_BIST_MEN  (1'b0),
+diff -ruN base/rtl/sram_request.sv eco1/rtl/sram_request.sv
 --- base/rtl/sram_request.sv
 +++ eco1/rtl/sram_request.sv
 @@ -0,0 +1,44 @@
@@ -687,6 +694,7 @@ diff -ruN base/model/ctc_model_pkg.sv eco1/model/ctc_model_pkg.sv
 +    assign next_din = write ? wdata : din;
 +
 +endmodule
+diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
 --- base/tb/ctc_tb.sv
 +++ eco1/tb/ctc_tb.sv
 @@ -1152,7 +1152,8 @@

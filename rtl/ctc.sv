@@ -383,6 +383,13 @@ module ctc #(
         .host_rdata (ot_host_rdata)
     );
 
+    logic        st_sch_req;
+    logic        st_sch_gnt;
+    logic [5:0]  st_sch_index;
+    // Bits 63:24 of a slot entry are not read by the scheduler
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] st_sch_rdata;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        st_host_req;
     logic        st_host_gnt;
     logic [5:0]  st_host_index;
@@ -396,6 +403,10 @@ module ctc #(
         .cfg_ready  (st_cfg_ready),
         .cfg_index  (st_cfg_index),
         .cfg_data   (st_cfg_data),
+        .sch_req    (st_sch_req),
+        .sch_gnt    (st_sch_gnt),
+        .sch_index  (st_sch_index),
+        .sch_rdata  (st_sch_rdata),
         .host_req   (st_host_req),
         .host_gnt   (st_host_gnt),
         .host_index (st_host_index),
@@ -559,6 +570,10 @@ module ctc #(
         .cfg_index     (st_cfg_index),
         .cfg_start     (st_cfg_data[23:0]),
         .cfg_window    (st_cfg_data[47:24]),
+        .st_req        (st_sch_req),
+        .st_gnt        (st_sch_gnt),
+        .st_index      (st_sch_index),
+        .st_start      (st_sch_rdata[23:0]),
         .tx_header     (tx_header),
         .tx_station    (tx_station),
         .tx_rx_bits    (tx_rx_bits),

@@ -12,16 +12,17 @@ module slot_table (
     input  logic [5:0]  cfg_index,
     input  logic [63:0] cfg_data,
 
+    input  logic        sch_req,
+    output logic        sch_gnt,
+    input  logic [5:0]  sch_index,
+    output logic [63:0] sch_rdata,
+
     input  logic        host_req,
     output logic        host_gnt,
     input  logic [5:0]  host_index,
     output logic [63:0] host_rdata
 );
 
-    // The table has no lookup reader
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        lookup_gnt;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        mem_req;
     logic        mem_we;
     logic [5:0]  mem_addr;
@@ -35,10 +36,10 @@ module slot_table (
         .cfg_ready    (cfg_ready),
         .cfg_index    (cfg_index),
         .cfg_data     (cfg_data),
-        .lookup_req   (1'b0),
-        .lookup_gnt   (lookup_gnt),
+        .lookup_req   (sch_req),
+        .lookup_gnt   (sch_gnt),
         .lookup_we    (1'b0),
-        .lookup_index (6'd0),
+        .lookup_index (sch_index),
         .lookup_wdata ('0),
         .lookup_wmask ('0),
         .host_req     (host_req),
@@ -65,6 +66,7 @@ module slot_table (
         .rdata     (mem_rdata)
     );
 
+    assign sch_rdata  = mem_rdata;
     assign host_rdata = mem_rdata;
 
 endmodule

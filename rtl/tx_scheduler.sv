@@ -18,6 +18,11 @@ module tx_scheduler (
     input  logic [23:0]  cfg_start,
     input  logic [23:0]  cfg_window,
 
+    output logic         st_req,
+    input  logic         st_gnt,
+    output logic [5:0]   st_index,
+    input  logic [23:0]  st_start,
+
     input  logic [127:0] tx_header,
     input  logic [5:0]   tx_station,
     input  logic [11:0]  tx_rx_bits,
@@ -35,6 +40,9 @@ module tx_scheduler (
     output logic         m_tvalid,
     input  logic         m_tready
 );
+
+    // Starts closer than this to t are judged by their low 11 bits
+    localparam logic [23:0] NEAR_NS = 24'd1024;
 
     logic frame_busy;
     logic frame_end;
@@ -57,25 +65,40 @@ module tx_scheduler (
         return {found[0], position[0]};
     endfunction
 
+    // Bits above the lowest set bit, as a prefix tree
+    function automatic logic [63:0] above_lowest(input logic [63:0] bits);
+        logic [63:0] below;
+        below = bits << 1;
+        for (int span = 1; span < 64; span = span * 2) begin
+            below = below | (below << span);
+        end
+        return below;
+    endfunction
+
     // ----------------------------------------------------------------------
     // Slot entries
     // ----------------------------------------------------------------------
 
-    // Every granted write of the slot table is kept here as the entry's
-    // start and window end, so that all entries are judged against t in
-    // each cycle. Reset matches the memory clear.
+    // Each granted write of the slot table is kept here as the entry's
+    // window end and the low bits of its start. Reset matches the memory
+    // clear.
+    logic        cfg_write;
     logic [63:0] used;
+    logic [63:0] early;
     logic [24:0] write_end;
-    logic [23:0] entry_start [64];
-    logic [24:0] entry_end   [64];
+    logic [24:0] entry_end [64];
+    logic [10:0] entry_low [64];
 
+    assign cfg_write = cfg_valid && cfg_ready;
     assign write_end = {1'b0, cfg_start} + {1'b0, cfg_window};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            used <= '0;
-        end else if (cfg_valid && cfg_ready) begin
-            used[cfg_index] <= cfg_window != 24'd0;
+            used  <= '0;
+            early <= '0;
+        end else if (cfg_write) begin
+            used[cfg_index]  <= cfg_window != 24'd0;
+            early[cfg_index] <= cfg_start < NEAR_NS;
         end
     end
 
@@ -84,46 +107,217 @@ module tx_scheduler (
 
         clock_gate u_gate (
             .clk     (clk),
-            .enable  (cfg_valid && cfg_ready && (cfg_index == 6'(index))),
+            .enable  (cfg_write && (cfg_index == 6'(index))),
             .scan_en (scan_en),
             .gclk    (entry_clk)
         );
 
         always_ff @(posedge entry_clk or negedge rst_n) begin
             if (!rst_n) begin
-                entry_start[index] <= 24'd0;
-                entry_end[index]   <= 25'd0;
+                entry_end[index] <= 25'd0;
+                entry_low[index] <= 11'd0;
             end else begin
-                entry_start[index] <= cfg_start;
-                entry_end[index]   <= write_end;
+                entry_end[index] <= write_end;
+                entry_low[index] <= cfg_start[10:0];
             end
         end
     end
 
     // ----------------------------------------------------------------------
-    // Slot walk
+    // Due entries
     // ----------------------------------------------------------------------
 
-    // An entry whose window has closed stays closed until the cycle start,
-    // because t only grows within a cycle, so the walk passes every closed
-    // entry at once. The map is judged on the t of the clock before, which
-    // is registered to keep the fanout off the time unit, and which is the
-    // t that the slot compare below was formed on. In the cycle of the swap
-    // that t is the old cycle's, so the map is not used there.
+    // An entry is armed once its start lies less than NEAR_NS ahead of t.
+    // From then until t reaches it, t - start lies within 1,024 ns either
+    // way, so the sign of the 11-bit difference tells when it falls due.
+    // Due is then held to the cycle start, because t only grows within a
+    // cycle. The register holds due on the t of the clock before, which
+    // is the t of the slot compare.
+    logic        flush;
+    logic        time_high;
+    logic [23:0] time_low;
+    logic [63:0] armed;
+    logic [63:0] due;
+    logic [63:0] reaching;
+    logic [63:0] arm_set;
+    logic        write_due;
+    logic        write_near;
+
+    assign flush     = cycle_begin || !cycle_valid;
+    assign time_high = cycle_time_ns[31:24] != 8'd0;
+    assign time_low  = cycle_time_ns[23:0];
+
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            reaching[i] = 11'(cycle_time_ns[10:0] - entry_low[i]) < 11'd1024;
+        end
+    end
+
+    // A written entry is judged on its new start at once
+    logic [63:0] due_next;
+
+    assign write_due  = time_high || (cfg_start <= time_low);
+    assign write_near = write_due || ((cfg_start - time_low) < NEAR_NS);
+
+    always_comb begin
+        if (flush) begin
+            due_next = (early & reaching) | {64{time_high}};
+        end else begin
+            due_next = due | (armed & reaching) | {64{time_high}};
+        end
+        if (cfg_write) begin
+            due_next[cfg_index] = write_due;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            armed <= '0;
+            due   <= '0;
+        end else begin
+            due <= due_next;
+            if (flush) begin
+                armed <= early;
+            end else begin
+                armed <= armed | arm_set;
+            end
+            if (cfg_write) begin
+                armed[cfg_index] <= write_near;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Start reader
+    // ----------------------------------------------------------------------
+
+    // The starts of unarmed entries are read in index order, up to four
+    // ahead, and held until they come near. Entries are in order of start,
+    // so the reader keeps ahead of t by far more than the 64 reads it can
+    // need. A write drops what is read or held of its entry, and a cycle
+    // start drops everything.
+    logic [63:0] waiting;
+    logic [6:0]  waiting_lowest;
+    logic [6:0]  read_next;
+    logic [2:0]  read_valid;
+    logic [5:0]  read_index [3];
+    logic [3:0]  held_valid;
+    logic [5:0]  held_index [4];
+    logic [23:0] held_start [4];
+    logic [3:0]  held_near;
+    logic [3:0]  held_free;
+    logic [2:0]  outstanding;
+    logic        arrival;
+    logic        arrival_near;
+
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            waiting[i] = used[i] && !armed[i] && !due[i] && (7'(i) >= read_next);
+        end
+        outstanding = 3'(read_valid[0]) + 3'(read_valid[1]) + 3'(read_valid[2]);
+        for (int slot = 0; slot < 4; slot++) begin
+            outstanding     = outstanding + 3'(held_valid[slot]);
+            held_near[slot] = time_high || (held_start[slot] <= time_low) || ((held_start[slot] - time_low) < NEAR_NS);
+        end
+    end
+
+    assign waiting_lowest = lowest(waiting);
+    assign st_req         = ready && !flush && (outstanding < 3'd4) && waiting_lowest[6];
+    assign st_index       = waiting_lowest[5:0];
+    assign arrival        = read_valid[2] && !(cfg_write && (cfg_index == read_index[2]));
+    assign arrival_near   = time_high || (st_start <= time_low) || ((st_start - time_low) < NEAR_NS);
+
+    always_comb begin
+        arm_set   = '0;
+        held_free = ~held_valid;
+        for (int slot = 0; slot < 4; slot++) begin
+            if (held_valid[slot] && held_near[slot]) begin
+                arm_set[held_index[slot]] = 1'b1;
+            end
+        end
+        if (arrival && arrival_near) begin
+            arm_set[read_index[2]] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_next  <= 7'd0;
+            read_valid <= 3'd0;
+            held_valid <= 4'd0;
+            for (int slot = 0; slot < 4; slot++) begin
+                held_index[slot] <= 6'd0;
+                held_start[slot] <= 24'd0;
+            end
+            for (int stage = 0; stage < 3; stage++) begin
+                read_index[stage] <= 6'd0;
+            end
+        end else if (flush) begin
+            read_next  <= 7'd0;
+            read_valid <= 3'd0;
+            held_valid <= 4'd0;
+        end else begin
+            read_valid    <= {read_valid[1:0], st_req && st_gnt};
+            read_index[0] <= waiting_lowest[5:0];
+            read_index[1] <= read_index[0];
+            read_index[2] <= read_index[1];
+            if (cfg_write && (7'(cfg_index) < read_next)) begin
+                read_next <= 7'(cfg_index);
+            end else if (st_req && st_gnt) begin
+                read_next <= 7'(waiting_lowest[5:0]) + 7'd1;
+            end
+
+            // Starts still far are held in the first free place
+            for (int slot = 0; slot < 4; slot++) begin
+                if (held_valid[slot] && held_near[slot]) begin
+                    held_valid[slot] <= 1'b0;
+                end
+            end
+            if (arrival && !arrival_near) begin
+                for (int slot = 0; slot < 4; slot++) begin
+                    if (held_free[slot] && (held_free & ((4'd1 << slot) - 4'd1)) == 4'd0) begin
+                        held_valid[slot] <= 1'b1;
+                        held_index[slot] <= read_index[2];
+                        held_start[slot] <= st_start;
+                    end
+                end
+            end
+
+            // Reads and starts of a written entry are stale
+            if (cfg_write) begin
+                for (int stage = 0; stage < 2; stage++) begin
+                    if (read_index[stage] == cfg_index) begin
+                        read_valid[stage + 1] <= 1'b0;
+                    end
+                end
+                for (int slot = 0; slot < 4; slot++) begin
+                    if (held_valid[slot] && (held_index[slot] == cfg_index)) begin
+                        held_valid[slot] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Slot compare
+    // ----------------------------------------------------------------------
+
+    // Every entry is judged against its window end on the t of the clock
+    // before, which is registered to keep the fanout off the time unit. The
+    // first open entry ahead is the current slot, and it starts a frame when
+    // it is due on that same t, so the walk passes every closed entry at
+    // once and never decides on an older map. In the cycle of the swap that
+    // t is the old cycle's, so nothing starts there.
     logic [25:0] judge;
     logic [63:0] open_map;
     logic [63:0] ahead;
-    logic [63:0] above_stage;
     logic [63:0] candidates;
-    logic [6:0]  candidate_lowest;
-    logic [5:0]  current;
-    logic        current_valid;
+    logic [63:0] blocked;
     logic        late;
-    logic        flush;
-    logic [5:0]  stage_index;
+    logic        slot_live;
 
-    assign flush = cycle_begin || !cycle_valid;
-    assign late  = cycle_time_ns[31:25] != 7'd0;
+    assign late = cycle_time_ns[31:25] != 7'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -135,68 +329,38 @@ module tx_scheduler (
 
     always_comb begin
         for (int i = 0; i < 64; i++) begin
-            open_map[i]    = used[i] && ({1'b0, entry_end[i]} > judge);
-            above_stage[i] = 6'(i) > stage_index;
+            open_map[i] = used[i] && ({1'b0, entry_end[i]} > judge);
         end
     end
 
-    assign candidates       = cycle_begin ? used : (open_map & ahead);
-    assign candidate_lowest = lowest(candidates);
-
-    // The walk moves past a slot that starts its frame one clock late, which
-    // the frame covers
+    // Entries above an open entry that is not due wait for it. That mask
+    // is formed a clock ahead from the map before, whose open entries are a
+    // superset of the current ones, and from due on the current t. With
+    // entries in order of start no due entry lies above one that is not,
+    // so the mask is exact there. It takes the prefix off the start path.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ahead         <= '1;
-            current       <= 6'd0;
-            current_valid <= 1'b0;
+            blocked <= '1;
+        end else if (flush) begin
+            blocked <= '1;
         end else begin
-            if (flush) begin
-                ahead <= '1;
-            end else if (start_frame) begin
-                ahead <= above_stage;
-            end
-            current       <= candidate_lowest[5:0];
-            current_valid <= candidate_lowest[6] && ready && cycle_valid;
+            blocked <= above_lowest(open_map & ahead & ~due_next);
         end
     end
 
-    // ----------------------------------------------------------------------
-    // Slot compare
-    // ----------------------------------------------------------------------
+    assign candidates = open_map & ahead;
+    assign slot_live  = |(candidates & due & ~blocked) && !frame_busy && !flush && ready;
 
-    // Every entry is tested for due beside its start, so that only one bit
-    // of each leaves it. Due is registered for the current entry and
-    // decided on in the next cycle, against the map on the same t.
-    logic [63:0] due_map;
-    logic        time_high;
-    logic        stage_valid;
-    logic        due;
-    logic        window_open;
-    logic        slot_due;
-
-    assign time_high = cycle_time_ns[31:24] != 8'd0;
-
-    always_comb begin
-        for (int i = 0; i < 64; i++) begin
-            due_map[i] = time_high || (cycle_time_ns[23:0] >= entry_start[i]);
-        end
-    end
-
+    // The walk moves past the entry that starts a frame
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
-            stage_index <= 6'd0;
-            due         <= 1'b0;
-        end else begin
-            stage_valid <= current_valid && !flush && !start_frame;
-            stage_index <= current;
-            due         <= due_map[current];
+            ahead <= '1;
+        end else if (flush) begin
+            ahead <= '1;
+        end else if (start_frame) begin
+            ahead <= above_lowest(candidates);
         end
     end
-
-    assign window_open = open_map[stage_index];
-    assign slot_due    = stage_valid && due && !frame_busy && !flush && ready;
 
     // ----------------------------------------------------------------------
     // Frame start and the transmit copy
@@ -216,7 +380,7 @@ module tx_scheduler (
     logic [13:0] frame_rx_offset;
     logic [13:0] frame_rwr_offset;
 
-    assign start_frame = slot_due && window_open && (gather_state == GATHER_READ) && primed && beat_ready;
+    assign start_frame = slot_live && (gather_state == GATHER_READ) && primed && beat_ready;
 
     // The gather reads the first words while it waits for the slot, so that
     // the five header beats cover the read latency and frame_active is high
