@@ -415,6 +415,9 @@ package ctc_bench_pkg;
         bit          prev_end_set;
         longint      prev_end_t;
         longint      prev_end_edge;
+        bit          slot_alternatives;
+        int          alt_from;
+        int          alt_to;
 
         // Host
         host_txn     write_queue [$];
@@ -476,6 +479,7 @@ package ctc_bench_pkg;
                 rx_taken[port]  = 0;
             end
             tx_stall_percent = 0;
+            slot_alternatives = 1'b0;
             bready_percent   = 0;
             rready_percent   = 0;
             w_gap_percent    = 0;
@@ -1151,6 +1155,8 @@ package ctc_bench_pkg;
             prev_end_set = 1'b0;
             prev_end_t   = -1;
             skipped_slot = -1;
+            alt_from     = -1;
+            alt_to       = -1;
             for (int index = 0; index < SLOTS; index++) begin
                 slot_due[index]   = -1;
                 slot_due_t[index] = 0;
@@ -1233,6 +1239,8 @@ package ctc_bench_pkg;
             end
             recent = skipped_slot >= 0 && core_edges - slot_due[skipped_slot] <= longint'(SLOT_BOUND);
             start  = (slot < 0) ? 0 : longint'(slot_start(model.slots[slot]));
+            alt_from = -1;
+            alt_to   = -1;
             if (recent && (slot < 0 || t < start)) begin
                 fail($sformatf("transmit frame at t=%0d ns for slot %0d, whose window of %0d ns had closed at t=%0d ns when it fell due", t, skipped_slot, slot_window(model.slots[skipped_slot]), slot_due_t[skipped_slot]));
                 slot_ptr = (slot < 0) ? SLOTS : slot;
@@ -1252,6 +1260,40 @@ package ctc_bench_pkg;
                 slot_ptr = slot + 1;
             end
             skipped_slot = -1;
+            if (slot >= 0 && slot_ptr == slot + 1) begin
+                alternatives_after(slot);
+            end
+        endfunction
+
+        // With slot_alternatives set, a frame given to a slot whose window
+        // closes within 40 ns of the t on which the tracker judges it may as
+        // well belong to a later due slot, up to the first one whose window
+        // stays open 40 ns past that t, because the block, deciding on the t
+        // of a later clock, can find the earlier ones closed. Frames look
+        // alike, so the tracker keeps its choice and lets one of those later
+        // slots go unsent (slot_watch). Off, the tracker is as before.
+        function bit open_past_margin(int slot);
+            return slot_decision(slot) + 40 < longint'(slot_start(model.slots[slot])) + longint'(slot_window(model.slots[slot]));
+        endfunction
+
+        function void alternatives_after(int slot);
+            alt_from = -1;
+            alt_to   = -1;
+            if (!slot_alternatives || open_past_margin(slot)) begin
+                return;
+            end
+            for (int index = next_slot(slot + 1); index >= 0; index = next_slot(index + 1)) begin
+                if (slot_due[index] < 0) begin
+                    break;
+                end
+                if (alt_from < 0) begin
+                    alt_from = index;
+                end
+                alt_to = index;
+                if (open_past_margin(index)) begin
+                    break;
+                end
+            end
         endfunction
 
         // With the stream idle, a due slot inside its window must start soon
@@ -1269,7 +1311,12 @@ package ctc_bench_pkg;
                 end else begin
                     deadline = prev_end_edge + 16;
                 end
-                if (slot_closed(slot)) begin
+                if (alt_from >= 0 && slot >= alt_from && slot <= alt_to && !slot_closed(slot) && core_edges > deadline) begin
+                    // The frame before was this slot's (alternatives_after)
+                    alt_from = -1;
+                    alt_to   = -1;
+                    slot_ptr = slot + 1;
+                end else if (slot_closed(slot)) begin
                     if (slot_quiet[slot]) begin
                         skipped_slot = slot;
                     end

@@ -1492,6 +1492,7 @@ module ctc_tb;
         slots_behind_unused();
         slots_behind_closed();
         slot_through_other_records();
+        slots_closing_in_turn();
     endtask
 
     // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
@@ -1746,6 +1747,434 @@ module ctc_tb;
         send_config(0, records, "offset58_clear");
         finish_checks();
         env.note($sformatf("slot 58 through records of other types with index 58: %0d failures", env.failures - failures));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Slots whose windows close in turn (specification 5.3)
+    // ----------------------------------------------------------------------
+
+    // Groups of slot entries that slots_closing_in_turn places in a cycle
+    localparam int CLOSE_IDLE    = 0;  // case 1: K slots at S, slot j open while t <= S + s*j, then one of 3,000 ns
+    localparam int CLOSE_HELD    = 1;  // case 2: K slots due while the MAC holds slot 0's frame, closing around its last beat
+    localparam int DISTINCT_IDLE = 2;  // probe 3a: K slots at S + j, each closing 1 or 2 clocks after its start
+    localparam int BEFORE_END    = 3;  // probe 3b: as case 2, the K slots due in the 60 ns before the last beat
+
+    typedef struct packed {
+        int kind;
+        int closing;  // K
+        int spacing;  // ns between the windows' ends (s)
+        int phase;    // idle: t first reaches S this many ns past it
+        int hold;     // held: cycles the MAC is meant to hold slot 0's frame
+        int offset;   // held: first close at E - 60 + offset, in 121 ns around E; idle 3a: window pattern
+        int lead;     // before end: the last of the K starts lies lead + 1 ns before E
+        int start;    // idle: S; held: start of slot 0
+        int end_t;    // held: planned t (E) of the cycle in which the last beat of slot 0's frame is taken
+        int first;    // first entry of the group
+    } closing_group_t;
+
+    // Added to every window written, so that a window admits a frame on the
+    // same t as in the base revision. 0 in the base; revision eco2 would
+    // need the frame's wire time and the lead less 1 ns (section 10.2).
+    function automatic int closing_guard(int beats);
+        return 0;
+    endfunction
+
+    function automatic int mod9(int value);
+        return ((value % 9) + 9) % 9;
+    endfunction
+
+    // place is the phase of an idle group, and for a held group the first
+    // slot's window end less E, -60 to 60 ns
+    function automatic void closing_add(ref closing_group_t plan [$], input int kind, input int closing, input int spacing, input int place);
+        closing_group_t group;
+        group         = '0;
+        group.kind    = kind;
+        group.closing = closing;
+        group.spacing = spacing;
+        if (kind == CLOSE_HELD || kind == BEFORE_END) begin
+            group.offset = place + 60;
+        end else begin
+            group.phase = place;
+        end
+        plan.push_back(group);
+    endfunction
+
+    // Starts and windows of a group's entries, in index order
+    function automatic void closing_entries(closing_group_t group, ref int starts [$], ref int windows [$]);
+        int start;
+        int close;
+        starts.delete();
+        windows.delete();
+        case (group.kind)
+            CLOSE_IDLE: begin
+                for (int j = 0; j < group.closing; j++) begin
+                    starts.push_back(group.start);
+                    windows.push_back(group.spacing * j + 1);
+                end
+                starts.push_back(group.start);
+                windows.push_back(3000);
+            end
+            DISTINCT_IDLE: begin
+                for (int j = 0; j < group.closing; j++) begin
+                    starts.push_back(group.start + j);
+                    windows.push_back(9 + (7 * j + group.offset) % 10);
+                end
+                starts.push_back(group.start + group.closing);
+                windows.push_back(3000);
+            end
+            default: begin
+                starts.push_back(group.start);
+                windows.push_back(5000);
+                for (int k = 1; k <= group.closing; k++) begin
+                    if (group.kind == CLOSE_HELD) begin
+                        start = group.start + 20 + k;
+                    end else begin
+                        start = group.end_t - 1 - group.lead - group.closing + k;
+                    end
+                    close = group.end_t - 60 + (group.offset + group.spacing * (k - 1)) % 121;
+                    if (close <= start) begin
+                        close = start + 1;
+                    end
+                    starts.push_back(start);
+                    windows.push_back(close - start);
+                end
+                starts.push_back(starts[group.closing] + 1);
+                windows.push_back(20000);
+            end
+        endcase
+    endfunction
+
+    // Frames the group may send, for a decision on the t of any of the
+    // given number of cycles from from_t on: one (idle) or two (held),
+    // and one more if one of the K closing slots is due and open then. The
+    // frame that follows outlasts every closing window, and the slot with
+    // the long window follows it.
+    function automatic void closing_expect(closing_group_t group, int starts [$], int windows [$], longint from_t, int decisions, output int low, output int high);
+        bit     held;
+        bit     open;
+        bit     any_open;
+        bit     all_open;
+        int     first;
+        longint t;
+        held     = (group.kind == CLOSE_HELD || group.kind == BEFORE_END);
+        first    = held ? 1 : 0;
+        any_open = 1'b0;
+        all_open = 1'b1;
+        for (int count = 0; count < decisions; count++) begin
+            t    = from_t + 9 * count;
+            open = 1'b0;
+            for (int index = first; index < first + group.closing; index++) begin
+                if (longint'(starts[index]) <= t && t < longint'(starts[index] + windows[index])) begin
+                    open = 1'b1;
+                end
+            end
+            any_open = any_open | open;
+            all_open = all_open & open;
+        end
+        low  = (held ? 2 : 1) + int'(all_open);
+        high = (held ? 2 : 1) + int'(any_open);
+    endfunction
+
+    // Cycles from the one in which t first reaches start to the first
+    // transmit beat (as beat_after_start), and the t of that cycle
+    task automatic closing_first_beat(longint start, string label, output int cycles, output longint reach_t);
+        longint t;
+        int     reached;
+        reached = -1;
+        cycles  = -1;
+        reach_t = -1;
+        wait_t(start - 300);
+        for (int count = 0; count < 1000; count++) begin
+            @(posedge clk_core);
+            t = longint'(ptp_time_sec) * NS_PER_SEC + longint'(ptp_time_ns) - env.last_boundary;
+            if (reached < 0 && t >= start) begin
+                reached = count;
+                reach_t = t;
+            end
+            if (tx_tvalid) begin
+                require(reached >= 0, $sformatf("%s: transmit beat at t=%0d ns, before the start of %0d ns", label, t, start));
+                cycles = (reached >= 0) ? count - reached : -1;
+                break;
+            end
+        end
+    endtask
+
+    // The MAC holds the frame that starts after start - 300 ns (tready low)
+    // until t reaches release_at, then takes one beat each cycle. Gives the
+    // cycles for which it held the first beat, the t of the cycle in which
+    // the last beat is taken, and the cycles from that one to the next
+    // first beat (as beat_after_frame).
+    task automatic closing_held_frame(longint start, longint release_at, output int hold, output longint end_t, output int cycles);
+        longint t;
+        int     first;
+        int     last;
+        first  = -1;
+        last   = -1;
+        hold   = -1;
+        end_t  = -1;
+        cycles = -1;
+        wait_t(start - 300);
+        env.tx_stall_percent = 100;
+        for (int count = 0; count < 1000; count++) begin
+            @(posedge clk_core);
+            t = longint'(ptp_time_sec) * NS_PER_SEC + longint'(ptp_time_ns) - env.last_boundary;
+            if (last >= 0 && tx_tvalid) begin
+                cycles = count - last;
+                break;
+            end
+            if (first < 0 && tx_tvalid) begin
+                first = count;
+            end
+            if (last < 0 && tx_tvalid && core_pins.tx_tready && tx_tlast) begin
+                last  = count;
+                end_t = t;
+            end
+            if (hold < 0 && first >= 0 && t >= release_at) begin
+                env.tx_stall_percent = 0;
+                hold = count - first;
+            end
+        end
+        env.tx_stall_percent = 0;
+    endtask
+
+    // One cycle of groups. The entries are written at t = 12,600 ns of the
+    // cycle before, behind a timing record that stops the walk, and placed
+    // against the phase of t, which local time at 9 ns a cycle and a period
+    // of 31,500 ns keep fixed. Idle groups lie 3,500 ns apart with a frame
+    // of 70 beats, which outlasts every closing window; held groups lie
+    // 5,300 ns apart with a frame of 40 beats. All frames end by 12,400 ns.
+    localparam int CLOSE_PERIOD = 31500;
+
+    task automatic closing_cycle(closing_group_t plan [$], inout int serial);
+        config_record_t records [$];
+        int             starts [$];
+        int             windows [$];
+        int             entry_start [$];
+        int             entry_window [$];
+        int             frames_at [$];
+        int             cycles [$];
+        longint         measured [$];
+        int             held_for [$];
+        int             sent;
+        bit             held;
+        int             beats;
+        int             phase;
+        int             number;
+        int             low;
+        int             high;
+        int             hold;
+        int             count;
+        longint         reach_t;
+        longint         end_t;
+        string          label;
+        string          figure;
+        held  = (plan[0].kind == CLOSE_HELD || plan[0].kind == BEFORE_END);
+        beats = held ? 40 : 70;
+        wait_t(12600);
+        phase = int'(env.cycle_ns() % 9);
+        foreach (plan[g]) begin
+            plan[g].first = entry_start.size();
+            if (held) begin
+                plan[g].start  = 2000 + 5300 * g + env.random_range(0, 8);
+                plan[g].hold   = env.random_range(200, 400);
+                plan[g].lead   = (plan[g].kind == BEFORE_END) ? env.random_range(0, 60 - plan[g].closing) : 0;
+                plan[g].end_t  = plan[g].start + 60 + 9 * (plan[g].hold + beats);
+                plan[g].end_t  = plan[g].end_t + mod9(phase - plan[g].end_t);
+            end else begin
+                plan[g].offset = env.random_range(0, 9);
+                plan[g].start  = 2000 + 3500 * g;
+                plan[g].start  = plan[g].start + mod9(phase - plan[g].phase - plan[g].start);
+            end
+            serial++;
+            closing_entries(plan[g], starts, windows);
+            foreach (starts[index]) begin
+                entry_start.push_back(starts[index]);
+                entry_window.push_back(windows[index]);
+            end
+        end
+        records.delete();
+        add_record(records, REC_TIMING, 0, timing_value(CLOSE_PERIOD, 15700));
+        add_record(records, REC_SEGMENT, 0, segment_value(9, 0, 2 * (beats - 5), 16300, 8000));
+        for (int index = 0; index < SLOTS; index++) begin
+            add_record(records, REC_SLOT, index, (index < entry_start.size()) ? slot_entry(entry_start[index], entry_window[index] + closing_guard(beats)) : 64'h0);
+        end
+        send_config(0, records, $sformatf("closing%0d", serial));
+        number = env.cycle + 1;
+        wait_cycle(number);
+
+        // The groups in turn, each with the stream idle at its start
+        foreach (plan[g]) begin
+            wait_t(plan[g].start - 300);
+            frames_at.push_back(env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0);
+            if (held) begin
+                closing_held_frame(plan[g].start, plan[g].end_t - 9 * beats, hold, end_t, count);
+                held_for.push_back(hold);
+                measured.push_back(end_t);
+            end else begin
+                closing_first_beat(plan[g].start, $sformatf("closing group at %0d ns", plan[g].start), count, reach_t);
+                held_for.push_back(0);
+                measured.push_back(reach_t);
+            end
+            cycles.push_back(count);
+        end
+        wait_t(12400);
+        frames_at.push_back(env.tx_frames_by_cycle.exists(number) ? env.tx_frames_by_cycle[number] : 0);
+
+        foreach (plan[g]) begin
+            closing_entries(plan[g], starts, windows);
+            sent = frames_at[g + 1] - frames_at[g];
+            case (plan[g].kind)
+                CLOSE_IDLE: begin
+                    label  = $sformatf("slot %0d behind %0d slots at %0d ns closing %0d ns apart (t first at start + %0d ns)", plan[g].first + plan[g].closing, plan[g].closing, plan[g].start, plan[g].spacing, plan[g].phase);
+                    figure = $sformatf("closing_idle_%0d_s%0d_p%0d", plan[g].closing, plan[g].spacing, plan[g].phase);
+                end
+                DISTINCT_IDLE: begin
+                    label  = $sformatf("slot %0d behind %0d slots at %0d ns + j, each closing 1 or 2 clocks after its start (t first at start + %0d ns)", plan[g].first + plan[g].closing, plan[g].closing, plan[g].start, plan[g].phase);
+                    figure = $sformatf("closing_distinct_%0d_p%0d", plan[g].closing, plan[g].phase);
+                end
+                CLOSE_HELD: begin
+                    label  = $sformatf("slots %0d to %0d due while slot %0d's frame is held %0d cycles, closing %0d ns apart from E %s %0d ns (E=%0d ns), slot %0d open", plan[g].first + 1, plan[g].first + plan[g].closing, plan[g].first, held_for[g], plan[g].spacing, (plan[g].offset < 60) ? "-" : "+", (plan[g].offset < 60) ? 60 - plan[g].offset : plan[g].offset - 60, measured[g], plan[g].first + plan[g].closing + 1);
+                    figure = $sformatf("closing_after_frame_%0d_s%0d", plan[g].closing, plan[g].spacing);
+                end
+                default: begin
+                    label  = $sformatf("slots %0d to %0d due %0d to %0d ns before the last beat of slot %0d's frame (E=%0d ns), closing %0d ns apart from E %s %0d ns, slot %0d open", plan[g].first + 1, plan[g].first + plan[g].closing, plan[g].lead + plan[g].closing, plan[g].lead + 1, plan[g].first, measured[g], plan[g].spacing, (plan[g].offset < 60) ? "-" : "+", (plan[g].offset < 60) ? 60 - plan[g].offset : plan[g].offset - 60, plan[g].first + plan[g].closing + 1);
+                    figure = $sformatf("closing_before_end_%0d_s%0d", plan[g].closing, plan[g].spacing);
+                end
+            endcase
+            $display("FIGURE %s %0d", figure, cycles[g]);
+            if (held) begin
+                require(measured[g] == plan[g].end_t, $sformatf("%s: last beat of slot %0d taken at t=%0d ns, the bench planned %0d ns", label, plan[g].first, measured[g], plan[g].end_t));
+                require(cycles[g] >= 0 && cycles[g] <= 5, $sformatf("%s: first beat %0d cycles after the last beat of the frame before, bound 5", label, cycles[g]));
+                closing_expect(plan[g], starts, windows, measured[g], 5, low, high);
+            end else begin
+                require(measured[g] == plan[g].start + plan[g].phase, $sformatf("%s: t first reached %0d ns at %0d ns, the bench planned %0d ns", label, plan[g].start, measured[g], plan[g].start + plan[g].phase));
+                require(cycles[g] >= 0 && cycles[g] <= SLOT_BOUND, $sformatf("%s: first beat %0d cycles after t first reached the start, bound %0d", label, cycles[g], SLOT_BOUND));
+                closing_expect(plan[g], starts, windows, measured[g], SLOT_BOUND, low, high);
+            end
+            require(sent >= low && sent <= high, $sformatf("%s: %0d frames in cycle %0d, expected %0d%s", label, sent, number, low, (high > low) ? $sformatf(" or %0d", high) : ""));
+            env.note($sformatf("%s: first beat after %0d cycles, %0d frames (expected %0d to %0d)", label, cycles[g], sent, low, high));
+        end
+    endtask
+
+    // Specification 5.3: slots whose windows have closed are skipped at
+    // once, however many lie ahead and however their windows close, so the
+    // first beat of the slot that is sent is valid within 6 cycles of the
+    // cycle in which t first reaches the start with the walk idle, and
+    // within 5 cycles of the cycle in which the last beat of an earlier
+    // frame is taken. A frame starts if t, at the decision, is below start +
+    // window. Local time moves by exactly 9 ns a cycle, so t first reaches a
+    // start a set 0 to 8 ns past it. Each cycle holds up to three groups.
+    //   Case 1: slots 0 to K - 1 of a group start at S and slot j has a
+    //   window of s*j + 1 ns, so one closes every s ns as t passes S; slot K
+    //   starts at S with 3,000 ns. K = 8, 16, 32, 62 and s = 1, 2, 4, 8,
+    //   with every phase of t against S.
+    //   Case 2: slot 0 at 2,000 ns (5,000 ns), whose 40-beat frame the MAC
+    //   holds 200 to 400 cycles and then takes a beat each cycle; slots 1 to
+    //   K start at 2,020 + k ns and close s ns apart (wrapping) within 60 ns
+    //   either side of the frame's last beat, the first near it; slot K + 1
+    //   falls due during the hold with 20,000 ns. K = 8, 32, 62, s = 2, 4, 8.
+    //   Probe 3a: K slots at S + j, 1 ns apart, each closing one or two
+    //   clocks after its start, then one with 3,000 ns.
+    //   Probe 3b: as case 2 with slots 1 to K due 1 ns apart in the 60 ns
+    //   before the last beat.
+    // Frames carry no slot number, so the count in each group allows every
+    // decision within the bound: one more frame when a closing slot is due
+    // and open at some of those t, and exactly one more when at all of them.
+    // The bench's slot tracker, which cannot tell either, runs with
+    // slot_alternatives set.
+    task automatic slots_closing_in_turn();
+        closing_group_t plan [$];
+        config_record_t records [$];
+        int             serial;
+        int             failures;
+        failures              = env.failures;
+        serial                = 0;
+        env.tx_stall_percent  = 0;
+        env.slot_alternatives = 1'b1;
+        wait_cycle(env.cycle + 1);
+        wait_t(10000);
+        add_record(records, REC_INCREMENT, 0, 64'h0900_0000);
+        send_config(0, records, "closing_increment");
+        core_cycles(20);
+
+        // Case 1, with t first reaching S 0 to 8 ns past it
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 62, 1, 5);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 62, 2, 4);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 62, 8, 8);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 62, 4, 3);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 32, 2, 7);
+        closing_add(plan, CLOSE_IDLE, 16, 8, 2);
+        closing_add(plan, CLOSE_IDLE, 8, 2, 6);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 32, 8, 1);
+        closing_add(plan, CLOSE_IDLE, 16, 2, 5);
+        closing_add(plan, CLOSE_IDLE, 8, 8, 0);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 32, 1, 4);
+        closing_add(plan, CLOSE_IDLE, 16, 4, 8);
+        closing_add(plan, CLOSE_IDLE, 8, 1, 3);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_IDLE, 32, 4, 7);
+        closing_add(plan, CLOSE_IDLE, 16, 1, 2);
+        closing_add(plan, CLOSE_IDLE, 8, 4, 6);
+        closing_cycle(plan, serial);
+
+        // Case 2, holds of 200 to 400 cycles, the first window ending
+        // around the last beat, where the walk decides
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 62, 2, -20);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 62, 8, -12);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 62, 4, -28);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 32, 2, -8);
+        closing_add(plan, CLOSE_HELD, 8, 8, -40);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 32, 8, -24);
+        closing_add(plan, CLOSE_HELD, 8, 2, -4);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, CLOSE_HELD, 32, 4, -16);
+        closing_add(plan, CLOSE_HELD, 8, 4, -58);
+        closing_cycle(plan, serial);
+
+        // Probes 3a and 3b
+        plan.delete();
+        closing_add(plan, DISTINCT_IDLE, 62, 1, 1);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, DISTINCT_IDLE, 32, 1, 5);
+        closing_add(plan, DISTINCT_IDLE, 16, 1, 0);
+        closing_add(plan, DISTINCT_IDLE, 8, 1, 4);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, BEFORE_END, 60, 2, -24);
+        closing_cycle(plan, serial);
+        plan.delete();
+        closing_add(plan, BEFORE_END, 32, 4, -20);
+        closing_add(plan, BEFORE_END, 8, 8, -30);
+        closing_cycle(plan, serial);
+
+        env.slot_alternatives = 1'b0;
+        finish_checks();
+        env.note($sformatf("slots closing in turn: %0d failures", env.failures - failures));
     endtask
 
     task automatic sync_from_master(longint delay);
