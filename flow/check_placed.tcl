@@ -104,7 +104,7 @@ foreach {slot row column orient master pattern} $macro_plan {
 set rows_ordered 1
 set columns_ok 1
 set previous ""
-foreach row {receive_b receive_a tables transmit} {
+foreach row {receive_b receive_a tables slots transmit} {
     set bottoms {}
     dict for {slot place} $slot_place {
         lassign $place slot_row column box
@@ -124,7 +124,7 @@ foreach row {receive_b receive_a tables transmit} {
     }
     set previous [lindex $bottoms 0]
 }
-judge "macro rows" $rows_ordered "receive B, receive A, tables and transmit rows from south to north"
+judge "macro rows" $rows_ordered "receive B, receive A, offset table, slot table and transmit rows from south to north"
 set spine {}
 dict for {slot place} $slot_place {
     lassign $place row column box
@@ -208,7 +208,7 @@ proc band_box {lower upper} {
     return [list $core_lx $ly $core_ux $uy]
 }
 
-foreach {band lower upper} {merge receive_b receive_a north tables transmit} {
+foreach {band lower upper} {merge receive_b receive_a north slots transmit} {
     set box [band_box $lower $upper]
     if {$box eq ""} {
         judge "density $band" 0 "band not found"

@@ -60,6 +60,8 @@ set stack_height 0.0
 dict for {row height} $macro_height {
     set stack_height [expr {$stack_height + $height}]
 }
+# The slot table stands on the offset table, a halo each between them
+set stack_height [expr {$stack_height + 2.0 * $macro_halo}]
 set band_total 0.0
 dict for {band height} $band_plan {
     set band_total [expr {$band_total + $height}]
@@ -123,6 +125,7 @@ set row_bottom [dict create]
 dict set row_bottom receive_b [expr {$core_ly + $south_band}]
 dict set row_bottom receive_a [expr {[dict get $row_bottom receive_b] + [dict get $macro_height receive_b] + $merge_band}]
 dict set row_bottom tables    [expr {[dict get $row_bottom receive_a] + [dict get $macro_height receive_a] + $engine_band}]
+dict set row_bottom slots     [expr {[dict get $row_bottom tables] + [dict get $macro_height tables] + 2.0 * $macro_halo}]
 dict set row_bottom transmit  [expr {$core_uy - [dict get $macro_height transmit]}]
 dict for {row y} $row_bottom {
     dict set row_bottom $row [snap_down $y $row_height $core_ly]
@@ -209,7 +212,7 @@ create_blockage -region [list [expr {$west_x + $macro_width}] $stack_ly $east_x 
 set merge_ly [expr {$stack_ly + [dict get $macro_height receive_b]}]
 set merge_uy [dict get $row_bottom receive_a]
 create_blockage -region [list $core_lx $merge_ly $core_ux $merge_uy] -max_density $eco_density_pct
-set north_ly [expr {[dict get $row_bottom tables] + [dict get $macro_height tables]}]
+set north_ly [expr {[dict get $row_bottom slots] + [dict get $macro_height slots]}]
 set north_uy [dict get $row_bottom transmit]
 create_blockage -region [list $core_lx $north_ly $core_ux $north_uy] -max_density $eco_density_pct
 

@@ -79,7 +79,7 @@ set pass_buffer   {sg13g2_buf_1 A X}
 
 # The slot walk's entry registers raised the cell area by a third, so the
 # core is sized at 54.5% to keep the die within its area goal
-set start_utilization 0.545
+set start_utilization 0.537
 set die_aspect        1.5
 set core_margin       17.5
 set site_name         CoreSite
@@ -99,7 +99,7 @@ set macro_plan {
     receive_a_even  receive_a  west  R0  RM_IHPSG13_1P_512x64_c2_bm_bist  u_link_memory.u_a_even.*
     receive_a_odd   receive_a  east  R0  RM_IHPSG13_1P_512x64_c2_bm_bist  u_link_memory.u_a_odd.*
     offset_table    tables     west  R0  RM_IHPSG13_1P_64x64_c2_bm_bist   u_offset_table.*
-    slot_table      tables     east  R0  RM_IHPSG13_1P_64x64_c2_bm_bist   u_slot_table.*
+    slot_table      slots      west  MX  RM_IHPSG13_1P_64x64_c2_bm_bist   u_slot_table.*
     transmit_0      transmit   west  R0  RM_IHPSG13_1P_256x64_c2_bm_bist  u_tx_memory.u_copy0.*
     transmit_1      transmit   east  R0  RM_IHPSG13_1P_256x64_c2_bm_bist  u_tx_memory.u_copy1.*
 }
