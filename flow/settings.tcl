@@ -165,6 +165,7 @@ set scan_band        200.0
 
 set place_density   0.60
 set eco_density_pct 60
+set north_density_pct 80
 set max_utilization 0.70
 set spine_max_fill  0.10
 set signal_layers   Metal2-Metal5

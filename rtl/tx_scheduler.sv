@@ -140,6 +140,7 @@ module tx_scheduler (
     logic [63:0] due;
     logic [63:0] reaching;
     logic [63:0] arm_set;
+    logic [63:0] arm_due;
     logic        write_due;
     logic        write_near;
 
@@ -163,7 +164,7 @@ module tx_scheduler (
         if (flush) begin
             due_next = (early & reaching) | {64{time_high}};
         end else begin
-            due_next = due | (armed & reaching) | {64{time_high}};
+            due_next = due | (armed & reaching) | arm_due | {64{time_high}};
         end
         if (cfg_write) begin
             due_next[cfg_index] = write_due;
@@ -227,8 +228,11 @@ module tx_scheduler (
     assign arrival        = read_valid[2] && !(cfg_write && (cfg_index == read_index[2]));
     assign arrival_near   = time_high || (st_start <= time_low) || ((st_start - time_low) < NEAR_NS);
 
+    // A start that t has passed by the time it is read is due at once, as
+    // its low bits may no longer tell
     always_comb begin
         arm_set   = '0;
+        arm_due   = '0;
         held_free = ~held_valid;
         for (int slot = 0; slot < 4; slot++) begin
             if (held_valid[slot] && held_near[slot]) begin
@@ -237,6 +241,7 @@ module tx_scheduler (
         end
         if (arrival && arrival_near) begin
             arm_set[read_index[2]] = 1'b1;
+            arm_due[read_index[2]] = time_high || (st_start <= time_low);
         end
     end
 
