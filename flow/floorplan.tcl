@@ -207,16 +207,12 @@ set stack_ly [dict get $row_bottom receive_b]
 # for the clock trunk and the vertical routes past the macros
 create_blockage -region [list [expr {$west_x + $macro_width}] $stack_ly $east_x $core_uy] -soft
 
-# Room for the hold timeout and guard band changes in the merge channel
-# and the north band. The north band also takes the slot walk's entry
-# registers, so its blockage is looser there, and the placed-design check
-# still holds both bands to eco_density_pct.
+# Room for the hold timeout changes in the merge channel. The north band
+# takes the slot walk's entry registers and has no such blockage, and the
+# placed-design check holds both bands to eco_density_pct.
 set merge_ly [expr {$stack_ly + [dict get $macro_height receive_b]}]
 set merge_uy [dict get $row_bottom receive_a]
 create_blockage -region [list $core_lx $merge_ly $core_ux $merge_uy] -max_density $eco_density_pct
-set north_ly [expr {[dict get $row_bottom slots] + [dict get $macro_height slots]}]
-set north_uy [dict get $row_bottom transmit]
-create_blockage -region [list $core_lx $north_ly $core_ux $north_uy] -max_density $north_density_pct
 
 # --------------------------------------------------------------------------
 # Pins

@@ -163,9 +163,10 @@ set scan_band        200.0
 # Placement
 # --------------------------------------------------------------------------
 
-set place_density   0.60
+# At 60% the engine band overflowed and the walk's logic spread over the
+# merge channel, so that its nets crossed the receive rows
+set place_density   0.68
 set eco_density_pct 60
-set north_density_pct 80
 set max_utilization 0.70
 set spine_max_fill  0.10
 set signal_layers   Metal2-Metal5
