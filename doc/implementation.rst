@@ -20,39 +20,39 @@ The figures up to placement come from run place-1, ``make flow-ci`` at a
 refresh width of 64 on eight threads. The clock tree and routing figures come
 from runs route-1 to route-3, ``make gds`` on a later RTL with 7,358
 clk_core registers, as each section names. They are those of the RTL of
-release 1.1; the outline of section 2 is that of the current RTL, whose
-layout (run signoff-10) stops at global routing.
+release 1.1. The outline, macro rows and densities of sections 2, 3 and 6
+are those of the current RTL (run signoff-11, fourth layout).
 
 2 Outline
 =========
 
 The core is sized from the synthesized netlist at a starting utilization of
-54.5%, counting standard cells without the synthesis buffers and the macros.
+53.7%, counting standard cells without the synthesis buffers and the macros.
 The die is the core plus a margin that holds the power ring, rounded up to
 the site grid (37 sites across, 5 rows up). With core height h, margins m_x
 and m_y and a die aspect of 1.5, the core area A fixes h through
 (1.5 h + 3 m_y - 2 m_x) h = A. The table below gives the resulting sizes
-for the RTL of run signoff-10. The slot walk's entry registers raised the
-standard-cell area from 750,871 um2 (run signoff-8) to 1,001,073 um2, and at
-the former 47% the die would be 4,124,000 um2, over the die-area goal of
-3,655,000 um2 that the limits took up at RTL freeze.
+for the current RTL. The slot walk's entry registers raised the
+standard-cell area from 750,871 um2 (run signoff-8) to 997,441 um2, so the
+starting utilization that keeps the die within the die-area goal of
+3,655,000 um2 rose from 47% to 53.7%. The die is that of RTL freeze.
 
 ==========================================  ======================
 Item                                        Value
 ==========================================  ======================
-Standard cells, buffers removed             1,001,073 um2
+Standard cells, buffers removed             997,441 um2
 Macros (4 x 512x64, 2 x 256x64, 2 x 64x64)  887,749 um2
-Core                                        2,291.04 x 1,515.78 um
-Core area                                   3.473 mm2
-Starting utilization, cells and macros      54.4%
+Core                                        2,305.44 x 1,523.34 um
+Core area                                   3.512 mm2
+Starting utilization, cells and macros      53.7%
 Margin, x and y                             17.76 and 18.90 um
-Die                                         2,326.56 x 1,553.58 um
-Die area                                    3.614 mm2
-Die aspect                                  1.4975
+Die                                         2,340.96 x 1,561.14 um
+Die area                                    3.655 mm2
+Die aspect                                  1.4996
 ==========================================  ======================
 
 The netlist is larger than the first estimate (0.63 mm2 of cells), so the west
-strip grows from the planned 560 um to 659 um while the macro columns keep
+strip grows from the planned 560 um to 674 um while the macro columns keep
 their size.
 
 3 Macro Rows
@@ -61,28 +61,37 @@ their size.
 The macros are found by master name and instance path and placed in fixed
 slots. Each row is flush with the east edge (the east column ends 0.32 um short
 of it, on the site grid), and the west column starts 80 um further west. The
-bands between the rows were planned for a core of 1,483 um and are scaled by
-(1,527.12 - 565.82) / 720 = 1.335 to the real height, then snapped to the row
-grid. The rows are listed below from south to north.
+slot table stands on the offset table in the west column, a halo each
+between them, mirrored so that its pins face the north band, where the
+scheduler reads it. The east column has no macro between the engine and
+north bands, so that the slot walk's logic can spread across both without
+crossing a row. The bands between the rows were planned for a core of
+1,483 um and are scaled by (1,523.34 - 640.18) / 720 = 1.227 to the real
+height, then snapped to the row grid. The rows are listed below from south
+to north.
 
 ==================  ===========  ============  ===========  =============
 Region              Orientation  Planned (um)  Placed (um)  Bottom y (um)
 ==================  ===========  ============  ===========  =============
-South band                       80            105.84       18.90
-Receive copy B      MX           191.34        191.34       124.74
-Merge channel                    120           160.20       316.08
-Receive copy A      R0           191.34        191.34       476.28
-Engine band                      220           292.50       667.62
-Offset, slot table  R0           64.36         64.36        960.12
-North band                       300           400.58       1,024.48
-Transmit copies     R0           118.78        118.78       1,425.06
+South band                       80            94.50        18.90
+Receive copy B      MX           191.34        191.34       113.40
+Merge channel                    120           148.86       304.74
+Receive copy A      R0           191.34        191.34       453.60
+Engine band                      220           269.82       644.94
+Offset table        R0           64.36         64.36        914.76
+Slot table          MX           64.36         64.36        990.36
+North band                       300           366.56       1,054.72
+Transmit copies     R0           118.78        118.78       1,421.28
 ==================  ===========  ============  ===========  =============
 
-Even banks, the offset table and transmit copy 0 are in the west column at
-x = 676.80 um. Odd banks, the slot table and transmit copy 1 are in the east
-column at x = 1,541.28 um. Every pin edge faces a band. The flow stops if a
-slot matches no macro or several, or if a macro lies outside the core, off the
-5 nm grid, over another macro or in the wrong orientation.
+Even banks, both tables and transmit copy 0 are in the west column at
+x = 673.92 um. Odd banks and transmit copy 1 are in the east column at
+x = 1,538.40 um. Every pin edge faces a band. The architecture planned the
+slot table beside the offset table, pins south, and this placement departs
+from it because the walk's logic straddled that row (run signoff-11). The
+flow stops if a slot matches no macro or several, or if a macro lies
+outside the core, off the 5 nm grid, over another macro or in the wrong
+orientation.
 
 4 Registers at the Macro Pins
 =============================
@@ -124,19 +133,23 @@ Metal4 under the rest of the north edge.
 Rows are cut under every macro and its 5 um halo. A soft placement blockage
 covers the spine above the south band, because the placer otherwise fills it
 and the spine must carry the clock trunk and the vertical routes past the
-macros. Global placement targets a density of 60% everywhere and carries a
-partial blockage at 60% over the merge channel and the north band, where the
-hold timeout and guard band changes must fit without moving other cells. The
-legalizer takes a partial blockage as a full one, so these two are removed
-before detailed placement. The placed densities are given below.
+macros. Global placement targets a density of 68% everywhere and carries a
+partial blockage at 60% over the merge channel, where the hold timeout
+change must fit without moving other cells. At a target of 60%, and with a
+like blockage over the north band, which the placer took as a cap of about
+36%, the engine band filled and the walk's logic spread into the merge
+channel and the south band, so that its nets crossed the receive rows
+(run signoff-11). The legalizer takes a partial blockage as a full one, so
+the blockage is removed before detailed placement. The placed densities of
+run signoff-11, fourth layout, are given below.
 
 =============  ========  =====
 Region         Measured  Limit
 =============  ========  =====
-Core           51.4%     70%
-Merge channel  39.2%     60%
-North band     25.4%     60%
-Spine          1.2%      10%
+Core           61.3%     70%
+Merge channel  42.4%     60%
+North band     48.3%     60%
+Spine          1.5%      10%
 =============  ========  =====
 
 7 Power Grid
