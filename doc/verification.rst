@@ -178,6 +178,8 @@ Run               Covers                                          Section       
                   closed slots at one start (at most 6 cycles)
                   and behind 0 to 62 slots closed during a
                   frame (at most 5 cycles after its last beat),
+                  slots whose windows close in turn at one
+                  start or around a frame's last beat (2.8),
                   host writes of the whole
                   transmit copy with a frame that the MAC holds
                   across one or two swaps, and the same before a
@@ -254,6 +256,8 @@ Section  Failure mode                                  Run
          copy-forward has finished
 5.1      Host reads of the transmit copy return old    ``transmit``
          data just after a swap
+5.3      A slot behind slots whose windows close in    ``transmit``
+         turn starts late or is not sent
 =======  ============================================  ================
 
 2.2 Interpretations
@@ -581,6 +585,61 @@ run kills it with host reads of used entries from the frames of a cycle to
 the start of the next, in two-beat bursts that never read the same entry
 twice in a row. It survived runs eco1-2 and eco2-1, whose table reads all
 ended before receive close.
+
+2.8 Slots Closing in Turn
+-------------------------
+
+The task ``slots_closing_in_turn`` of the ``transmit`` run checks the
+latency of Pingyao-CTC Block Specification, section 5.3, behind slots whose
+windows close one after another while the walk passes them. Local time moves
+by exactly 9 ns a cycle and the period is 31,500 ns, so t first reaches each
+start at a known 0 to 8 ns past it. Up to three groups share a cycle, and
+their entries are written in the cycle before. Each group must send its
+first beat within the bound and exactly the frames that a decision on the t
+of some cycle within the bound would give. Frames carry no slot number.
+While the task runs, the slot check of 1.2 therefore also accepts a frame as
+a later due slot's when the slot it chose closes within the 40 ns of 1.3.
+
+The groups are listed below, with t measured as in section 5.3.
+
+=========  =================================================  ==================
+Group      Entries                                            Bound
+=========  =================================================  ==================
+Case 1     K slots at S, slot j open while t <= S + s x j,    6 cycles after t
+           then one of 3,000 ns. K = 8, 16, 32, 62 and s =    first reaches S
+           1, 2, 4, 8 over 16 groups, every phase of t
+Case 2     slot 0's frame of 40 beats, held by the MAC for    5 cycles after its
+           200 to 400 cycles, slots 1 to K due during the     last beat
+           hold and closing s ns apart within 60 ns of its
+           last beat, then one open slot. K = 8, 32, 62 and
+           s = 2, 4, 8 over 9 groups
+Probe 3a   K slots at S + j, each closing one or two clocks   6 cycles after t
+           after its start, 4 groups                          first reaches S
+Probe 3b   as case 2 with slots 1 to K due in the 60 ns       5 cycles after its
+           before the last beat, 3 groups                     last beat
+=========  =================================================  ==================
+
+In revision eco2 every window of the task is longer by the frame's wire time
+and 26 ns (specification, section 10.2), so that each window admits a frame
+on the same values of t as in the base.
+
+The bench transmit run on commit 01a40df gave the first beats below, eco2
+with ``+guard``. Every group sent the frames expected.
+
+=========================  ==========  ====  ====  ====
+Figure                     Bound       base  eco1  eco2
+=========================  ==========  ====  ====  ====
+``closing_idle_*``         6 cycles    3     3     3
+``closing_distinct_*``     6 cycles    3     3     3
+``closing_after_frame_*``  5 cycles    5     5     5
+``closing_before_end_*``   5 cycles    5     5     5
+Run ``transmit``                       pass  pass  pass
+=========================  ==========  ====  ====  ====
+
+On commit 11babd3 the task fails 24 of the 32 groups. The first beat came
+7 to 59 cycles after the start in case 1 and 7 to 12 cycles after the last
+beat in case 2 and probe 3b, and 17 groups sent a frame fewer than expected.
+Only probe 3a and four groups of 8 slots passed.
 
 3 Netlist Checks
 ================

@@ -130,7 +130,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int          tx_frames_by_cycle [int];
          int          starts_checked;
          int          steps_seen;
-@@ -448,6 +449,7 @@
+@@ -451,6 +452,7 @@
              registers_checked = 0;
              tx_frames_checked = 0;
              tx_crossing_frames = 0;
@@ -138,7 +138,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              starts_checked   = 0;
              steps_seen       = 0;
              rollovers        = 0;
-@@ -1219,13 +1221,15 @@
+@@ -1225,13 +1227,15 @@
          endfunction
  
          function bit slot_closed(int slot);
@@ -155,15 +155,16 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit     recent;
              slot = next_slot(slot_ptr);
              while (slot >= 0 && slot_closed(slot)) begin
-@@ -1249,6 +1253,16 @@
+@@ -1257,12 +1261,20 @@
                  end else if (core_edges - prev_end_edge > 16) begin
                      fail($sformatf("slot %0d frame started %0d cycles after the frame before it", slot, core_edges - prev_end_edge));
                  end
++                alternatives_after(slot);
 +
 +                // The lead of 27 ns covers three clocks only up to a 9 ns increment
 +                finish     = t + longint'(model.tx_wire_ns());
 +                window_end = start + longint'(slot_window(model.slots[slot]));
-+                if (finish > window_end && increment <= LEAD_INCR) begin
++                if (finish > window_end && increment <= LEAD_INCR && !alternative_holds(finish)) begin
 +                    fail($sformatf("transmit frame at t=%0d ns for slot %0d leaves the wire at %0d ns, past its window end at %0d ns", t, slot, finish, window_end));
 +                end
 +                if (finish == window_end) begin
@@ -172,7 +173,33 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
                  slot_ptr = slot + 1;
              end
              skipped_slot = -1;
-@@ -1275,7 +1289,7 @@
+-            if (slot >= 0 && slot_ptr == slot + 1) begin
+-                alternatives_after(slot);
+-            end
+         endfunction
+ 
+         // With slot_alternatives set, a frame given to a slot whose window
+@@ -1273,7 +1285,18 @@
+         // alike, so the tracker keeps its choice and lets one of those later
+         // slots go unsent (slot_watch). Off, the tracker is as before.
+         function bit open_past_margin(int slot);
+-            return slot_decision(slot) + 40 < longint'(slot_start(model.slots[slot])) + longint'(slot_window(model.slots[slot]));
++            return model.slot_admits(slot, slot_decision(slot) + 40);
++        endfunction
++
++        // The frame may be one of those later slots', so its wire time is
++        // held against their windows as well
++        function bit alternative_holds(longint finish);
++            for (int index = alt_from; index >= 0 && index <= alt_to; index = next_slot(index + 1)) begin
++                if (finish <= longint'(slot_start(model.slots[index])) + longint'(slot_window(model.slots[index]))) begin
++                    return 1'b1;
++                end
++            end
++            return 1'b0;
+         endfunction
+ 
+         function void alternatives_after(int slot);
+@@ -1322,7 +1345,7 @@
                      end
                      slot_ptr = slot + 1;
                  end else if (core_edges > deadline) begin
@@ -219,10 +246,10 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              wait_cycle(number);
  
              // Read-modify-write just after the swap keeps both bits
-@@ -1494,6 +1495,16 @@
-         slots_behind_unused();
+@@ -1495,6 +1496,16 @@
          slots_behind_closed();
          slot_through_other_records();
+         slots_closing_in_turn();
 +
 +        // The guard band runs go on from here, because the bench has at most
 +        // twelve runs
@@ -236,7 +263,22 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      endtask
  
      // Slot 63 behind 63 unused entries with starts of 0 to 400 ns, then
-@@ -2842,7 +2853,7 @@
+@@ -1775,10 +1786,11 @@
+     } closing_group_t;
+ 
+     // Added to every window written, so that a window admits a frame on the
+-    // same t as in the base revision. 0 in the base; revision eco2 would
+-    // need the frame's wire time and the lead less 1 ns (section 10.2).
++    // same t as in the base revision. The guard band wants the lead and the
++    // frame's wire time to fit after t (section 10.2), and both less 1 ns
++    // are added.
+     function automatic int closing_guard(int beats);
+-        return 0;
++        return 8 * (((4 * beats < 60) ? 60 : 4 * beats) + 12) + LEAD_NS - 1;
+     endfunction
+ 
+     function automatic int mod9(int value);
+@@ -3271,7 +3283,7 @@
          env.rx_queue[0].push_back(config_frame);
          frame = new("cutrecord", env.random64());
          frame.header(FRAME_CONFIG, 2);
@@ -245,7 +287,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          frame.record(REC_OFFSET, 22, station_entry(40000, 64, 40064, 4));
          frame.cut(4 + 3 + 2);
          env.rx_queue[0].push_back(frame);
-@@ -2872,7 +2883,7 @@
+@@ -3301,7 +3313,7 @@
                  add_record(records, REC_OFFSET, 40 + 12 * port + index, station_entry(env.random_range(0, 65535), 0, env.random_range(0, 65535), 0));
              end
              add_record(records, REC_OFFSET, 24 + port, layout.entry[24 + port]);
@@ -254,7 +296,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              frames.delete();
              env.config_frames(records, $sformatf("both%0d", port), frames);
              env.queue_frames(port, frames);
-@@ -3107,6 +3118,7 @@
+@@ -3536,6 +3548,7 @@
          int             offset [5];
          int             window [5];
          int             sent;
@@ -262,7 +304,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          int             long_cycle;
          offset = '{0, 1, 1, 8, 8};
          window = '{1, 8, 9, 1, 2};
-@@ -3120,19 +3132,22 @@
+@@ -3549,19 +3562,22 @@
          // Local time now moves by exactly 9 ns a cycle and the period is a
          // multiple of 9, so t takes the same residue modulo 9 in every cycle.
          // A start placed at residue offset is first reached at t = start + (9 - offset) % 9.
@@ -287,7 +329,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
          end
  
          // A step to 8 us before a second puts local time plus the offset into
-@@ -3462,6 +3477,243 @@
+@@ -3891,6 +3907,243 @@
      endtask
  
      // ----------------------------------------------------------------------
@@ -531,7 +573,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      // Run selection, watchdog and verdict
      // ----------------------------------------------------------------------
  
-@@ -3495,6 +3747,8 @@
+@@ -3924,6 +4177,8 @@
              "copy_forward": test_copy_forward();
              "close": test_close();
              "transmit": test_transmit();
