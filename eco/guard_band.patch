@@ -56,7 +56,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
              bit [31:0] word;
 --- a/rtl/tx_scheduler.sv
 +++ b/rtl/tx_scheduler.sv
-@@ -308,7 +308,9 @@
+@@ -313,7 +313,9 @@
      // first open entry ahead is the current slot, and it starts a frame when
      // it is due on that same t, so the walk passes every closed entry at
      // once and never decides on an older map. In the cycle of the swap that
@@ -67,7 +67,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      logic [25:0] judge;
      logic [63:0] open_map;
      logic [63:0] ahead;
-@@ -316,6 +318,8 @@
+@@ -321,6 +323,8 @@
      logic [63:0] blocked;
      logic        late;
      logic        slot_live;
@@ -76,7 +76,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
  
      assign late = cycle_time_ns[31:25] != 7'd0;
  
-@@ -323,10 +327,12 @@
+@@ -328,10 +332,12 @@
          if (!rst_n) begin
              judge <= 26'd0;
          end else begin
@@ -90,7 +90,7 @@ Apply with patch -p1 in the repository root, after hold_timeout.patch.
      always_comb begin
          for (int i = 0; i < 64; i++) begin
              open_map[i] = used[i] && ({1'b0, entry_end[i]} > judge);
-@@ -479,6 +485,29 @@
+@@ -484,6 +490,29 @@
      assign rx_mask        = (frame_rx_bits[4:0] == 5'd0) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << frame_rx_bits[4:0]);
      assign rwr_mask       = frame_rwr_words[0] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
  

@@ -715,7 +715,7 @@ diff -ruN base/tb/ctc_tb.sv eco1/tb/ctc_tb.sv
      endtask
  
      // ----------------------------------------------------------------------
-@@ -3196,6 +3198,270 @@
+@@ -3625,6 +3627,270 @@
      endtask
  
      // ----------------------------------------------------------------------
