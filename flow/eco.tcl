@@ -233,14 +233,16 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "FLOW ECO $upsized drivers upsized near a slew or capacitance limit"
 
-# Sizes and pin swaps only, since new buffers would be placed on wire-load
-# estimates. On the patched database of revision eco1, repair_timing -setup
-# stops with signal 11 at its first move on the host request crossing,
-# whatever moves it is given, so a revision can leave setup repair out
+# Sizes only, since new buffers would be placed on wire-load estimates. A
+# pin swap stops repair_timing with signal 11 in the global router's
+# dirty-net callback after the register moves above (run signoff-12). On
+# the patched database of revision eco1, repair_timing -setup stops the
+# same way at its first move on the host request crossing, whatever moves
+# it is given, so a revision can leave setup repair out
 # (ECO_SETUP_REPAIR=0) and its misses stand open.
 if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal
+        -skip_buffer_removal -skip_pin_swap
 } else {
     puts "FLOW ECO setup repair left out"
 }
