@@ -233,16 +233,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 puts "FLOW ECO $upsized drivers upsized near a slew or capacitance limit"
 
-# Sizes only, since new buffers would be placed on wire-load estimates. A
-# pin swap stops repair_timing with signal 11 in the global router's
-# dirty-net callback after the register moves above (run signoff-12). On
-# the patched database of revision eco1, repair_timing -setup stops the
-# same way at its first move on the host request crossing, whatever moves
-# it is given, so a revision can leave setup repair out
-# (ECO_SETUP_REPAIR=0) and its misses stand open.
+# Sizes and pin swaps only, since new buffers would be placed on wire-load
+# estimates. The global router follows every cell change, and outside an
+# incremental session its callback stopped repair_timing with signal 11
+# at the first move (run signoff-12), so the repair runs inside one. On the
+# patched database of revision eco1, repair_timing -setup once stopped the
+# same way, so a revision can leave setup repair out (ECO_SETUP_REPAIR=0)
+# and its misses stand open.
+global_route -start_incremental
 if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -skip_pin_swap
+        -skip_buffer_removal
 } else {
     puts "FLOW ECO setup repair left out"
 }
@@ -251,6 +252,7 @@ unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+global_route -end_incremental
 
 # Only new and resized cells move while legalizing. A register that the
 # floorplan fixed at a macro pin (FIRM) may move too once it is resized,
