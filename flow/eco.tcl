@@ -78,6 +78,26 @@ set register_skew_margin 0.28e-9
 set leaf_skew_margin     0.15e-9
 set leaf_reach           150.0
 
+# The buffer tree above a clock net ends at the clock gate or at the root
+# of the trunk, and a register may only move between leaves below the same
+# one. Leaves of other gates carry the same clock in timing, and a first
+# form of this stage moved gated registers to them (run signoff-12).
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
 proc register_moves {} {
     global port_skew_margin register_skew_margin leaf_skew_margin leaf_reach cts_cluster_size
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -103,7 +123,6 @@ proc register_moves {} {
 
     # Each register's worst distance from its clock's mean
     set off [dict create]
-    set clock_of [dict create]
     dict for {clock pins} $latencies {
         dict for {pin corners} $pins {
             set name [[sta::sta_to_db_inst [$pin instance]] getName]
@@ -112,7 +131,6 @@ proc register_moves {} {
                 set worst [expr {max($worst, abs($time - [dict get $means $clock $corner]))}]
             }
             dict set off $name $worst
-            dict set clock_of $name $clock
         }
     }
     # Leaves whose registers all lie near the mean, with room
@@ -145,7 +163,7 @@ proc register_moves {} {
         }
         if {$good} {
             set box [$driver getBBox]
-            lappend leaves [list $net [dict get $clock_of [lindex $sinks 0]] [microns [$box xMin]] [microns [$box yMin]] \
+            lappend leaves [list $net [clock_root $net] [microns [$box xMin]] [microns [$box yMin]] \
                 [llength $sinks]]
         }
     }
@@ -174,10 +192,11 @@ proc register_moves {} {
         set y [microns [[$inst getBBox] yMin]]
         set best ""
         set best_distance $leaf_reach
+        set root [clock_root [$clock_pin getNet]]
         foreach leaf $leaves {
             lassign $leaf net clock leaf_x leaf_y count
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$clock eq [dict get $clock_of $name] && $count < $cts_cluster_size && $distance < $best_distance} {
+            if {$clock eq $root && $count < $cts_cluster_size && $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
             }
