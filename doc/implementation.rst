@@ -494,8 +494,11 @@ at every corner; the specification holds the whole tree's skew to 0.6 ns.
 A register on a port path more than 0.40 ns from the mean at some corner,
 and any register more than 0.28 ns from it, takes the nearest leaf of its
 clock within 150 um whose registers all lie within 0.15 ns of the mean and
-that has room below the fanout limit; one with no such leaf is reported and
-stays. In run signoff-9 the scan chain ends u_engine.flags[0] and [3], the
+that has room below the fanout limit and hangs from the same clock gate or
+trunk root as its present leaf; one with no such leaf is reported and
+stays. Leaves of other clock gates carry the same clock in timing, and a
+first form of the move took gated registers to them, which sign-off's
+equivalence check found in 106 registers of run signoff-12. In run signoff-9 the scan chain ends u_engine.flags[0] and [3], the
 sources of two scan outputs, had their clock at 0.511 ns after the mean
 before the move. An ECO revision keeps the base's tree, so its repair
 stage moves none. The stage then repairs in three steps:
@@ -514,6 +517,10 @@ stage moves none. The stage then repairs in three steps:
    ns, since new buffers would be placed on wire-load estimates.
 3. Hold is repaired with a margin of 0.03 ns, with scan_en and test_mode
    freed as after the tree.
+
+Both repairs run inside an incremental global-route session. The global
+router follows every cell change, and outside such a session its callback
+stopped repair_timing with signal 11 at the first move in run signoff-12.
 
 Cells that the repair leaves alone are locked while the new and resized ones
 are legalized into the gaps of the removed fill. A register fixed at a macro
