@@ -231,6 +231,17 @@ if {$eco_stage eq "6_1_eco"} {
 # net18788 broke the antenna rule after routing in a trial of run route-5.
 # A second pass takes drivers that the larger input pins pushed near a
 # limit.
+# The repairs run inside an incremental global-route session. The global
+# router follows every cell change, and outside such a session its callback
+# stopped repair_timing with signal 11 at the first move (run signoff-12).
+global_route -start_incremental
+
+# scan_en and test_mode are freed here, because a net that only shift mode
+# drives, such as a scan output behind its test_mode gate, carries a
+# constant in the functional mode and its load went unchecked (run
+# signoff-12: scan_out_gate_9 at 325 fF against 300 fF)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 set eco_limit_ratio 0.97
 set upsized 0
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -251,15 +262,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 }
 puts "FLOW ECO $upsized drivers upsized near a slew or capacitance limit"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Sizes and pin swaps only, since new buffers would be placed on wire-load
-# estimates. The global router follows every cell change, and outside an
-# incremental session its callback stopped repair_timing with signal 11
-# at the first move (run signoff-12), so the repair runs inside one. On the
-# patched database of revision eco1, repair_timing -setup once stopped the
-# same way, so a revision can leave setup repair out (ECO_SETUP_REPAIR=0)
-# and its misses stand open.
-global_route -start_incremental
+# estimates. On the patched database of revision eco1, repair_timing
+# -setup once stopped with signal 11, so a revision can leave setup repair
+# out (ECO_SETUP_REPAIR=0) and its misses stand open.
 if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning \
         -skip_buffer_removal
