@@ -12,6 +12,8 @@ MAX_SPREAD = 1
 CLOCK_PORTS = ("clk_core", "clk_host")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 OUTPUT_GATE = re.compile(r"\\?scan_out_gate_\d+$")
+# Repair may size the gate and swap its inputs
+AND_CELL = re.compile(r"sg13g2_and2_\d+$")
 SCAN_CELL = re.compile(r"sg13g2_sdf\w+$")
 SEQUENTIAL_CELL = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w+)$")
 TOKEN = re.compile(r"""
@@ -206,7 +208,7 @@ def fanout(netlist, start):
                 following = pin
             elif BUFFER_CELL.match(netlist.cells[instance]) and pin == "A":
                 following = netlist.pins[instance].get("X")
-            elif OUTPUT_GATE.match(instance) and netlist.cells[instance] == "sg13g2_and2_1" and pin == "A":
+            elif OUTPUT_GATE.match(instance) and AND_CELL.match(netlist.cells[instance]) and pin in ("A", "B"):
                 following = netlist.pins[instance].get("X")
             else:
                 continue
