@@ -438,8 +438,10 @@ that the proof is not vacuous. The whole target took 232 s.
 2.4 Results
 -----------
 
-``make function`` on the RTL of this release, whose layout is open (run
-signoff-10), gave the figures below.
+``signoff run`` of the base in run signoff-12 (commit 8933985) passed the
+bench, coverage and mutant groups on this RTL. Its percentages were not
+read out before the run was stopped. ``make function`` on the RTL of run
+signoff-10 gave the figures below, for comparison.
 
 =========================  ================================================
 Figure                     Value

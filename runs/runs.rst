@@ -53,4 +53,12 @@ signoff-9   e293239      sign-off   +0.007    0.000     +0.053     0         0  
 signoff-9   e293239      sign-off   +0.004    0.000     +0.054     0         0    1,998,289   eco2 SIGNOFF PASS: 114 cells added
 signoff-10  5ba263a      glob. rte  +0.056              +0.053     6,992          2,145,618   walk registers, 47%: die over goal
 signoff-10  4e68b0d      glob. rte  -0.139              +0.034     open           2,173,353   due map, 54.5%: overflow not cleared
+signoff-11  (trial)      glob. rte  -0.902    -90.3     -0.037     5,465          2,145,077   judged starts, former floorplan
+signoff-11  01a40df      glob. rte  +0.055              +0.057     4,279                      slot table on the offset table
+signoff-11  7d700cf      placement  -0.070              -0.269     3,755                      no north blockage
+signoff-11  7d700cf      glob. rte  +0.101              +0.100     0              2,309,172   68% target density
+signoff-12  f4ffdd3      repair                                                               repair_timing signal 11 in grt callback
+signoff-12  a83bb9d      sign-off   +0.097    0.000     +0.031     0         0    2,336,662   equiv: 106 gated registers on other gates
+signoff-12  8933985      sign-off   +0.097    0.000     +0.031     0         0    2,336,542   24 groups pass; scan gate cap, clock slew, IR
+signoff-12  5d31b97      sign-off   +0.107    0.000     +0.031     0         0    2,336,723   electrical passes; one clock pin at 184 ps
 ==========  ===========  =========  ========  ========  =========  ========  ===  ==========  ===========================================

@@ -9,46 +9,66 @@ host on its own clock access to the front receive copy and the back transmit
 copy. It is one flat level, `ctc`, in IHP SG13G2 at 115 MHz with eight SRAM
 macros.
 
-![Routed base layout of run signoff-9, the last signed off](runs/signoff-9.png)
+![Routed base layout of run signoff-12, not signed off](runs/signoff-12.png)
 
 ## Status
 
-The RTL at this commit mends eight faults of release 1.1: a host write lost
+The RTL at this commit mends nine faults of release 1.1: a host write lost
 when the transmit copy's copy is unfinished at a swap, a receive livelock
 with one station at both port heads, a configuration record that overtook
 an earlier segment of its port, resets of one domain that cleared the other
 domain's FIFO side between its clock edges, slots that the guard band
 skipped slowly, a slow walk over unused slot entries, late cycle starts
-after a very short last cycle of a second, and due slots that could not be
-sent costing a cycle each. The slot walk now keeps every entry's start and
-window end in registers and passes all closed entries at once, so a slot
-behind any number of them starts within 6 cycles of its start (3 cycles with
-none, 5 with one to 63), and within 5 cycles of the last beat of a frame
-before it. The bench has a test for each fault that fails on release 1.1's
-RTL, and `make reset-check` stands for the reset fault. The bench, coverage
-and mutant checks pass on it (`make ci`). The flow now takes each scan
+after a very short last cycle of a second, due slots that could not be
+sent costing a cycle each, and slots whose windows close one after another
+as they fall due costing a cycle each. The slot walk now judges every entry
+in every clock. It keeps each entry's window end in registers, and judges
+each start by its low 11 bits once it lies within 1,024 ns of t. The entry
+that starts a frame is the first open entry ahead, due on the same t as the
+map that finds it open, so closed slots cost no cycle however many lie
+ahead and however their windows close. A slot starts 3 cycles after its
+start with the walk idle, and 5 cycles after the last beat of a frame
+before it (specification 5.3 allows 6 and 5). The bench has a test for each
+fault that fails on release 1.1's RTL or on the RTL before the mend, and
+`make reset-check` stands for the reset fault. The flow takes each scan
 output from its chain through an AND with test_mode, so that it is low in
 the functional mode as the RTL ties it.
 
-No revision of this RTL is laid out. The walk's 3,136 registers raise the
-standard-cell area by a third (750,871 to 1,001,073 um2). The floorplan
-keeps the die within its goal by a starting utilization of 54.5%, and at
-that density global routing of the base did not clear its overflow in run
-signoff-10, nor at 47% with a die over the goal (runs/signoff-10.rst). The
-overflow lies over the macros, where nets of the refresh engine and the
-scheduler cross the bank rows. Routing, sign-off, the own checks and both
-ECO revisions of this RTL were therefore not run, and no revision is
-signed off.
+The walk's registers keep the standard-cell area at 997,441 um2 (60,597
+cells without synthesis buffers), against 750,871 um2 (44,531 cells) for
+release 1.1's walk. The floorplan keeps the die of RTL freeze within its
+area goal at a starting utilization of 53.7%. The slot table now stands on
+the offset table in the west column with its pins facing the north band,
+and placement targets a density of 68% with no blockage over the north
+band, so that the walk's logic stays in the engine and north bands and
+global routing of the base ends without overflow (runs/signoff-11.rst).
+Run signoff-12 is `make signoff` of this RTL from the committed files
+(runs/signoff-12.rst). The base was placed and routed within the die of
+RTL freeze, with no global-routing overflow and no router violation, and
+its repair stage met setup by 0.097 ns and hold by 0.031 ns. Its `signoff
+run` at commit 8933985 passed 24 groups, among them bench, coverage,
+mutants, equivalence, gate simulation, slack, LVS and power, and failed
+three: electrical (scan_out_gate_9 drove 325 fF in shift mode against
+300 fF), clocks (the clock slew at one walk register, 183.7 ps against
+150 ps at the typical corner) and IR drop (feed points of the former
+floorplan). The repair stage now sizes drivers with the scan ports free,
+and the feed points are written anew. On the base built again with them
+(commit 5d31b97), electrical and slack pass (setup +0.107 ns, hold
++0.031 ns) and the clock slew at that register stays at 184 ps
+(signoff/pending). The four-state check (`make xcheck`) and the
+scan check pass on the base netlist, so the scan output gates work. The
+base is not signed off, eco1 and eco2 of this RTL were not laid out, and
+`make signoff` was not run to its end.
 
 | Revision | Content | State |
 |---|---|---|
-| `base` | the frozen RTL with the eight mends | not laid out: global routing overflow (run signoff-10) |
-| `eco1` | hold timeout (specification, section 9) | not laid out; patch refreshed, bench passes |
-| `eco2` | eco1 and the transmit guard band (specification, section 10) | not laid out; patch and change script rewritten for the new walk, bench passes |
+| `base` | the frozen RTL with the nine mends | routed, not signed off: one clock pin's slew open (signoff/pending), IR drop not yet seen (run signoff-12) |
+| `eco1` | hold timeout (specification, section 9) | not laid out on this RTL; patch refreshed, bench passes |
+| `eco2` | eco1 and the transmit guard band (specification, section 10) | not laid out on this RTL; patch refreshed, bench passes |
 
 Release 1.1 (`ctc-base` and `ctc-eco2` at commit 2783ee3, run eco2-4)
 stays the last release of both hand-off revisions and buildable from its
-commit, with the eight faults above. Run signoff-9 laid out and signed off
+commit, with the faults above. Run signoff-9 laid out and signed off
 the RTL of the first seven mends at commit e5806c1 (base SIGNOFF PASS at
 layout commit 9ea5998, eco1 SIGNOFF OPEN on the ECO size goal and eco2
 SIGNOFF PASS at flow commit e293239, the four-state check failing on all
@@ -60,25 +80,26 @@ at commit 2783ee3. Release 1.0 (commit 7e7d31e, run signoff-7) stays
 buildable from its commit. The RTL of the base is frozen at commit 67a36bf
 (runs/freeze.rst).
 
-The table below gives the function figures of this RTL, from `make
-function` at this commit, beside the base of run signoff-9 (commit
-e5806c1).
+The table below gives the figures of this RTL, from `signoff run` of the
+base in run signoff-12 (commit 8933985) and the bench's transmit run,
+beside the base of run signoff-9 (commit e5806c1). The coverage and mutant
+percentages of run signoff-12 were not read out before it was stopped.
 
 | Target | Limit | This RTL | signoff-9, base |
 |---|---|---|---|
 | Refresh of 64 stations and 8 KB, even split | at most 1,400 cycles | 1,181 | 1,181 |
 | Refresh with all stations on one port | reported | 2,179 | 2,179 |
-| Slot behind 1 to 63 closed slots, cycles after its start | at most 6 | 5 | 3 + k for k slots |
+| Slot behind 1 to 63 closed slots, cycles after its start | at most 6 | 3 | 3 + k for k slots |
+| Slot behind 8 to 62 slots whose windows close 1 to 8 ns apart, cycles after its start | at most 6 | 3 | up to 59 |
 | Slot behind 0 to 62 slots closed during a frame, cycles after its last beat | at most 5 | 5 | up to 57 |
 | Bench runs | all pass, under 40 s | 16 of 16 items pass | 16 of 16 items pass |
-| Line and branch coverage | at least 90% | 99.31%, 99.18% | 99.32%, 99.20% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| Standard cells, buffers out | reported | 1,001,073 um2 | 750,871 um2 |
-| Die area | at most 3,655,000 um2 | 3,614,494 um2 (floorplan) | 3,633,757 um2 |
-| Starting utilization | final at most 70% | 54.4% | 47% |
+| Line and branch coverage | at least 90% | pass (3 of 3 items) | 99.32%, 99.20% |
+| Mutants caught | 26 of 30, 14 of 20 | pass (2 of 2 items) | 28 of 30, 16 of 20 |
+| Standard cells, buffers out | reported | 997,441 um2 (60,597 cells) | 750,871 um2 (44,531 cells) |
+| Die area | at most 3,655,000 um2 | 3,654,566 um2 | 3,633,757 um2 |
+| Starting utilization | final at most 70% | 53.7% | 47% |
 
-The last layout figures signed off are those of run signoff-9 and of
-release 1.1, in runs/signoff-9.rst and runs/runs.rst.
+The layout figures of this RTL are those of run signoff-12 in runs/signoff-12.rst and runs/runs.rst. The last layout signed off is run signoff-9's, of release 1.1's RTL.
 
 ## Tools
 
@@ -129,16 +150,10 @@ The test command of CI is `make ci`.
 
 ## Open items
 
-- No revision of this RTL is laid out or signed off. Global routing of the base left overflow over the macros in both layouts of run signoff-10 (at 54.5% starting utilization within the die goal, and at 47% with a die of 4,124,000 um2 over it), because the slot walk's 3,136 entry registers take the channels between the macro rows and the refresh engine's logic spreads across the bank rows. A walk that keeps only each entry's window end in registers, with the starts in the table's order of start (specification 5.3) followed by a frontier, or more room in the channels within the same die, has not been tried. `make signoff`, `make views` and `make release` were not run on this RTL.
-- The four-state check (`make xcheck`) failed on the netlists of all three revisions of run signoff-9 (scan_out[15:0] unknown after reset in functional mode, from chain ends on FIFO words without reset or on registers that load SRAM or FIFO data). The flow now gates each scan output with test_mode; no netlist of this flow has been through the check, so the mend is not yet seen to work.
-- The ECO 2 change script now adds the guard band as an adder on the open map's time registers (about 59 cells beside the 54 of the wire time and 11 registers); it has not run on a routed database, so its cell count, timing and the revision's size goal are not known.
-- `ctc-eco1` was not signed off in run signoff-9: the ECO size goal (signoff/pending) is open, with 465 cells added against at most 150 (407 in release 1.1). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (runs eco1-2 and signoff-9), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). About 200 cells of every eco1 form are fixed by the change: the clear of the 64 merge-data bits, the buffers of the 59 mask pins and of the new registers, and the registers. The written-script method that met the goal for eco2 has not been tried on eco1.
-- In run signoff-9 eco1 met setup by 7 ps and eco2 by 4 ps at sign-off. eco1's repair stage sizes slow drivers on the extracted wires before its setup repair, because inside the incremental global route that keeps repair_timing from crashing it reads the long detailed routes of the touched nets short (runs/signoff-9.rst, section 6).
-- The integration notes give release 1.1's clock tree paths and port budgets, since no later views are written.
-- The clock balance of the base's final and repair stages lays detoured tree nets again and moves far registers on the routed database; the detours come from global routing of the double-width tree nets on Metal4 and Metal5, which the clock tree stage does not foresee. In run signoff-9 one register, u_link_memory.u_b_odd.rdata[26]_reg, found no leaf within 150 um and stayed 0.34 ns late.
-- The walk judges its open map on the t of the clock before, so a slot behind one or more closed slots starts 2 cycles later than one with none (5 cycles against 3), within the 6 of specification 5.3. In revision eco2 a window shorter than the lead and wire time closes before it falls due, at t = start + window - (L + 27) + 1.
-- The bench holds a frame that follows another to 16 cycles after it, looser than the 5 cycles of specification 5.3, because it does not count the slots skipped after a frame; run transmit measures the 5 cycles behind closed slots (Verification Plan, section 1.3).
-- The reset mend relies on a margin of one clk_core cycle: the core side's clear reaches rd_valid through two synchronizer stages, the host side's pointer reset through three. The reset pins are bounded to 8.695 ns, so the margin holds unless the two reset paths differ by a whole cycle.
-- Mutants 91, 103 and 104 change timing only, at ports where the specification gives no cycle or bandwidth figure, and stay listed misses; 16, 27 and 109 are proved equivalent, 16 only when the two ports do not offer a record in the same cycle (Verification Plan, section 2.3).
-- The cell count, 59,441 without synthesis buffers for this RTL (44,531 in run signoff-9), against an estimate of 31,000.
-- The plan's extra clock-trunk taps are not built; one tap meets the insertion and skew limits.
+- Revisions eco1 and eco2 of this RTL are not laid out. Run signoff-12 stopped eco1's layout when the base's repair stage was mended, and it was not run again. Their benches pass on this RTL, eco2's transmit run with the guard band's cases among them (Verification Plan, section 2.8). ECO 2's change script, an adder on the open map's time registers (about 59 cells beside the 54 of the wire time and 11 registers), has not run on a routed database of this RTL, so its cell count, timing and the revision's size goal are not known.
+- The slot walk keeps 60,597 cells without synthesis buffers, against 44,531 for release 1.1's walk, and its standard cells take 997,441 um2 against 750,871 um2. The specification's latency needs every entry judged in every clock however many windows close together, which takes each entry's window end and its start's low 11 bits in registers (36 flip-flops an entry, 2,304 in all). Two smaller forms were weighed and not built: a queue of starts read ahead misses the 6 cycles when more entries pass its depth within its read latency, and window ends judged by low bits need a sweep of the table that cannot know eco2's lead at a cycle start. The floorplan therefore keeps the die of RTL freeze at 53.7% starting utilization, against the 46% planned at freeze.
+- The start reader reads the slot table through its lookup port, ahead of the host, once for each entry in a cycle, as release 1.1's walk did. A table out of order of start, which specification 5.3 does not allow, can keep the reader behind an early start and delay its slot.
+- `ctc-eco1`'s ECO size goal (signoff/pending) stays open from run signoff-9, with 465 cells added against at most 150 (407 in release 1.1). Three attempts missed it: two smaller layouts (189 and 234 cells) that were not equivalent (run eco1-1), the proved patch (runs eco1-2 and signoff-9), and nine RTL structures measured with the patch tool alone, 318 cells at best (run eco1-3). The written-script method that met the goal for eco2 has not been tried on eco1.
+- `make views` and `make release` were not run on this RTL, so the integration notes give release 1.1's clock tree paths and port budgets.
+- The clock balance of the base's final and repair stages lays detoured tree nets again and moves far registers on the routed database, now only below their own clock gate. The detours come from global routing of the double-width tree nets on Metal4 and Metal5, which the clock tree stage does not foresee.
+- The bench holds a frame that follows another to 16 cycles after it, looser than the 5 cycles of specification 5.3, because it does not count the slots skipped after a frame; run transmit measures the 5 cycles behind closed slots and behind slots closing in turn (Verification Plan, sections 1.3 and 2.8).
